@@ -1,0 +1,461 @@
+Swellfish-STE interface
+=======================
+
+This document specifies what is seen at the ports and registers of ``ste_top``.
+You can verify the block from it alone. Times are in cycles of the clock that
+owns the port. A transfer on a valid/ready interface happens at a rising clock
+edge where both valid and ready are 1.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.176 ns
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 10 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ch_valid``, ``ch_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - ClientHello stream handshake
+   * - ``ch_data``
+     - in
+     - 128
+     - ``clk``
+     - beat data, byte 0 in bits 127:120
+   * - ``ch_ctx``
+     - in
+     - 7
+     - ``clk``
+     - handshake context
+   * - ``ch_type``
+     - in
+     - 2
+     - ``clk``
+     - message type (table below)
+   * - ``ch_first``
+     - in
+     - 1
+     - ``clk``
+     - first beat of a handshake
+   * - ``ch_last``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a message
+   * - ``ch_bytes``
+     - in
+     - 4
+     - ``clk``
+     - bytes in a last beat, 0 meaning 16
+   * - ``ins_valid``, ``ins_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - entry install handshake
+   * - ``ins_data``
+     - in
+     - 320
+     - ``clk``
+     - identity in bits 319:256, secret in bits 255:0
+   * - ``vd_valid``, ``vd_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - verdict handshake
+   * - ``vd_data``
+     - out
+     - 64
+     - ``clk``
+     - verdict (table below)
+   * - ``ring_in_valid``, ``ring_in``
+     - in
+     - 1, 16
+     - ``ring_clk``
+     - register ring, upstream flits
+   * - ``ring_out_valid``, ``ring_out``
+     - out
+     - 1, 16
+     - ``ring_clk``
+     - register ring, downstream flits
+   * - ``rec_in_data``, ``rec_in_side``
+     - in
+     - 512, 24
+     - ``clk``
+     - record bus from the west
+   * - ``rec_out_data``, ``rec_out_side``
+     - out
+     - 512, 24
+     - ``clk``
+     - record bus to the east
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 17, 17
+     -
+     - scan chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``
+
+Every output is driven from a register or from a constant, with no
+combinational path from an input. The RTL ties ``scan_out`` to 0. The chains
+are connected after placement.
+
+ClientHello stream
+------------------
+
+Bytes of a beat are taken from ``ch_data[127:120]`` (byte 0) downwards.
+Every beat carries 16 bytes except the last beat of a message, which carries
+``ch_bytes`` bytes (0 means 16). ``ch_bytes`` is read only on a beat with
+``ch_last`` set.
+
+A message is the run of beats up to and including a beat with ``ch_last``.
+``ch_ctx``, ``ch_type`` and ``ch_first`` are read on the first beat of a
+message and ignored on its other beats. The beats of one message are
+contiguous on the stream, and messages of different contexts may interleave.
+
+.. list-table:: Message types
+   :header-rows: 1
+
+   * - ``ch_type``
+     - message
+     - length in bytes
+   * - 0
+     - TRANSCRIPT
+     - any, 1 or more
+   * - 1
+     - TICKET
+     - 98 to 178 (format below)
+   * - 2
+     - IDENTITY
+     - exactly 8
+   * - 3
+     - BINDER
+     - exactly 32
+
+For each handshake the cluster sends one or more TRANSCRIPT messages (the
+partial ClientHello up to the binders list), then exactly one TICKET or one
+IDENTITY, then one BINDER. ``ch_first`` is set on the first beat of the first
+TRANSCRIPT. The transcript of one handshake is at most 65,535 bytes.
+
+Handshake states and messages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 128 contexts is either free (no open handshake) or holds one open
+handshake. Every handshake that is opened gets exactly one verdict, after
+which the context is free again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - context holds
+     - message arrives
+     - outcome
+   * - any
+     - with ``ch_first``
+     - an open handshake of the context ends with verdict ABORTED; a new
+       handshake opens, and the message is judged as its first
+   * - free
+     - without ``ch_first``
+     - the message is dropped, and no verdict is given
+   * - handshake, transcript open
+     - TRANSCRIPT
+     - bytes are appended to the transcript
+   * - handshake, transcript open
+     - TICKET or IDENTITY
+     - transcript closes, the ticket or identity is checked
+   * - handshake, transcript open
+     - BINDER
+     - verdict PROTOCOL
+   * - handshake, transcript closed
+     - BINDER
+     - binder is stored; the verdict follows once all checks are done
+   * - handshake, transcript closed
+     - TRANSCRIPT, TICKET or IDENTITY
+     - verdict PROTOCOL
+   * - handshake, binder received
+     - any message without ``ch_first``
+     - verdict PROTOCOL
+   * - new handshake
+     - first message not TRANSCRIPT
+     - verdict PROTOCOL
+
+A length error ends the handshake at the message's last beat: an IDENTITY
+other than 8 bytes or a BINDER other than 32 bytes gives PROTOCOL, a TICKET
+that breaks the format gives TICKET_FORMAT, and a transcript over 65,535 bytes
+gives PROTOCOL. A handshake that has ended for any reason leaves its context
+free, so the rest of its messages are dropped until the next ``ch_first``.
+
+Work that was started for a handshake that ends early (a compression, an HMAC
+job, a ticket check or a lookup) still runs to completion, and its result is
+discarded. The handshake's block slots stay allocated until the last such
+result returns. A message with ``ch_first`` for a context that still has such
+work in flight waits at the stream (``ch_ready`` low) until the work has
+returned, and only then opens the new handshake. The ABORTED verdict of the
+old handshake is given when that message is taken.
+
+Ticket format
+~~~~~~~~~~~~~
+
+A TICKET message carries an RFC 5077 ticket:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 0 to 15
+     - key name
+   * - 16 to 31
+     - IV
+   * - 32, 33
+     - encrypted state length N, big-endian
+   * - 34 to 33+N
+     - encrypted state, AES-128-CBC
+   * - 34+N to 65+N
+     - HMAC-SHA-256 over bytes 0 to 33+N
+
+The ticket is well formed if N is a multiple of 16, 32 <= N <= 112, and the
+message is exactly 66 + N bytes. The largest accepted ticket is 178 bytes.
+
+The key slot is the low six bits of key name byte 15. The ticket passes its
+key check if the slot is valid and the slot's key name equals bytes 0 to 15.
+It then passes its MAC check if HMAC-SHA-256 with the slot's HMAC key over
+bytes 0 to 33+N equals the last 32 bytes. The state is decrypted with the
+slot's AES-128 key, and its first 32 bytes are the resumption PSK. The rest of
+the state is not read.
+
+Identity lookup and install
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An IDENTITY message carries a 64-bit identity, byte 0 most significant. Of an
+identity ``id``, bit 0 selects the bank, bits 8:1 the set and bits 39:9 form
+the 31-bit tag. Bits 63:40 are not compared. The session store keeps the low
+40 bits unique among live entries.
+
+An install writes ``ins_data[255:0]`` as the secret of identity
+``ins_data[319:256]``. If a valid way of the set holds the same tag, its
+secret is replaced. Otherwise the install takes way 0 if it is invalid, else
+way 1 if it is invalid, else the way given by identity bit 40.
+
+Installs and lookups are applied in the order of the cycle of their transfer:
+an install applies at its ``ins_valid`` and ``ins_ready`` transfer, and a
+lookup at the transfer of the IDENTITY message's last beat. An install and a
+lookup in the same cycle are applied install first. Two installs to one set
+apply in transfer order.
+
+Binder check
+~~~~~~~~~~~~
+
+With the PSK from the ticket or the table, the engine computes the TLS 1.3
+binder key and finished key (RFC 8446, section 7.1, the resumption binder)
+and the binder as HMAC-SHA-256 of the finished key over the SHA-256 hash of
+all TRANSCRIPT bytes of the handshake. The verdict is ACCEPT if the ticket or
+lookup succeeded and the binder equals the BINDER message.
+
+Verdict
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``vd_data``
+     - field
+   * - 6:0
+     - context
+   * - 7
+     - 1 for ACCEPT
+   * - 11:8
+     - code
+   * - 13:12
+     - path: 0 none, 1 ticket, 2 identity
+   * - 15:14
+     - 0
+   * - 31:16
+     - transcript length in bytes
+   * - 37:32
+     - ticket key slot, or bank in bit 32 and way in bit 33 for an identity
+   * - 63:38
+     - 0
+
+.. list-table:: Verdict codes
+   :header-rows: 1
+
+   * - code
+     - name
+     - meaning
+   * - 0
+     - ACCEPT
+     - PSK accepted
+   * - 1
+     - BINDER_MISMATCH
+     - binder differs
+   * - 2
+     - TICKET_MAC
+     - ticket MAC differs
+   * - 3
+     - TICKET_KEY
+     - key slot invalid or key name differs
+   * - 4
+     - TICKET_FORMAT
+     - ticket length rules broken
+   * - 5
+     - IDENTITY_MISS
+     - no valid way holds the tag
+   * - 6
+     - PROTOCOL
+     - unexpected message or wrong length
+   * - 7
+     - ABORTED
+     - a new handshake started on the context
+
+Fields that do not apply to the code are 0. Verdicts of different contexts may
+leave in any order. Verdicts wait in a queue of 16. The stream stops
+(``ch_ready`` low) while fewer than four places are free.
+
+Register ring
+-------------
+
+A packet is three flits on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` set. A node forwards every flit one cycle later on
+``ring_out``.
+
+.. list-table:: Flits
+   :header-rows: 1
+
+   * - flit
+     - request
+     - response
+   * - 0
+     - bit 15 = 1, bit 14 write, bits 13:8 hop count, bits 7:0 tag
+     - bit 15 = 0, bit 14 write, bits 13:8 status, bits 7:0 tag
+   * - 1
+     - address
+     - address
+   * - 2
+     - write data (any value for a read)
+     - read data (0 for a write or an error)
+
+A request with hop count 0 is for this node. The node takes it off the ring
+and later sends the response. A request with another hop count is forwarded
+with the count lowered by one. A response is forwarded unchanged. The ring
+master keeps one access outstanding on the ring. A response is sent only
+while no packet is being forwarded.
+
+Status 0 is OK, 1 NOT_READY (the core is in reset or clearing its tables),
+2 BAD_ADDRESS.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - domain
+     - contents
+   * - 0x0000
+     - ID
+     - read
+     - ring
+     - 0x5354
+   * - 0x0001
+     - CAPABILITY
+     - read
+     - ring
+     - bits 3:0 SHA-256 engines, bits 7:4 ticket buffers, bits 15:8 key slots
+   * - 0x0002
+     - STATUS
+     - read
+     - ring
+     - bit 0 core ready
+   * - 0x0010
+     - VERDICTS
+     - read
+     - core
+     - verdicts given, modulo 65,536
+   * - 0x0011
+     - ACCEPTS
+     - read
+     - core
+     - ACCEPT verdicts given, modulo 65,536
+   * - 0x0100 to 0x011F
+     - KEY_STAGE
+     - read, write
+     - core
+     - 512 bits of key material, word i is bits 511-16i to 496-16i
+   * - 0x0120
+     - KEY_COMMIT
+     - read, write
+     - core
+     - bits 5:0 slot, bit 8 valid
+
+The key material is, from bit 511 down, the key name (128 bits), the last
+round key of the AES-128 key schedule (128 bits) and the HMAC key (256 bits).
+A write to KEY_COMMIT writes the staged material into the slot and sets its
+valid bit to bit 8. The response of that write leaves after the slot is
+written. Registers of the core domain answer NOT_READY while the core is in
+reset or clearing its tables. Another address answers BAD_ADDRESS.
+
+A ticket reads its key slot once, after its last beat and before its verdict.
+A commit whose response has returned before the TICKET message's first beat is
+sent is seen by that ticket. A commit that starts after the ticket's verdict
+is not. Between the two, the ticket sees the whole old or the whole new slot.
+
+Record bus
+----------
+
+``rec_out_data`` and ``rec_out_side`` at each rising edge of ``clk`` equal
+``rec_in_data`` and ``rec_in_side`` two edges earlier. The two stages have no
+reset and no clock gate, so resets do not disturb the bus.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and synchronized by two flops in
+their own domain.
+
+``rst_n`` resets the engine. It must be held low for at least 40 ns (four
+``ring_clk`` cycles), which covers the synchronizer, the clock gates' latch
+cycle and the ring side's view of the reset. After it rises, the engine clears
+the 256 tag words of each bank. ``ch_ready`` and ``ins_ready`` stay low
+through the reset and the walk and rise 260 ``clk`` cycles after ``rst_n``
+rises (plus one where the release meets the clock edge). STATUS bit 0 follows.
+Open handshakes, queued verdicts, key slots' valid bits and the resumption
+table are lost. The ring keeps forwarding, and accesses to core registers
+answer NOT_READY.
+
+``ring_rst_n`` resets the ring node and its half of the crossing. It must be
+held low for at least four ``ring_clk`` cycles. Flits in flight are dropped.
+The first flit is taken at the third ``ring_clk`` rising edge after
+``ring_rst_n`` rises. A core access in flight when the ring reset starts is
+completed or dropped by the core, with no effect on later accesses. The core
+keeps running.
+
+Both resets together leave the block as after power-up, less SRAM contents
+other than the tags, which the walk clears.
