@@ -1,0 +1,1 @@
+rtl/ste_record_stages.sv
