@@ -1,0 +1,56 @@
+// SHA-256 message schedule window
+
+module sha_schedule (
+  input  logic         clk,
+  input  logic         load,
+  input  logic [511:0] block,
+  output logic [31:0]  upcoming
+);
+
+  logic [31:0] window [16];
+  logic [31:0] small_sigma0;
+  logic [31:0] small_sigma1;
+  logic [31:0] fold_sum;
+  logic [31:0] fold_carry;
+  logic [31:0] last_sum;
+  logic [31:0] last_carry;
+  logic [31:0] next_word;
+
+  // next word W[t+16] from W[t], W[t+1], W[t+9] and W[t+14]
+  assign small_sigma0 = {window[1][6:0], window[1][31:7]} ^ {window[1][17:0], window[1][31:18]} ^ {3'b000, window[1][31:3]};
+  assign small_sigma1 = {window[14][16:0], window[14][31:17]} ^ {window[14][18:0], window[14][31:19]} ^ {10'b0, window[14][31:10]};
+
+  sha_csa u_csa_fold (
+    .x     (small_sigma1),
+    .y     (window[9]),
+    .z     (small_sigma0),
+    .sum   (fold_sum),
+    .carry (fold_carry)
+  );
+
+  sha_csa u_csa_last (
+    .x     (fold_sum),
+    .y     (fold_carry),
+    .z     (window[0]),
+    .sum   (last_sum),
+    .carry (last_carry)
+  );
+
+  assign next_word = last_sum + last_carry;
+
+  // load a block or advance one word
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      if (load) begin
+        window[i] <= block[511 - 32 * i -: 32];
+      end else if (i == 15) begin
+        window[i] <= next_word;
+      end else begin
+        window[i] <= window[i + 1];
+      end
+    end
+  end
+
+  assign upcoming = window[1];
+
+endmodule

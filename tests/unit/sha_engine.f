@@ -1,0 +1,6 @@
+rtl/sha_csa.sv
+rtl/sha_round_constant.sv
+rtl/sha_round.sv
+rtl/sha_schedule.sv
+rtl/sha_precompute.sv
+rtl/sha_engine.sv
