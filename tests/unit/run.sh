@@ -15,6 +15,6 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module "${name}_tb" -Mdir "$out" -f "tests/unit/$name.f" "tests/unit/${name}_tb.sv" \
   >"$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "unit $name: BUILD FAILED"; exit 1; }
 echo "unit $name: running"
-"$out/V${name}_tb" "$@" | tee "$out/run.log"
+"$out/V${name}_tb" +verilator+quiet "$@" | tee "$out/run.log"
 tail -1 "$out/run.log" | grep -qx "BENCH PASS" || { echo "unit $name: FAILED"; exit 1; }
 echo "unit $name: passed"
