@@ -1,0 +1,7 @@
+rtl/models/fakeram_256x128.sv
+rtl/models/fakeram_256x64.sv
+rtl/models/ICGx2_ASAP7_75t_L.sv
+rtl/ste_sram_256x128.sv
+rtl/ste_sram_256x64.sv
+rtl/ste_clock_gate.sv
+rtl/ste_lookup.sv
