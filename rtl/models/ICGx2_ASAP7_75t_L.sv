@@ -11,7 +11,7 @@ module ICGx2_ASAP7_75t_L (
   // Hold the enable while the clock is high
   always_latch begin
     if (!CLK) begin
-      enable_latched <= ENA | SE;
+      enable_latched = ENA | SE;
     end
   end
 
