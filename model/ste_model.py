@@ -275,7 +275,7 @@ class Engine:
         verdict = Verdict(context.number, code, context.path, len(context.transcript), context.where)
         if code in (PROTOCOL, ABORTED):
             verdict = Verdict(context.number, code)
-        elif code in (TICKET_KEY, TICKET_FORMAT, IDENTITY_MISS):
+        elif code in (TICKET_FORMAT, IDENTITY_MISS):
             verdict.where = 0
         context.state = FREE
         context.pending = None
