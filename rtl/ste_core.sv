@@ -362,6 +362,7 @@ module ste_core #(
   ) u_scheduler (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .job_valid        (job_valid),
     .job_ready        (job_ready),
     .engine_busy      (engine_busy),

@@ -197,12 +197,13 @@ module ste_hctx_store (
     end
   end
 
-  // Offer the lowest free slot of the next map
+  // Offer the lowest free slot. The offer is searched in the registered map, so it is withdrawn for
+  // the cycle after a take, when the map does not yet show the taken slot.
   always_comb begin
     first_found = 1'b0;
     first_slot = 7'd0;
     for (int i = 127; i >= 0; i--) begin
-      if (free_next[i]) begin
+      if (free_map[i]) begin
         first_found = 1'b1;
         first_slot = 7'(i);
       end
@@ -216,7 +217,7 @@ module ste_hctx_store (
       alloc_slot <= 7'd0;
     end else begin
       free_map <= free_next;
-      alloc_valid <= first_found;
+      alloc_valid <= first_found && !(alloc_take && alloc_valid);
       alloc_slot <= first_slot;
     end
   end

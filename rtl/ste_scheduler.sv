@@ -5,6 +5,7 @@ module ste_scheduler #(
 ) (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              scan_en,
 
   // engine jobs, one job bus shared by the engines
   output logic [ENGINES-1:0]                job_valid,
@@ -165,11 +166,11 @@ module ste_scheduler #(
   // ---------------------------------------------------------------------------
   // Chain table: per context the head block and state, per slot the link to the next block
 
-  logic [6:0]   head [128];
+  logic [127:0][6:0] head;
   logic [1:0]   chain_state [128];
   logic [127:0] closing;
   logic [127:0] hmac_ready;
-  logic [6:0]   link [128];
+  logic [127:0][6:0] link;
   logic [127:0] linked;
   logic [127:0] ready_map;
 
@@ -180,7 +181,9 @@ module ste_scheduler #(
 
   assign chain_closing = closing;
 
-  // One chain operation a cycle: a result, then a pick, then an append
+  // One chain operation a cycle: a result, then a pick, then an append. The result's link is read a
+  // cycle ahead, and appends wait meanwhile, so no append can change it in between.
+  logic       result_look;
   logic       result_op;
   logic [6:0] result_ctx;
   logic [6:0] result_slot;
@@ -189,29 +192,68 @@ module ste_scheduler #(
   logic       pick_grant;
   logic [6:0] pick_ctx;
   logic       append_op;
+  logic       append_empty;
   logic [6:0] next_head;
   logic       next_linked;
+  logic       next_closing;
+  logic [127:0] head_write;
+  logic [6:0]   head_data;
+  logic [127:0] link_write;
 
   assign pick_grant = pick_op && !result_op;
-  assign app_ready = !result_op && !pick_op;
+  assign app_ready = !result_look && !result_op && !pick_op;
   assign append_op = app_valid && app_ready;
-
-  assign next_head = link[result_slot];
-  assign next_linked = linked[result_slot];
-  assign result_done = result_op && !next_linked && closing[result_ctx];
+  assign append_empty = chain_state[app_ctx] == CHAIN_EMPTY;
 
   always_ff @(posedge clk) begin
-    if (result_op && next_linked) begin
-      head[result_ctx] <= next_head;
-    end else if (append_op && chain_state[app_ctx] == CHAIN_EMPTY) begin
-      head[app_ctx] <= app_slot;
+    if (result_look) begin
+      next_head <= link[result_slot];
+      next_linked <= linked[result_slot];
+      next_closing <= closing[result_ctx];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (append_op && chain_state[app_ctx] != CHAIN_EMPTY) begin
-      link[app_prev] <= app_slot;
+  assign result_done = result_op && !next_linked && next_closing;
+
+  // Clock each head and link entry only when it is written, which saves a hold multiplexer per bit
+  assign head_data = result_op ? next_head : app_slot;
+
+  for (genvar c = 0; c < 128; c++) begin : g_entry
+    logic       head_clk;
+    logic       link_clk;
+    logic [6:0] head_entry;
+    logic [6:0] link_entry;
+
+    assign head_write[c] = (result_op && next_linked && result_ctx == 7'(c))
+                        || (append_op && append_empty && app_ctx == 7'(c));
+    assign link_write[c] = append_op && !append_empty && app_prev == 7'(c);
+
+    ste_clock_gate u_head_gate (
+      .clk_in      (clk),
+      .enable      (head_write[c]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .clk_out     (head_clk)
+    );
+
+    ste_clock_gate u_link_gate (
+      .clk_in      (clk),
+      .enable      (link_write[c]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .clk_out     (link_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_entry <= head_data;
     end
+
+    always_ff @(posedge link_clk) begin
+      link_entry <= app_slot;
+    end
+
+    assign head[c] = head_entry;
+    assign link[c] = link_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -229,7 +271,7 @@ module ste_scheduler #(
       end else if (pick_grant) begin
         chain_state[pick_ctx] <= CHAIN_BUSY;
       end else if (append_op) begin
-        if (chain_state[app_ctx] == CHAIN_EMPTY) begin
+        if (append_empty) begin
           chain_state[app_ctx] <= CHAIN_READY;
         end else begin
           linked[app_prev] <= 1'b1;
@@ -554,30 +596,23 @@ module ste_scheduler #(
     end
   end
 
-  // Format the block and answer one cycle later
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      blk_rsp_valid <= '0;
-    end else begin
-      blk_rsp_valid <= '0;
-      if (fetch_constant || fetch_state == FETCH_DATA || fetch_state == FETCH_LANE) begin
-        blk_rsp_valid[fetch_engine] <= 1'b1;
-      end
+  // Answer with the block as it leaves its source; the engine registers it.
+  always_comb begin
+    blk_rsp_valid = '0;
+    if (fetch_constant || fetch_state == FETCH_DATA || fetch_state == FETCH_LANE) begin
+      blk_rsp_valid[fetch_engine] = 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_constant) begin
-      blk_rsp_data <= fetch_kind == KIND_BINDER_KEY ? BINDER_KEY_BLOCK : FINISHED_BLOCK;
-    end else if (fetch_state == FETCH_LANE) begin
-      blk_rsp_data <= hb_data;
-    end else if (fetch_state == FETCH_DATA) begin
-      case (fetch_kind)
-        KIND_TRANSCRIPT: blk_rsp_data <= {pool_rdata_low, pool_rdata_high};
-        KIND_EARLY: blk_rsp_data <= {pool_rdata_low, TAIL_96};
-        default: blk_rsp_data <= {mid_rdata, TAIL_96};
-      endcase
-    end
+  always_comb begin
+    case (fetch_kind)
+      KIND_TRANSCRIPT: blk_rsp_data = {pool_rdata_low, pool_rdata_high};
+      KIND_EARLY: blk_rsp_data = {pool_rdata_low, TAIL_96};
+      KIND_BINDER_KEY: blk_rsp_data = BINDER_KEY_BLOCK;
+      KIND_FINISHED: blk_rsp_data = FINISHED_BLOCK;
+      KIND_BINDER: blk_rsp_data = {mid_rdata, TAIL_96};
+      default: blk_rsp_data = hb_data;
+    endcase
   end
 
   // ---------------------------------------------------------------------------
@@ -586,6 +621,7 @@ module ste_scheduler #(
   typedef enum logic [2:0] {
     WRITE_IDLE,
     WRITE_START,
+    WRITE_LINK,
     WRITE_CHAIN,
     WRITE_COMPARE,
     WRITE_MATCH,
@@ -594,8 +630,6 @@ module ste_scheduler #(
 
   write_state_t            write_state;
   logic [ENGINES-1:0]      result_held;
-  logic [255:0]            result_digest [ENGINES];
-  logic [TAG_W-1:0]        result_tag [ENGINES];
   logic                    write_found;
   logic [$clog2(ENGINES > 1 ? ENGINES : 2)-1:0] write_pick;
   logic [$clog2(ENGINES > 1 ? ENGINES : 2)-1:0] write_engine;
@@ -611,6 +645,8 @@ module ste_scheduler #(
   logic [1:0]              event_kind;
   logic                    owed_down_result;
 
+  // An engine keeps its digest and tag until its next result, at least one compression later, and
+  // each result is written back within a few cycles, so the results are read from the engines.
   for (genvar e = 0; e < ENGINES; e++) begin : g_result
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -623,9 +659,9 @@ module ste_scheduler #(
     end
 
     always_ff @(posedge clk) begin
-      if (res_valid[e]) begin
-        result_digest[e] <= res_digest[e];
-        result_tag[e] <= res_tag[e];
+      if (!rst) begin
+        assert (!(res_valid[e] && result_held[e]))
+          else $error("scheduler: engine %0d gave a result before the last one was written back", e);
       end
     end
   end
@@ -641,15 +677,21 @@ module ste_scheduler #(
     end
   end
 
-  assign write_digest = result_digest[write_engine];
-  assign write_tag = result_tag[write_engine];
+  assign write_digest = res_digest[write_engine];
+  assign write_tag = res_tag[write_engine];
   assign write_kind = tag_kind(write_tag);
 
   assign write_pool_req = write_state == WRITE_START && write_kind != KIND_TRANSCRIPT && write_kind != KIND_TICKET;
   assign write_mid_req = write_state == WRITE_START && write_kind == KIND_TRANSCRIPT;
+  assign result_look = write_state == WRITE_LINK;
   assign result_op = write_state == WRITE_CHAIN;
-  assign result_ctx = tag_ctx(write_tag);
-  assign result_slot = tag_slot(write_tag);
+
+  always_ff @(posedge clk) begin
+    if (write_state == WRITE_START) begin
+      result_ctx <= tag_ctx(write_tag);
+      result_slot <= tag_slot(write_tag);
+    end
+  end
 
   assign hr_valid = write_state == WRITE_START && write_kind == KIND_TICKET;
   assign hr_buf = write_tag[0];
@@ -667,11 +709,14 @@ module ste_scheduler #(
         end
         WRITE_START: begin
           case (write_kind)
-            KIND_TRANSCRIPT: write_state <= WRITE_CHAIN;
+            KIND_TRANSCRIPT: write_state <= WRITE_LINK;
             KIND_TICKET: write_state <= WRITE_IDLE;
             KIND_BINDER: write_state <= WRITE_COMPARE;
             default: write_state <= WRITE_EVENT;
           endcase
+        end
+        WRITE_LINK: begin
+          write_state <= WRITE_CHAIN;
         end
         WRITE_COMPARE: begin
           write_state <= WRITE_MATCH;
@@ -772,7 +817,8 @@ module ste_scheduler #(
 
   always_ff @(posedge clk) begin
     if (event_push) begin
-      event_entries[event_write] <= {event_kind, tag_ctx(write_tag), tag_gen(write_tag), write_kind[1:0], match};
+      event_entries[event_write] <= {event_kind, write_state == WRITE_CHAIN ? result_ctx : tag_ctx(write_tag),
+                                     tag_gen(write_tag), write_kind[1:0], match};
     end
   end
 

@@ -11,6 +11,11 @@ module ste_verdict_queue (
   output logic [63:0]  vd_data
 );
 
+  logic [37:0] vd_fields;
+
+  // Bits 63:38 of a verdict are always 0
+  assign vd_data = {26'd0, vd_fields};
+
   localparam int PLACES = 16;
 
   // The output register is one of the sixteen places, the other fifteen sit behind it.
@@ -47,14 +52,14 @@ module ste_verdict_queue (
   always_ff @(posedge clk) begin
     if (rst) begin
       vd_valid <= 1'b0;
-      vd_data <= 64'd0;
+      vd_fields <= 38'd0;
     end else if (out_load) begin
       if (held != 5'd0) begin
         vd_valid <= 1'b1;
-        vd_data <= {26'd0, entries[read_index]};
+        vd_fields <= entries[read_index];
       end else if (push_valid) begin
         vd_valid <= 1'b1;
-        vd_data <= {26'd0, push_data};
+        vd_fields <= push_data;
       end else begin
         vd_valid <= 1'b0;
       end

@@ -199,7 +199,7 @@ def smoke(path):
     s.write(path, "core smoke cases: identity accept, ticket accept, binder mismatch")
 
 
-def throughput(path):
+def throughput(path, handshakes):
     s = Stream()
     key = TicketKey(b"throughput key", 12)
     s.key(key.slot, key.material())
@@ -207,13 +207,13 @@ def throughput(path):
     transcript = pattern(b"throughput transcript", 760)
     ticket = key.ticket(psk, b"throughput ticket")
     binder = binder_for(psk, transcript)
-    for ctx in range(32):
+    for ctx in range(handshakes):
         s.message(ctx, TRANSCRIPT, 1, transcript)
         s.message(ctx, TICKET, 0, ticket)
         s.message(ctx, BINDER, 0, binder)
-    for ctx in range(32):
+    for ctx in range(handshakes):
         s.verdict(ctx, 0, 1, len(transcript), key.slot)
-    s.write(path, "core throughput: 32 identical ticket handshakes, 760-byte transcripts")
+    s.write(path, f"core throughput: {handshakes} identical ticket handshakes, 760-byte transcripts")
 
 
 if __name__ == "__main__":
@@ -221,4 +221,6 @@ if __name__ == "__main__":
     print("core smoke cases: writing", out / "core_smoke_basic.hex")
     smoke(out / "core_smoke_basic.hex")
     print("core smoke cases: writing", out / "core_smoke_throughput.hex")
-    throughput(out / "core_smoke_throughput.hex")
+    throughput(out / "core_smoke_throughput.hex", 32)
+    print("core smoke cases: writing", out / "core_smoke_sustained.hex")
+    throughput(out / "core_smoke_sustained.hex", 128)

@@ -4,7 +4,7 @@
 module ste_core_tb;
 
   localparam int HALF_PERIOD = 588;
-  localparam int STREAM_BYTES = 65536;
+  localparam int STREAM_BYTES = 262144;
 
   logic          clk = 1'b0;
   logic          rst = 1'b1;
@@ -81,7 +81,7 @@ module ste_core_tb;
 
   // Watchdog
   initial begin
-    #(64'd2 * HALF_PERIOD * 200000);
+    #(64'd2 * HALF_PERIOD * 400000);
     $error("core smoke: watchdog");
     $finish;
   end
@@ -217,23 +217,39 @@ module ste_core_tb;
         errors++;
       end
     end
+    // Time the middle three quarters of the decisions, leaving out the start and the drain
     per_decision = 0;
     if (seen_data.size() - base >= 32) begin
-      per_decision = (seen_cycle[base + 24] - seen_cycle[base + 8]) / 16;
+      int skip;
+      skip = (seen_data.size() - base) / 8;
+      per_decision = (seen_cycle[seen_data.size() - 1 - skip] - seen_cycle[base + skip])
+                   / (seen_data.size() - base - 1 - 2 * skip);
     end
     $display("case %s: done, %0d errors so far", name, errors);
   endtask
 
   initial begin
     longint per_decision;
+    longint start_cycle;
     $display("core smoke: reset");
     repeat (20) @(negedge clk);
     rst = 1'b0;
     while (!core_ready) @(negedge clk);
     $display("core smoke: core ready at cycle %0d", cycle);
     run_case("tests/cases/core_smoke_basic.hex", per_decision);
+    start_cycle = cycle;
     run_case("tests/cases/core_smoke_throughput.hex", per_decision);
-    $display("core throughput: %0d cycles per decision (verdicts 8 to 24 of 32, 4 engines)", per_decision);
+    $display("core throughput: 32 handshakes, %0d cycles per decision between verdicts 4 and 28",
+             per_decision);
+    $display("core throughput: 32 handshakes, %0d cycles per decision from the first beat to the last verdict",
+             (seen_cycle[seen_cycle.size() - 1] - start_cycle) / 32);
+    start_cycle = cycle;
+    run_case("tests/cases/core_smoke_sustained.hex", per_decision);
+    $display("core throughput: 128 handshakes, %0d cycles per decision from the first beat to the last verdict",
+             (seen_cycle[seen_cycle.size() - 1] - start_cycle) / 128);
+    $display("core throughput: 128 handshakes, %0d cycles per decision between verdicts 16 and 112",
+             per_decision);
+    $display("FIGURE cycles_per_decision %0d", per_decision);
     if (errors != 0) begin
       $error("core smoke: %0d errors", errors);
     end
