@@ -381,8 +381,14 @@ module ste_tb;
   int verdict_burst;
   int verdict_burst_longest;
 
+  // Judge no verdict before the power-up reset has acted
+  logic reset_has_acted;
+
   always @(negedge clk) begin
-    if (vd_hold_left > 0) begin
+    if (!rst_n && core_fall_edges >= 3) reset_has_acted = 1'b1;
+    if (!reset_has_acted) begin
+      vd_ready = 1'b0;
+    end else if (vd_hold_left > 0) begin
       vd_ready = 1'b0;
       vd_hold_left--;
     end else begin
@@ -1365,6 +1371,7 @@ module ste_tb;
     measuring = 1'b0;
     finishing = 1'b0;
     stop_requested = 1'b0;
+    reset_has_acted = 1'b0;
     capability_engines = 0;
     #(MIN_RESET_NS + 0.3);
     step_off_edges();
