@@ -623,6 +623,7 @@ module ste_scheduler #(
     WRITE_START,
     WRITE_LINK,
     WRITE_CHAIN,
+    WRITE_TICKET,
     WRITE_COMPARE,
     WRITE_MATCH,
     WRITE_EVENT
@@ -693,8 +694,21 @@ module ste_scheduler #(
     end
   end
 
-  assign hr_valid = write_state == WRITE_START && write_kind == KIND_TICKET;
-  assign hr_buf = write_tag[0];
+  // Give the lane its MAC a cycle after the pick, with the valid and buffer from flops
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hr_valid <= 1'b0;
+    end else begin
+      hr_valid <= write_state == WRITE_START && write_kind == KIND_TICKET;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_state == WRITE_START) begin
+      hr_buf <= write_tag[0];
+    end
+  end
+
   assign hr_mac = write_digest;
 
   always_ff @(posedge clk) begin
@@ -710,7 +724,7 @@ module ste_scheduler #(
         WRITE_START: begin
           case (write_kind)
             KIND_TRANSCRIPT: write_state <= WRITE_LINK;
-            KIND_TICKET: write_state <= WRITE_IDLE;
+            KIND_TICKET: write_state <= WRITE_TICKET;
             KIND_BINDER: write_state <= WRITE_COMPARE;
             default: write_state <= WRITE_EVENT;
           endcase
@@ -745,7 +759,7 @@ module ste_scheduler #(
 
   assign match = differ == 16'd0;
 
-  assign write_release = (write_state == WRITE_START && write_kind == KIND_TICKET)
+  assign write_release = write_state == WRITE_TICKET
                       || write_state == WRITE_CHAIN
                       || write_state == WRITE_MATCH
                       || write_state == WRITE_EVENT;

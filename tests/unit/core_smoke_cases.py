@@ -216,6 +216,138 @@ def throughput(path, handshakes):
     s.write(path, f"core throughput: {handshakes} identical ticket handshakes, 760-byte transcripts")
 
 
+def errors(path):
+    s = Stream()
+    key = TicketKey(b"smoke key", 37)
+    s.key(key.slot, key.material())
+    identity = pattern(b"errors identity", 8)
+    secret = pattern(b"errors secret", 32)
+    where = identity[7] & 1
+    s.install(identity, secret)
+    unknown = pattern(b"errors unknown identity", 8)
+
+    def identity_handshake(ctx, parts, binder=None):
+        transcript = b"".join(parts)
+        for i, part in enumerate(parts):
+            s.message(ctx, TRANSCRIPT, int(i == 0), part)
+        s.message(ctx, IDENTITY, 0, identity)
+        s.message(ctx, BINDER, 0, binder or binder_for(secret, transcript))
+        return transcript
+
+    # unexpected messages end the handshake, later messages without ch_first are dropped
+    s.message(20, TRANSCRIPT, 1, pattern(b"e20", 40))
+    s.message(20, BINDER, 0, bytes(32))
+    s.message(20, TICKET, 0, bytes(130))
+    s.verdict(20, 6, 0, 0, 0)
+    s.message(21, IDENTITY, 1, identity)
+    s.verdict(21, 6, 0, 0, 0)
+    s.message(40, BINDER, 0, bytes(32))
+
+    # ch_first on a busy context: ABORTED, then the new handshake, once the old work has drained
+    s.message(22, TRANSCRIPT, 1, pattern(b"e22 old", 200))
+    transcript = pattern(b"e22 new", 100)
+    identity_handshake(22, [transcript])
+    s.verdict(22, 7, 0, 0, 0)
+    s.verdict(22, 0, 2, 100, where)
+    psk = pattern(b"e23 psk", 32)
+    s.message(23, TRANSCRIPT, 1, pattern(b"e23 old", 760))
+    s.message(23, TICKET, 0, key.ticket(psk, b"e23"))
+    identity_handshake(23, [pattern(b"e23 new", 64)])
+    s.verdict(23, 7, 0, 0, 0)
+    s.verdict(23, 0, 2, 64, where)
+
+    # failed checks
+    transcript = pattern(b"e24", 90)
+    s.message(24, TRANSCRIPT, 1, transcript)
+    s.message(24, IDENTITY, 0, unknown)
+    s.message(24, BINDER, 0, bytes(32))
+    s.verdict(24, 5, 2, 90, 0)
+    ticket = bytearray(key.ticket(psk, b"e25"))
+    ticket[-1] ^= 0x80
+    s.message(25, TRANSCRIPT, 1, transcript)
+    s.message(25, TICKET, 0, bytes(ticket))
+    s.message(25, BINDER, 0, binder_for(psk, transcript))
+    s.verdict(25, 2, 1, 90, key.slot)
+    ticket = bytearray(key.ticket(psk, b"e26"))
+    ticket[0] ^= 0x01
+    s.message(26, TRANSCRIPT, 1, transcript)
+    s.message(26, TICKET, 0, bytes(ticket))
+    s.message(26, BINDER, 0, binder_for(psk, transcript))
+    s.verdict(26, 3, 1, 90, key.slot)
+    other = TicketKey(b"unwritten key", 38)
+    s.message(27, TRANSCRIPT, 1, transcript)
+    s.message(27, TICKET, 0, other.ticket(psk, b"e27"))
+    s.message(27, BINDER, 0, binder_for(psk, transcript))
+    s.verdict(27, 3, 1, 90, other.slot)
+    s.message(28, TRANSCRIPT, 1, transcript)
+    s.message(28, TICKET, 0, key.ticket(psk, b"e28")[:-1])
+    s.message(28, BINDER, 0, binder_for(psk, transcript))
+    s.verdict(28, 4, 1, 90, 0)
+
+    # length errors
+    s.message(29, TRANSCRIPT, 1, transcript)
+    s.message(29, IDENTITY, 0, identity + b"\x00")
+    s.verdict(29, 6, 0, 0, 0)
+    s.message(30, TRANSCRIPT, 1, transcript)
+    s.message(30, IDENTITY, 0, identity)
+    s.message(30, BINDER, 0, binder_for(secret, transcript)[:31])
+    s.verdict(30, 6, 0, 0, 0)
+
+    # padding boundaries and transcripts cut at odd places, contexts interleaved
+    lengths = {31: 55, 32: 56, 33: 64, 34: 1, 35: 119, 36: 120}
+    texts = {ctx: pattern(b"pad %d" % ctx, n) for ctx, n in lengths.items()}
+    for ctx, text in texts.items():
+        s.message(ctx, TRANSCRIPT, 1, text)
+    for ctx, text in texts.items():
+        s.message(ctx, IDENTITY, 0, identity)
+    for ctx, text in texts.items():
+        s.message(ctx, BINDER, 0, binder_for(secret, text))
+        s.verdict(ctx, 0, 2, len(text), where)
+    text = pattern(b"e37", 234)
+    cuts = [7, 13, 64, 1, 100, 16, 33]
+    parts = []
+    at = 0
+    for n in cuts:
+        parts.append(text[at:at + n])
+        at += n
+    identity_handshake(37, parts)
+    s.verdict(37, 0, 2, len(text), where)
+
+    # a second IDENTITY, a second TICKET, and a message after the BINDER
+    s.message(41, TRANSCRIPT, 1, transcript)
+    s.message(41, IDENTITY, 0, identity)
+    s.message(41, IDENTITY, 0, identity)
+    s.verdict(41, 6, 0, 0, 0)
+    s.message(44, TRANSCRIPT, 1, transcript)
+    s.message(44, TICKET, 0, key.ticket(psk, b"e44"))
+    s.message(44, TICKET, 0, key.ticket(psk, b"e44"))
+    s.verdict(44, 6, 0, 0, 0)
+    long_text = pattern(b"e42", 760)
+    identity_handshake(42, [long_text])
+    s.message(42, TRANSCRIPT, 0, bytes(5))
+    s.verdict(42, 6, 0, 0, 0)
+
+    s.write(path, "core error cases: protocol, aborts with work in flight, failed checks, padding boundaries")
+
+
+def stress(path):
+    s = Stream()
+    identity = pattern(b"stress identity", 8)
+    secret = pattern(b"stress secret", 32)
+    s.install(identity, secret)
+    texts = [pattern(b"stress %d" % ctx, 1000) for ctx in range(128)]
+    # Every context is left holding a partial block after the first round.
+    for ctx in range(128):
+        s.message(ctx, TRANSCRIPT, 1, texts[ctx][:500])
+    for ctx in range(128):
+        s.message(ctx, TRANSCRIPT, 0, texts[ctx][500:])
+    for ctx in range(128):
+        s.message(ctx, IDENTITY, 0, identity)
+        s.message(ctx, BINDER, 0, binder_for(secret, texts[ctx]))
+        s.verdict(ctx, 0, 2, 1000, identity[7] & 1)
+    s.write(path, "core pool stress: 128 contexts each holding a partial block, verdicts back-pressured")
+
+
 if __name__ == "__main__":
     out = Path(sys.argv[1] if len(sys.argv) > 1 else "tests/cases")
     print("core smoke cases: writing", out / "core_smoke_basic.hex")
@@ -224,3 +356,7 @@ if __name__ == "__main__":
     throughput(out / "core_smoke_throughput.hex", 32)
     print("core smoke cases: writing", out / "core_smoke_sustained.hex")
     throughput(out / "core_smoke_sustained.hex", 128)
+    print("core smoke cases: writing", out / "core_smoke_errors.hex")
+    errors(out / "core_smoke_errors.hex")
+    print("core smoke cases: writing", out / "core_smoke_stress.hex")
+    stress(out / "core_smoke_stress.hex")

@@ -79,9 +79,16 @@ module ste_core_tb;
     end
   end
 
+  // Hold verdicts back at random in the stress case
+  bit random_ready = 1'b0;
+
+  always @(negedge clk) begin
+    if (random_ready) vd_ready = ($urandom % 4) == 0;
+  end
+
   // Watchdog
   initial begin
-    #(64'd2 * HALF_PERIOD * 400000);
+    #(64'd2 * HALF_PERIOD * 1500000);
     $error("core smoke: watchdog");
     $finish;
   end
@@ -191,7 +198,7 @@ module ste_core_tb;
     end
     $display("case %s: all sent at cycle %0d, waiting for %0d verdicts", name, cycle, expected.size());
     waited = 0;
-    while (seen_data.size() - base < expected.size() && waited < 100000) begin
+    while (seen_data.size() - base < expected.size() && waited < 400000) begin
       @(negedge clk);
       waited++;
     end
@@ -200,21 +207,22 @@ module ste_core_tb;
       $display("error: %s gave %0d verdicts, expected %0d", name, seen_data.size() - base, expected.size());
       errors++;
     end
-    foreach (expected[i]) begin
-      int found;
-      found = 0;
-      for (int j = base; j < seen_data.size(); j++) begin
-        if (seen_data[j][6:0] == expected[i][6:0]) begin
-          found++;
-          if (seen_data[j] != expected[i]) begin
-            $display("error: ctx %0d verdict %016x, expected %016x", expected[i][6:0], seen_data[j], expected[i]);
+    // Verdicts of one context must come in the expected order
+    for (int ctx = 0; ctx < 128; ctx++) begin
+      logic [63:0] want [$];
+      logic [63:0] got [$];
+      foreach (expected[i]) if (expected[i][6:0] == 7'(ctx)) want.push_back(expected[i]);
+      for (int j = base; j < seen_data.size(); j++) if (seen_data[j][6:0] == 7'(ctx)) got.push_back(seen_data[j]);
+      if (got.size() != want.size()) begin
+        $display("error: ctx %0d has %0d verdicts, expected %0d", ctx, got.size(), want.size());
+        errors++;
+      end else begin
+        foreach (want[i]) begin
+          if (got[i] != want[i]) begin
+            $display("error: ctx %0d verdict %0d is %016x, expected %016x", ctx, i, got[i], want[i]);
             errors++;
           end
         end
-      end
-      if (found != 1) begin
-        $display("error: ctx %0d has %0d verdicts", expected[i][6:0], found);
-        errors++;
       end
     end
     // Time the middle three quarters of the decisions, leaving out the start and the drain
@@ -237,6 +245,11 @@ module ste_core_tb;
     while (!core_ready) @(negedge clk);
     $display("core smoke: core ready at cycle %0d", cycle);
     run_case("tests/cases/core_smoke_basic.hex", per_decision);
+    run_case("tests/cases/core_smoke_errors.hex", per_decision);
+    random_ready = 1'b1;
+    run_case("tests/cases/core_smoke_stress.hex", per_decision);
+    random_ready = 1'b0;
+    vd_ready = 1'b1;
     start_cycle = cycle;
     run_case("tests/cases/core_smoke_throughput.hex", per_decision);
     $display("core throughput: 32 handshakes, %0d cycles per decision between verdicts 4 and 28",
