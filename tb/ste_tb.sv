@@ -100,18 +100,18 @@ module ste_tb;
 
   // Run settings
   string test_name;
-  int seed;
-  real clk_period;
-  real ring_period;
-  real ring_phase;
+  int seed = 0;
+  real clk_period = 0.0;
+  real ring_period = 0.0;
+  real ring_phase = 0.0;
 
   // Failures end the run after a few, so the log stays readable
-  int errors;
-  logic finishing;
-  logic stop_requested;
-  int unsigned cycle;
-  int unsigned ring_cycle;
-  int op_line;
+  int errors = 0;
+  logic finishing = '0;
+  logic stop_requested = '0;
+  int unsigned cycle = 0;
+  int unsigned ring_cycle = 0;
+  int op_line = 0;
 
   function automatic void fail(string text);
     if (finishing) return;
@@ -124,7 +124,7 @@ module ste_tb;
   endfunction
 
   // Random numbers from the run's seed, the same in every simulator
-  logic [63:0] random_state;
+  logic [63:0] random_state = '0;
 
   function automatic logic [31:0] random32();
     random_state ^= random_state << 13;
@@ -182,8 +182,8 @@ module ste_tb;
     end
   end
 
-  real clk_rise_time;
-  real ring_rise_time;
+  real clk_rise_time = 0.0;
+  real ring_rise_time = 0.0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -209,14 +209,19 @@ module ste_tb;
   endtask
 
   // Reset edge counters
-  int core_fall_edges;
-  int core_rise_edges;
-  int ring_fall_edges;
-  int ring_rise_edges;
-  logic core_walk_pending;
-  logic core_ready_seen;
-  int core_resets;
-  int ring_resets;
+  int core_fall_edges = 0;
+  int core_rise_edges = 0;
+  int ring_fall_edges = 0;
+  int ring_rise_edges = 0;
+  logic core_walk_pending = '0;
+  logic core_ready_seen = '0;
+  logic first_access_armed = '0;
+  logic first_beat_due = '0;
+  logic first_install_due = '0;
+  logic first_flit_due = '0;
+  int unsigned walk_end_cycle = 0;
+  int core_resets = 0;
+  int ring_resets = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -239,10 +244,10 @@ module ste_tb;
   end
 
   // Record bus: random data every cycle, compared two cycles later
-  logic [535:0] record_sent_1;
-  logic [535:0] record_sent_2;
-  int record_checked;
-  int record_driven;
+  logic [535:0] record_sent_1 = '0;
+  logic [535:0] record_sent_2 = '0;
+  int record_checked = 0;
+  int record_driven = 0;
 
   always @(negedge clk) begin
     logic [535:0] next_word;
@@ -262,7 +267,7 @@ module ste_tb;
   end
 
   // Outputs must hold between clock edges when inputs change
-  logic [602:0] core_outputs_before;
+  logic [602:0] core_outputs_before = '0;
 
   always @(negedge clk) begin
     core_outputs_before = {ch_ready, ins_ready, vd_valid, vd_data, rec_out_side, rec_out_data};
@@ -294,6 +299,10 @@ module ste_tb;
         end
         core_walk_pending = 1'b0;
         core_ready_seen = 1'b1;
+        walk_end_cycle = cycle;
+        first_beat_due = first_access_armed;
+        first_install_due = first_access_armed;
+        first_access_armed = 1'b0;
         $display("progress: core ready %0d cycles after rst_n rose (cycle %0d)", core_rise_edges,
                  cycle);
       end
@@ -311,17 +320,17 @@ module ste_tb;
   } expect_t;
 
   expect_t expected_queue [128][$];
-  int expected_pending;
-  int verdicts_seen;
-  int verdict_count;
-  int accept_count;
+  int expected_pending = 0;
+  int verdicts_seen = 0;
+  int verdict_count = 0;
+  int accept_count = 0;
   int code_count [16];
-  int lost_to_reset;
-  int alternatives_seen;
-  int alternatives_taken;
-  int unfixed_differences;
-  logic measuring;
-  int measure_skip;
+  int lost_to_reset = 0;
+  int alternatives_seen = 0;
+  int alternatives_taken = 0;
+  int unfixed_differences = 0;
+  logic measuring = '0;
+  int measure_skip = 0;
   int unsigned decision_cycles [$];
 
   function automatic string verdict_text(logic [63:0] word);
@@ -374,15 +383,15 @@ module ste_tb;
   endfunction
 
   // Verdict port
-  int vd_low_percent;
-  int vd_hold_left;
-  int held_cycles;
-  int held_stream_stops;
-  int verdict_burst;
-  int verdict_burst_longest;
+  int vd_low_percent = 0;
+  int vd_hold_left = 0;
+  int held_cycles = 0;
+  int held_stream_stops = 0;
+  int verdict_burst = 0;
+  int verdict_burst_longest = 0;
 
   // Judge no verdict before the power-up reset has acted
-  logic reset_has_acted;
+  logic reset_has_acted = '0;
 
   always @(negedge clk) begin
     if (!rst_n && core_fall_edges >= 3) reset_has_acted = 1'b1;
@@ -441,22 +450,22 @@ module ste_tb;
 
   beat_t beat_queue [$];
   logic [319:0] install_queue [$];
-  logic [319:0] paired_install;
-  logic paired_install_valid;
-  int ch_gap_percent;
-  int ins_gap_percent;
-  logic ch_presenting;
-  logic ins_presenting;
-  beat_t beat_now;
-  int pair_phase;
-  int unsigned last_ch_transfer;
-  int unsigned last_ins_transfer;
-  int unsigned time_start_cycle;
-  int beats_sent;
-  int installs_sent;
+  logic [319:0] paired_install = '0;
+  logic paired_install_valid = '0;
+  int ch_gap_percent = 0;
+  int ins_gap_percent = 0;
+  logic ch_presenting = '0;
+  logic ins_presenting = '0;
+  beat_t beat_now = '0;
+  int pair_phase = 0;
+  int unsigned last_ch_transfer = 0;
+  int unsigned last_ins_transfer = 0;
+  int unsigned time_start_cycle = 0;
+  int beats_sent = 0;
+  int installs_sent = 0;
   int pairs_tight [4];
   int pairs_total [4];
-  int unsigned progress_cycle;
+  int unsigned progress_cycle = 0;
 
   function automatic logic [127:0] beat_data(beat_t beat);
     logic [127:0] value;
@@ -471,7 +480,7 @@ module ste_tb;
     return value;
   endfunction
 
-  logic ch_on_bus;
+  logic ch_on_bus = '0;
 
   task automatic put_beat();
     logic [31:0] noise;
@@ -515,6 +524,15 @@ module ste_tb;
     when = cycle + 1;
     beats_sent++;
     progress_cycle = cycle;
+    if (first_beat_due) begin
+      first_beat_due = 1'b0;
+      if (when != walk_end_cycle + 1) begin
+        fail($sformatf("the beat waiting through the reset was taken %0d cycles after rst_n rose, not in the first allowed cycle (%0d)",
+                       when - walk_end_cycle + WALK_CYCLES, WALK_CYCLES + 1));
+      end else begin
+        $display("progress: first beat taken %0d cycles after rst_n rose", WALK_CYCLES + 1);
+      end
+    end
     if (beat.last && beat.time_start) time_start_cycle = when;
     if (beat.head && beat.time_check && when - time_start_cycle > FOLLOW_WINDOW) begin
       fail($sformatf("timing precondition (case line %0d): the message after the BINDER reached the block %0d cycles after the ticket or identity, more than %0d, so its verdict is not fixed",
@@ -526,6 +544,15 @@ module ste_tb;
   task automatic note_ins_transfer();
     installs_sent++;
     progress_cycle = cycle;
+    if (first_install_due) begin
+      first_install_due = 1'b0;
+      if (cycle + 1 != walk_end_cycle + 1) begin
+        fail($sformatf("the install waiting through the reset was taken %0d cycles after rst_n rose, not in the first allowed cycle (%0d)",
+                       cycle + 1 - walk_end_cycle + WALK_CYCLES, WALK_CYCLES + 1));
+      end else begin
+        $display("progress: first install taken %0d cycles after rst_n rose", WALK_CYCLES + 1);
+      end
+    end
     last_ins_transfer = cycle + 1;
   endtask
 
@@ -653,27 +680,27 @@ module ste_tb;
   typedef enum int {RING_IDLE, RING_SEND, RING_WAIT, RING_RESET} ring_state_t;
 
   ring_request_t ring_queue [$];
-  ring_request_t ring_now;
-  ring_state_t ring_state;
-  int ring_index;
-  int ring_gap;
-  int ring_gap_max;
+  ring_request_t ring_now = '0;
+  ring_state_t ring_state = RING_RESET;
+  int ring_index = 0;
+  int ring_gap = 0;
+  int ring_gap_max = 0;
   logic [15:0] ring_flits [3];
   int unsigned ring_sent_stamp [3];
   logic [15:0] ring_got [3];
   int unsigned ring_got_stamp [3];
-  int ring_got_count;
-  logic [7:0] ring_tag;
-  int ring_issued;
-  int ring_done;
-  int ring_started_id;
-  logic [15:0] ring_last_data;
-  logic [1:0] ring_last_status;
-  logic ring_last_dropped;
-  int ring_last_length;
-  logic ring_quiet;
-  int ring_accesses;
-  int ring_dropped;
+  int ring_got_count = 0;
+  logic [7:0] ring_tag = '0;
+  int ring_issued = 0;
+  int ring_done = 0;
+  int ring_started_id = 0;
+  logic [15:0] ring_last_data = '0;
+  logic [1:0] ring_last_status = '0;
+  logic ring_last_dropped = '0;
+  int ring_last_length = 0;
+  logic ring_quiet = '0;
+  int ring_accesses = 0;
+  int ring_dropped = 0;
 
   function automatic void ring_push(ring_request_t request);
     request.id = ring_issued;
@@ -767,6 +794,12 @@ module ste_tb;
       if (ring_rst_n && ring_rise_edges >= 2) begin
         ring_state = RING_IDLE;
         ring_gap = 0;
+        if (first_flit_due && ring_queue.size() == 0) begin
+          fail("bench: no ring access queued for the first allowed cycle after the ring reset");
+        end else if (first_flit_due) begin
+          $display("progress: first flit sent for the third ring_clk edge after ring_rst_n rose");
+        end
+        first_flit_due = 1'b0;
       end
       got_valid = 1'b0;
     end
@@ -877,7 +910,7 @@ module ste_tb;
 
   // Case file
   logic [127:0] words [MAX_WORDS];
-  int capability_engines;
+  int capability_engines = 0;
 
   function automatic logic [7:0] op_of(logic [127:0] word);
     return word[127:120];
@@ -909,7 +942,7 @@ module ste_tb;
   endtask
 
   // Resets
-  task automatic do_reset(int kind, real length_ns, logic probe);
+  task automatic do_reset(int kind, real length_ns, logic probe, logic early = 1'b0);
     real start;
     if ((kind & 1) && (beat_queue.size() > 0 || install_queue.size() > 0 || ch_presenting)) begin
       fail("bench: stream traffic queued at a core reset");
@@ -957,8 +990,12 @@ module ste_tb;
     if (kind & 1) begin
       rst_n = 1'b1;
       core_walk_pending = 1'b1;
+      first_access_armed = early;
     end
-    if (kind & 2) ring_rst_n = 1'b1;
+    if (kind & 2) begin
+      ring_rst_n = 1'b1;
+      first_flit_due = early;
+    end
     $display("progress: %s reset of %0.3f ns released at cycle %0d",
              kind == 1 ? "core" : kind == 2 ? "ring" : "core and ring", $realtime - start, cycle);
   endtask
@@ -1151,7 +1188,7 @@ module ste_tb;
         #(0.001);
       end
       #(0.006);
-      do_reset(2, MIN_RESET_NS, 1'b0);
+      do_reset(2, MIN_RESET_NS, 1'b0, 1'b1);
       verify = '0;
       verify.address = address;
       verify.line = index + 2;
@@ -1227,7 +1264,7 @@ module ste_tb;
             @(negedge clk);
             #(0.007);
           end
-          do_reset(kind, length_ns, header[113]);
+          do_reset(kind, length_ns, header[113], header[112]);
           if (!header[112]) begin
             if (kind & 1) begin
               while (!core_ready_seen) @(negedge clk);
@@ -1372,6 +1409,21 @@ module ste_tb;
     finishing = 1'b0;
     stop_requested = 1'b0;
     reset_has_acted = 1'b0;
+    for (int i = 0; i < 16; i++) code_count[i] = 0;
+    for (int i = 0; i < 4; i++) begin
+      pairs_tight[i] = 0;
+      pairs_total[i] = 0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      ring_flits[i] = '0;
+      ring_sent_stamp[i] = 0;
+      ring_got[i] = '0;
+      ring_got_stamp[i] = 0;
+    end
+    first_access_armed = 1'b0;
+    first_beat_due = 1'b0;
+    first_install_due = 1'b0;
+    first_flit_due = 1'b0;
     capability_engines = 0;
     #(MIN_RESET_NS + 0.3);
     step_off_edges();
