@@ -350,45 +350,49 @@ module ste_scheduler #(
   end
 
   // ---------------------------------------------------------------------------
-  // Job issue: one job prepared at a time, handed to an idle engine if there is one
+  // Job issue: one job at a time. A key is read only while some engine can take a job, and the job is
+  // offered in the cycle the key leaves its SRAM, so no engine can fill up in between.
 
   typedef enum logic [3:0] {
     ISSUE_IDLE,
+    ISSUE_LANE,
     ISSUE_PICK,
     ISSUE_MIDSTATE,
     ISSUE_MIDSTATE_DATA,
     ISSUE_DETAIL,
     ISSUE_DETAIL_WAIT,
+    ISSUE_EARLY,
     ISSUE_KEY,
-    ISSUE_KEY_DATA,
-    ISSUE_OFFER
+    ISSUE_KEY_DATA
   } issue_state_t;
 
   issue_state_t issue_state;
   logic [6:0]   issue_slot;
+  logic [2:0]   hmac_kind;
+  logic [1:0]   hmac_gen;
+  logic [6:0]   hmac_key_slot;
   logic         issue_mid_req;
   logic         issue_mid_grant;
   logic         issue_pool_req;
   logic         issue_pool_grant;
+  logic         engine_free;
+  logic         offering;
   logic [ENGINES-1:0] idle_engines;
   logic [ENGINES-1:0] target;
   logic         offered;
   logic         owed_up;
-  logic [2:0]   detail_kind;
 
-  // The job of step n of the key schedule is kind n + 1
-  assign detail_kind = 3'(det_rsp_step) + 3'd1;
-
+  assign engine_free = |job_ready;
   assign pick_op = issue_state == ISSUE_PICK;
   assign pick_ctx = candidate_ctx;
-  assign issue_mid_req = issue_state == ISSUE_MIDSTATE;
-  assign issue_pool_req = issue_state == ISSUE_KEY;
+  assign issue_mid_req = issue_state == ISSUE_MIDSTATE && engine_free;
+  assign issue_pool_req = issue_state == ISSUE_KEY && engine_free;
   assign det_valid = issue_state == ISSUE_DETAIL;
   assign det_ctx = candidate_ctx;
-  assign hj_ready = issue_state == ISSUE_IDLE;
+  assign hj_ready = issue_state == ISSUE_LANE && offered;
 
-  assign candidate_done = (issue_state == ISSUE_MIDSTATE_DATA)
-                       || (issue_state == ISSUE_DETAIL_WAIT && det_rsp_valid);
+  assign candidate_done = (offered && issue_state != ISSUE_LANE)
+                       || (issue_state == ISSUE_DETAIL_WAIT && det_rsp_valid && det_rsp_cancel);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -397,7 +401,7 @@ module ste_scheduler #(
       case (issue_state)
         ISSUE_IDLE: begin
           if (hj_valid) begin
-            issue_state <= ISSUE_OFFER;
+            issue_state <= ISSUE_LANE;
           end else if (candidate_valid) begin
             issue_state <= candidate_hmac ? ISSUE_DETAIL : ISSUE_PICK;
           end
@@ -412,9 +416,6 @@ module ste_scheduler #(
             issue_state <= ISSUE_MIDSTATE_DATA;
           end
         end
-        ISSUE_MIDSTATE_DATA: begin
-          issue_state <= ISSUE_OFFER;
-        end
         ISSUE_DETAIL: begin
           if (det_ready) begin
             issue_state <= ISSUE_DETAIL_WAIT;
@@ -425,7 +426,7 @@ module ste_scheduler #(
             if (det_rsp_cancel) begin
               issue_state <= ISSUE_IDLE;
             end else if (det_rsp_step == 2'd0) begin
-              issue_state <= ISSUE_OFFER;
+              issue_state <= ISSUE_EARLY;
             end else begin
               issue_state <= ISSUE_KEY;
             end
@@ -436,9 +437,6 @@ module ste_scheduler #(
             issue_state <= ISSUE_KEY_DATA;
           end
         end
-        ISSUE_KEY_DATA: begin
-          issue_state <= ISSUE_OFFER;
-        end
         default: begin
           if (offered) begin
             issue_state <= ISSUE_IDLE;
@@ -448,41 +446,40 @@ module ste_scheduler #(
     end
   end
 
-  // Fill the job register
   always_ff @(posedge clk) begin
+    if (issue_state == ISSUE_PICK) begin
+      issue_slot <= head[candidate_ctx];
+    end
+    if (issue_state == ISSUE_DETAIL_WAIT) begin
+      hmac_kind <= 3'(det_rsp_step) + 3'd1;
+      hmac_gen <= det_rsp_gen;
+      hmac_key_slot <= det_rsp_key_slot;
+    end
+  end
+
+  // Job bus
+  always_comb begin
+    job_hmac = 1'b1;
+    job_zero_key = 1'b0;
+    job_key = '0;
+    job_blocks = 2'd1;
+    job_tag = {hmac_kind, candidate_ctx, hmac_gen, hmac_key_slot};
     case (issue_state)
-      ISSUE_IDLE: begin
-        if (hj_valid) begin
-          job_hmac <= 1'b1;
-          job_zero_key <= 1'b0;
-          job_key <= hj_key;
-          job_blocks <= hj_blocks;
-          job_tag <= {KIND_TICKET, 16'(hj_buf)};
-        end
-      end
-      ISSUE_PICK: begin
-        issue_slot <= head[candidate_ctx];
+      ISSUE_LANE: begin
+        job_key = hj_key;
+        job_blocks = hj_blocks;
+        job_tag = {KIND_TICKET, 16'(hj_buf)};
       end
       ISSUE_MIDSTATE_DATA: begin
-        job_hmac <= 1'b0;
-        job_zero_key <= 1'b0;
-        job_key <= mid_rdata;
-        job_blocks <= 2'd1;
-        job_tag <= {KIND_TRANSCRIPT, candidate_ctx, 2'd0, issue_slot};
+        job_hmac = 1'b0;
+        job_key = mid_rdata;
+        job_tag = {KIND_TRANSCRIPT, candidate_ctx, 2'd0, issue_slot};
       end
-      ISSUE_DETAIL_WAIT: begin
-        if (det_rsp_valid) begin
-          job_hmac <= 1'b1;
-          job_zero_key <= det_rsp_step == 2'd0;
-          job_key <= '0;
-          job_blocks <= 2'd1;
-          job_tag <= {detail_kind, candidate_ctx, det_rsp_gen, det_rsp_key_slot};
-        end
-      end
-      ISSUE_KEY_DATA: begin
-        job_key <= pool_rdata_low;
+      ISSUE_EARLY: begin
+        job_zero_key = 1'b1;
       end
       default: begin
+        job_key = pool_rdata_low;
       end
     endcase
   end
@@ -506,9 +503,17 @@ module ste_scheduler #(
     end
   end
 
-  assign job_valid = issue_state == ISSUE_OFFER ? target : '0;
+  assign offering = issue_state == ISSUE_LANE || issue_state == ISSUE_MIDSTATE_DATA
+                 || issue_state == ISSUE_EARLY || issue_state == ISSUE_KEY_DATA;
+  assign job_valid = offering ? target : '0;
   assign offered = |(job_valid & job_ready);
-  assign owed_up = offered && tag_kind(job_tag) != KIND_TICKET;
+  assign owed_up = offered && issue_state != ISSUE_LANE;
+
+  always_ff @(posedge clk) begin
+    if (!rst && (issue_state == ISSUE_MIDSTATE_DATA || issue_state == ISSUE_KEY_DATA)) begin
+      assert (offered) else $error("scheduler: a job read for a free engine found none");
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Block fetch: one request at a time, round robin over the engines
@@ -794,7 +799,7 @@ module ste_scheduler #(
     end else if (fetch_pool_req) begin
       pool_high = fetch_kind == KIND_TRANSCRIPT;
     end else if (issue_pool_req) begin
-      pool_slot = tag_slot(job_tag);
+      pool_slot = hmac_key_slot;
     end
   end
 
