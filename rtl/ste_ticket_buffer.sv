@@ -2,6 +2,7 @@
 module ste_ticket_buffer (
   input  logic           clk,
   input  logic           rst,
+  input  logic           scan_en,
   input  logic           beat_valid,
   input  logic [127:0]   beat_data,
   input  logic [4:0]     beat_bytes,
@@ -12,24 +13,50 @@ module ste_ticket_buffer (
 );
 
   // Every beat but the last carries 16 bytes, so beat k holds bytes 16k to 16k+15.
+  // The last three beats of a well-formed ticket, which hold the MAC, go to rows
+  // 9 to 11 whatever the state length, so the MAC always sits in bytes 146 to
+  // 177. Bytes 144 and 145 then hold the last two bytes of the MAC input, and
+  // the rows between that and the end of the state are not written.
   localparam int BYTES = 178;
   localparam int ROWS = 12;
+  localparam logic [4:0] ROW_MAC = 5'd9;
 
   logic [0:BYTES-1][7:0] bytes;
+  logic [ROWS-1:0]       row_clk;
   logic [3:0]            beat_index;
+  logic [4:0]            row_index;
   logic [8:0]            length;
   logic [15:0]           state_length;
 
-  // Store the beat in its row
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < ROWS; row++) begin
-      if (beat_valid && beat_index == row[3:0]) begin
-        for (int column = 0; column < 16; column++) begin
-          if (16 * row + column < BYTES) begin
-            bytes[16 * row + column] <= beat_data[127 - 8 * column -: 8];
-          end
+  // Store the beat in its row, each row behind its own clock gate
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    ste_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (beat_valid && row_index == 5'(row)),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .clk_out     (row_clk[row])
+    );
+
+    for (genvar column = 0; column < 16; column++) begin : g_byte
+      if (16 * row + column < BYTES) begin : g_stored
+        logic [7:0] stored;
+
+        always_ff @(posedge row_clk[row]) begin
+          stored <= beat_data[127 - 8 * column -: 8];
         end
+
+        assign bytes[16 * row + column] = stored;
       end
+    end
+  end
+
+  // Place the beat, once bytes 32 and 33 have given the state length
+  always_comb begin
+    if (beat_index < 4'd3 || beat_index < {1'b0, state_blocks} + 4'd2) begin
+      row_index = {1'b0, beat_index};
+    end else begin
+      row_index = {1'b0, beat_index} + ROW_MAC - 5'd2 - {2'b00, state_blocks};
     end
   end
 

@@ -90,20 +90,28 @@ module ste_ticket_lane #(
 
   logic          lane_busy;
   logic          lane_buf;
+  logic [2:0]    lane_slice;
+  logic [63:0]   lane_slice_data;
   logic          plain_valid;
-  logic          plain_index;
-  logic [127:0]  plain;
+  logic [1:0]    plain_index;
+  logic [63:0]   plain;
+  logic [1:0][3:0] psk_clk;
+  logic          job_clk;
 
   logic          mac_ok;
   logic [255:0]  mac_expected;
 
   logic          out_buf;
 
+  logic          fetch_buf;
+  logic [1:0]    fetch_index;
+
   // Ticket buffers
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     ste_ticket_buffer u_buffer (
       .clk          (clk),
       .rst          (rst),
+      .scan_en      (scan_en),
       .beat_valid   (beat_valid[b]),
       .beat_data    (tk_data),
       .beat_bytes   (tk_bytes),
@@ -211,12 +219,18 @@ module ste_ticket_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_active) begin
-      hj_key <= sram_b_rdata;
-      hj_buf <= read_buffer;
-      hj_blocks <= state_blocks[read_buffer] > 3'd5 ? 2'd3 : 2'd2;
-    end
+  ste_clock_gate u_job_gate (
+    .clk_in      (clk),
+    .enable      (read_active),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .clk_out     (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    hj_key <= sram_b_rdata;
+    hj_buf <= read_buffer;
+    hj_blocks <= state_blocks[read_buffer] > 3'd5 ? 2'd3 : 2'd2;
   end
 
   // AES lane, started with the slot's last round key
@@ -231,39 +245,61 @@ module ste_ticket_lane #(
   ste_aes_inv_lane u_aes (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .key_load    (read_active),
     .key_in      (sram_a_rdata[127:0]),
     .start       (key_match),
-    .chain       (contents[lane_buf][1295 -: 128]),
-    .cipher0     (contents[lane_buf][1151 -: 128]),
-    .cipher1     (contents[lane_buf][1023 -: 128]),
+    .slice       (lane_slice),
+    .slice_data  (lane_slice_data),
     .plain_valid (plain_valid),
     .plain_index (plain_index),
     .plain       (plain),
     .busy        (lane_busy)
   );
 
-  always_ff @(posedge clk) begin
-    if (plain_valid) begin
-      if (plain_index) begin
-        psk[lane_buf][127:0] <= plain;
-      end else begin
-        psk[lane_buf][255:128] <= plain;
+  // Select slices of IV and state, from byte 16 (IV) and byte 34 (state) in steps of 8.
+  // Bytes 64 and 65 of a 32-byte state were stored at 144 and 145.
+  always_comb begin
+    case (lane_slice)
+      3'd0: lane_slice_data = contents[lane_buf][1423 - 8 * 16 -: 64];
+      3'd1: lane_slice_data = contents[lane_buf][1423 - 8 * 24 -: 64];
+      3'd2: lane_slice_data = contents[lane_buf][1423 - 8 * 34 -: 64];
+      3'd3: lane_slice_data = contents[lane_buf][1423 - 8 * 42 -: 64];
+      3'd4: lane_slice_data = contents[lane_buf][1423 - 8 * 50 -: 64];
+      default: begin
+        lane_slice_data[63:16] = contents[lane_buf][1423 - 8 * 58 -: 48];
+        if (state_blocks[lane_buf] == 3'd2) begin
+          lane_slice_data[15:0] = contents[lane_buf][1423 - 8 * 144 -: 16];
+        end else begin
+          lane_slice_data[15:0] = contents[lane_buf][1423 - 8 * 64 -: 16];
+        end
       end
+    endcase
+  end
+
+  // Keep the PSK a quarter at a time, each quarter behind its own clock gate
+  for (genvar b = 0; b < 2; b++) begin : g_psk
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      logic [63:0] quarter;
+
+      ste_clock_gate u_gate (
+        .clk_in      (clk),
+        .enable      (plain_valid && plain_index == 2'(q) && lane_buf == 1'(b)),
+        .reset       (rst),
+        .test_enable (scan_en),
+        .clk_out     (psk_clk[b][q])
+      );
+
+      always_ff @(posedge psk_clk[b][q]) begin
+        quarter <= plain;
+      end
+
+      assign psk[b][255 - 64 * q -: 64] = quarter;
     end
   end
 
-  // MAC check, the MAC follows the encrypted state
-  always_comb begin
-    case (state_blocks[hr_buf])
-      3'd2: mac_expected = contents[hr_buf][895 -: 256];
-      3'd3: mac_expected = contents[hr_buf][767 -: 256];
-      3'd4: mac_expected = contents[hr_buf][639 -: 256];
-      3'd5: mac_expected = contents[hr_buf][511 -: 256];
-      3'd6: mac_expected = contents[hr_buf][383 -: 256];
-      default: mac_expected = contents[hr_buf][255 -: 256];
-    endcase
-  end
+  // MAC check, against the last 32 bytes of the buffer
+  assign mac_expected = contents[hr_buf][255:0];
 
   assign mac_ok = hr_mac == mac_expected;
 
@@ -303,7 +339,7 @@ module ste_ticket_lane #(
             if (hr_valid && hr_buf == b[0]) begin
               mac_pending[b] <= 1'b0;
             end
-            if (plain_valid && plain_index && lane_buf == b[0]) begin
+            if (plain_valid && plain_index == 2'd3 && lane_buf == b[0]) begin
               aes_pending[b] <= 1'b0;
             end
             if (!mac_pending[b] && !aes_pending[b]) begin
@@ -359,39 +395,50 @@ module ste_ticket_lane #(
   assign to_slot = code[out_buf] == CODE_FORMAT ? 6'd0 : slot[out_buf];
   assign to_psk = psk[out_buf];
 
-  // Block fetch, SHA-256 padding with the key block counted in the length
+  // Block fetch, SHA-256 padding with the key block counted in the length. The
+  // block is built from the buffer in the cycle after the request, and the last
+  // two bytes of the MAC input come from bytes 144 and 145.
   always_ff @(posedge clk) begin
     if (hb_req) begin
-      for (int j = 0; j < 64; j++) begin
-        logic [7:0] position;
-        logic [7:0] message_length;
-        logic [7:0] source;
-        logic [10:0] bit_length;
-        logic       last_block;
-        position = {hb_index, 6'(j)};
-        message_length = 8'd34 + {1'b0, state_blocks[hb_buf], 4'b0000};
-        bit_length = {message_length + 8'd64, 3'b000};
-        last_block = hb_index == (state_blocks[hb_buf] > 3'd5 ? 2'd2 : 2'd1);
-        if (hb_index == 2'd0) begin
-          source = ticket[hb_buf][j];
-        end else if (hb_index == 2'd1) begin
-          source = ticket[hb_buf][64 + j];
-        end else if (128 + j < BYTES) begin
-          source = ticket[hb_buf][(128 + j) % BYTES];
-        end else begin
-          source = 8'h00;
-        end
-        if (position < message_length) begin
-          hb_data[511 - 8 * j -: 8] <= source;
-        end else if (position == message_length) begin
-          hb_data[511 - 8 * j -: 8] <= 8'h80;
-        end else if (last_block && j == 62) begin
-          hb_data[511 - 8 * j -: 8] <= {5'b00000, bit_length[10:8]};
-        end else if (last_block && j == 63) begin
-          hb_data[511 - 8 * j -: 8] <= bit_length[7:0];
-        end else begin
-          hb_data[511 - 8 * j -: 8] <= 8'h00;
-        end
+      fetch_buf <= hb_buf;
+      fetch_index <= hb_index;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 64; j++) begin
+      logic [7:0] position;
+      logic [7:0] message_length;
+      logic [7:0] source;
+      logic [10:0] bit_length;
+      logic       last_block;
+      logic [3:0] row;
+      position = {fetch_index, 6'(j)};
+      row = {fetch_index, 2'(j / 16)};
+      message_length = 8'd34 + {1'b0, state_blocks[fetch_buf], 4'b0000};
+      bit_length = {message_length + 8'd64, 3'b000};
+      last_block = fetch_index == (state_blocks[fetch_buf] > 3'd5 ? 2'd2 : 2'd1);
+      if (j % 16 < 2 && fetch_index != 2'd0 && row == {1'b0, state_blocks[fetch_buf]} + 4'd2) begin
+        source = ticket[fetch_buf][144 + j % 16];
+      end else if (fetch_index == 2'd0) begin
+        source = ticket[fetch_buf][j];
+      end else if (fetch_index == 2'd1) begin
+        source = ticket[fetch_buf][64 + j];
+      end else if (128 + j < BYTES) begin
+        source = ticket[fetch_buf][(128 + j) % BYTES];
+      end else begin
+        source = 8'h00;
+      end
+      if (position < message_length) begin
+        hb_data[511 - 8 * j -: 8] = source;
+      end else if (position == message_length) begin
+        hb_data[511 - 8 * j -: 8] = 8'h80;
+      end else if (last_block && j == 62) begin
+        hb_data[511 - 8 * j -: 8] = {5'b00000, bit_length[10:8]};
+      end else if (last_block && j == 63) begin
+        hb_data[511 - 8 * j -: 8] = bit_length[7:0];
+      end else begin
+        hb_data[511 - 8 * j -: 8] = 8'h00;
       end
     end
   end

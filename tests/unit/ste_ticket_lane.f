@@ -1,5 +1,7 @@
 rtl/models/fakeram7_64x256.sv
+rtl/models/ICGx2_ASAP7_75t_L.sv
 rtl/ste_sram_64x256.sv
+rtl/ste_clock_gate.sv
 rtl/ste_aes_gf_inv.sv
 rtl/ste_aes_sbox.sv
 rtl/ste_aes_sbox_inv.sv
