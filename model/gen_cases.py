@@ -136,11 +136,17 @@ class Case:
 
     # Stream
     def msg(self, context, kind, data, first=False, hold=False, time_start=False,
-            time_check=False, pair=0, note=""):
+            time_check=False, pair=0, repeat_to=None, note=""):
+        """One message; with repeat_to, data (whole lines) repeats up to that length."""
         data = bytes(data)
         length = len(data)
+        full = data
+        if repeat_to is not None:
+            assert len(data) % 16 == 0
+            length = repeat_to
+            full = (data * (repeat_to // len(data) + 1))[:repeat_to]
         busy_before = self.engine.busy(context)
-        verdicts = self.engine.message(context, kind, first, data)
+        verdicts = self.engine.message(context, kind, first, full)
         flags = (MSG_FIRST if first else 0) | (MSG_HOLD if hold else 0)
         flags |= (MSG_TIME_START if time_start else 0) | (MSG_TIME_CHECK if time_check else 0)
         flags |= pair << 5
@@ -801,6 +807,23 @@ def gen_protocol(case):
             case.msg(ctx, TICKET, ticket)
         case.msg(ctx, BINDER, model.binder_for(psk, transcript))
         case.settle(ctx)
+
+    # The longest transcript beside one a byte longer, interleaved by message
+    case.mark("limit")
+    ctx_long = next_context()
+    ctx_over = next_context()
+    pattern = case.rand_bytes(64)
+    for index in range(64):
+        last = index == 63
+        case.msg(ctx_long, TRANSCRIPT, pattern, first=(index == 0), repeat_to=1023 if last else 1024)
+        case.msg(ctx_over, TRANSCRIPT, pattern, first=(index == 0), repeat_to=1024)
+    ticket, psk = good_ticket()
+    case.msg(ctx_long, TICKET, ticket)
+    case.msg(ctx_long, BINDER, model.binder_for(psk, (pattern * 1024)[:65535]))
+    case.settle(ctx_long)
+    case.msg(ctx_over, TICKET, ticket)
+    case.msg(ctx_over, BINDER, model.binder_for(psk, b""))
+    case.handshake(ctx_over, TICKET, ticket, psk)
 
     # Handshakes back to back on one context
     case.mark("reuse")

@@ -87,15 +87,12 @@ class Verdict:
 
     @property
     def mask(self):
-        # The fields that apply to each code are fixed below. The slot of a
-        # failed key check, the bank of a miss and everything but the code of
-        # PROTOCOL and ABORTED are not fixed by the specification.
-        unfixed = 0
-        if self.code in (TICKET_KEY, TICKET_FORMAT, IDENTITY_MISS):
-            unfixed = FIELD_WHERE
-        elif self.code in (PROTOCOL, ABORTED):
-            unfixed = FIELD_PATH | FIELD_LENGTH | FIELD_WHERE
-        return ALL_BITS & ~unfixed
+        # Every field is compared. Where the specification does not say
+        # whether a field applies, this model reads it as follows: a failed
+        # key check reports the slot that the ticket named, a format failure
+        # and a miss report no slot or way, and PROTOCOL and ABORTED report
+        # only the context and the code.
+        return ALL_BITS
 
     def describe(self):
         text = "ctx %d %s" % (self.context, CODE_NAMES[self.code])

@@ -466,6 +466,7 @@ module ste_tb;
   int pairs_tight [4];
   int pairs_total [4];
   int unsigned progress_cycle = 0;
+  int stream_stalls = 0;
 
   function automatic logic [127:0] beat_data(beat_t beat);
     logic [127:0] value;
@@ -565,6 +566,7 @@ module ste_tb;
     logic pop;
     ready_ch = ch_ready === 1'b1;
     ready_ins = ins_ready === 1'b1;
+    if (ch_valid === 1'b1 && !ready_ch) stream_stalls++;
     take_ch = 1'b0;
     take_ins = 1'b0;
     pop = 1'b0;
@@ -1016,7 +1018,7 @@ module ste_tb;
     if (flags[6:5] != 2'd0) wait_until_installs_idle_but_paired();
     for (int b = 0; b < beats; b++) begin
       beat = '0;
-      beat.data = words[index + 1 + b];
+      beat.data = words[index + 1 + (b % lines)];
       beat.context_number = header[110:104];
       beat.kind = header[97:96];
       beat.first = flags[0];
@@ -1292,8 +1294,8 @@ module ste_tb;
           if (header[31:0] != 32'd0) vd_hold_left = int'(header[31:0]);
         end
         OP_MARK: begin
-          $display("progress: %s at cycle %0d, %0d verdicts checked, %0d outstanding",
-                   $sformatf("%s", header[63:0]), cycle, verdicts_seen, expected_pending);
+          $display("progress: %s at cycle %0d, %0d verdicts checked, %0d outstanding, stream stalled %0d cycles so far",
+                   $sformatf("%s", header[63:0]), cycle, verdicts_seen, expected_pending, stream_stalls);
         end
         OP_CAPABILITY: op_capability();
         OP_MEASURE: begin
