@@ -64,13 +64,13 @@ module ste_core_tb;
   longint cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
-  // Collect verdicts; a transfer is seen in the low phase before its edge
+  // Collect verdicts at the edge of their transfer
   logic [63:0] seen_data [$];
   longint      seen_cycle [$];
   int          errors = 0;
   bit          passed = 0;
 
-  always @(negedge clk) begin
+  always @(posedge clk) begin
     if (vd_valid && vd_ready) begin
       seen_data.push_back(vd_data);
       seen_cycle.push_back(cycle);
