@@ -93,6 +93,7 @@ module sha_engine #(
   // chain value and held digest
   logic [31:0]      chain [8];
   logic [31:0]      held [8];
+  logic [31:0]      held_inverted [8];
   logic [31:0]      hkw;
   logic [31:0]      dhkw;
 
@@ -308,23 +309,45 @@ module sha_engine #(
     end
   end
 
-  // chain value
+  // chain value, clock stopped while it holds
   logic fold;
+  logic chain_clk;
 
   assign fold = in_rounds && round_count >= 6'd61;
 
-  always_ff @(posedge clk) begin
-    if (fold) begin
-      chain <= digest;
-    end else if (go) begin
-      chain <= init;
-    end
+  ste_clock_gate u_chain_gate (
+    .clk_in      (clk),
+    .enable      (fold || go),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .clk_out     (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
+    chain <= fold ? digest : init;
   end
 
   // Hold the outer midstate, then the result, which res_digest shows until the next job overwrites it.
-  always_ff @(posedge clk) begin
-    if (loading && active && (step == STEP_OUTER_KEY || !has_next)) begin
-      held <= digest;
+  // Store it inverted, so the flops' inverted outputs drive res_digest without an inverter per bit.
+  logic held_clk;
+
+  ste_clock_gate u_held_gate (
+    .clk_in      (clk),
+    .enable      (loading && active && (step == STEP_OUTER_KEY || !has_next)),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .clk_out     (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      held_inverted[i] <= ~digest[i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      held[i] = ~held_inverted[i];
     end
   end
 
@@ -401,11 +424,19 @@ module sha_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_valid && job_ready) begin
-      desc_key <= job_key;
-      desc_tag <= job_tag;
-    end
+  logic desc_clk;
+
+  ste_clock_gate u_desc_gate (
+    .clk_in      (clk),
+    .enable      (job_valid && job_ready),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .clk_out     (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    desc_key <= job_key;
+    desc_tag <= job_tag;
   end
 
   // block fetch, one block ahead
@@ -440,10 +471,18 @@ module sha_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (blk_rsp_valid) begin
-      block_buffer <= blk_rsp_data;
-    end
+  logic block_clk;
+
+  ste_clock_gate u_block_gate (
+    .clk_in      (clk),
+    .enable      (blk_rsp_valid),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .clk_out     (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_buffer <= blk_rsp_data;
   end
 
   // result

@@ -8,6 +8,8 @@ module sha_schedule (
 );
 
   logic [31:0] window [16];
+  logic [31:0] window_next [16];
+  logic [31:0] window_stored [16];
   logic [31:0] small_sigma0;
   logic [31:0] small_sigma1;
   logic [31:0] fold_sum;
@@ -39,15 +41,29 @@ module sha_schedule (
   assign next_word = last_sum + last_carry;
 
   // load a block or advance one word
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int i = 0; i < 16; i++) begin
       if (load) begin
-        window[i] <= block[511 - 32 * i -: 32];
+        window_next[i] = block[511 - 32 * i -: 32];
       end else if (i == 15) begin
-        window[i] <= next_word;
+        window_next[i] = next_word;
       end else begin
-        window[i] <= window[i + 1];
+        window_next[i] = window[i + 1];
       end
+    end
+  end
+
+  // Store the odd words inverted. The flops have only an inverted output, so each
+  // word then takes the one behind it without an inverter per bit.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      window_stored[i] <= i % 2 == 1 ? ~window_next[i] : window_next[i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      window[i] = i % 2 == 1 ? ~window_stored[i] : window_stored[i];
     end
   end
 

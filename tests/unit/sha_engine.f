@@ -1,3 +1,5 @@
+rtl/models/ICGx2_ASAP7_75t_L.sv
+rtl/ste_clock_gate.sv
 rtl/sha_csa.sv
 rtl/sha_round_constant.sv
 rtl/sha_round.sv
