@@ -1,0 +1,74 @@
+# Tool steps: synthesis (gatesyn), placement (laypnr in the ORFS flow), early sign-off
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+THREADS ?= 4
+DESIGN_JSON ?= design.json
+STE_BUILD ?= build/ste
+
+SYNTH_DIR = $(STE_BUILD)/synth
+PLACE_DIR = $(STE_BUILD)/place
+ORFS_WORK = $(abspath $(STE_BUILD)/orfs)
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/ste/base
+NETLIST = $(SYNTH_DIR)/ste_top.v
+FUNC_SDC = constraints/ste_func.sdc
+
+# The platform sets DONT_USE_CELLS itself, so the flow takes it on the command
+# line. DFFHQx4 has no scan twin and must stay out of every netlist.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The tree builder spends skew on timing unless bounded; 60 ps leaves room
+# under the 80 ps limit for routing.
+FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 \
+  -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(FLOW_CTS_ARGS)' \
+  -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+FLOW_FILES = flow/config.mk $(wildcard flow/*.tcl) $(wildcard constraints/*.sdc)
+
+.PHONY: synth place early flow-check place-picture place-report
+
+synth: $(NETLIST)
+
+$(NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	@test -n "$(RTL_FILES)" || { echo "synth: no files listed in $(DESIGN_JSON)"; exit 1; }
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@test -s $@ || { echo "synth: no netlist written"; exit 1; }
+	@cat $(SYNTH_DIR)/vt_mix.rpt
+
+place: $(PLACE_DIR)/ste_top.def
+
+# Each placement starts afresh, since the flow is told not to remake the
+# synthesis results and would otherwise keep a stale database.
+$(PLACE_DIR)/ste_top.def: $(NETLIST) $(FLOW_FILES) tools/tools.mk
+	rm -rf $(ORFS_WORK)/results $(ORFS_WORK)/logs $(ORFS_WORK)/reports $(ORFS_WORK)/objects
+	mkdir -p $(ORFS_RESULTS) $(PLACE_DIR)
+	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) $(ORFS_RESULTS)/3_place.odb
+	PLACE_ODB=$(ORFS_RESULTS)/3_place.odb PLACE_OUT=$(abspath $(PLACE_DIR)) \
+	  $(LAYPNR) -exit -no_splash tools/write_place.tcl 2>&1 | tee $(PLACE_DIR)/write.log
+	@test -s $@ || { echo "place: no DEF written"; exit 1; }
+
+early: $(PLACE_DIR)/ste_top.def
+	signoff run signoff/ste.toml --early $(PLACE_DIR)/ste_top.def
+
+flow-check: $(PLACE_DIR)/ste_top.def
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/ste_top.def \
+	  --netlist $(PLACE_DIR)/ste_top.v --config flow/config.mk
+
+place-picture: $(PLACE_DIR)/ste_top.def
+	PICTURE_DEF=$(PLACE_DIR)/ste_top.def PICTURE_PNG=$(PLACE_DIR)/ste_top.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash flow/picture.tcl
+
+place-report: $(PLACE_DIR)/ste_top.def
+	REPORT_ODB=$(ORFS_RESULTS)/3_place.odb REPORT_SDC=$(FUNC_SDC) \
+	  $(LAYPNR) -exit -no_splash flow/report_place.tcl 2>&1 | tee $(PLACE_DIR)/report.log
