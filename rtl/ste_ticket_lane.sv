@@ -99,7 +99,7 @@ module ste_ticket_lane #(
   logic          job_clk;
 
   logic          mac_ok;
-  logic [255:0]  mac_expected;
+  logic [1:0]    mac_match;
 
   logic          out_buf;
 
@@ -298,10 +298,13 @@ module ste_ticket_lane #(
     end
   end
 
-  // MAC check, against the last 32 bytes of the buffer
-  assign mac_expected = contents[hr_buf][255:0];
+  // MAC check against the last 32 bytes of each buffer. Compare both and pick the
+  // result, so that hr_buf, which arrives with hr_mac, drives no 256-bit mux.
+  for (genvar b = 0; b < 2; b++) begin : g_mac
+    assign mac_match[b] = hr_mac == contents[b][255:0];
+  end
 
-  assign mac_ok = hr_mac == mac_expected;
+  assign mac_ok = mac_match[hr_buf];
 
   // Buffer states
   always_ff @(posedge clk) begin
