@@ -1,0 +1,5 @@
+# Protocol models, run outside CI
+
+.PHONY: model
+model:
+	bash model/murphi/run.sh
