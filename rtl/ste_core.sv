@@ -206,8 +206,6 @@ module ste_core #(
   logic [SHA_ENGINES-1:0]              res_valid;
   logic [SHA_ENGINES-1:0][255:0]       res_digest;
   logic [SHA_ENGINES-1:0][TAG_W-1:0]   res_tag;
-  logic                                scheduler_active;
-  logic                                ingest_active;
 
   // ---------------------------------------------------------------------------
   // Units
@@ -281,8 +279,7 @@ module ste_core #(
     .app_ctx          (app_ctx),
     .app_slot         (app_slot),
     .app_prev         (app_prev),
-    .app_last         (app_last),
-    .active           (ingest_active)
+    .app_last         (app_last)
   );
 
   ste_sequencer u_sequencer (
@@ -432,8 +429,7 @@ module ste_core #(
     .mid_wdata        (mid_wdata),
     .mid_rdata        (mid_rdata),
     .free_valid       (sched_free_valid),
-    .free_slot        (sched_free_slot),
-    .active           (scheduler_active)
+    .free_slot        (sched_free_slot)
   );
 
   ste_hctx_store u_store (

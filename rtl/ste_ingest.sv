@@ -86,9 +86,7 @@ module ste_ingest (
   output logic [6:0]    app_ctx,
   output logic [6:0]    app_slot,
   output logic [6:0]    app_prev,
-  output logic          app_last,
-
-  output logic          active
+  output logic          app_last
 );
 
   localparam logic [2:0] REQ_START = 3'd0;
@@ -713,7 +711,5 @@ module ste_ingest (
       endcase
     end
   end
-
-  assign active = state != HEAD || have_beat || install_held;
 
 endmodule

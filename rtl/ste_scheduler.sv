@@ -89,9 +89,7 @@ module ste_scheduler #(
   output logic [255:0]                      mid_wdata,
   input  logic [255:0]                      mid_rdata,
   output logic                              free_valid,
-  output logic [6:0]                        free_slot,
-
-  output logic                              active
+  output logic [6:0]                        free_slot
 );
 
   localparam logic [2:0] KIND_TRANSCRIPT = 3'd0;
@@ -858,8 +856,5 @@ module ste_scheduler #(
       owed <= owed + OWED_W'(owed_up) - OWED_W'(event_pop) - OWED_W'(owed_down_result);
     end
   end
-
-  assign active = issue_state != ISSUE_IDLE || fetch_state != FETCH_IDLE || write_state != WRITE_IDLE
-               || candidate_valid || ev_valid;
 
 endmodule
