@@ -95,7 +95,9 @@ class Case:
         self.expected = 0
         self.handshakes = 0
 
-    # Encoding
+    # Each operation is one 128-bit header word (operation in bits 127:120,
+    # flags 119:112, context 110:104, kind 103:96, field a 95:64, field b
+    # 63:0) followed by its data lines, 16 bytes each with byte 0 in 127:120.
     def _header(self, op, flags=0, context=0, kind=0, a=0, b=0, note=""):
         word = (op << 120) | (flags << 112) | (context << 104) | (kind << 96)
         word |= (a & 0xFFFFFFFF) << 64 | (b & ((1 << 64) - 1))
