@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+# Threshold-voltage mix of the final netlist
+
+import argparse
+import re
+import sys
+from collections import Counter
+
+from layout_files import ParseError, read_verilog
+
+FLAVOURS = {"SL": "slvt", "L": "lvt", "R": "rvt", "SRAM": "sram"}
+
+parser = argparse.ArgumentParser(description="Count the netlist's cells by threshold voltage.")
+parser.add_argument("netlist")
+parser.add_argument("--top", default=None)
+parser.add_argument("--max-slvt-pct", type=float, default=28.0)
+args = parser.parse_args()
+
+# Read the netlist
+print(f"vt_mix: reading {args.netlist}", flush=True)
+try:
+    netlist = read_verilog(args.netlist, args.top)
+except (OSError, ParseError) as error:
+    print(f"vt_mix: {error}")
+    print("FAIL vt_mix: netlist unreadable")
+    sys.exit(1)
+
+# Sort the cells by flavour
+counts = Counter()
+macros = Counter()
+physical = 0
+unknown = Counter()
+for instance in netlist.instances.values():
+    match = re.match(r"(.+)_ASAP7_75t_([A-Z]+)$", instance.cell)
+    if match is None:
+        if instance.cell.startswith("fakeram"):
+            macros[instance.cell] += 1
+        else:
+            unknown[instance.cell] += 1
+        continue
+    if re.match(r"(TAPCELL|FILLER|DECAP)", match.group(1)):
+        physical += 1
+        continue
+    if match.group(2) not in FLAVOURS:
+        unknown[instance.cell] += 1
+        continue
+    counts[FLAVOURS[match.group(2)]] += 1
+
+total = sum(counts.values())
+print(f"vt_mix: {total} standard cells, {physical} fill, tap and decap cells left out, "
+      f"{sum(macros.values())} macros left out")
+for flavour in ("slvt", "lvt", "rvt", "sram"):
+    share = 100.0 * counts[flavour] / total if total else 0.0
+    print(f"FIGURE {flavour}_cells {counts[flavour]}")
+    print(f"FIGURE {flavour}_pct {share:.2f}")
+
+# Judge the SLVT share
+failures = []
+if unknown:
+    listed = ", ".join(f"{cell} ({count})" for cell, count in unknown.most_common(5))
+    failures.append(f"cells of no known flavour: {listed}")
+if total == 0:
+    failures.append("no standard cells found")
+elif 100.0 * counts["slvt"] / total > args.max_slvt_pct:
+    failures.append(f"SLVT is {100.0 * counts['slvt'] / total:.2f}% of cells, over {args.max_slvt_pct}%")
+for failure in failures:
+    print(f"vt_mix: {failure}")
+print("FAIL vt_mix" if failures else "PASS vt_mix")
+sys.exit(1 if failures else 0)
