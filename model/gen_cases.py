@@ -408,6 +408,8 @@ def gen_ticket(case):
     run(case.ticket(key_a, psk, 64)[:20], psk, note="len20")
     run(case.ticket(key_a, psk, 64)[:33], psk, note="len33")
     run(case.ticket(key_a, psk, 64)[:1], psk, note="len1")
+    for extra in (63, 64, 80, 322):
+        run(case.ticket(key_a, psk, 112) + case.rand_bytes(extra), psk, note="long%d" % (178 + extra))
 
     # MAC and key rules
     good = case.ticket(key_a, psk, 64)
@@ -771,13 +773,14 @@ def gen_protocol(case):
     case.msg(ctx, BINDER, case.rand_bytes(32))
 
     # Wrong IDENTITY and BINDER lengths
-    for length in (7, 9, 16, 1, 24):
+    for length in (7, 9, 16, 1, 24, 250):
         case.mark("idlen%d" % length)
         ctx = next_context()
         case.msg(ctx, TRANSCRIPT, case.rand_bytes(90), first=True)
-        case.msg(ctx, IDENTITY, (id_bytes(identity) * 4)[:length])
+        case.msg(ctx, IDENTITY, (id_bytes(identity) * 32)[:length])
         case.msg(ctx, BINDER, case.rand_bytes(32))
-    for length, path in ((31, TICKET), (33, IDENTITY), (16, TICKET), (48, IDENTITY), (1, TICKET)):
+    for length, path in ((31, TICKET), (33, IDENTITY), (16, TICKET), (48, IDENTITY), (1, TICKET),
+                         (200, IDENTITY)):
         case.mark("bnlen%d" % length)
         ctx = next_context()
         transcript = case.rand_bytes(120)
@@ -789,7 +792,7 @@ def gen_protocol(case):
             case.msg(ctx, IDENTITY, id_bytes(identity))
             psk = secret
         good = model.binder_for(psk, transcript)
-        case.msg(ctx, BINDER, (good * 2)[:length])
+        case.msg(ctx, BINDER, (good * 8)[:length])
         case.msg(ctx, BINDER, good)
 
     # Transcripts in many messages, some of one byte
