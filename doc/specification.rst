@@ -1,0 +1,698 @@
+Swellfish-STE specification
+===========================
+
+Swellfish-STE decides, for each resuming ClientHello that a handshake cluster
+hands it, whether the offered pre-shared key is genuine. It authenticates and
+decrypts a session ticket or looks up an opaque identity, derives the binder
+key through the TLS 1.3 key schedule, and accepts only if the binder HMAC over
+the partial-transcript hash equals the binder that the client sent. The block
+also carries the chip's 512-bit record bus through two register stages and
+answers register accesses on a 16-bit ring. The chip carries eight copies, one
+per handshake cluster.
+
+The block is one flat level named ``ste`` with the top module ``ste_top``, on
+ASAP7 at 850 MHz, with about 52,000 placed cells and 19 SRAMs. What you see at
+its ports and registers is specified in the interface specification, and this
+document does not repeat it. It describes how the block is built: units,
+memories, ordering rules, throughput, floorplan, clocking and power.
+
+Function
+--------
+
+Each handshake context (128 of them, named by ``ch_ctx``) runs one handshake
+at a time. The transcript bytes are hashed as they arrive. The TICKET or
+IDENTITY message closes the transcript and starts the key check, which yields
+the resumption PSK. The PSK then goes through the key schedule of RFC 8446,
+section 7.1, to the binder key and the finished key, and the binder is the HMAC
+of the finished key over the transcript hash. All hashing is SHA-256 and runs
+on a shared set of engines.
+
+.. list-table:: SHA-256 compressions of one resumption (workload sizes)
+   :header-rows: 1
+
+   * - step
+     - work
+     - compressions
+   * - transcript
+     - running hash of a 760-byte partial ClientHello
+     - 13
+   * - ticket
+     - HMAC over key name, IV, length and a 64-byte encrypted state, AES-128-CBC decryption of the state
+     - 5
+   * - early secret
+     - HMAC with the all-zero salt, whose inner and outer first blocks are constant midstates
+     - 2
+   * - binder key, finished key
+     - HKDF-Expand-Label ("res binder", Hash("")), then ("finished", "")
+     - 4 + 4
+   * - binder
+     - HMAC of the finished key over the transcript hash
+     - 4
+
+A ticket resumption costs 32 compressions and an identity resumption 27. The
+workload's ticket is 130 bytes. The largest accepted ticket is 178 bytes (a
+112-byte state), which costs 6 compressions and 7 AES blocks.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.176 ns (850.3 MHz)
+     - every unit but the ring slave
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - ring node and its half of the register crossing
+
+The SDC clock names equal the port names. Uncertainty is 35 ps for setup and
+10 ps for hold on both clocks, and cells and nets are derated by 5% early and
+late. Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF.
+
+Two modes are timed. In ``func`` the pin ``scan_en`` is 0. In ``shift`` it is
+1 and both clocks run at 100 MHz, every port then held to 4.0 ns. Capture uses
+the functional constraints. Every flop is a mux-scan flop, so no flop has an
+asynchronous reset. The 16 scan chains on ``clk`` and the one on ``ring_clk``
+are stitched by location after the first global placement, and no chain mixes
+the clocks or ends on the first stage of a synchronizer.
+
+Clock gates are kit ICG cells behind ``ste_clock_gate``, whose test enable is
+``scan_en``. The wrapper ORs its domain's synchronous reset into the enable, so
+a reset reaches every gated flop. Gates stop each SHA-256 engine between jobs,
+the AES lane, the ticket buffers, the request registers of the lookup and the
+context table by groups of contexts. The record-bus stages have neither a gate
+nor a reset.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low at the pins. Each
+passes a two-flop synchronizer (``ste_reset_sync``) in its own domain and then
+acts as a synchronous reset. Because the synchronizer's flops have no reset of
+their own, a domain enters and leaves reset two of its clock edges after the
+pin changes.
+
+You get the minimum length of a reset by counting the edges that must see it.
+For the core these are two synchronizer stages, one edge for the clock gates
+(their latch takes the reset-forced enable during the low phase, so the gated
+flops are reset one edge later) and one edge for the pin's fall, which is not
+aligned to the clock. Every control flop is then cleared at once, so no
+pipeline needs further flushing. SRAM contents are not reset, which is why the
+tag words are cleared by a walk after the reset instead. Four edges are
+4.7 ns at 850 MHz but 40 ns when ``clk`` runs at 100 MHz, as in scan shift, so
+the core's minimum is 40 ns. The ring side needs nothing of this pulse. It
+learns of the core reset from ``core_ready``, which stays low through the reset
+and the walk (at least 256 cycles, 301 ns) and reaches ``ring_clk`` through a
+two-flop synchronizer in three ring edges at most.
+
+.. list-table:: Reset lengths and first transfers
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - derivation
+     - first transfer after release
+   * - ``rst_n``
+     - 40 ns
+     - 2 synchronizer edges, 1 clock-gate latch edge, 1 edge of pin alignment, at the 100 MHz test clock
+     - ``ch_`` and ``ins_`` ports 260 ``clk`` cycles after the release (2 synchronizer edges, the 256-cycle tag walk, the ready registers), one more where the release meets a clock edge
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - 2 synchronizer edges, 1 edge of pin alignment, 1 edge for the reset to act
+     - first flit at the third ``ring_clk`` rising edge after the release
+
+A reset of one domain alone leaves the other running. While the core is in
+reset or walking its tags, ``ch_ready`` and ``ins_ready`` stay low, the ring
+node keeps forwarding flits and core registers answer NOT_READY. A ring reset
+drops the flits in flight, and a core access that it cuts off is finished
+quietly on the core side. The four-phase crossing (``ste_ring_cdc``) performs
+an access only after it has seen the request low, and acknowledges only a
+request that stayed high through the access, so a request withdrawn by either
+reset has no effect on later accesses. The record bus is never reset.
+
+Units
+-----
+
+.. list-table:: Units, modules and sizes (cell counts are estimates)
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - contents
+     - cells
+   * - SHA-256 engine, ``SHA_ENGINES`` copies (4 planned, 3 to 6)
+     - ``sha_engine``, ``sha_round``, ``sha_schedule``, ``sha_precompute``, ``sha_csa``, ``sha_round_constant``
+     - one round a cycle, a 16-word schedule window, ``h + K + W`` and ``d + h + K + W`` added a cycle ahead, a second digest register so that a whole HMAC runs back to back on one engine
+     - 6,000 each
+   * - job scheduler
+     - ``ste_scheduler``
+     - queues of compression, HMAC and finalization jobs, engine assignment, block fetch
+     - 2,000
+   * - sequencer
+     - ``ste_sequencer``, ``ste_verdict_queue``
+     - 128-context state table, message checks, key-schedule steps, binder compare, verdict queue of 16
+     - 5,000
+   * - ingest and hash-context store
+     - ``ste_ingest``, ``ste_hctx_store``
+     - two-beat input queue, block assembly in the shared block pool, SHA-256 padding, SRAM arbitration
+     - 4,500
+   * - ticket lane
+     - ``ste_ticket_lane``, ``ste_ticket_buffer``, ``ste_aes_inv_lane``, ``ste_aes_inv_key``, ``ste_aes_sbox_inv``, ``ste_aes_sbox``, ``ste_aes_gf_inv``
+     - two 178-byte ticket buffers, key-slot check, AES-128 inverse cipher with its inverse key schedule and composite-field S-boxes
+     - 8,500
+   * - identity lookup
+     - ``ste_lookup``
+     - two banks of two ways, tag compare and way select in the SRAM read cycle, installs in order with lookups, tag-clear walk
+     - 2,500
+   * - ring slave
+     - ``ste_ring_node``, ``ste_ring_cdc``, ``ste_regs``
+     - flit parser with hop-count addressing, ID, CAPABILITY and STATUS, request and acknowledge crossing, core register file
+     - 1,500
+   * - record-bus stages
+     - ``ste_record_stages``
+     - 2 x 536 flops, exactly two cycles west to east
+     - 1,300
+   * - top and wrappers
+     - ``ste_top``, ``ste_core``, ``ste_reset_sync``, ``ste_sync2``, ``ste_clock_gate``, ``ste_sram_*``
+     - port wiring, synchronizers, clock gates, SRAM wrappers
+     - (in the units)
+
+The units come to about 49,000 cells. Port buffers (about 1,700, one per port)
+and the clock tree (about 900) bring the placed count with four engines to
+about 52,000, if the SRAM clocks are placed as described under Clocking and
+need no hold buffers. ``SHA_ENGINES`` is set after the first trial placement to
+the value within 3 to 6 that brings the placed count nearest 50,000.
+
+The S-box is the composite-field design of A Compact, Low Power AES Core on
+180nm CMOS Process, section III. The LFSR substitute of the light-weight AES
+paper is not AES and is not used. The AES lane may take one or two cycles a
+round, since a decision needs at most seven blocks (two for the workload's
+PSK) against some 500 cycles.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Every unit has a synchronous active-high reset ``rst`` and takes ``scan_en``
+for its clock gates. A handshake is tagged ``htag = {ctx[6:0], gen[1:0]}``,
+where ``gen`` counts the handshakes of the context, so that a result can be
+matched to the handshake that asked for it.
+
+.. list-table:: ``sha_engine`` (parameter ``TAG_W``, default 12)
+   :header-rows: 1
+
+   * - group
+     - signals
+     - rule
+   * - job
+     - ``job_valid``, ``job_ready``, ``job_hmac``, ``job_zero_key``, ``job_key[255:0]``, ``job_blocks[1:0]``, ``job_tag``
+     - A plain job chains ``job_blocks`` compressions from the chain value ``job_key``. An HMAC job runs inner and outer hash with key ``job_key``, or with the constant midstates of the all-zero key when ``job_zero_key`` is set.
+   * - block fetch
+     - ``blk_req_valid``, ``blk_req_ready``, ``blk_req_tag``, ``blk_req_index[1:0]``, ``blk_rsp_valid``, ``blk_rsp_data[511:0]``
+     - Responses come in request order, at least one cycle after the request, byte 0 in bits 511:504. The source pads the blocks, and an HMAC message's length counts the 64-byte key block.
+   * - result
+     - ``res_valid``, ``res_digest[255:0]``, ``res_tag``, ``busy``
+     - ``res_valid`` is a one-cycle pulse that is always taken.
+
+A compression takes at most 66 cycles, and back-to-back compressions 65,
+because the engine loads the next block during the final addition. It takes
+the next job while it finishes the current one and fetches block i+1 when the
+compression of block i starts.
+
+.. list-table:: ``ste_ticket_lane``
+   :header-rows: 1
+
+   * - group
+     - signals
+     - rule
+   * - ticket beats
+     - ``tk_valid``, ``tk_ready``, ``tk_data[127:0]``, ``tk_bytes[4:0]``, ``tk_last``, ``tk_htag[8:0]``
+     - Whole TICKET messages in order. ``tk_ready`` is low while both buffers are in use.
+   * - key writes
+     - ``key_wr_valid``, ``key_wr_ready``, ``key_wr_slot[5:0]``, ``key_wr_set_valid``, ``key_wr_data[511:0]``
+     - Both key SRAMs and the valid bit are written in one cycle, on the same port the ticket check reads, so a ticket sees the whole old or the whole new slot.
+   * - HMAC job
+     - ``hj_valid``, ``hj_ready``, ``hj_key[255:0]``, ``hj_blocks[1:0]``, ``hj_buf``
+     - One HMAC job of 2 or 3 blocks per ticket, through the scheduler.
+   * - HMAC blocks and result
+     - ``hb_req``, ``hb_buf``, ``hb_index[1:0]``, ``hb_data[511:0]``, ``hr_valid``, ``hr_buf``, ``hr_mac[255:0]``
+     - ``hb_data`` answers one cycle after ``hb_req``.
+   * - outcome
+     - ``to_valid``, ``to_ready``, ``to_htag[8:0]``, ``to_code[3:0]``, ``to_slot[5:0]``, ``to_psk[255:0]``, ``busy``
+     - Code 0 OK, 2 TICKET_MAC, 3 TICKET_KEY, 4 TICKET_FORMAT. Outcomes may leave in another order than the tickets came.
+
+.. list-table:: ``ste_lookup``
+   :header-rows: 1
+
+   * - group
+     - signals
+     - rule
+   * - install
+     - ``ins_valid``, ``ins_ready``, ``ins_data[319:0]``
+     - ``ins_ready`` comes from a flop.
+   * - lookup
+     - ``lk_valid``, ``lk_ready``, ``lk_identity[63:0]``, ``lk_htag[8:0]``
+     - An install and a lookup in one cycle apply install first.
+   * - result
+     - ``lr_valid``, ``lr_hit``, ``lr_where[1:0]`` (way, bank), ``lr_secret[255:0]``, ``lr_htag[8:0]``, ``init_done``
+     - ``lr_valid`` is a pulse that is always taken. ``init_done`` rises when the tag walk ends.
+
+.. list-table:: ``ste_regs`` and ``ste_core``
+   :header-rows: 1
+
+   * - group
+     - signals
+     - rule
+   * - register access (from the crossing, ``clk`` domain)
+     - ``reg_valid``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[15:0]``, ``reg_done``, ``reg_rdata[15:0]``, ``reg_status[1:0]``
+     - ``reg_valid`` is a one-cycle request and ``reg_done`` answers it after one cycle or more. Status 0 OK, 2 BAD_ADDRESS.
+   * - key writes (``ste_regs`` to the ticket lane)
+     - ``key_wr_*`` as above
+     - A KEY_COMMIT write answers after the slot is written.
+   * - counters
+     - ``vd_fire``, ``vd_accept``
+     - One pulse per verdict transferred, and per ACCEPT.
+   * - core status
+     - ``core_ready``
+     - Low in reset and during the tag walk. ``ch_ready`` and ``ins_ready`` are low while it is low.
+
+The SRAM wrappers (``ste_sram_64x256``, ``ste_sram_256x128``, ``ste_sram_256x64``,
+``ste_sram_128x64``) have ``clk``, ``ce``, ``we``, ``addr``, ``wdata`` and
+``rdata``. A read gives its data in the cycle after the edge at which ``ce`` was
+high, and that is the only cycle in which ``rdata`` may be used. A write
+replaces the whole word. The behavioural models in ``rtl/models`` replace the
+kit's, since two of the four kit macros ship no model and the other two OR
+their writes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macros
+     - organisation
+   * - ticket keys
+     - 2 x ``fakeram7_64x256``
+     - Word s of key SRAM A holds slot s's key name and last round key, of B its HMAC key. 64 valid flops. The slot is the low six bits of key-name byte 15, and the whole name is compared.
+   * - resumption tags
+     - 2 x ``fakeram_256x64``
+     - One per bank, 256 sets, each word two ways of (valid, 31-bit tag).
+   * - resumption data
+     - 8 x ``fakeram_256x128``
+     - One per bank, way and half. 1,024 secrets of 256 bits.
+   * - midstates
+     - 2 x ``fakeram7_64x256``
+     - One 256-bit word M per context: the chain value, later the transcript hash.
+   * - partial blocks
+     - 4 x ``fakeram7_64x256``
+     - A pool of 128 block slots. A slot is a low and a high 256-bit word in two SRAMs, so the halves are written separately.
+   * - lengths
+     - 1 x ``fakeram7_128x64``
+     - Per context the byte count and the links of its queued slots.
+
+Block pool
+~~~~~~~~~~
+
+Each context owns its midstate word and its length word and takes block slots
+from the shared pool. The following rules keep the pool free of deadlock and of
+overwritten data.
+
+#. A context assembles at most one block at a time, in its partly filled slot.
+   Complete blocks wait in further slots, in arrival order, until their
+   compression is issued, so the stream waits only when the pool is empty.
+   A compression frees its slot as soon as the engine has read the block.
+#. A beat that crosses a block boundary writes the bytes that fit into the held
+   slot, and that complete block is issued at once. The rest of the beat stays
+   in the input queue until a slot is free. Without this, when every context
+   holds one partly filled slot and the pool is empty, the beat would wait for
+   a slot that only its own block can free.
+#. TICKET or IDENTITY closes the transcript. The SHA-256 padding is written into
+   the final block, and when that block holds more than 55 bytes the length
+   goes into one more block, taken only after the first has been issued. Then a
+   fresh slot is taken for the key chain (PSK, early secret, binder key,
+   finished key in the low word) and the BINDER (high word). The final
+   transcript slot is freed once its compression has read it. The final slot
+   can't hold the key chain itself: a 744-byte transcript, its ticket and its
+   binder arrive back to back, the binder near cycle 58, while the last
+   transcript compression starts no earlier than cycle 726.
+#. A handshake that ends early (ABORTED, PROTOCOL, TICKET_FORMAT) keeps its
+   slots until every job that it had started has returned, and the results of
+   those jobs are dropped. A ``ch_first`` for that context waits at the head of
+   the input queue until then. Otherwise a key-chain job with 200 cycles to go
+   would write into a slot that another context has since taken.
+
+A context can therefore hold at most one slot that only the stream can free (a
+partly filled block, or a key-chain slot waiting for its BINDER). Every other
+slot is freed by work that needs nothing from the stream. With 128 slots for
+128 contexts, whenever the beat at the head of the stream needs a slot, either
+it completes its own context's block (rule 2), or its context holds no such
+slot and some other slot will be freed by the engines.
+
+Sequencer rules
+~~~~~~~~~~~~~~~
+
+The sequencer takes one event at a time (engine result, ticket outcome, lookup
+result or stream message) and only while the verdict queue has a free place.
+A result that would make a verdict therefore waits at its source until there is
+room, and no verdict is lost when ``vd_ready`` stays low. The stream stops as
+well while fewer than four places are free.
+
+A ``ch_first`` on a context with an open handshake ends it at once with
+ABORTED. Work in flight runs on and is dropped as rule 4 says, and the new
+handshake opens when it has returned. A failed key, MAC or lookup check does not
+end the handshake. Its verdict is given once the BINDER has been taken, so
+every handshake without its BINDER ends only through the stream, and the
+verdict code of a handshake is decided by stream order except when a
+``ch_first`` meets a handshake whose BINDER is already in (it then gets either
+its own verdict or ABORTED).
+
+Identity table
+~~~~~~~~~~~~~~
+
+An identity's bit 0 selects the bank, bits 8:1 the set and bits 39:9 the tag.
+The lookup works one SRAM access a cycle per bank.
+
+#. An install reads the tag word of its set (READ), chooses the way (DECIDE:
+   a valid way with the same tag, else way 0 if invalid, else way 1 if invalid,
+   else the way of identity bit 40) and writes the tag word and both data words
+   of that way in one cycle (WRITE). One install is in progress at a time, and
+   ``ins_ready`` is high while the install is idle or in WRITE.
+#. A lookup issues in the cycle after its transfer. It reads the tag word and
+   all four data words of its set, compares the tags and selects the way on the
+   SRAM outputs in the next cycle, and registers the result. ``lr_valid``
+   therefore follows the transfer by three cycles without contention, within
+   the four that the requirements allow.
+#. A lookup transferred in the same cycle as an install, or while an install is
+   in READ or DECIDE, waits until that install's WRITE cycle has passed.
+#. An install waiting in READ yields the SRAM port to a lookup that issues.
+#. The ingest holds installs back from the transfer of an IDENTITY beat that
+   may start a lookup until that lookup has reached the table, so the order at
+   the ports is the order at the table.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The message rules and the table rules above are checked with two Murphi
+models in ``model/murphi``, which ``make model`` runs outside CI. Each runs at
+the smallest size at which requests collide.
+
+``ste_messages.m`` has 2 contexts, a pool of 2 slots, blocks and full beats of
+2 bytes (so beats straddle blocks), transcripts of up to 3 bytes, one engine,
+one ticket buffer, one lookup in flight and a verdict queue of 3 places, of
+which 2 are kept for the stream. Any message type may arrive in any state,
+with or without ``ch_first``, and a ticket may break its format. A rule that
+fires on an internal result that its state did not ask for is an error. It
+checks one verdict per handshake, that no handshake closes without one, that a
+PSK or BINDER is never written over a transcript block not yet hashed, that no
+result of an ended handshake reaches its successor or a reused slot, that the
+verdict queue never overflows, and freedom from deadlock (no state in which
+only stuttering steps remain, and from every state a state without a waiting
+beat and one with all work drained can be reached).
+
+``ste_bank_pipeline.m`` follows one bank cycle by cycle through the install
+states, the lookup request register with its hold bit, the sense stage and the
+single-port SRAMs, on one set of two ways with three tags and four data values.
+Each cycle may bring an install, a lookup or both. It checks that a lookup
+returns what a reference table gives at its transfer (installs applied first
+in a tie), that an idle bank holds the reference table (so no install is lost
+and two installs to one set keep their order), one access per SRAM a cycle,
+and the three-cycle result of a lookup without contention.
+
+The design passes both models, and each hazard of the first plan, put back on
+its own, is caught. The verification plan lists the runs with their figures.
+The counterexamples, in short:
+
+* Key chain in the final slot. A context sends a 1-byte transcript and then a
+  TICKET. The TICKET pads the partly filled block, and the ticket lane returns
+  the PSK before that block's compression has started, so the PSK overwrites
+  it. A search continued past the first error also finds the BINDER
+  overwriting the block in the same way.
+* Whole beats only. Two contexts each hold a slot with 1 of its 2 bytes, and
+  the pool is empty. A 2-byte beat for one of them needs its held slot and a
+  new one. No block is complete, so nothing can free a slot.
+* Results kept. A context's compression is running when a ``ch_first`` for it
+  arrives. The old handshake is aborted and the new one opens at once, and the
+  compression result then lands in the new handshake's chain value.
+* Verdicts pushed without a place. One verdict waits, a ``ch_first`` on a busy
+  context whose first message is a TICKET is taken with two places free and
+  fills the queue with ABORTED and PROTOCOL, and then another context, whose
+  BINDER is already in, fails its ticket check. Its verdict has no place.
+* Lookup not held. A lookup transferred while an install to its set is in READ
+  issues at once, reads the set before the install's write and misses the
+  entry.
+* Lookup first in a tie. An install and a lookup of the same identity transfer
+  in one cycle and the lookup issues first, so it misses the install that the
+  tie rule applies before it.
+
+The writer of the models had to decide what the first plan left open. Those decisions
+are the sequencer rules above: a failed check waits for the BINDER, a
+``ch_first`` aborts at once and opens after the drain, every verdict waits for a
+place, and two-block padding takes its slots one at a time.
+
+The models leave out more contexts, slots and engines, the second ticket
+buffer, transcripts longer than one and a half blocks (so the two-block padding
+case is argued above but not modelled), lengths other than a broken ticket, the
+65,535-byte limit, key commits, resets and all data values but the table's.
+The bank model leaves out the second bank, the tag walk and the port ordering of
+rule 5. Deadlock is checked in Rumur's form, which asks that a state without a
+waiting beat can be reached from every state, not that it is reached under a
+fair schedule.
+
+Throughput
+----------
+
+The throughput goal is stated per engine, so that it holds for any engine
+count: the product of the measured cycles per decision and the number of
+engines must not exceed 2,200 engine cycles. A ticket resumption needs 32
+compressions, and at 65 cycles each that is 2,080 engine cycles, which leaves
+120 cycles (5.5%) per decision for scheduling gaps. At the worst single
+compression of 66 cycles the need is 2,112. With four engines the block decides
+once in about 520 cycles when enough contexts are in flight. The workload sends
+each transcript whole, so the engine, not the cluster, absorbs the difference
+between the stream's rate and a context's serial hash chain. One handshake of
+the workload is 59 beats (48 of transcript, 9 of ticket, 2 of binder), about a
+ninth of the stream's capacity at that rate. The workload measures steady state
+and leaves out the first and last 16 decisions, whose engine idle time is not a
+property of the block.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 with the long side north to south, sized
+for 52% utilization counted as standard-cell and macro area over the core area.
+The macro areas come from the kit's abstract views, so the figures below are
+estimates.
+
+.. list-table:: Area of the outline (estimate)
+   :header-rows: 1
+
+   * - item
+     - count
+     - size (um)
+     - area (um2)
+   * - ``fakeram7_64x256``
+     - 8
+     - 33.25 x 46.8
+     - 12,449
+   * - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84
+     - 11,236
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42
+     - 1,404
+   * - ``fakeram7_128x64``
+     - 1
+     - 16.72 x 21.6
+     - 361
+   * - standard cells
+     - 52,000
+     - 0.16 um2 each on average
+     - 8,320
+   * - total
+     -
+     -
+     - 33,770
+
+The average cell area assumes that a quarter of the cells are mux-scan flops at
+0.39 um2 with their padding (``SDFHx1`` is 1.35 x 0.27 um) and the rest gates of
+about 0.085 um2. The core is 33,770 / 0.52 = 64,940 um2, so its width is
+sqrt(64,940 / 1.6) = 201 um and its height 322 um. At RTL freeze the same sum
+is taken again with the scan netlist's cell area, and the outline is then fixed.
+
+All macros keep R0 or MY, so their pins (all on one side, on M4) face the logic
+that uses them. Each macro has a 2 um keep-out.
+
+.. list-table:: Regions at a 201 x 322 um core
+   :header-rows: 1
+
+   * - region
+     - contents
+     - size
+   * - west column, full height
+     - hash-context store: the four partial-block SRAMs at the north, then the two midstate SRAMs and the lengths SRAM, pins facing east
+     - 35 x 306 um (six 46.8 um macros, one of 21.6 um, gaps of two rows)
+   * - north-east
+     - resumption table: each bank a row of two face-to-face data pairs, ways facing across a 9 um channel that holds the way multiplexer, banks stacked, tag SRAMs below them, under the ``ins_`` pins
+     - 85 x 211 um
+   * - south-east
+     - ticket lane: the two key SRAMs stacked against the east edge, pins facing west onto a lane of about 50 um that holds the AES lane and the ticket buffers
+     - 83 x 94 um
+   * - centre column
+     - ClientHello ingest at the north under the ``ch_`` pins, the SHA-256 engines stacked along the store's pin edge, scheduler and sequencer in the middle, verdict logic at the south
+     - about 79 um wide
+   * - south edge
+     - verdict port, ring node and crossing, reset synchronizers, scan pins
+     -
+
+The east side holds the table (211 um) and the key SRAMs (94 um), which leaves
+about 17 um between them for the wires from the centre column to the east edge.
+
+The record bus crosses the north half over the store and the table on M5 to
+M7. Stage 1 sits in the centre column just east of the store and stage 2 just
+west of the table, so the hops are about 36, 78 and 87 um. On M6, with one
+track in four reserved and a 64 nm pitch, 536 nets need 536 x 0.064 / 0.75 =
+46 um of height, and the via stacks of the power mesh take about 4% more, so the
+corridor must be at least 48 um high.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - north
+     - ``ch_*``, ``ins_*``
+     - 467
+   * - south
+     - ``vd_*``, ``ring_*``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 138
+   * - west
+     - ``rec_in_data``, ``rec_in_side``, and ``clk`` at the middle
+     - 537
+   * - east
+     - ``rec_out_data``, ``rec_out_side``
+     - 536
+
+Pins avoid the reserved tracks. Every input is driven by ``BUFx2_ASAP7_75t_L``
+and every output sees 10 fF.
+
+Clocking
+--------
+
+The ``clk`` pin sits at the middle of the west edge. Its tree runs a trunk to
+the centre of the die and from there north and south on M6 and M7. The longest
+route from the pin is to a corner of the east edge, 201 + 322 / 2 = 362 um.
+From a pin on the south edge it would be about 400 um, which takes 340 to
+360 ps with LVT buffers and the 5% derate, against an insertion limit of
+350 ps. Scaled to 362 um the same buffers give 308 to 326 ps, and the tree is
+built from SLVT buffers (which the 28% SLVT cap allows), which leaves further
+margin.
+
+.. list-table:: Skew budget (limit 80 ps)
+   :header-rows: 1
+
+   * - share
+     - ps
+     - reason
+   * - SRAM clock pins early
+     - 40
+     - The SRAM clock pins hang one buffer level above the register leaves.
+   * - derate on the unshared path
+     - 20
+     - 5% early and late on about 200 ps below the branch at the die centre
+   * - tree imbalance
+     - 20
+     - what the tree builder leaves between leaves of one level
+
+The SRAM clock pins are taken off the tree builder's macro tree and hung one
+buffer level above the register leaves, about 40 ps early. The registers that
+drive SRAM inputs then launch 40 ps after the SRAM captures, which covers the
+SRAMs' 50 ps input hold at FF (an estimate from the abstract SRAM model)
+together with their clock-to-output time, without delay cells. Setup into the
+SRAMs has ample slack, and the early read data help the tag compare that sits
+in the SRAM read cycle. Registers on port paths stay near the mean arrival.
+``ring_clk`` has its own small tree at the south edge.
+
+Power
+-----
+
+Followpin rails on M1 and M2 are collected by thin M3 straps and carried to an
+M8 and M9 mesh, which is the only power above M7. Over the macros, M5 straps
+take the macros' M4 pins up to the mesh.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - followpin rails
+     - 0.018
+     - row
+   * - M3
+     - straps
+     - 0.09
+     - 10.8
+   * - M5 (over macros)
+     - straps
+     - 0.12
+     - 5.4
+   * - M8
+     - straps
+     - 0.8
+     - 20
+   * - M9
+     - straps, fed by the chip
+     - 1.6
+     - 20
+
+The M8 straps are kept narrow because each via stack from M3 to M8 cuts the M6
+tracks under it, and M6 carries the record bus. Static IR drop is at most 3% of
+the supply on each rail, measured from the feed points on the M9 straps that
+the integration notes give.
+
+The requirements estimate 2 mW for each active ``fakeram7_64x256`` and
+``fakeram_256x128`` and 1 mW for each other macro, 35 mW with all 19 active.
+The kit's Liberty already charges every macro 1.345 pJ on each clock edge,
+2.29 mW while its clock runs at 850 MHz and 43.5 mW for all 19, which covers
+that estimate, so it is not added again. If SRAM clocks are gated, the sign-off
+configuration adds the difference as macro power. These figures rest on
+abstract SRAM models and are estimates.
+
+Manufacturability rules
+-----------------------
+
+The product's rules only tighten the kit and are applied by script to a copy
+of its settings at build time.
+
+* Every cell with five or more signal pins, counting every pin but supply and
+  ground, gets one site of padding on each side. That covers every scan flop
+  (clock, D, scan in, scan enable, QN) and full adder.
+* Every fourth M6 and M7 track carries a routing blockage along its length and
+  stays free for the chip.
+* Clock nets above the last buffer level run on M6 and M7, and avoid the
+  reserved tracks like any signal.
+
+A rule report written from the routed database lists shapes on reserved
+tracks, clock wiring below M6 on those nets beyond the pin-access stubs, and
+padded cells whose neighbouring sites hold another logic cell. The block is
+finished when that report is clean.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from the interface
+specification and checks the block against a Python reference model. Its runs,
+the unit benches, the models above and the project's own checks are listed in
+the verification plan, which also says what has run.
+Sign-off is the installed ``signoff`` command, configured in
+``signoff/ste.toml``.
