@@ -212,13 +212,26 @@ that breaks the format gives TICKET_FORMAT, and a transcript over 65,535 bytes
 gives PROTOCOL. A handshake that has ended for any reason leaves its context
 free, so the rest of its messages are dropped until the next ``ch_first``.
 
+A failed key, MAC or lookup check does not end the handshake. Its verdict
+(TICKET_KEY, TICKET_MAC or IDENTITY_MISS) is given once the BINDER has been
+taken, so a BINDER of the wrong length after a failed check still gives
+PROTOCOL.
+
 Work that was started for a handshake that ends early (a compression, an HMAC
 job, a ticket check or a lookup) still runs to completion, and its result is
 discarded. The handshake's block slots stay allocated until the last such
-result returns. A message with ``ch_first`` for a context that still has such
-work in flight waits at the stream (``ch_ready`` low) until the work has
-returned, and only then opens the new handshake. The ABORTED verdict of the
-old handshake is given when that message is taken.
+result returns. A message with ``ch_first`` ends the open handshake of its
+context with ABORTED without waiting for that work. If the context still has
+work in flight, the message then waits inside the block until the work has
+returned, and only then opens the new handshake. The stream stops
+(``ch_ready`` low) once the block's input queue of two beats is full, so at
+most one more beat is taken behind the waiting one.
+
+A handshake that has taken its BINDER may reach its own verdict while the
+``ch_first`` message is on its way in. It then keeps that verdict and gets no
+ABORTED. Either outcome is correct for such a handshake, and exactly one of
+them is given. A handshake that has not taken its BINDER always ends with
+ABORTED.
 
 Ticket format
 ~~~~~~~~~~~~~
@@ -337,7 +350,9 @@ Verdict
 
 Fields that do not apply to the code are 0. Verdicts of different contexts may
 leave in any order. Verdicts wait in a queue of 16. The stream stops
-(``ch_ready`` low) while fewer than four places are free.
+(``ch_ready`` low) while fewer than four places are free. While the queue is
+full, the block holds back the result that would make the next verdict, so no
+verdict is lost.
 
 Register ring
 -------------
