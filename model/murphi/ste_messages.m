@@ -9,7 +9,7 @@ const
   VQ    : 3;
   RES   : 2;
 
-  -- design rules, false gives the first plan's behaviour
+  -- each false restores a hazard that run.sh expects to be caught
   FIX_A : true;
   FIX_B : true;
   FIX_C : true;
@@ -410,7 +410,7 @@ begin
   stage.head := false;
   stage.fresh := false;
 
-  -- write what fits, straddling into a new slot where the plan allows it
+  -- write what fits, then the rest into a new slot while one is free
   while stage.bytes > 0 & (contexts[c].part != NSLOT | free_slot() != NSLOT) do
     if contexts[c].part = NSLOT then
       s := free_slot();
