@@ -53,7 +53,7 @@ $(PLACE_DIR)/ste_top.def: $(NETLIST) $(FLOW_FILES) tools/tools.mk
 	mkdir -p $(ORFS_RESULTS) $(PLACE_DIR)
 	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
-	$(ORFS) $(ORFS_RESULTS)/3_place.odb
+	$(ORFS) $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc
 	PLACE_ODB=$(ORFS_RESULTS)/3_place.odb PLACE_OUT=$(abspath $(PLACE_DIR)) \
 	  $(LAYPNR) -exit -no_splash tools/write_place.tcl 2>&1 | tee $(PLACE_DIR)/write.log
 	@test -s $@ || { echo "place: no DEF written"; exit 1; }
