@@ -1,0 +1,67 @@
+# Swellfish-STE flow settings
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# design
+export DESIGN_NAME = ste_top
+export DESIGN_NICKNAME = ste
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/ste/synth/ste_top.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/ste_func.sdc
+export STE_FUNC_SDC = $(PROJECT_DIR)/constraints/ste_func.sdc
+
+# libraries: LVT first, SLVT beside it, both corners, and the four SRAMs
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SRAMS = fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan: 1.6 to 1, long side north to south, core 2.16 um inside the die
+# The core holds the scan netlist's cells, taps and SRAMs (38,101 um2 at the
+# floorplan stage) at 52%.
+export DIE_AREA = 0 0 217.5 348
+export CORE_AREA = 2.16 2.16 215.298 345.6
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export IO_CONSTRAINTS = $(FLOW_DIR)/io_pins.tcl
+export RECORD_CORRIDOR = 228 292
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export TNS_END_PERCENT = 100
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# routing: signals on M2 to M7, power alone above
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# hooks, by stage
+export POST_SYNTH_TCL = $(FLOW_DIR)/post_synth.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/reserved_tracks.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rules.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/rules.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/rules.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rules.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rules.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

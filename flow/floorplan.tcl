@@ -1,0 +1,173 @@
+# Macro placement and the record-bus corridor
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set keep_out_x $::env(MACRO_ROWS_HALO_X)
+set keep_out_y $::env(MACRO_ROWS_HALO_Y)
+
+# Return the SRAM instances of a master whose names match a pattern, by name
+proc srams {master_name pattern count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    if {![string match $pattern [$inst getName]]} continue
+    lappend found [$inst getName]
+  }
+  if {[llength $found] != $count} {
+    error "floorplan: expected $count $master_name matching $pattern, found [llength $found]: $found"
+  }
+  return [lsort -dictionary $found]
+}
+
+# Place one SRAM with its lower left corner on the site and row grid
+proc place_sram {name x y orientation} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set x0 [expr {double([$core xMin]) / $dbu}]
+  set y0 [expr {double([$core yMin]) / $dbu}]
+  set step_x [expr {double([$site getWidth]) / $dbu}]
+  set step_y [expr {double([$site getHeight]) / $dbu}]
+  set x [expr {$x0 + floor(($x - $x0) / $step_x + 1e-6) * $step_x}]
+  set y [expr {$y0 + floor(($y - $y0) / $step_y + 1e-6) * $step_y}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+# Return an edge of a placed instance, in microns
+proc edge_of {inst side} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$box $side]) / $dbu}]
+}
+
+# Find the SRAMs from the wrappers' own instance names
+set partial [srams fakeram7_64x256 *g_pool*u_macro 4]
+set midstate [srams fakeram7_64x256 *g_midstate*u_macro 2]
+set lengths [srams fakeram7_128x64 *u_lengths*u_macro 1]
+set keys [srams fakeram7_64x256 *u_key_sram_*u_macro 2]
+set tags [srams fakeram_256x64 *u_macro 2]
+set data [srams fakeram_256x128 *u_macro 8]
+set placed_srams [concat $partial $midstate $lengths $keys $tags $data]
+
+# Stack the hash-context store down the west edge, pins facing east
+# The partial-block SRAMs of a slot pair stay together at the north.
+set gap [expr {2 * $row_height}]
+set top $core_y1
+set store_east $core_x0
+foreach name [concat $partial $midstate $lengths] {
+  set master [[$block findInst $name] getMaster]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  set inst [place_sram $name $core_x0 [expr {$top - $height}] MY]
+  set top [expr {[edge_of $inst yMin] - $gap}]
+  set store_east [expr {max($store_east, [edge_of $inst xMax])}]
+}
+
+# Sort the data SRAMs by bank, half and way from their names
+set pairs [dict create]
+foreach name $data {
+  if {![regexp {bank\D*([01])} $name -> bank] || ![regexp {way\D*([01])} $name -> way]
+      || ![regexp {half\D*([01])} $name -> half]} {
+    error "floorplan: no bank, way and half in the name $name"
+  }
+  dict set pairs $bank $half $way $name
+}
+
+# Lay each bank as a row of two face-to-face pairs against the east edge
+# Way 0 faces east and way 1 west across a channel that holds the way
+# multiplexer, the low half to the west and the high half to the east.
+set channel 9.0
+set data_master [[$block findInst [lindex $data 0]] getMaster]
+set data_width [expr {double([$data_master getWidth]) / $dbu}]
+set data_height [expr {double([$data_master getHeight]) / $dbu}]
+set pair_width [expr {2 * $data_width + $channel}]
+set table_west [expr {$core_x1 - 2 * $pair_width}]
+set top $core_y1
+foreach bank {0 1} {
+  set y [expr {$top - $data_height}]
+  foreach half {0 1} offset [list 0 $pair_width] {
+    set x [expr {$table_west + $offset}]
+    place_sram [dict get $pairs $bank $half 0] $x $y MY
+    set inst [place_sram [dict get $pairs $bank $half 1] [expr {$x + $data_width + $channel}] $y R0]
+  }
+  set top [expr {[edge_of $inst yMin] - $gap}]
+}
+
+# Put the tag SRAMs under the way-1 columns, face to face across the gap
+# between them, which holds the tag compare
+foreach name $tags offset [list [expr {$data_width + $channel}] [expr {$pair_width + $data_width + $channel}]] \
+    orientation {MY R0} {
+  set tag_height [expr {double([[[$block findInst $name] getMaster] getHeight]) / $dbu}]
+  place_sram $name [expr {$table_west + $offset}] [expr {$top - $tag_height}] $orientation
+}
+
+# Stack the ticket-key SRAMs against the east edge at the south, pins facing west
+set key_master [[$block findInst [lindex $keys 0]] getMaster]
+set key_width [expr {double([$key_master getWidth]) / $dbu}]
+set bottom $core_y0
+foreach name $keys {
+  set inst [place_sram $name [expr {$core_x1 - $key_width}] $bottom R0]
+  set bottom [expr {[edge_of $inst yMax] + $gap}]
+}
+
+# Check that every SRAM has its place
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getName] ni $placed_srams} {
+    error "floorplan: [$inst getName] has no place in the floorplan"
+  }
+}
+
+# Keep cells out of a margin round each SRAM
+foreach name $placed_srams {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {max($core_x0, double([$box xMin]) / $dbu - $keep_out_x)}]
+  set y0 [expr {max($core_y0, double([$box yMin]) / $dbu - $keep_out_y)}]
+  set x1 [expr {min($core_x1, double([$box xMax]) / $dbu + $keep_out_x)}]
+  set y1 [expr {min($core_y1, double([$box yMax]) / $dbu + $keep_out_y)}]
+  create_blockage -region [list $x0 $y0 $x1 $y1]
+}
+
+# Hold the record-bus stages in the corridor across the north half
+# Stage 1 sits just east of the store and stage 2 just west of the
+# resumption table, so that no hop is longer than about 100 um.
+lassign $::env(RECORD_CORRIDOR) corridor_y0 corridor_y1
+set stage_width 12.0
+set record ""
+set stage1 {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\.stage1_(data|side)\\?\[\d+\\?\]} [$inst getName] -> record]} {
+    lappend stage1 $inst
+  }
+}
+set stage2 {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\.out_(data|side)\\?\[\d+\\?\]} [$inst getName] -> prefix] && $prefix eq $record} {
+    lappend stage2 $inst
+  }
+}
+foreach stage {1 2} members [list $stage1 $stage2] \
+    x0 [list [expr {$store_east + $keep_out_x}] [expr {$table_west - $keep_out_x - $stage_width}]] {
+  if {[llength $members] != 536} {
+    error "floorplan: record stage $stage has [llength $members] registers, not 536"
+  }
+  set region [odb::dbRegion_create $block record_stage$stage]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($corridor_y0 * $dbu)}] \
+    [expr {round(($x0 + $stage_width) * $dbu)}] [expr {round($corridor_y1 * $dbu)}]
+  set group [odb::dbGroup_create $region record_stage$stage]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "floorplan: record stage $stage, [llength $members] registers at x [format %.1f $x0], y $corridor_y0 to $corridor_y1"
+}
+puts "floorplan: [llength $placed_srams] SRAMs placed"
