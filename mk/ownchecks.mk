@@ -1,0 +1,147 @@
+# Own sign-off checks
+
+OWN_LAYOUT_DIR ?= build/ste/final
+OWN_DEF ?= $(OWN_LAYOUT_DIR)/ste_top.def
+OWN_FLOORPLAN_DEF ?= build/ste/floorplan/ste_top.def
+OWN_NETLIST ?= $(OWN_LAYOUT_DIR)/ste_top.v
+OWN_SPEF ?= $(OWN_LAYOUT_DIR)/ste_top.spef
+OWN_SPEF_SS ?= $(OWN_SPEF)
+OWN_SPEF_FF ?= $(OWN_SPEF)
+OWN_CHAIN_LIST ?= $(OWN_LAYOUT_DIR)/scan_chains.txt
+OWN_CORE_AREA ?= $(shell sed -n 's/^export CORE_AREA *= *//p' flow/config.mk)
+OWN_OUT ?= build/own_checks
+OWN_FAULTS = $(OWN_OUT)/faults
+OWN_CLOCKS ?= clk ring_clk
+OWN_MODES ?= func:constraints/ste_func.sdc shift:constraints/ste_shift.sdc
+OWN_CORNERS ?= SS FF
+OWN_SRAMS ?= fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64
+OWN_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+OWN_CELL_LEFS ?= $(foreach vt,L SL R,$(OWN_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach sram,$(OWN_SRAMS),$(OWN_LEF_DIR)/$(sram).lef)
+OWN_LEFS ?= $(OWN_LEF_DIR)/asap7_tech_1x_201209.lef $(OWN_CELL_LEFS)
+OWN_CHECKS = own-clock own-vt-mix own-outline own-rules own-record own-scan own-reset-x
+OWN_FAULT_RUNS = own-fault-clock own-fault-clock-slew own-fault-vt-mix own-fault-outline \
+  own-fault-rules-reserved own-fault-rules-clock own-fault-rules-padding own-fault-record own-fault-scan \
+  own-fault-reset-x
+
+.PHONY: own-checks own-faults $(OWN_CHECKS) $(OWN_FAULT_RUNS)
+
+# Run every check to the end and fail if any failed
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "own-checks: $$check FAILED"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS own-checks"; else echo "FAIL own-checks"; fi; \
+	exit $$status
+
+# Clock latency, skew and slew, one session for each mode and corner
+own-clock:
+	@mkdir -p $(OWN_OUT)
+	@status=0; \
+	for entry in $(OWN_MODES); do \
+	  mode=$${entry%%:*}; \
+	  sdc=$${entry#*:}; \
+	  for corner in $(OWN_CORNERS); do \
+	    case $$corner in SS) spef=$(OWN_SPEF_SS);; FF) spef=$(OWN_SPEF_FF);; *) spef=$(OWN_SPEF);; esac; \
+	    log=$(OWN_OUT)/clock_$${mode}_$$corner.log; \
+	    CORNER=$$corner MODE=$$mode SDC_FILE=$$sdc LAYOUT_DEF=$(OWN_DEF) SPEF_FILE=$$spef \
+	      LEF_FILES="$(OWN_LEFS)" CLOCKS="$(OWN_CLOCKS)" \
+	      openroad -no_init -exit scripts/clock_report.tcl >$$log 2>&1 || status=1; \
+	    grep -E "^(FIGURE|clock_report:|PASS|FAIL)" $$log; \
+	    grep -q "^PASS clock_report" $$log || { status=1; echo "own-clock: $$mode $$corner did not pass (log $$log)"; }; \
+	  done; \
+	done; \
+	exit $$status
+
+own-vt-mix:
+	python3 scripts/vt_mix.py $(OWN_NETLIST)
+
+own-outline:
+	python3 scripts/outline_check.py --def $(OWN_DEF) --floorplan-def $(OWN_FLOORPLAN_DEF) --lef $(OWN_LEFS) \
+	  $(if $(OWN_CORE_AREA),--core $(OWN_CORE_AREA))
+
+own-rules:
+	@mkdir -p $(OWN_OUT)
+	LAYOUT_DEF=$(OWN_DEF) LEF_FILES="$(OWN_LEFS)" CLOCK_PORTS="$(OWN_CLOCKS)" REPORT_FILE=$(OWN_OUT)/rule_report.txt \
+	  openroad -no_init -exit scripts/rule_report.tcl >$(OWN_OUT)/rule_report.log 2>&1; \
+	  status=$$?; grep -E "^(FIGURE|rule_report:|PASS|FAIL)" $(OWN_OUT)/rule_report.log; \
+	  grep -q "^PASS rule_report" $(OWN_OUT)/rule_report.log && [ $$status -eq 0 ]
+
+own-record:
+	python3 scripts/record_two_cycles.py $(OWN_NETLIST) --lef $(OWN_CELL_LEFS)
+
+own-scan:
+	LEF_FILES="$(OWN_CELL_LEFS)" bash scripts/scan_shift_sim.sh $(OWN_NETLIST) $(OWN_CHAIN_LIST)
+
+# Plant each fault in a copy of the layout's files and see its check fail
+# expect_failure NAME COMMAND EXPECTED: the command must exit non-zero and
+# print the expected line.
+define expect_failure
+	@mkdir -p $(OWN_FAULTS)
+	@if $(2) >$(OWN_FAULTS)/$(1).log 2>&1; then \
+	  echo "fault $(1): MISSED, the check passed (log $(OWN_FAULTS)/$(1).log)"; exit 1; \
+	fi; \
+	if ! grep -q "$(3)" $(OWN_FAULTS)/$(1).log; then \
+	  echo "fault $(1): MISSED, the check failed without '$(3)' (log $(OWN_FAULTS)/$(1).log)"; exit 1; \
+	fi; \
+	grep -E "^(clock_report|vt_mix|outline_check|rule_report|record_two_cycles|scan_chains|scan_shift|reset_x):" \
+	  $(OWN_FAULTS)/$(1).log | grep -vi "reading\|writing\|building\|running" | head -4; \
+	echo "fault $(1): caught"
+endef
+
+own-faults:
+	@status=0; \
+	for fault in $(OWN_FAULT_RUNS); do \
+	  $(MAKE) --no-print-directory $$fault || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS own-faults"; else echo "FAIL own-faults"; fi; \
+	exit $$status
+
+own-fault-clock:
+	@mkdir -p $(OWN_FAULTS)
+	python3 tests/faults/clock_slow_leaf.py $(OWN_SPEF_SS) $(OWN_FAULTS)/clock_slow_leaf.spef
+	$(call expect_failure,clock,env CORNER=SS MODE=func SDC_FILE=constraints/ste_func.sdc LAYOUT_DEF=$(OWN_DEF) \
+	  SPEF_FILE=$(OWN_FAULTS)/clock_slow_leaf.spef LEF_FILES="$(OWN_LEFS)" CLOCKS="$(OWN_CLOCKS)" \
+	  openroad -no_init -exit scripts/clock_report.tcl,FAIL clock_report)
+
+own-fault-clock-slew:
+	@mkdir -p $(OWN_FAULTS)
+	python3 tests/faults/clock_slew_limit.py constraints/ste_func.sdc $(OWN_FAULTS)/clock_slew_limit.sdc
+	$(call expect_failure,clock_slew,env CORNER=SS MODE=func SDC_FILE=$(OWN_FAULTS)/clock_slew_limit.sdc \
+	  LAYOUT_DEF=$(OWN_DEF) SPEF_FILE=$(OWN_SPEF_SS) LEF_FILES="$(OWN_LEFS)" CLOCKS="$(OWN_CLOCKS)" \
+	  openroad -no_init -exit scripts/clock_report.tcl,clock-path limit)
+
+own-fault-vt-mix:
+	@mkdir -p $(OWN_FAULTS)
+	python3 tests/faults/vt_mix_slvt.py $(OWN_NETLIST) $(OWN_FAULTS)/vt_mix_slvt.v
+	$(call expect_failure,vt_mix,python3 scripts/vt_mix.py $(OWN_FAULTS)/vt_mix_slvt.v,FAIL vt_mix)
+
+own-fault-outline:
+	@mkdir -p $(OWN_FAULTS)
+	python3 tests/faults/outline_turned.py $(OWN_DEF) $(OWN_FAULTS)/outline_turned.def
+	$(call expect_failure,outline,python3 scripts/outline_check.py --def $(OWN_FAULTS)/outline_turned.def \
+	  --floorplan-def $(OWN_FLOORPLAN_DEF) --lef $(OWN_LEFS) $(if $(OWN_CORE_AREA),--core $(OWN_CORE_AREA)),long side)
+
+own-fault-rules-reserved own-fault-rules-clock own-fault-rules-padding: own-fault-rules-%:
+	@mkdir -p $(OWN_FAULTS)
+	python3 tests/faults/rule_offenders.py $(OWN_DEF) $(OWN_FAULTS)/rules_$*.def --rule $* --lef $(OWN_LEFS)
+	$(call expect_failure,rules_$*,env LAYOUT_DEF=$(OWN_FAULTS)/rules_$*.def LEF_FILES="$(OWN_LEFS)" \
+	  CLOCK_PORTS="$(OWN_CLOCKS)" REPORT_FILE=$(OWN_FAULTS)/rules_$*.txt \
+	  openroad -no_init -exit scripts/rule_report.tcl,FAIL rule_report)
+
+own-fault-record:
+	@mkdir -p $(OWN_FAULTS)
+	python3 tests/faults/record_drop_stage.py $(OWN_NETLIST) $(OWN_FAULTS)/record_drop_stage.v --lef $(OWN_CELL_LEFS)
+	$(call expect_failure,record,python3 scripts/record_two_cycles.py $(OWN_FAULTS)/record_drop_stage.v \
+	  --lef $(OWN_CELL_LEFS),not a flop)
+
+own-fault-scan:
+	@mkdir -p $(OWN_FAULTS)
+	python3 tests/faults/scan_enable_tied.py $(OWN_NETLIST) $(OWN_CHAIN_LIST) $(OWN_FAULTS)/scan_enable_tied.v
+	$(call expect_failure,scan,env SCAN_SHIFT_OUT=$(OWN_FAULTS)/scan_shift LEF_FILES="$(OWN_CELL_LEFS)" \
+	  bash scripts/scan_shift_sim.sh $(OWN_FAULTS)/scan_enable_tied.v $(OWN_CHAIN_LIST),SCAN SHIFT FAIL)
+
+# The four-state reset check runs in the simulator that tools/ names
+-include tools/ownchecks.mk
