@@ -298,10 +298,10 @@ foreach instance [$block getInsts] {
   set padded [dict get $padded_masters $name]
   incr padded_cells $padded
   set box [$instance getBBox]
-  foreach start $row_starts {
-    if {$start >= [$box yMin] && $start < [$box yMax]} {
-      dict lappend cells_by_row $start [list [$box xMin] [$box xMax] [$instance getName] $padded]
-    }
+  set row [lsearch -sorted -integer -bisect $row_starts [expr {[$box yMin] - 1}]]
+  foreach start [lrange $row_starts [expr {$row + 1}] end] {
+    if {$start >= [$box yMax]} break
+    dict lappend cells_by_row $start [list [$box xMin] [$box xMax] [$instance getName] $padded]
   }
 }
 if {$site_width eq ""} {
