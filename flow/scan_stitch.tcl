@@ -338,9 +338,8 @@ while {[llength $nets]} {
   while {[llength $loads] > $tree_fanout} {
     set next {}
     foreach group [split_loads $loads $tree_fanout] {
-      set name "scan_en_tree_${buffers}"
-      set buffer [odb::dbInst_create $block $buffer_master $name]
-      set net [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_$buffers"]
+      set net [odb::dbNet_create $block "scan_en_tree_$buffers"]
       set x 0
       set y 0
       foreach load $group {

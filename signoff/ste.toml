@@ -56,6 +56,11 @@ from = ["u_ring_cdc.request", "u_ring_cdc.acknowledge"]
 reason = "Four-phase request and acknowledge of the register access between ring_clk and clk, each taken through a two-flop synchronizer."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.core_ready"]
+reason = "The core's ready flag, which the ring node takes through a two-flop synchronizer for the STATUS register and for its not-ready answers."
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_cdc.held_*"]
 reason = "Access fields and response held stable by the sending side from before its request or acknowledge rises until the handshake ends, and loaded only behind the synchronized request or acknowledge."
