@@ -144,10 +144,20 @@ module ste_lookup (
     end
   end
 
+  // Build the new tag word from constant slices. A part-select at a variable
+  // base reaches the elaborated netlist as a select at a negative offset, which
+  // the simulator reads as offset 0, so the way 1 tag was lost there.
+  logic [63:0] install_word_next;
+
+  for (genvar way = 0; way < 2; way++) begin : g_install_word
+    assign install_word_next[32 * way +: 32] = install_way_next == way
+                                             ? {1'b1, install_identity[39:9]}
+                                             : install_tags[32 * way +: 32];
+  end
+
   always_ff @(posedge clk) begin
     install_way <= install_way_next;
-    install_word <= install_tags;
-    install_word[32 * install_way_next +: 32] <= {1'b1, install_identity[39:9]};
+    install_word <= install_word_next;
   end
 
   // Hold a lookup behind every install taken before it or in its own cycle
