@@ -130,11 +130,11 @@ foreach inst [$block getInsts] {
 # Keep cells out of a margin round each SRAM
 foreach name $placed_srams {
   set box [[$block findInst $name] getBBox]
-  set x0 [expr {max($core_x0, double([$box xMin]) / $dbu - $keep_out_x)}]
-  set y0 [expr {max($core_y0, double([$box yMin]) / $dbu - $keep_out_y)}]
-  set x1 [expr {min($core_x1, double([$box xMax]) / $dbu + $keep_out_x)}]
-  set y1 [expr {min($core_y1, double([$box yMax]) / $dbu + $keep_out_y)}]
-  create_blockage -region [list $x0 $y0 $x1 $y1]
+  set x0 [expr {max([$core xMin], [$box xMin] - round($keep_out_x * $dbu))}]
+  set y0 [expr {max([$core yMin], [$box yMin] - round($keep_out_y * $dbu))}]
+  set x1 [expr {min([$core xMax], [$box xMax] + round($keep_out_x * $dbu))}]
+  set y1 [expr {min([$core yMax], [$box yMax] + round($keep_out_y * $dbu))}]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
 
 # Hold the record-bus stages in the corridor across the north half
