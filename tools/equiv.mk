@@ -1,0 +1,9 @@
+# Equivalence of the placed netlist with the RTL (eqcheck)
+
+EQUIV_DIR = $(STE_BUILD)/equiv
+
+# Runs on the netlist that 'make place' left; it never starts a placement.
+.PHONY: equiv
+equiv:
+	@test -s $(PLACE_DIR)/ste_top.v || { echo "equiv: no placed netlist, run make place first"; exit 1; }
+	bash tools/equiv.sh $(PLACE_DIR)/ste_top.v $(SYNTH_DIR)/stages $(EQUIV_DIR) $(RTL_FILES)
