@@ -10,5 +10,6 @@ help:
 	@echo "make place     floorplan and global placement"
 	@echo "make signoff   whole flow and sign-off from a clean checkout"
 
--include mk/*.mk
 -include tools/tools.mk
+-include tools/equiv.mk
+-include mk/*.mk
