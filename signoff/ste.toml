@@ -41,7 +41,7 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The flops become mux-scan flops after the floorplan and the 17 chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low."
+reason = "The flops become mux-scan flops after the floorplan, and the 17 chains are stitched after global placement. The RTL declares the scan ports and ties scan_out low."
 
 # crossings
 [[crossing]]
