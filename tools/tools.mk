@@ -40,6 +40,7 @@ synth: $(NETLIST)
 $(NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	@test -n "$(RTL_FILES)" || { echo "synth: no files listed in $(DESIGN_JSON)"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
+	rm -f $@
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@test -s $@ || { echo "synth: no netlist written"; exit 1; }
 	@cat $(SYNTH_DIR)/vt_mix.rpt
@@ -47,16 +48,18 @@ $(NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 place: $(PLACE_DIR)/ste_top.def
 
 # Each placement starts afresh, since the flow is told not to remake the
-# synthesis results and would otherwise keep a stale database.
+# synthesis results and would otherwise keep a stale database. Results are
+# removed before each step, since the log pipes hide the tools' exit codes.
 $(PLACE_DIR)/ste_top.def: $(NETLIST) $(FLOW_FILES) tools/tools.mk
 	rm -rf $(ORFS_WORK)/results $(ORFS_WORK)/logs $(ORFS_WORK)/reports $(ORFS_WORK)/objects
 	mkdir -p $(ORFS_RESULTS) $(PLACE_DIR)
+	rm -f $@ $(PLACE_DIR)/ste_top.v
 	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc
 	PLACE_ODB=$(ORFS_RESULTS)/3_place.odb PLACE_OUT=$(abspath $(PLACE_DIR)) \
 	  $(LAYPNR) -exit -no_splash tools/write_place.tcl 2>&1 | tee $(PLACE_DIR)/write.log
-	@test -s $@ || { echo "place: no DEF written"; exit 1; }
+	@test -s $@ -a -s $(PLACE_DIR)/ste_top.v || { echo "place: no DEF or netlist written"; exit 1; }
 
 early: $(PLACE_DIR)/ste_top.def
 	signoff run signoff/ste.toml --early $(PLACE_DIR)/ste_top.def
