@@ -1,6 +1,6 @@
 // Swellfish-STE top level
 module ste_top #(
-  parameter int SHA_ENGINES = 4
+  parameter int SHA_ENGINES = 3
 ) (
   input  logic         clk,
   input  logic         ring_clk,
