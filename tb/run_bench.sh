@@ -2,7 +2,7 @@
 # Top-level bench runs
 set -uo pipefail
 cd "$(dirname "$0")/.."
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 # Build the bench the way the function sign-off builds it
