@@ -550,6 +550,29 @@ def gen_identity(case):
     lookup(other, other_secret, "bank0")
     lookup(third, secrets[2], "bank1")
 
+    # Sets one address bit apart stay separate, in the tags and in the secrets
+    case.mark("setbits")
+    table = case.engine.table
+    pairs = []
+    for bank in (0, 1):
+        for bit in range(8):
+            while True:
+                low = rng.randrange(256) & ~(1 << bit)
+                sets = (low, low | (1 << bit))
+                if not any(way[0] for s in sets for way in table.ways.get((bank, s), [])):
+                    break
+            pair = []
+            for set_index in sets:
+                identity = identity_with(rng, bank=bank, set_index=set_index)
+                secret = case.rand_bytes(32)
+                case.install(identity, secret, asynchronous=True)
+                pair.append((identity, secret))
+            pairs.append(pair)
+    case.wait_installs()
+    for pair in pairs:
+        for identity, secret in pair:
+            case.handshake(next_context(), IDENTITY, id_bytes(identity), secret)
+
     # Many lookups in flight
     case.mark("burst")
     for index in range(16):
