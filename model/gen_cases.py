@@ -892,14 +892,40 @@ def gen_backpressure(case):
             case.handshake(ctx, TICKET, case.ticket(key, psk, rng.choice([32, 64, 112])), psk,
                            parts=rng.randrange(1, 4))
 
-    # Hold the verdicts long enough to fill their queue
+    # Hold the verdicts long enough to fill their queue, with every code and
+    # path among them so that each field passes through the queue
+    case.drain()
     case.mark("vdhold")
     case.knobs(ch_gap=0, ins_gap=0, vd_low=0, vd_hold=30000)
+    wrong_name = model.TicketKey(bytes([keys[0].name[0] ^ 0x01]) + keys[0].name[1:],
+                                 keys[0].aes_key, keys[0].hmac_key)
     for index in range(32):
         ctx = 40 + index
         psk = case.rand_bytes(32)
-        case.handshake(ctx, TICKET, case.ticket(keys[0], psk, 32), psk,
-                       transcript=case.rand_bytes(60))
+        transcript = case.rand_bytes(60)
+        ticket = case.ticket(keys[index & 1], psk, 32)
+        outcome = index % 8
+        if outcome == 1:
+            case.handshake(ctx, TICKET, ticket, psk, transcript=transcript, good_binder=False)
+        elif outcome == 2:
+            case.handshake(ctx, TICKET, ticket[:-1] + bytes([ticket[-1] ^ 0x01]), psk,
+                           transcript=transcript)
+        elif outcome == 3:
+            case.handshake(ctx, TICKET, case.ticket(wrong_name, psk, 32), psk,
+                           transcript=transcript)
+        elif outcome == 4:
+            case.msg(ctx, TRANSCRIPT, transcript, first=True)
+            case.msg(ctx, TICKET, ticket[:-2])
+        elif outcome == 5:
+            identity, secret = identities[index % len(identities)]
+            case.handshake(ctx, IDENTITY, id_bytes(identity), secret, transcript=transcript)
+        elif outcome == 6:
+            case.handshake(ctx, IDENTITY, id_bytes(identity_with(rng)), psk, transcript=transcript)
+        elif outcome == 7:
+            case.msg(ctx, TRANSCRIPT, transcript, first=True)
+            case.handshake(ctx, TICKET, ticket, psk, binder=case.rand_bytes(31))
+        else:
+            case.handshake(ctx, TICKET, ticket, psk, transcript=transcript)
     case.drain()
 
     # Every context holding a partial block, then a beat across a block edge
