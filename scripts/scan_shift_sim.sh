@@ -66,7 +66,7 @@ MODELS
 echo "scan_shift: building"
 verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   -Wno-TIMESCALEMOD -Wno-UNOPTFLAT -Wno-PINMISSING --x-initial unique --x-assign unique \
-  --top-module scan_shift_tb -Mdir "$out/obj" -CFLAGS -O1 \
+  --top-module scan_shift_tb -Mdir "$out/obj" --output-groups 4 --output-split-cfuncs 1000 -CFLAGS -O1 \
   "$netlist" "$out"/models/*.v rtl/models/*.sv tests/scan/scan_shift_tb.sv >"$out/build.log" 2>&1 || {
     grep -E "%Error" "$out/build.log" | head -20
     fail "the bench did not build (log $out/build.log)"
