@@ -7,7 +7,7 @@ OWN_NETLIST ?= $(OWN_LAYOUT_DIR)/ste_top.v
 OWN_SPEF ?= $(OWN_LAYOUT_DIR)/ste_top.spef
 OWN_SPEF_SS ?= $(OWN_SPEF)
 OWN_SPEF_FF ?= $(OWN_SPEF)
-OWN_CHAIN_LIST ?= $(OWN_LAYOUT_DIR)/scan_chains.txt
+OWN_CHAIN_LIST ?= build/ste/orfs/results/asap7/ste/base/scan_chains.txt
 OWN_CORE_AREA ?= $(shell sed -n 's/^export CORE_AREA *= *//p' flow/config.mk)
 OWN_OUT ?= build/own_checks
 OWN_FAULTS = $(OWN_OUT)/faults
