@@ -2,34 +2,47 @@
 module ste_aes_inv_key (
   input  logic [127:0] round_key,
   input  logic [7:0]   rcon,
-  input  logic [1:0]   byte_index,
-  input  logic [23:0]  substituted_held,
+  input  logic         first,
+  input  logic [3:0]   byte_select,
+  input  logic [31:0]  substituted_held,
   output logic [7:0]   substituted_byte,
   output logic [127:0] previous_key
 );
 
-  // SubWord takes one S-box over four cycles. The caller keeps the bytes of
-  // the first three cycles and steps the key in the fourth.
+  // SubWord takes one S-box over four cycles, and the caller holds all four
+  // bytes when it steps the key, so the S-box stays off the key register's
+  // input. Byte 0 is taken in the last cycle of the group before, while the
+  // register still holds that group's key, from word 3 two steps back (word 1 ^
+  // word 3). The first cycle after the start has no group before, and there
+  // byte 0 comes from word 3 one step back as usual.
   logic [31:0] previous1;
   logic [31:0] previous2;
   logic [31:0] previous3;
-  logic [31:0] rotated;
-  logic [31:0] substituted;
+  logic [31:0] earlier3;
+  logic [7:0]  leading;
+  logic [7:0]  selected;
 
   // Undo the chained XORs of words 1 to 3
   assign previous1 = round_key[127:96] ^ round_key[95:64];
   assign previous2 = round_key[95:64] ^ round_key[63:32];
   assign previous3 = round_key[63:32] ^ round_key[31:0];
 
-  // Recover word 0 through SubWord of the previous word 3, most significant byte first
-  assign rotated = {previous3[23:0], previous3[31:24]};
+  // Take word 3 one step further back for the next group's byte 0
+  assign earlier3 = round_key[95:64] ^ round_key[31:0];
+
+  // Pick one byte of RotWord a cycle, most significant first
+  assign leading = first ? previous3[23:16] : earlier3[23:16];
+  assign selected = ({8{byte_select[0]}} & leading)
+                  | ({8{byte_select[1]}} & previous3[15:8])
+                  | ({8{byte_select[2]}} & previous3[7:0])
+                  | ({8{byte_select[3]}} & previous3[31:24]);
 
   ste_aes_sbox u_sbox (
-    .value  (rotated[31 - 8 * byte_index -: 8]),
+    .value  (selected),
     .result (substituted_byte)
   );
 
-  assign substituted = {substituted_held, substituted_byte};
-  assign previous_key = {round_key[127:96] ^ substituted ^ {rcon, 24'h000000}, previous1, previous2, previous3};
+  // Recover word 0 through SubWord of the previous word 3
+  assign previous_key = {round_key[127:96] ^ substituted_held ^ {rcon, 24'h000000}, previous1, previous2, previous3};
 
 endmodule

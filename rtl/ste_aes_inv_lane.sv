@@ -15,11 +15,22 @@ module ste_aes_inv_lane (
 );
 
   // Eight S-boxes take half a block a cycle, so a round of both blocks takes four
-  // steps: block 0 half 0, block 0 half 1, block 1 half 0, block 1 half 1. The
-  // two blocks circulate through four half-block registers, held in the order
-  // after InvShiftRows, and ring[0] always feeds the S-boxes. Group 0 loads the
-  // ciphertext, groups 1 to 9 are the full rounds and group 10 the last round.
+  // steps: block 0 half 0, block 0 half 1, block 1 half 0, block 1 half 1. Group 0
+  // loads the ciphertext, groups 1 to 9 are the full rounds and group 10 the last
+  // round.
+  //
+  // The S-box outputs are registered, which splits a round over two cycles. In
+  // each step the registered half gets its round key and InvMixColumns while
+  // ring[0], the half of the next step, passes the S-boxes. The other block's two
+  // steps cover the extra cycle, so a round still takes four steps. The blocks
+  // wait in three half-block registers, held in the order after InvShiftRows.
+  //
+  // The lane starts one step before group 0, at step 63, so that the key
+  // schedule has the first byte of SubWord a step before the first round key
+  // step.
+  localparam logic [5:0] STEP_START = 6'd63;
   localparam logic [5:0] STEP_LAST = 6'd43;
+  localparam logic [3:0] GROUP_START = 4'd15;
   localparam logic [3:0] GROUP_LOAD = 4'd0;
   localparam logic [3:0] GROUP_FINAL = 4'd10;
 
@@ -29,18 +40,23 @@ module ste_aes_inv_lane (
   localparam logic [2:0] SLICE_CIPHER1 = 3'd4;
 
   logic [5:0]   step;
+  logic [5:0]   step_next;
   logic [3:0]   group;
   logic         half;
-  logic         second_block;
+  logic         loading;
+  logic         mixing;
   logic         ring_clk;
   logic         key_clk;
-  logic [63:0]  ring [4];
-  logic [63:0]  ring_stored [4];
+  logic [63:0]  ring [3];
+  logic [63:0]  ring_stored [3];
+  logic [63:0]  sbox_result;
   logic [127:0] round_key;
   logic [127:0] previous_key;
   logic         key_step;
+  logic         key_first;
+  logic [3:0]   key_byte_select;
   logic [7:0]   key_byte;
-  logic [23:0]  key_bytes_held;
+  logic [31:0]  key_bytes_held;
   logic [7:0]   rcon;
   logic [63:0]  substituted;
   logic [63:0]  round_input;
@@ -51,34 +67,56 @@ module ste_aes_inv_lane (
   logic [127:0] next_state;
   logic [127:0] regrouped;
 
+  assign step_next = step + 6'd1;
   assign group = step[5:2];
   assign half = step[0];
-  assign second_block = step[1];
 
-  // Sequence
+  // Read ciphertext halves while loading and CBC chaining values in the last round
+  function automatic logic [2:0] slice_at(input logic [5:0] position);
+    if (position[5:2] == GROUP_LOAD) begin
+      return (position[1] ? SLICE_CIPHER1 : SLICE_CIPHER0) + {2'b00, position[0]};
+    end
+    return (position[1] ? SLICE_CIPHER0 : SLICE_IV) + {2'b00, position[0]};
+  endfunction
+
+  // Sequence the steps. The slice and the selects of the round's muxes are
+  // registered for the coming step, which keeps the step decode and its fan-out
+  // off the round's paths.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
       step <= 6'd0;
+      slice <= SLICE_IV;
+      loading <= 1'b0;
+      mixing <= 1'b0;
+      key_first <= 1'b0;
+      key_byte_select <= 4'b0000;
     end else if (start) begin
       busy <= 1'b1;
-      step <= 6'd0;
+      step <= STEP_START;
+      key_first <= 1'b1;
+      key_byte_select <= 4'b0001;
     end else if (busy) begin
       busy <= step != STEP_LAST;
-      step <= step + 6'd1;
+      step <= step_next;
+      slice <= slice_at(step_next);
+      loading <= step_next[5:2] == GROUP_LOAD;
+      mixing <= step_next[5:2] != GROUP_LOAD && step_next[5:2] != GROUP_FINAL;
+      key_first <= 1'b0;
+      key_byte_select <= {key_byte_select[2:0], key_byte_select[3]};
     end
   end
 
-  // Substitute half a block
+  // Substitute the half of the next step
   for (genvar i = 0; i < 8; i++) begin : g_sbox
     ste_aes_sbox_inv u_sbox (
       .value  (ring[0][8*i +: 8]),
-      .result (substituted[8*i +: 8])
+      .result (sbox_result[8*i +: 8])
     );
   end
 
   // Add the round key to the ciphertext or to the substituted half
-  assign round_input = group == GROUP_LOAD ? slice_data : substituted;
+  assign round_input = loading ? slice_data : substituted;
   assign key_half = half ? round_key[63:0] : round_key[127:64];
   assign key_added = round_input ^ key_half;
 
@@ -114,10 +152,10 @@ module ste_aes_inv_lane (
     end
   end
 
-  assign result = group == GROUP_LOAD || group == GROUP_FINAL ? key_added : mixed;
+  assign result = mixing ? mixed : key_added;
 
   // Shift rows back over the whole block once its second half is done
-  assign next_state = {ring[3], result};
+  assign next_state = {ring[2], result};
 
   always_comb begin
     for (int column = 0; column < 4; column++) begin
@@ -139,34 +177,34 @@ module ste_aes_inv_lane (
   // Store ring[0] and ring[2] inverted. The flops have only an inverted output,
   // so each register then takes the one behind it without an inverter per bit.
   always_ff @(posedge ring_clk) begin
-    key_bytes_held <= {key_bytes_held[15:0], key_byte};
+    key_bytes_held <= {key_bytes_held[23:0], key_byte};
+    substituted <= sbox_result;
     ring_stored[0] <= ~ring[1];
-    ring_stored[1] <= ring[2];
     if (half) begin
-      ring_stored[2] <= ~regrouped[127:64];
-      ring_stored[3] <= regrouped[63:0];
+      ring_stored[1] <= regrouped[127:64];
+      ring_stored[2] <= ~regrouped[63:0];
     end else begin
-      ring_stored[2] <= ~ring[3];
-      ring_stored[3] <= result;
+      ring_stored[1] <= ring[2];
+      ring_stored[2] <= ~result;
     end
   end
 
   assign ring[0] = ~ring_stored[0];
   assign ring[1] = ring_stored[1];
   assign ring[2] = ~ring_stored[2];
-  assign ring[3] = ring_stored[3];
 
   // Step the round key after each group
   ste_aes_inv_key u_key (
     .round_key        (round_key),
     .rcon             (rcon),
-    .byte_index       (step[1:0]),
+    .first            (key_first),
+    .byte_select      (key_byte_select),
     .substituted_held (key_bytes_held),
     .substituted_byte (key_byte),
     .previous_key     (previous_key)
   );
 
-  assign key_step = busy && step[1:0] == 2'd3 && group != GROUP_FINAL;
+  assign key_step = busy && step[1:0] == 2'd3 && group != GROUP_FINAL && group != GROUP_START;
 
   always_comb begin
     case (group)
@@ -193,15 +231,6 @@ module ste_aes_inv_lane (
 
   always_ff @(posedge key_clk) begin
     round_key <= key_load ? key_in : previous_key;
-  end
-
-  // Read ciphertext halves while loading and CBC chaining values in the last round
-  always_comb begin
-    if (group == GROUP_LOAD) begin
-      slice = (second_block ? SLICE_CIPHER1 : SLICE_CIPHER0) + {2'b00, half};
-    end else begin
-      slice = (second_block ? SLICE_CIPHER0 : SLICE_IV) + {2'b00, half};
-    end
   end
 
   // Plaintext leaves a quarter at a time after the CBC chaining
