@@ -8,8 +8,16 @@ help:
 	@echo "make model     protocol models (outside CI)"
 	@echo "make synth     synthesis of ste_top"
 	@echo "make place     floorplan and global placement"
+	@echo "make cts       clock tree and timing repair"
+	@echo "make grt       global routing, which must end without overflow"
+	@echo "make route     detailed routing and antenna repair"
+	@echo "make fill      filler cells"
+	@echo "make eco       timing repair on the routed layout"
+	@echo "make final     final netlist, parasitics and GDS in build/ste/final"
+	@echo "make views     hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC"
 	@echo "make signoff   whole flow and sign-off from a clean checkout"
 
 -include tools/tools.mk
 -include tools/equiv.mk
+-include tools/layout.mk
 -include mk/*.mk

@@ -47,10 +47,20 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# Keep setup repair off the clock tree. Its last step otherwise spends clock
+# skew on near misses, which took one gated branch to 381 ps of insertion.
+export SKIP_LAST_GASP = 1
+
 # routing: signals on M2 to M7, power alone above
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# Global routing must end without overflow, so the congestion is read here
+# and never left to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # hooks, by stage
 export POST_SYNTH_TCL = $(FLOW_DIR)/post_synth.tcl
@@ -62,6 +72,6 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/rules.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rules.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rules.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

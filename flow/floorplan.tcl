@@ -91,11 +91,15 @@ set data_master [[$block findInst [lindex $data 0]] getMaster]
 set data_width [expr {double([$data_master getWidth]) / $dbu}]
 set data_height [expr {double([$data_master getHeight]) / $dbu}]
 set pair_width [expr {2 * $data_width + $channel}]
-set table_west [expr {$core_x1 - 2 * $pair_width}]
+
+# Keep the backs of the two pairs apart. Abutted on the site grid they stood
+# 20 nm apart, under the M4 spacing of their obstructions.
+set back_gap 1.0
+set table_west [expr {$core_x1 - 2 * $pair_width - $back_gap}]
 set top $core_y1
 foreach bank {0 1} {
   set y [expr {$top - $data_height}]
-  foreach half {0 1} offset [list 0 $pair_width] {
+  foreach half {0 1} offset [list 0 [expr {$pair_width + $back_gap}]] {
     set x [expr {$table_west + $offset}]
     place_sram [dict get $pairs $bank $half 0] $x $y MY
     set inst [place_sram [dict get $pairs $bank $half 1] [expr {$x + $data_width + $channel}] $y R0]
@@ -105,7 +109,7 @@ foreach bank {0 1} {
 
 # Put the tag SRAMs under the way-1 columns, face to face across the gap
 # between them, which holds the tag compare
-foreach name $tags offset [list [expr {$data_width + $channel}] [expr {$pair_width + $data_width + $channel}]] \
+foreach name $tags offset [list [expr {$data_width + $channel}] [expr {$pair_width + $back_gap + $data_width + $channel}]] \
     orientation {MY R0} {
   set tag_height [expr {double([[[$block findInst $name] getMaster] getHeight]) / $dbu}]
   place_sram $name [expr {$table_west + $offset}] [expr {$top - $tag_height}] $orientation

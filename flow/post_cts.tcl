@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set ::sram_buffers 0
 
 # Return the cells of the tree below a net: {leaf buffers} and {other buffers}
-# A leaf buffer drives register clock pins, or the clock pins of gates.
+# A leaf buffer drives register clock pins.
 proc tree_below {net} {
   set leaves {}
   set inner {}
@@ -20,7 +20,7 @@ proc tree_below {net} {
         set output [[$inst findITerm Y] getNet]
         set drives_sinks 0
         foreach load [$output getITerms] {
-          if {[$load isInputSignal] && ![regexp {^(BUF|INV|CKINV)} [[[$load getInst] getMaster] getName]]} {
+          if {[$load isInputSignal] && ![regexp {^(BUF|INV|CKINV|ICG)} [[[$load getInst] getMaster] getName]]} {
             set drives_sinks 1
           }
         }
@@ -36,12 +36,15 @@ proc tree_below {net} {
   return [list $leaves $inner]
 }
 
-# Give each SRAM a clock buffer of its own beside its clock pin, driven from
-# two levels above the nearest leaf buffer, so that the SRAM is clocked one
-# level above the registers. Each clock pin loads 25 fF, too much to hang on
-# the tree's own nets.
-set sram_buffer [[$block getDataBase] findMaster BUFx6f_ASAP7_75t_SL]
-set dbu [$block getDbUnitsPerMicron]
+# Give each SRAM a clock buffer of its own beside a cell of the tree, whose
+# input net it shares. The tree's net then gets only a short stub, and the
+# SRAM buffer drives the long wire and the 25 fF clock pin on a net of its own.
+# The buffer starts beside the buffer that drives the SRAM's nearest leaf, one
+# level above the registers, and moves a level at a time, never back to a
+# level that it left, until the SRAM's clock arrives between 15 and 55 ps
+# before the registers' mean arrival.
+set sram_buffer [[$block getDataBase] findMaster BUFx12_ASAP7_75t_SL]
+set sram_levels [dict create]
 foreach entry $::sram_clocks {
   lassign $entry name net_name
   set sram [$block findInst $name]
@@ -62,35 +65,111 @@ foreach entry $::sram_clocks {
     }
   }
 
-  # Take the net that feeds the buffer driving the leaf, or the leaf's own
-  # input where the leaf hangs from the root
-  set source [[$best findITerm A] getNet]
-  foreach iterm [$source getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-      set source [[[$iterm getInst] findITerm A] getNet]
+  # List the tree cells from the leaf up to a clock gate or the root
+  set anchors [list $best]
+  set cell $best
+  while {1} {
+    set driver ""
+    foreach iterm [[[$cell findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq ""} break
+    lappend anchors $driver
+    set cell $driver
   }
 
-  # Put the buffer just outside the SRAM's keep-out, level with the pin
-  set x [$pin xCenter]
-  set west [expr {[$pin xCenter] < [[$sram getBBox] xCenter]}]
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] <= [$pin xCenter] && [$pin xCenter] <= [$box xMax]
-        && [$box yMin] <= [$pin yCenter] && [$pin yCenter] <= [$box yMax]} {
-      set x [expr {$west ? [$box xMin] - $dbu : [$box xMax] + $dbu}]
-    }
-  }
   set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$::sram_buffers"]
   set net [odb::dbNet_create $block "clknet_sram_$::sram_buffers"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   [$sram findITerm clk] connect $net
-  $buffer setLocation $x [$pin yCenter]
   $buffer setPlacementStatus PLACED
+  set level [expr {min(1, [llength $anchors] - 1)}]
+  dict set sram_levels $name [list $buffer $anchors $level [list $level]]
   incr ::sram_buffers
-  puts "post_cts: $name clocked from [$source getName] through [$buffer getName]"
+}
+
+# Hang a buffer on the input net of the anchor cell of its level
+proc hang_sram_buffer {buffer anchor} {
+  set iterm [$buffer findITerm A]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect [[$anchor findITerm A] getNet]
+  $buffer setLocation {*}[$anchor getLocation]
+}
+
+# Return the mean late arrival of the clk register clock pins
+proc register_mean_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -quiet -of_objects [all_registers -clock clk -cells] -filter "is_register_clock == 1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+set_propagated_clock [all_clocks]
+set sram_early [dict create]
+for {set round 0} {$round < 6} {incr round} {
+  dict for {name entry} $sram_levels {
+    lassign $entry buffer anchors level
+    hang_sram_buffer $buffer [lindex $anchors $level]
+  }
+  estimate_parasitics -placement
+  set mean [register_mean_arrival]
+  set moved 0
+  dict for {name entry} $sram_levels {
+    lassign $entry buffer anchors level tried
+    set early [expr {$mean - [get_property [get_pins $name/clk] arrival_max_rise]}]
+    dict set sram_early $name $level $early
+    set next $level
+    if {$early < 15 && $level < [llength $anchors] - 1} {
+      set next [expr {$level + 1}]
+    } elseif {$early > 55 && $level > 0} {
+      set next [expr {$level - 1}]
+    }
+    if {$next != $level && $next ni $tried} {
+      set level $next
+      lappend tried $level
+      incr moved
+    }
+    dict set sram_levels $name [list $buffer $anchors $level $tried]
+  }
+  puts "post_cts: round $round, register mean arrival [format %.1f $mean] ps, $moved SRAM buffers moved"
+  if {!$moved} break
+}
+
+# Keep each SRAM at the level tried that came nearest 35 ps early
+dict for {name entry} $sram_levels {
+  lassign $entry buffer anchors level tried
+  set best_level $level
+  set best_error 1e9
+  dict for {tried_level early} [dict get $sram_early $name] {
+    if {abs($early - 35) < $best_error} {
+      set best_level $tried_level
+      set best_error [expr {abs($early - 35)}]
+    }
+  }
+  dict set sram_levels $name [list $buffer $anchors $best_level $tried]
+}
+dict for {name entry} $sram_levels {
+  lassign $entry buffer anchors level
+  hang_sram_buffer $buffer [lindex $anchors $level]
+}
+estimate_parasitics -placement
+set mean [register_mean_arrival]
+dict for {name entry} $sram_levels {
+  lassign $entry buffer anchors level
+  set anchor [lindex $anchors $level]
+  set early [expr {$mean - [get_property [get_pins $name/clk] arrival_max_rise]}]
+  puts "post_cts: $name clocked [format %.1f $early] ps early, $level levels above the leaf, beside [$anchor getName]"
 }
 global_connect
 

@@ -232,6 +232,7 @@ while {[llength $left]} {
 dict set orders $ring_chain $order
 
 # Connect each chain from its scan input through its flops to its scan output
+set chain_lines {}
 dict for {chain order} $orders {
   set net [port_net "scan_in\[$chain\]"]
   set length 0
@@ -272,7 +273,20 @@ dict for {chain order} $orders {
     odb::dbNet_destroy $old_net
   }
   puts "scan_stitch: chain $chain on [dict get $domain [lindex $order 0 0]], $length flops"
+  set names {}
+  foreach unit $order {
+    foreach inst $unit {
+      lappend names [$inst getName]
+    }
+  }
+  lappend chain_lines "$chain [join $names { }]"
 }
+
+# Write the chain list for the scan shift simulation, flops from scan_in on
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $chain_file [join $chain_lines "\n"]
+close $chain_file
+puts "scan_stitch: chain list written to $::env(RESULTS_DIR)/scan_chains.txt"
 
 # Remove buffers that a new order left without loads
 set removed 1

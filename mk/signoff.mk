@@ -1,0 +1,27 @@
+# Whole sign-off from a clean build
+
+SIGNOFF_CONFIG ?= signoff/ste.toml
+SIGNOFF_OUT ?= build/signoff/ste
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff clean-layout
+
+# Remove every built stage, from synthesis to the hand-off views
+clean-layout:
+	rm -rf $(STE_BUILD)/synth $(STE_BUILD)/place $(STE_BUILD)/floorplan $(STE_BUILD)/cts $(STE_BUILD)/grt \
+	  $(STE_BUILD)/route $(STE_BUILD)/fill $(STE_BUILD)/eco $(STE_BUILD)/final $(STE_BUILD)/views $(STE_BUILD)/orfs
+
+# Rebuild to GDS with the ECO and the views, then run the sign-off command and
+# the own checks to the end, and fail if either failed
+signoff: clean-layout
+	$(MAKE) --no-print-directory views
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@status=0; \
+	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) >$(SIGNOFF_OUT).log 2>&1 || status=1; \
+	grep -E "FAIL|OPEN|ERROR|SIGNOFF" $(SIGNOFF_OUT).log | tail -60; \
+	echo "signoff: own checks"; \
+	$(MAKE) --no-print-directory own-checks >$(SIGNOFF_OUT)_own.log 2>&1 || status=1; \
+	grep -E "^(own-checks|FIGURE|PASS|FAIL)|FAILED" $(SIGNOFF_OUT)_own.log; \
+	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL (logs $(SIGNOFF_OUT).log, $(SIGNOFF_OUT)_own.log)"; fi; \
+	exit $$status
