@@ -43,3 +43,14 @@ given once the stage that produces them has run.
      - 71,252
      - 52% at floorplan
      - `place-02-three-engines.rst`
+   * - place-03
+     - c61b7f2
+     - global and detailed placement
+     - +1.8
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 70,307
+     - 52% at floorplan
+     - `place-03-timing-met.rst`
