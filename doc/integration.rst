@@ -2,11 +2,14 @@ Swellfish-STE integration notes
 ===============================
 
 The chip carries eight copies of ``ste_top``, one per handshake cluster, and
-you place and connect each one as a hard block of its own. Each copy is about 201 x
-322 um (an estimate until RTL freeze, derived in the specification), with its
-long side north to south and its pins on all four edges. The ports and their
-behaviour are in the interface specification, and the figures below are what
-the chip must do around them.
+you place and connect each one as a hard block of its own. Each copy is
+217.5 x 348 um, with its long side north to south and its pins on all four
+edges. That is the outline of placement place-03, derived in the specification
+from its measured area. The outline is fixed at RTL freeze, after the first
+pass through routing, from the scan netlist's measured area, so you should
+expect it to change until then. The ports and their behaviour are in the
+interface specification, and the figures below are what the chip must do
+around them.
 
 Placement and pins
 ------------------
@@ -31,10 +34,12 @@ Placement and pins
      - the record bus onwards
 
 Pins are on M5 along the north and south edges, on M6 along the west and east
-edges (the record bus in a band across the north half), and the scan ports on
-M7, all off the reserved tracks. Every fourth M6 and M7 track over the block is
-kept free for you, and you may route chip signals on those tracks across the
-block. M8 and M9 over the block carry only its power mesh.
+edges, and the scan ports on M7, all off the reserved tracks. The record-bus
+pins lie in a band from 228 to 292 um above the south edge, level with each
+other on the west and east edges, and ``clk`` is at 174 um. Every fourth M6
+and M7 track over the block is kept free for you, and you may route chip
+signals on those tracks across the block. M8 and M9 over the block carry only
+its power mesh.
 
 Clocks and resets
 -----------------
@@ -84,9 +89,10 @@ Power
 The block has an M8 and M9 mesh with straps of each supply every 20 um, the M9
 straps running north to south. Feed each supply on every one of its M9 straps,
 at points 50 um apart along the strap, the first 25 um from the block's south
-edge. At the derived outline that is six points on each of about ten straps,
-some 60 points a supply. The block is signed off with exactly these points as
-its sources.
+edge. At the present outline that is seven points on each strap, on 10 straps
+of VDD and 11 of VSS, so 70 points of VDD and 77 of VSS. The block is signed
+off with exactly these points as its sources, which the sign-off configuration
+lists.
 
 Fifty microns keeps every point of an M9 strap within 25 um of a feed, so the
 top mesh takes little of the budget and most of it stays for the rails, the M3

@@ -11,10 +11,11 @@ answers register accesses on a 16-bit ring. The chip carries eight copies, one
 per handshake cluster.
 
 The block is one flat level named ``ste`` with the top module ``ste_top``, on
-ASAP7 at 850 MHz, with about 52,000 placed cells and 19 SRAMs. What you see at
-its ports and registers is specified in the interface specification, and this
-document does not repeat it. It describes how the block is built: units,
-memories, ordering rules, throughput, floorplan, clocking and power.
+ASAP7 at 850 MHz, with three SHA-256 engines, 19 SRAMs and 70,307 placed cells
+(run place-03). What you see at its ports and registers is specified in the
+interface specification, and this document does not repeat it. It describes
+how the block is built: units, memories, ordering rules, throughput, floorplan,
+clocking and power.
 
 Function
 --------
@@ -137,61 +138,101 @@ reset has no effect on later accesses. The record bus is never reset.
 Units
 -----
 
-.. list-table:: Units, modules and sizes (cell counts are estimates)
+.. list-table:: Units, modules and sizes
    :header-rows: 1
 
    * - unit
      - modules
      - contents
-     - cells
-   * - SHA-256 engine, ``SHA_ENGINES`` copies (4 planned, 3 to 6)
+     - cells planned (estimate)
+     - cells synthesized (c61b7f2)
+   * - SHA-256 engine, ``SHA_ENGINES`` copies (3, within 3 to 6)
      - ``sha_engine``, ``sha_round``, ``sha_schedule``, ``sha_precompute``, ``sha_csa``, ``sha_round_constant``
      - one round a cycle, a 16-word schedule window, ``h + K + W`` and ``d + h + K + W`` added a cycle ahead, a second digest register so that a whole HMAC runs back to back on one engine
      - 6,000 each
+     - 7,005 to 7,070 each, 21,083 for three
    * - job scheduler
      - ``ste_scheduler``
      - queues of compression, HMAC and finalization jobs, engine assignment, block fetch
      - 2,000
+     - 8,552
    * - sequencer
      - ``ste_sequencer``, ``ste_verdict_queue``
      - 128-context state table, message checks, key-schedule steps, binder compare, verdict queue of 16
      - 5,000
+     - 3,017 (1,107 and 1,910)
    * - ingest and hash-context store
      - ``ste_ingest``, ``ste_hctx_store``
      - two-beat input queue, block assembly in the shared block pool, SHA-256 padding, SRAM arbitration
      - 4,500
+     - 6,763 (4,414 and 2,349)
    * - ticket lane
      - ``ste_ticket_lane``, ``ste_ticket_buffer``, ``ste_aes_inv_lane``, ``ste_aes_inv_key``, ``ste_aes_sbox_inv``, ``ste_aes_sbox``, ``ste_aes_gf_inv``
      - two 178-byte ticket buffers, key-slot check, AES-128 inverse cipher with its inverse key schedule and composite-field S-boxes
      - 8,500
+     - 8,523
    * - identity lookup
      - ``ste_lookup``
      - two banks of two ways, tag compare and way select in the SRAM read cycle, installs in order with lookups, tag-clear walk
      - 2,500
+     - 2,159
    * - ring slave
      - ``ste_ring_node``, ``ste_ring_cdc``, ``ste_regs``
      - flit parser with hop-count addressing, ID, CAPABILITY and STATUS, request and acknowledge crossing, core register file
      - 1,500
+     - 2,210 (299, 260 and 1,651)
    * - record-bus stages
      - ``ste_record_stages``
      - 2 x 536 flops, exactly two cycles west to east
      - 1,300
+     - 1,608
    * - top and wrappers
      - ``ste_top``, ``ste_core``, ``ste_reset_sync``, ``ste_sync2``, ``ste_clock_gate``, ``ste_sram_*``
-     - port wiring, synchronizers, clock gates, SRAM wrappers
+     - port wiring, reset synchronizers, the engine and lane clock gates, SRAM wrappers
      - (in the units)
+     - 16
+   * - between units
+     -
+     - logic that the synthesis optimized across unit borders, mostly inverters and and-or gates on the nets between units
+     - (none)
+     - 7,251
+   * - total
+     -
+     -
+     - 49,000 (four engines)
+     - 61,182
 
-The units come to about 49,000 cells. Port buffers (about 1,700, one per port)
-and the clock tree (about 900) bring the placed count with four engines to
-about 52,000, if the SRAM clocks are placed as described under Clocking and
-need no hold buffers. ``SHA_ENGINES`` is set after the first trial placement to
-the value within 3 to 6 that brings the placed count nearest 50,000.
+The planned figures are the estimates made before the RTL was written. The
+synthesized figures come from one synthesis of the whole design at commit
+c61b7f2, at the slow corner with the project's own synthesis settings, in
+which every module was kept as a level of its own while logic was still
+optimized across the levels. It gives exactly the 61,182 cells of the flat
+synthesis of place-03, and the cells that the optimization left between the
+units are counted in a row of their own. The counts are taken before the scan
+swap, and the SRAMs are not counted. The scheduler at more than four times its
+estimate, the engines at 17% above theirs and the cells between the units make
+up most of the difference.
+
+``SHA_ENGINES`` was set after the first trial placements to the value within 3
+to 6 that brings the placed count nearest 50,000. Four engines placed 78,180
+cells (place-01) and three 71,252 (place-02), so ``SHA_ENGINES`` is 3 from
+commit f8fcc42. No count comes near 50,000, and 3 is the least that the range
+allows. At c61b7f2 the design has 61,182 cells after synthesis and 70,307
+placed, of which 5,268 are buffers, besides 8,177 taps and end cells, and 7.3%
+of the placed cells are SLVT (place-03). The placed count is about 40% above
+the 50,000 of the requirements.
 
 The S-box is the composite-field design of A Compact, Low Power AES Core on
 180nm CMOS Process, section III. The LFSR substitute of the light-weight AES
-paper is not AES and is not used. The AES lane may take one or two cycles a
-round, since a decision needs at most seven blocks (two for the workload's
-PSK) against some 500 cycles.
+paper is not AES and is not used. The lane decrypts the two CBC blocks that
+hold the PSK side by side. Eight S-boxes take half a block a cycle, so a round
+of both blocks takes four steps. The S-box outputs are registered, which splits each half-block
+round over two cycles, and the other block's two steps cover the extra cycle.
+The key schedule holds all four SubWord bytes before it steps the key, so its
+S-box is off the key register's input. A ticket then takes 45 cycles in the
+lane, against 44 before the S-box register was added (commit c61b7f2). In the
+placement that the commit reports, the lane's worst setup slack at SS went
+from -68.9 ps, as in place-01, to +77.4 ps.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -217,10 +258,17 @@ matched to the handshake that asked for it.
      - ``res_valid``, ``res_digest[255:0]``, ``res_tag``, ``busy``
      - ``res_valid`` is a one-cycle pulse that is always taken.
 
-A compression takes at most 66 cycles, and back-to-back compressions 65,
-because the engine loads the next block during the final addition. It takes
-the next job while it finishes the current one and fetches block i+1 when the
-compression of block i starts.
+A compression takes 66 cycles from idle and 65 back to back, because the
+engine loads the next block during the final addition. It takes the next job
+while it finishes the current one and fetches block i+1 when the compression
+of block i starts.
+
+The schedule holds its newest word as a sum and carry pair and adds the two a
+cycle later, on their way into ``window[14]``, so that the adder no longer
+follows the sigma functions and the carry-save stages in one cycle (commit
+ad38161). The schedule had missed setup at SS by 43.9 ps in place-02, and the
+compression length did not change. In place-03 the worst paths are the
+engines' ``h + K + W`` precompute, with 1.8 ps to spare.
 
 .. list-table:: ``ste_ticket_lane``
    :header-rows: 1
@@ -471,24 +519,48 @@ count: the product of the measured cycles per decision and the number of
 engines must not exceed 2,200 engine cycles. A ticket resumption needs 32
 compressions, and at 65 cycles each that is 2,080 engine cycles, which leaves
 120 cycles (5.5%) per decision for scheduling gaps. At the worst single
-compression of 66 cycles the need is 2,112. With four engines the block decides
-once in about 520 cycles when enough contexts are in flight. The workload sends
-each transcript whole, so the engine, not the cluster, absorbs the difference
-between the stream's rate and a context's serial hash chain. One handshake of
-the workload is 59 beats (48 of transcript, 9 of ticket, 2 of binder), about a
-ninth of the stream's capacity at that rate. The workload measures steady state
-and leaves out the first and last 16 decisions, whose engine idle time is not a
-property of the block.
+compression of 66 cycles the need is 2,112. Three engines can therefore
+decide at best once in about 693 cycles. The workload sends each transcript
+whole, so the engine, not the cluster, absorbs the difference between the
+stream's rate and a context's serial hash chain. One handshake of
+the workload is 59 beats (48 of transcript, 9 of ticket, 2 of binder), less
+than a tenth of the stream's capacity at that rate. The workload measures
+steady state and leaves out the first and last 16 decisions, whose engine idle
+time is not a property of the block.
+
+.. list-table:: Workload throughput
+   :header-rows: 1
+
+   * - ``SHA_ENGINES``
+     - cycles per decision
+     - engine cycles per decision
+     - run
+   * - 3
+     - 672
+     - 2,016
+     - function sign-off (bench), commit 1138f50
+   * - 4
+     - 502
+     - 2,008
+     - workload, recorded with place-02
+
+Note that both figures lie below the 2,080 engine cycles that 32 compressions
+of 65 cycles take. Three engines cannot finish 32 compressions in 672 cycles,
+so the measured window must take in work that began before it, and the figure
+in true steady state is at least 2,080 engine cycles. The margin to the goal
+is then 120 engine cycles at most, not the 184 that the measurement shows.
+Where the measurement gains the difference has not been traced.
 
 Floorplan
 ---------
 
 The outline is a rectangle of 1.6:1 with the long side north to south, sized
 for 52% utilization counted as standard-cell and macro area over the core area.
-The macro areas come from the kit's abstract views, so the figures below are
-estimates.
+It is derived here from the area that placement place-03 measured. It will be
+fixed at RTL freeze, after the first pass through routing, from the scan
+netlist's measured area, and the regions below will be derived again from it.
 
-.. list-table:: Area of the outline (estimate)
+.. list-table:: Area of the outline
    :header-rows: 1
 
    * - item
@@ -511,55 +583,70 @@ estimates.
      - 1
      - 16.72 x 21.6
      - 361
-   * - standard cells
-     - 52,000
-     - 0.16 um2 each on average
-     - 8,320
-   * - total
+   * - standard cells, taps and end cells (place-03)
+     - 70,307 and 8,177
+     -
+     - 12,270
+   * - total (place-03)
      -
      -
-     - 33,770
+     - 37,720
 
-The average cell area assumes that a quarter of the cells are mux-scan flops at
-0.39 um2 with their padding (``SDFHx1`` is 1.35 x 0.27 um) and the rest gates of
-about 0.085 um2. The core is 33,770 / 0.52 = 64,940 um2, so its width is
-sqrt(64,940 / 1.6) = 201 um and its height 322 um. At RTL freeze the same sum
-is taken again with the scan netlist's cell area, and the outline is then fixed.
+The placed total is the area of every cell and SRAM after placement, and the
+standard-cell row is that total less the SRAMs. The SRAM sizes are those of the
+kit's abstract views, so the SRAM share of the area is an estimate.
+
+At 52% the core must be 37,720 / 0.52 = 72,540 um2, and at 1.6:1 that is
+212.9 x 340.7 um. The flow's die is 217.5 x 348 um, exactly 1.6:1, with the
+core 2.16 um inside each edge, so the core is 213.14 x 343.44 um (73,200 um2).
+It contains the derived core, and the 37,720 um2 of place-03 fill 51.5% of it.
+The first plan's die of 200 x 320 um has a core of 61,770 um2, which the same
+area would fill to 61%.
 
 All macros keep R0 or MY, so their pins (all on one side, on M4) face the logic
-that uses them. Each macro has a 2 um keep-out.
+that uses them. Each macro has a 2 um keep-out. The floorplan script finds the
+SRAMs by their instance names and places them from the core edges, on the site
+and row grid, with two rows between SRAMs stacked in one column. Besides the
+SRAMs it fixes only the two record stages. The placer is free to put the rest of
+the logic anywhere else. Coordinates below are measured from the die's
+south-west corner.
 
-.. list-table:: Regions at a 201 x 322 um core
+.. list-table:: Regions at the 213.14 x 343.44 um core
    :header-rows: 1
 
    * - region
      - contents
-     - size
-   * - west column, full height
-     - hash-context store: the four partial-block SRAMs at the north, then the two midstate SRAMs and the lengths SRAM, pins facing east
-     - 35 x 306 um (six 46.8 um macros, one of 21.6 um, gaps of two rows)
+     - extent (um)
+   * - west column
+     - hash-context store: the four partial-block SRAMs at the north, then the two midstate SRAMs and the lengths SRAM, all MY with their pins facing east
+     - x 2.2 to 35.4, y 38.9 to 345.5 (33.3 x 306.6)
    * - north-east
-     - resumption table: each bank a row of two face-to-face data pairs, ways facing across a 9 um channel that holds the way multiplexer, banks stacked, tag SRAMs below them, under the ``ins_`` pins
-     - 85 x 211 um
+     - resumption table: each bank a row of two pairs, bank 0 at the north and bank 1 under it. In a pair, way 0 (MY) and way 1 (R0) of one half face each other across a 9 um channel that holds the way multiplexer. The low half is the west pair, the high half the east pair, and their backs are 1 um apart. The tag SRAMs stand under the way-1 columns and face each other across the 26.8 um between them, which holds the tag compare.
+     - x 129.4 to 215.3, y 133.9 to 345.4 (85.9 x 211.4)
    * - south-east
-     - ticket lane: the two key SRAMs stacked against the east edge, pins facing west onto a lane of about 50 um that holds the AES lane and the ticket buffers
-     - 83 x 94 um
+     - ticket keys: the two key SRAMs stacked against the east edge, R0 with their pins facing west
+     - x 182.0 to 215.3, y 2.2 to 96.2 (33.3 x 94.1)
    * - centre column
-     - ClientHello ingest at the north under the ``ch_`` pins, the SHA-256 engines stacked along the store's pin edge, scheduler and sequencer in the middle, verdict logic at the south
-     - about 79 um wide
+     - logic between the store and the table, under the ``ch_`` pins
+     - x 35.4 to 129.4 beside the table (94.0 wide, 90.0 between the keep-outs), widening east to the key SRAMs (x 182.0) below y 133.9
    * - south edge
-     - verdict port, ring node and crossing, reset synchronizers, scan pins
-     -
+     - logic under the store and along the south edge, under the verdict, ring, reset and scan pins
+     - y 2.2 to 38.9 under the store
 
-The east side holds the table (211 um) and the key SRAMs (94 um), which leaves
-about 17 um between them for the wires from the centre column to the east edge.
+The east edge keeps 37.7 um between the key SRAMs and the tag SRAMs (y 96.2 to
+133.9) for the wires from the centre to the east edge. In front of the key
+SRAMs' pins, 52.6 um lie between them and the line of the table's west edge,
+for the logic that reads them.
 
-The record bus crosses the north half over the store and the table on M5 to
-M7. Stage 1 sits in the centre column just east of the store and stage 2 just
-west of the table, so the hops are about 36, 78 and 87 um. On M6, with one
-track in four reserved and a 64 nm pitch, 536 nets need 536 x 0.064 / 0.75 =
-46 um of height, and the via stacks of the power mesh take about 4% more, so the
-corridor must be at least 48 um high.
+The record bus crosses the north half on M5 to M7, in a corridor from y 228 to
+292 um, over the partial-block SRAMs and the resumption table's data SRAMs. Its
+pins on the west and east edges lie in the same band. Each stage is held in a
+region of the corridor 12 um wide. Stage 1 lies from x 37.4 um, just east of
+the store's keep-out, and stage 2 ends at x 127.4 um, just west of the table's
+keep-out. Measured to the middle of each region, the hops are about 43, 78 and
+96 um. On M6, with one track in four reserved and a 64 nm pitch, 536 nets need
+536 x 0.064 / 0.75 = 46 um of height, and the via stacks of the power mesh take
+about 4% more, so the corridor must be at least 48 um high. It is 64 um high.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -588,12 +675,12 @@ Clocking
 
 The ``clk`` pin sits at the middle of the west edge. Its tree runs a trunk to
 the centre of the die and from there north and south on M6 and M7. The longest
-route from the pin is to a corner of the east edge, 201 + 322 / 2 = 362 um.
-From a pin on the south edge it would be about 400 um, which takes 340 to
-360 ps with LVT buffers and the 5% derate, against an insertion limit of
-350 ps. Scaled to 362 um the same buffers give 308 to 326 ps, and the tree is
-built from SLVT buffers (which the 28% SLVT cap allows), which leaves further
-margin.
+route from the pin is to a corner of the east edge, 217.5 + 348 / 2 = 391.5 um.
+A route of 400 um takes 340 to 360 ps with LVT buffers and the 5% derate, and
+scaled to 391.5 um the same buffers give 333 to 352 ps, at the insertion limit
+of 350 ps. The tree is therefore built from SLVT buffers alone (which the 28%
+SLVT cap allows), and the flow offers the tree builder no other. Insertion
+delay and skew have not yet been measured in a recorded run.
 
 .. list-table:: Skew budget (limit 80 ps)
    :header-rows: 1
