@@ -281,7 +281,8 @@ class Engine:
     def _abort(self, context):
         if context.state == FREE:
             return []
-        if context.state in (CLOSED, BOUND) and context.result != ACCEPT:
+        # A failed check that has taken its BINDER may give its own verdict first
+        if context.state == BOUND and context.result != ACCEPT:
             raise Ambiguous("ch_first after a failed check on ctx %d" % context.number)
         return [self._end(context, ABORTED)]
 
@@ -327,9 +328,6 @@ class Engine:
             else:
                 verdicts.append(self._end(context, PROTOCOL))
         elif context.state == CLOSED:
-            if context.result != ACCEPT:
-                if kind != BINDER or len(data) != 32:
-                    raise Ambiguous("message after a failed check on ctx %d" % number)
             if kind == BINDER and len(data) == 32:
                 context.state = BOUND
                 if context.result != ACCEPT:
