@@ -2,6 +2,7 @@
 """Swellfish-STE testbench case generator"""
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -34,6 +35,7 @@ OP_END = 0xFF
 
 # Message flags
 MSG_FIRST = 1 << 0
+MSG_TIME_HEAD = 1 << 1
 MSG_HOLD = 1 << 2
 MSG_TIME_START = 1 << 3
 MSG_TIME_CHECK = 1 << 4
@@ -138,8 +140,13 @@ class Case:
 
     # Stream
     def msg(self, context, kind, data, first=False, hold=False, time_start=False,
-            time_check=False, pair=0, repeat_to=None, note=""):
-        """One message; with repeat_to, data (whole lines) repeats up to that length."""
+            time_check=False, time_head=False, pair=0, repeat_to=None, either=None, note=""):
+        """One message; with repeat_to, data (whole lines) repeats up to that length.
+
+        time_start starts the bench's clock at the message's last beat, or at its
+        first with time_head, and time_check checks the window at the first beat.
+        either is a second verdict that the first verdict given may take instead.
+        """
         data = bytes(data)
         length = len(data)
         full = data
@@ -151,11 +158,12 @@ class Case:
         verdicts = self.engine.message(context, kind, first, full)
         flags = (MSG_FIRST if first else 0) | (MSG_HOLD if hold else 0)
         flags |= (MSG_TIME_START if time_start else 0) | (MSG_TIME_CHECK if time_check else 0)
+        flags |= MSG_TIME_HEAD if time_head else 0
         flags |= pair << 5
         if not busy_before and not hold:
             self._header(OP_WAIT, 0, context, WAIT_CONTEXT, note="wait ctx %d free" % context)
-        for verdict in verdicts:
-            self._expect(verdict)
+        for index, verdict in enumerate(verdicts):
+            self._expect(verdict, either if index == 0 else None)
         lines = (len(data) + 15) // 16
         self._header(OP_MSG, flags, context, kind, length, lines,
                      note or "ctx %d %s %d%s" % (context, model.TYPE_NAMES[kind], length,
@@ -321,6 +329,75 @@ def id_bytes(identity):
     return identity.to_bytes(8, "big")
 
 
+def late_hash(case, context, length, kind, payload, psk):
+    """Transcript, TICKET or IDENTITY and BINDER back to back on one context.
+
+    The BINDER must reach the block within the bench's window of 300 cycles
+    from the transcript's first beat. The transcript's blocks are hashed one
+    after another at 65 cycles or more each, so the last one starts at least
+    715 cycles after the first for 744 bytes and more, and the BINDER is in
+    long before it.
+    """
+    transcript = case.rand_bytes(length)
+    case.mark("late%d" % length)
+    case.msg(context, TRANSCRIPT, transcript, first=True, time_start=True, time_head=True)
+    case.msg(context, kind, payload, hold=True)
+    case.msg(context, BINDER, model.binder_for(psk, transcript), hold=True, time_check=True)
+    verdicts = case.engine.settle(context)
+    assert [verdict.code for verdict in verdicts] == [model.ACCEPT]
+    for verdict in verdicts:
+        case._expect(verdict)
+
+
+def fill_pool(case, lengths):
+    """Open a handshake on each context with a partly filled block; return the transcripts."""
+    transcripts = {}
+    for ctx, length in lengths.items():
+        transcripts[ctx] = case.rand_bytes(length)
+        case.msg(ctx, TRANSCRIPT, transcripts[ctx], first=True)
+    return transcripts
+
+
+def close_pool(case, transcripts, keys, identities, binders_apart=False):
+    """Close every transcript with a mix of outcomes, a quarter with whole key chains.
+
+    With binders_apart every TICKET and IDENTITY goes first and every BINDER
+    after, so each context then holds a key-chain slot that only its BINDER frees.
+    """
+    rng = case.random
+    wrong_name = model.TicketKey(bytes([keys[0].name[0] ^ 0x01]) + keys[0].name[1:],
+                                 keys[0].aes_key, keys[0].hmac_key)
+    binders = []
+    for ctx in sorted(transcripts):
+        pick = ctx % 8
+        psk = case.rand_bytes(32)
+        if pick == 4 and identities:
+            identity, psk = identities[ctx % len(identities)]
+            case.lookup_ready(identity)
+            kind, payload = IDENTITY, id_bytes(identity)
+        elif pick == 0:
+            kind, payload = TICKET, case.ticket(keys[ctx & 1], psk, 64)
+        elif pick == 1:
+            kind, payload = TICKET, case.ticket(wrong_name, psk, 32)
+        elif pick == 2:
+            kind, payload = TICKET, case.ticket(keys[1], psk, 48)[:-1]
+        elif pick == 5:
+            ticket = case.ticket(keys[1], psk, 32)
+            kind, payload = TICKET, ticket[:-1] + bytes([ticket[-1] ^ 0x01])
+        else:
+            kind, payload = IDENTITY, id_bytes(identity_with(rng))
+        case.msg(ctx, kind, payload)
+        binder = model.binder_for(psk, transcripts[ctx])
+        if binders_apart:
+            binders.append((ctx, binder))
+        else:
+            case.msg(ctx, BINDER, binder)
+            case.settle(ctx)
+    for ctx, binder in binders:
+        case.msg(ctx, BINDER, binder)
+        case.settle(ctx)
+
+
 # Runs
 def gen_workload(case):
     rng = case.random
@@ -474,6 +551,29 @@ def gen_ticket(case):
     run(case.ticket(key_a2, psk, 64), psk, note="oldname")
     run(case.ticket(key_a3, psk, 64), psk, note="newname")
     case.drain()
+
+    # Transcript, 130-byte ticket and BINDER back to back, behind two open
+    # transcripts that keep the engines busy, so the BINDER is in long before
+    # the last transcript block is hashed. The busy transcripts close only at
+    # the end, so that their tickets never fill the lane and stop the stream.
+    case.mark("latehash")
+    case.knobs(ch_gap=0, ins_gap=0, vd_low=0)
+    busy = []
+    for length in (744, 760, 1000):
+        for _ in range(2):
+            ctx = next_context()
+            busy.append((ctx, case.rand_bytes(1000)))
+            case.msg(ctx, TRANSCRIPT, busy[-1][1], first=True)
+        ctx = next_context()
+        psk = case.rand_bytes(32)
+        late_hash(case, ctx, length, TICKET, case.ticket(key_b, psk, 64), psk)
+        case.wait(WAIT_CONTEXT, ctx, note="wait ctx %d free" % ctx)
+    for ctx, transcript in busy:
+        psk = case.rand_bytes(32)
+        case.msg(ctx, TICKET, case.ticket(key_b, psk, 96))
+        case.msg(ctx, BINDER, model.binder_for(psk, transcript))
+        case.settle(ctx)
+    case.drain()
     case.ring_read(REG_VERDICTS, count=1)
     case.ring_read(REG_ACCEPTS, count=2)
     case.end()
@@ -578,6 +678,19 @@ def gen_identity(case):
     for index in range(16):
         identity, secret = base[index]
         case.handshake(next_context(), IDENTITY, id_bytes(identity), secret)
+    case.drain()
+
+    # Transcript, IDENTITY and BINDER back to back: the lookup's secret is in
+    # three cycles after the IDENTITY, long before the last transcript block is hashed
+    case.mark("latehash")
+    case.knobs(ch_gap=0, ins_gap=0, vd_low=0)
+    for index in (12, 13, 14):
+        identity, secret = base[index]
+        case.handshake(next_context(), IDENTITY, id_bytes(identity), secret,
+                       transcript=case.rand_bytes(1000))
+    for index, length in zip((9, 10, 11), (744, 760, 1000)):
+        identity, secret = base[index]
+        late_hash(case, next_context(), length, IDENTITY, id_bytes(identity), secret)
     case.drain()
     case.ring_read(REG_VERDICTS, count=1)
     case.ring_read(REG_ACCEPTS, count=2)
@@ -860,6 +973,79 @@ def gen_protocol(case):
         ticket, psk = good_ticket()
         case.handshake(ctx, TICKET, ticket, psk)
     case.drain()
+
+    # A failed check waits for the BINDER, so a BINDER of the wrong length or
+    # another message still gives PROTOCOL, and a ch_first without a BINDER ABORTED
+    case.mark("failbind")
+    wrong_name = model.TicketKey(bytes([key.name[0] ^ 0x01]) + key.name[1:], key.aes_key,
+                                 key.hmac_key)
+
+    def failing(which):
+        psk = case.rand_bytes(32)
+        if which == 0:
+            return TICKET, case.ticket(wrong_name, psk, 64)
+        if which == 1:
+            ticket = case.ticket(key, psk, 64)
+            return TICKET, ticket[:-1] + bytes([ticket[-1] ^ 0x01])
+        return IDENTITY, id_bytes(identity_with(rng))
+
+    def open_failed(ctx, which, wait):
+        case.msg(ctx, TRANSCRIPT, case.rand_bytes(100), first=True)
+        kind, payload = failing(which)
+        case.msg(ctx, kind, payload)
+        assert case.engine.contexts[ctx].result not in (None, model.ACCEPT)
+        if wait:
+            case.wait(WAIT_STREAM)
+            case.delay(wait)
+
+    for index, (length, wait) in enumerate(((31, 0), (33, 400), (16, 0), (31, 400), (1, 0),
+                                            (48, 400))):
+        ctx = next_context()
+        open_failed(ctx, index % 3, wait)
+        case.msg(ctx, BINDER, case.rand_bytes(length))
+        case.msg(ctx, BINDER, case.rand_bytes(32))
+    for which in range(3):
+        ctx = next_context()
+        open_failed(ctx, which, 0)
+        case.msg(ctx, [TRANSCRIPT, TICKET, IDENTITY][which], case.rand_bytes(20))
+    for index in range(6):
+        ctx = next_context()
+        open_failed(ctx, index % 3, 400 * (index // 3))
+        ticket, psk = good_ticket()
+        case.handshake(ctx, TICKET, ticket, psk)
+    case.drain()
+
+    # The verdict port held while the queue fills: quick PROTOCOL verdicts bring
+    # it to four places, the stream's reserve, then a ch_first whose first
+    # message is a TICKET adds ABORTED and PROTOCOL, while a failed MAC check
+    # with its BINDER in and six good handshakes still have verdicts to give
+    case.mark("vdfull")
+    case.knobs(ch_gap=0, ins_gap=0, vd_low=0, vd_hold=8000)
+    for _ in range(6):
+        ticket, psk = good_ticket()
+        case.handshake(next_context(), TICKET, ticket, psk, transcript=case.rand_bytes(300))
+    ctx_mac = next_context()
+    transcript = case.rand_bytes(60)
+    case.msg(ctx_mac, TRANSCRIPT, transcript, first=True)
+    case.msg(ctx_mac, *failing(1))
+    case.msg(ctx_mac, BINDER, case.rand_bytes(32))
+    case.settle(ctx_mac)
+    ctx_busy = next_context()
+    case.msg(ctx_busy, TRANSCRIPT, case.rand_bytes(200), first=True)
+    ctx_key = next_context()
+    case.msg(ctx_key, TRANSCRIPT, case.rand_bytes(40), first=True)
+    case.msg(ctx_key, *failing(0))
+    case.msg(ctx_key, BINDER, case.rand_bytes(32))
+    case.settle(ctx_key)
+    case.wait(WAIT_STREAM)
+    case.delay(100)
+    for _ in range(11):
+        case.msg(next_context(), BINDER, case.rand_bytes(32), first=True)
+    ticket, psk = good_ticket()
+    case.msg(ctx_busy, TICKET, ticket, first=True, note="ctx %d ch_first with a TICKET" % ctx_busy)
+    for _ in range(4):
+        case.msg(next_context(), BINDER, case.rand_bytes(32), first=True)
+    case.drain()
     case.ring_read(REG_VERDICTS, count=1)
     case.ring_read(REG_ACCEPTS, count=2)
     case.end()
@@ -964,6 +1150,33 @@ def gen_backpressure(case):
         psk = case.rand_bytes(32)
         case.handshake(ctx, TICKET, case.ticket(keys[1], psk, 80), psk,
                        transcript=case.rand_bytes(rng.randrange(700, 1400)), parts=2)
+    case.drain()
+
+    # Every context holding 56 bytes, so the pool is empty, then a message of
+    # context 0 whose first beat puts 8 bytes into its block and 8 into a slot
+    # that only that block's compression can free; then the other contexts
+    # across the block edge too
+    case.mark("straddle")
+    case.knobs(ch_gap=0, ins_gap=0, vd_low=20)
+    case.delay(400)
+    transcripts = fill_pool(case, {ctx: 56 for ctx in range(128)})
+    extra = case.rand_bytes(40)
+    transcripts[0] += extra
+    case.msg(0, TRANSCRIPT, extra, note="ctx 0 TRANSCRIPT 40, first beat across the block edge")
+    for ctx in range(1, 128):
+        extra = case.rand_bytes(rng.choice([8, 9, 16, 24, 40]))
+        transcripts[ctx] += extra
+        case.msg(ctx, TRANSCRIPT, extra)
+    close_pool(case, transcripts, keys, identities)
+    case.drain()
+
+    # Every context with 56 to 63 bytes in its last block and the pool empty,
+    # so each TICKET or IDENTITY needs a second padding block, and then a
+    # key-chain slot that stays taken until the BINDERs come
+    case.mark("poolpad")
+    case.delay(400)
+    transcripts = fill_pool(case, {ctx: 56 + (ctx * 3) % 8 for ctx in range(128)})
+    close_pool(case, transcripts, keys, identities, binders_apart=True)
     case.drain()
     case.ring_read(REG_VERDICTS, count=1)
     case.ring_read(REG_ACCEPTS, count=2)
@@ -1277,6 +1490,55 @@ def gen_abort(case):
         # Handshakes on the neighbours reuse what the aborted ones left
         background(range(base + 5, base + 8))
         case.drain()
+
+    # An HKDF job of context 9 on an engine when its next ch_first comes, while
+    # context 20 goes on with its transcript in slots that others free. 120
+    # contexts hold a partly filled slot each meanwhile, so few slots are free.
+    # The waits put the ch_first in the binder-key or finished-key HMAC.
+    case.mark("abortjob")
+    fill = [ctx for ctx in range(128) if ctx not in (9, 20)][:120]
+    fill_pool(case, {ctx: 56 for ctx in fill})
+    identity, secret = entries[3]
+    for kind, with_binder, wait in ((IDENTITY, False, 250), (TICKET, False, 640),
+                                    (IDENTITY, True, 450), (TICKET, True, 600)):
+        case.mark("job%s%d" % ("tk" if kind == TICKET else "id", wait))
+        pieces = [case.rand_bytes(length) for length in (300, 400, 500)]
+        case.msg(20, TRANSCRIPT, pieces[0], first=True)
+        transcript = case.rand_bytes(100)
+        case.msg(9, TRANSCRIPT, transcript, first=True)
+        if kind == IDENTITY:
+            payload, psk = id_bytes(identity), secret
+        else:
+            psk = case.rand_bytes(32)
+            payload = case.ticket(keys[0], psk, 64)
+        case.msg(9, kind, payload)
+        own = None
+        if with_binder:
+            case.msg(9, BINDER, model.binder_for(psk, transcript))
+            context = copy.deepcopy(case.engine.contexts[9])
+            own = case.engine._end(context, context.pending)
+            assert own.code == model.ACCEPT
+        case.wait(WAIT_STREAM, note="ctx 9 sent")
+        case.delay(wait)
+        transcript = case.rand_bytes(80)
+        case.msg(9, TRANSCRIPT, transcript, first=True, hold=True, either=own,
+                 note="ctx 9 ch_first while its HKDF job runs")
+        case.msg(20, TRANSCRIPT, pieces[1])
+        psk = case.rand_bytes(32)
+        case.msg(9, TICKET, case.ticket(keys[1], psk, 64))
+        case.msg(9, BINDER, model.binder_for(psk, transcript))
+        case.msg(20, TRANSCRIPT, pieces[2])
+        psk = case.rand_bytes(32)
+        case.msg(20, TICKET, case.ticket(keys[0], psk, 96))
+        case.msg(20, BINDER, model.binder_for(psk, b"".join(pieces)))
+        for ctx in (9, 20):
+            verdicts = case.engine.settle(ctx)
+            assert [verdict.code for verdict in verdicts] == [model.ACCEPT]
+            for verdict in verdicts:
+                case._expect(verdict)
+    for ctx in fill:
+        case.msg(ctx, BINDER, case.rand_bytes(32))
+    case.drain()
     case.ring_read(REG_VERDICTS, count=1)
     case.ring_read(REG_ACCEPTS, count=2)
     case.end()

@@ -443,6 +443,7 @@ module ste_tb;
     logic [3:0] bytes;
     logic hold;
     logic time_start;
+    logic time_head;
     logic time_check;
     logic [1:0] pair;
     logic [31:0] line;
@@ -534,10 +535,13 @@ module ste_tb;
         $display("progress: first beat taken %0d cycles after rst_n rose", WALK_CYCLES + 1);
       end
     end
-    if (beat.last && beat.time_start) time_start_cycle = when;
+    if (beat.time_start && (beat.time_head ? beat.head : beat.last)) time_start_cycle = when;
     if (beat.head && beat.time_check && when - time_start_cycle > FOLLOW_WINDOW) begin
-      fail($sformatf("timing precondition (case line %0d): the message after the BINDER reached the block %0d cycles after the ticket or identity, more than %0d, so its verdict is not fixed",
+      fail($sformatf("timing precondition (case line %0d): the message reached the block %0d cycles after the timed one, more than %0d, so the case no longer shows the order it was built for",
                      beat.line, when - time_start_cycle, FOLLOW_WINDOW));
+    end else if (beat.head && beat.time_check) begin
+      $display("progress: case line %0d reached the block %0d cycles after the timed message", beat.line,
+               when - time_start_cycle);
     end
     last_ch_transfer = when;
   endtask
@@ -1027,6 +1031,7 @@ module ste_tb;
       beat.bytes = beat.last ? 4'(length - 16 * b) : 4'd0;
       beat.hold = flags[2];
       beat.time_start = flags[3];
+      beat.time_head = flags[1];
       beat.time_check = flags[4];
       beat.pair = beat.last ? flags[6:5] : 2'd0;
       beat.line = index + 2;
@@ -1335,7 +1340,7 @@ module ste_tb;
     $display("summary: %0d cycles with verdicts held, the stream stopped in %0d of them; longest run of verdicts back to back %0d",
              held_cycles, held_stream_stops, verdict_burst_longest);
     if (alternatives_seen > 0) begin
-      $display("summary: %0d verdicts could take either of two values, %0d took the second (new key)",
+      $display("summary: %0d verdicts could take either of two values, %0d took the second (a new key, or a handshake's own verdict in place of ABORTED)",
                alternatives_seen, alternatives_taken);
     end
     if (unfixed_differences > 0) begin
