@@ -5,8 +5,11 @@ The plan of the block was reviewed before design work by working concrete
 cases through it. Every fault below was shown with a failing case, and the
 design adopts the fix given. Rows R1 to R11 come from that review, rows A to
 C from a second review of the plan, and row D from the message model. No
-requirement was eased. A covering run marked planned has no recorded result
-yet. The verification plan gives the state of every run.
+requirement was eased. The last column gives each covering run with its
+result and the commit it ran on, and says "not run" where a run has no result.
+Bench results are those of the eleven runs at 4d728cb, and the message and
+bank models passed ``make model`` at the same commit. The verification plan
+describes each run and the bench's known weaknesses.
 
 .. list-table::
    :header-rows: 1
@@ -21,77 +24,77 @@ yet. The verification plan gives the state of every run.
      - With one block pair per context, a 760-byte transcript sent as one message advances one block per compression (about 68 cycles) and holds the shared stream for about 680 cycles. The goal fails at any engine count (2,760 engine cycles per decision at four engines).
      - serious
      - The partial-block SRAMs form a pool of 128 slots shared by all contexts. Complete blocks wait in the pool, and the stream waits only when the pool is empty.
-     - bench ``workload`` (goal check), ``backpressure`` case ``poolfull``: planned. Message model, deadlock freedom: passed.
+     - Bench ``workload``: passed, 672 cycles per decision with 3 engines (2,016 engine cycles against 2,200). ``backpressure`` cases ``poolfull`` and ``straddle``: passed with both seeds. Message model, deadlock freedom: passed.
    * - R2
      - A repeated or unexpected message gave a second verdict, which the cluster took as the next handshake's, so a handshake could be accepted on another's result. A lost BINDER held its context for ever.
      - serious
      - ``ch_first`` marks a handshake's first beat. Exactly one verdict per handshake, beats dropped after an error until the next ``ch_first``, and a ``ch_first`` on a busy context ends the old handshake with ABORTED.
-     - bench ``protocol``: planned. Message model, one verdict per handshake: passed.
+     - Bench ``protocol``, including case ``failbind``: passed. Every run's check of one verdict per handshake: passed. Message model, one verdict per handshake: passed.
    * - R3
      - A synchronous reset does not reach flops behind a closed clock gate, so an idle group of contexts leaves reset with its old state (unknown in four-state simulation).
      - serious
      - The clock-gate wrapper ORs the domain's reset into the enable, and the minimum reset length counts the gate's latch edge.
-     - Four-state reset simulation (``own-reset-x``), bench ``resets`` with idle gated groups: planned.
+     - Bench ``resets`` with idle gated groups: passed with both seeds. ``resets`` from a random start state in four states (``make bench-poppy``): passed. ``own-reset-x``: no recorded result.
    * - R4
      - Resetting the record stages and the ring's forwarding path with the engine dropped about 26 beats of record traffic, which has no ready.
      - serious
      - The record stages have no reset and no clock gate. ``ring_rst_n`` is the whole ring's reset, and the interface gives the first flit after it.
-     - Bench ``resets`` (record bus under traffic through a core reset) and ``ring`` (access in the first allowed cycle): planned.
+     - Bench ``resets`` (record bus under traffic through a core reset) and ``ring`` (access in the first allowed cycle): passed.
    * - R5
      - Gating a record stage on the valid bit made stage 2 reload the last beat every cycle, so the east side repeated a beat.
      - serious
      - No clock gate on the record stages.
-     - Every bench run compares each record-bus bit with the west input two cycles earlier. Netlist check ``own-record``: planned.
+     - Every bench run compares each record-bus bit with the west input two cycles earlier: passed in all eleven runs. Netlist check ``own-record``: no recorded result.
    * - R6
      - The cell estimate left out port buffers, the clock tree and hold repair, and the SRAMs' 50 ps input hold at FF would need thousands of delay buffers, pushing the sizing rule down to three engines.
      - serious
      - SRAM clock pins hang one buffer level above the register leaves, about 40 ps early. The estimate counts port buffers and the tree (about 52,000 placed cells at four engines).
-     - Trial placement and first full pass, hold buffers on SRAM inputs and the placed count: planned.
+     - Placement place-03 at c61b7f2: 70,307 placed cells with three engines, setup met at SS by +1.8 ps with ideal clocks. The count is above the estimate, and the clock tree, hold repair and the count of hold buffers on SRAM inputs have not run.
    * - R7
      - From a south-edge root with LVT buffers, the farthest SRAM clock pin is about 400 um away, 340 to 360 ps with derate against the 350 ps insertion limit.
      - serious
      - ``clk`` enters at the middle of the west edge, the trunk runs to the centre, and the tree uses SLVT buffers. The longest route is 362 um.
-     - ``own-clock`` at every corner and mode on the routed layout: planned.
+     - ``own-clock`` at every corner and mode on the routed layout: not run, since the clock tree and routing have not run.
    * - R8
      - At 67 to 68 cycles a compression and with the idle time of the run's drain, the throughput bound left about 1% for scheduling.
      - minor
      - A compression costs at most 66 cycles (65 back to back), and the workload measures steady state without the first and last 16 decisions.
-     - Bench ``workload``, goal on the product of its two figures: planned.
+     - Bench ``workload``, goal on the product of its two figures: passed, 672 x 3 = 2,016 engine cycles per decision.
    * - R9
      - The floorplan's columns were wider than the die, and the AES lane between face-to-face key SRAMs was 20 um wide for the lane, its hold buffers and 1,042 SRAM pins.
      - minor
      - Key SRAMs stacked against the east edge, facing a lane of about 50 um. Centre column about 79 um at the derived outline. Widths re-derived at RTL freeze.
-     - Trial floorplan and placement with the floorplan check (``flow-check``): planned.
+     - Placement place-03 at c61b7f2 (217.5 x 348 um). Floorplan check ``flow-check``: no recorded result.
    * - R10
      - An identity that aliased a live entry under the 40-bit fold returned the wrong secret. The binder then fails, which aborts the handshake (RFC 8446, section 4.2.11) instead of costing a full handshake.
      - minor
      - The fold is the identity's low 40 bits, which the session store keeps unique among live entries (integration notes). An install matching a live entry replaces it.
-     - Bench ``identity`` and ``order`` with matching and near-matching identities: planned.
+     - Bench ``identity`` and ``order`` with matching and near-matching identities: passed.
    * - R11
      - A ticket of the largest size the buffers take costs 6 compressions and 7 AES blocks, more than the plan counted.
      - minor
      - The workload uses 130-byte tickets. The largest accepted ticket is 178 bytes, and a longer one gives TICKET_FORMAT.
-     - Bench ``ticket`` with the largest ticket and one of 179 bytes: planned.
+     - Bench ``ticket`` with the largest ticket and one of 179 bytes: passed.
    * - A
      - In context 5 a 744-byte transcript, a 130-byte ticket and its binder arrive back to back. The binder lands near cycle 58 in the slot of the final transcript block, whose compression starts no earlier than cycle 726, and the PSK of a fast lookup does the same.
      - serious
      - TICKET or IDENTITY closes the transcript with its padding, and a fresh slot is taken for the key chain and the BINDER. The final transcript slot is freed once its compression has read it.
-     - Message model: passed, and fails as expected with the key chain in the final slot. Bench ``ticket`` and ``identity`` case ``latehash``: planned.
+     - Message model: passed, and fails as expected with the key chain in the final slot. Bench ``ticket`` case ``latehash`` (744, 760 and 1,000 bytes, a 130-byte ticket, the BINDER in 104, 111 and 130 cycles after the transcript's first beat) and ``identity`` case ``latehash`` (the same lengths, 85, 81 and 104 cycles): passed, ACCEPT for all six.
    * - B
      - All 128 contexts are open and each holds a partly filled slot, so the pool is empty. The next 16-byte beat needs 8 bytes in its held slot and 8 in a new one, and no slot can ever free.
      - serious
      - The bytes that fit go into the held slot and that block is issued. The rest stays in the input queue until a slot is free.
-     - Message model: passed, and deadlocks as expected with whole beats only. Bench ``backpressure`` case ``poolfull``: planned.
+     - Message model: passed, and deadlocks as expected with whole beats only. Bench ``backpressure`` case ``straddle`` (every context at 56 bytes, then context 0's beat across the block edge) and case ``poolfull``: passed with both seeds, no hang, all 128 handshakes of each case with the model's verdicts. Case ``poolpad`` (two-block padding with the pool empty): passed.
    * - C
      - An HKDF job of an aborted handshake has 200 cycles left when ``ch_first`` arrives. Its slot is freed and taken by context 20, and the job's result is written into context 20's key chain.
      - serious
      - Results of a handshake that ended early are dropped. Its slots stay allocated until its jobs return, and a ``ch_first`` for a context with work in flight waits until they have returned.
-     - Message model: passed, and fails as expected when results are kept. Bench ``abort``: planned.
+     - Message model: passed, and fails as expected when results are kept. Bench ``abort`` case ``abortjob`` (context 9's ``ch_first`` during its binder-key or finished-key HMAC, context 20 mid-transcript, 120 contexts holding slots): passed. Context 9's old handshake gave ABORTED in all four rounds, and context 20 and each new context 9 handshake gave ACCEPT. That the ``ch_first`` lands in the HMAC rests on the present RTL's timing, which the bench cannot see.
    * - D
      - With ``vd_ready`` low the queue fills to the stream's reserve. A ``ch_first`` whose first message is not a TRANSCRIPT then adds ABORTED and PROTOCOL, and a binder result or a failed check after a BINDER arrives with no place, so a verdict is lost. Up to 128 handshakes can finish while the stream is stopped.
      - serious
      - The sequencer takes an event only while the queue has a free place, so a result that makes a verdict waits at its source.
-     - Message model: passed, and overflows as expected when results push directly. Bench ``backpressure`` case ``vdhold`` and ``protocol`` case ``vdfull``: planned.
+     - Message model: passed, and overflows as expected when results push directly. Bench ``backpressure`` case ``vdhold`` and ``protocol`` case ``vdfull``: passed, every verdict once after the port was held for 8,000 cycles.
 
 Two doubts were settled by reading the kit. The padding rule counts every pin
 but supply and ground, so the scan flop's clock pin counts and every scan flop

@@ -11,10 +11,13 @@ own ports, and two Murphi models check the ordering rules of the messages and
 of the identity table. The installed ``signoff`` command is the sign-off, and a
 few scripts of the project measure what it does not.
 
-A run counts as done only where its result is recorded. At the time of writing
-only the protocol models have a recorded result. No run of the top-level bench,
-the unit benches, the project's own checks or sign-off is recorded yet, so each
-is listed below as planned.
+A run counts as done only where its result is recorded, with the commit it ran
+on. The top-level bench, the unit benches, the model tests, the protocol models
+and the coverage check have passed at 4d728cb, and the mutant draw was last run
+at cf4c1d4. The block has been synthesized and placed (run place-03 at c61b7f2
+met setup at SS with +1.8 ps and 70,307 cells, see the run records), but the
+flow after placement has not run. The section on what has not run lists the
+rest, and the section on known weaknesses lists what the bench misses.
 
 Top-level bench
 ---------------
@@ -22,7 +25,10 @@ Top-level bench
 ``model/gen_cases.py`` writes the cases into ``tests/cases``, and
 ``make cases-check`` regenerates them and compares. ``make bench`` builds the
 bench as the sign-off builds it and runs every entry of ``design.json``. A run
-passes when its log ends with ``BENCH PASS``. Every run checks, in every cycle,
+passes when its log ends with ``BENCH PASS``. The bench sees only the ports of
+``ste_top``, so a case that needs a given internal order says how its timing
+gives it, and where the bench can measure that timing at the ports it fails the
+run when the timing does not hold. Every run checks, in every cycle,
 that each record-bus bit equals the west input two cycles earlier. Expected
 verdicts wait in one queue per context, so a missing or an extra verdict fails
 the run, and where the interface lets a race end two ways the bench accepts
@@ -34,91 +40,106 @@ either.
    * - run (seed)
      - what it drives
      - what it must show
-     - state
+     - result at 4d728cb
    * - ``workload`` (1)
      - sustained ticket resumptions, 760-byte transcripts sent whole, 130-byte tickets, many contexts in flight
      - ``FIGURE cycles_per_decision`` in steady state (first and last 16 decisions left out) and ``FIGURE sha_engines`` read over the ring. Their product is at most 2,200. The run also gives the activity for power.
-     - planned
+     - passed: 672 cycles x 3 engines = 2,016
    * - ``ticket`` (2)
-     - format rules (N from 32 to 112, a 178-byte ticket and one of 179), key and MAC failures, the RFC 8448 resumption PSK in a ticket, tickets in flight on many contexts, key slots rewritten
+     - format rules (N from 32 to 112, a 178-byte ticket and one of 179), key and MAC failures, the RFC 8448 resumption PSK in a ticket, tickets in flight on many contexts, key slots rewritten, case ``latehash``
      - each code of the ticket path and the fields of its verdict
-     - planned
+     - passed, 55 verdicts
    * - ``identity`` (3)
-     - hits and misses in both banks and ways, near-matching identities, bursts of lookups
+     - hits and misses in both banks and ways, near-matching identities, bursts of lookups, case ``latehash``
      - IDENTITY_MISS, the bank and way fields, replacement by a matching install
-     - planned
+     - passed, 86 verdicts
    * - ``order`` (4)
      - installs and lookups meeting on one set: same cycle, one cycle apart either way, evictions, two installs in consecutive cycles, one tag twice
      - each lookup sees the latest install transferred before or with it
-     - planned
+     - passed, 45 verdicts
    * - ``protocol`` (5)
-     - first message not a TRANSCRIPT, messages on a free context, missing TICKET or BINDER, repeated and out-of-order messages, ``ch_first`` on an open context, wrong IDENTITY and BINDER lengths, transcripts in many pieces, the 65,535-byte limit and one byte more
+     - first message not a TRANSCRIPT, messages on a free context, missing TICKET or BINDER, repeated and out-of-order messages, ``ch_first`` on an open context, wrong IDENTITY and BINDER lengths, transcripts in many pieces, the 65,535-byte limit and one byte more, cases ``failbind`` and ``vdfull``
      - the handshake table of the interface specification
-     - planned
+     - passed, 92 verdicts
    * - ``backpressure`` (6, 16)
-     - random ``ch_valid``, ``ins_valid`` and ``vd_ready``, verdicts held until the queue fills, every context holding a partly filled slot, long transcripts
+     - random ``ch_valid``, ``ins_valid`` and ``vd_ready``, verdicts held until the queue fills, every context holding a partly filled slot, long transcripts, cases ``straddle`` and ``poolpad``
      - no lost or repeated verdict, no deadlock
-     - planned
+     - passed with both seeds, 472 verdicts each
    * - ``ring`` (7)
      - every register, BAD_ADDRESS, forwarding of other nodes' flits, key commits, a slot rewritten while a ticket uses it
      - the register table and the key commit rule
-     - planned
+     - passed, 27 verdicts
    * - ``resets`` (8, 18)
      - each reset alone in mid-traffic, a long core reset probed from the ring, a ring reset in each cycle of a core access and of a ring access, both resets together, each at its minimum length
      - NOT_READY during the core reset and walk, the first transfer of each port in its first allowed cycle, the record bus undisturbed
-     - planned
+     - passed with both seeds
    * - ``abort`` (9)
-     - ``ch_first`` while a ticket HMAC runs, while the transcript is hashed, after a lookup, after the BINDER, three times in a row, and neighbours that take the freed slots
+     - ``ch_first`` while a ticket HMAC runs, while the transcript is hashed, after a lookup, after the BINDER, three times in a row, and neighbours that take the freed slots, case ``abortjob``
      - ABORTED for each old handshake, clean results for the new ones and the neighbours
-     - planned
+     - passed, 189 verdicts
+
+``make test`` and the function part of the sign-off (``signoff run
+signoff/ste.toml --only lock,design,bench,coverage``) both ran every entry at
+4d728cb, and every run passed. The sign-off counted 23.7 s of RTL simulation
+for the eleven runs, against its limit of 40 s.
 
 Two more runs of the bench are made in four states by ``make bench-poppy``: the
 ``identity`` run, and the ``resets`` run from a random start state of
-``ste_top``. Both are planned.
+``ste_top``. Both passed at 4d728cb, the ``identity`` run with its ``latehash``
+case.
 
-Tests from the models
-~~~~~~~~~~~~~~~~~~~~~
+Cases from the review and the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each counterexample of the protocol models becomes a case of the bench. The
-case names below are those the bench should carry, and "to add" marks a case
-that the generator does not have yet.
+Each counterexample of the protocol models, and each case of the second review
+of the plan (rows A to D of the design review), is a named case of the bench.
+The results below are those of the runs at 4d728cb.
 
 .. list-table::
    :header-rows: 1
 
-   * - counterexample
+   * - counterexample or review case
      - bench case
-     - generator
-   * - PSK or BINDER written over the final transcript block before it is hashed
-     - ``ticket`` case ``latehash``: a 744-byte transcript, a 130-byte ticket and its BINDER back to back on one context while other contexts keep every engine busy, so the last transcript compression starts after the BINDER
-     - to add
-   * - the same, with the PSK of a lookup that returns in three cycles
-     - ``identity`` case ``latehash``
-     - to add
-   * - a straddling beat when every context holds a partly filled slot
-     - ``backpressure`` case ``poolfull``
-     - present
+     - result
+   * - PSK or BINDER written over the final transcript block before it is hashed (row A)
+     - ``ticket`` case ``latehash``: on one context, a transcript of 744, 760 or 1,000 bytes, a 130-byte ticket and its BINDER back to back, behind two open 1,000-byte transcripts that keep the engines busy. The bench fails the run unless the BINDER's first beat reaches the block within 300 cycles of the transcript's first beat. The blocks of one transcript are hashed one after another at 65 cycles or more each, so the last one starts at least 715 cycles after the first.
+     - ACCEPT for all three. The BINDER arrived 104, 111 and 130 cycles after the transcript's first beat.
+   * - the same, with the PSK of a lookup that returns in three cycles (row A)
+     - ``identity`` case ``latehash``: the same three lengths with an IDENTITY that hits, behind three identity handshakes with 1,000-byte transcripts
+     - ACCEPT for all three, the BINDER 85, 81 and 104 cycles after the first beat
+   * - a straddling beat when every context holds a partly filled slot (row B)
+     - ``backpressure`` case ``poolfull`` (three straddling beats, every handshake completed), and case ``straddle``: each of the 128 contexts sends 56 bytes, so the pool is empty, then a 40-byte message of context 0 whose first beat puts 8 bytes into its block and 8 into a new slot, then a message of 8 to 40 bytes on every other context, most of them across the block edge, then every handshake closes (a quarter with whole key chains, the rest failing a key, MAC, format or lookup check)
+     - both passed with both seeds, every verdict as the model gives it
    * - two-block padding with an empty pool (argued, not modelled)
-     - ``backpressure`` case ``poolpad``: every context with 56 to 63 bytes in its last block, then its TICKET or IDENTITY
-     - to add
-   * - result of an aborted handshake taken by its successor
-     - ``abort`` cases of each round (abort while the transcript is hashed, while the HMAC runs, after the BINDER)
-     - present
-   * - a verdict with no place in the queue
-     - ``backpressure`` case ``vdhold``, and ``protocol`` case ``vdfull``: ``vd_ready`` held low until the queue has three places, then a ``ch_first`` on a busy context whose first message is a TICKET, while another context's BINDER follows a failed key check
-     - ``vdhold`` present, ``vdfull`` to add
+     - ``backpressure`` case ``poolpad``: every context with 56 to 63 bytes in its last block and the pool empty, then every TICKET or IDENTITY before any BINDER, so each context then holds a key-chain slot until its BINDER comes
+     - passed with both seeds
+   * - result of an aborted handshake taken by its successor (row C)
+     - ``abort`` cases of each round (abort while the transcript is hashed, while the HMAC runs, after the BINDER), and case ``abortjob``: 120 contexts each hold a partly filled slot, context 20 sends a 1,200-byte transcript in three messages, and context 9 gets a ``ch_first`` 250 to 640 cycles after its IDENTITY, TICKET or BINDER, in four rounds (identity or ticket path, with and without its BINDER). With the present RTL the waits put the ``ch_first`` in the binder-key or finished-key HMAC of context 9, and context 20 then takes the key-chain slot that the aborted handshake frees, as a probe inside the block showed once for two of the rounds (see the known weaknesses).
+     - passed. Without a BINDER the old handshake gave ABORTED, as the interface fixes. With the BINDER in, the bench took either ABORTED or the handshake's own ACCEPT, and both rounds gave ABORTED. Context 20 and every new context 9 handshake gave ACCEPT.
+   * - a verdict with no place in the queue (row D)
+     - ``backpressure`` case ``vdhold``, and ``protocol`` case ``vdfull``: ``vd_ready`` held low for 8,000 cycles while six ticket handshakes run, a failed MAC check and a failed key check each with its BINDER in, then eleven BINDERs with ``ch_first`` (PROTOCOL each), then a ``ch_first`` whose first message is a TICKET on a context with an open transcript (ABORTED and PROTOCOL), then four more
+     - passed. The stream was stopped in 7,654 of the 7,999 held cycles, and each of the 25 verdicts of the case arrived once.
    * - lookup not held behind an install in its read cycle
      - ``order`` case ``before``
-     - present
+     - passed
    * - lookup first in a tie with an install
      - ``order`` cases ``same``, ``samerep``, ``sameoth``, ``sameev``
-     - present
+     - passed
 
-Two rules that the models settled need cases of their own. ``protocol`` case
-``failbind`` (to add) sends a BINDER of 31 bytes after a failed key check and
-expects PROTOCOL, and a ``ch_first`` after a failed check with no BINDER and
-expects ABORTED. In ``abort`` after the BINDER, the bench must accept either the
-old handshake's own verdict or ABORTED, but exactly one.
+Two rules that the models settled have cases of their own in ``protocol`` case
+``failbind``. After a failed key, MAC or lookup check, a BINDER of 31, 33, 16,
+1 or 48 bytes must give PROTOCOL (sent at once or 400 cycles after the TICKET
+or IDENTITY), and so must a TRANSCRIPT, TICKET or IDENTITY in the BINDER's
+place, and a ``ch_first`` with no BINDER in must give ABORTED. All 15 failed
+handshakes gave the expected verdict, and the six opened after the ABORTED ones
+gave ACCEPT. The reference model had refused these messages as timing
+dependent, although the interface fixes their verdicts, and was corrected
+before the case was written. In ``abort`` after the BINDER, the ``ch_first``
+comes within 300 cycles of the TICKET, too early for the old handshake to have
+finished, so the bench expects ABORTED and fails the run if that timing does
+not hold. In ``abortjob`` with the BINDER in, the ``ch_first`` comes later, and
+the bench accepts either the old handshake's own verdict or ABORTED, but exactly
+one.
 
 Unit benches
 ------------
@@ -131,32 +152,35 @@ A bench passes when its last line is ``BENCH PASS``.
 
    * - bench
      - unit
-     - state
+     - result at 4d728cb
    * - ``sha_engine_tb``
      - SHA-256 engine: plain and HMAC jobs against known answers, 65 cycles back to back
-     - planned
+     - passed
    * - ``ste_ticket_lane_tb``
      - ticket lane: formats, key and MAC checks, PSK, key writes during tickets
-     - planned
+     - passed
    * - ``ste_lookup_tb``
      - identity lookup: tag walk, installs, lookups and their order
-     - planned
+     - passed
    * - ``ste_ring_tb``
      - ring node, crossing and register file
-     - planned
+     - passed
    * - ``ste_record_stages_tb``
      - record-bus stages
-     - planned
+     - passed
    * - ``ste_clock_gate_tb``
      - clock-gate wrapper, reset forcing the enable
-     - planned
+     - passed
    * - ``ste_core_tb``
      - the core on its smoke and throughput cases
-     - planned
+     - passed
+   * - ``ste_sram_tb``
+     - SRAM wrappers and their models: random accesses against a reference array
+     - passed
 
 ``make model-test`` runs the reference model's known-answer tests (SHA-256,
 HMAC, HKDF, the resumption binder of RFC 8448, AES-128 and its inverse key
-schedule). It is planned.
+schedule). All 18 tests passed at 4d728cb.
 
 Protocol models
 ---------------
@@ -165,11 +189,11 @@ Protocol models
 verifier with ``-O2 -mcx16``, stops any run after five minutes as a failure,
 and runs each hazard of the first plan on its own, which must be caught. A
 hazard run uses one thread, so that its search is breadth-first and gives the
-same shortest counterexample each time. The state counts below repeated exactly
-on a second run. The specification describes what the models check, their
+same shortest counterexample each time. The state counts below are those of the
+run at 4d728cb, and they equal those of every earlier run. The specification describes what the models check, their
 counterexamples and what they leave out.
 
-.. list-table:: Last run (``make model``, 2 minutes 33 seconds in all, 4 threads)
+.. list-table:: Last run (``make model`` at 4d728cb, 4 threads)
    :header-rows: 1
 
    * - run
@@ -177,10 +201,10 @@ counterexamples and what they leave out.
      - states
    * - ``messages``
      - passed, every cover reached
-     - 2,526,922 in 77 s
+     - 2,526,922 in 80 s
    * - ``bank_pipeline``
      - passed, every cover reached
-     - 111,178 in 11 s
+     - 111,178 in 13 s
    * - ``messages_plan``
      - caught: PSK written over a transcript block that is not hashed
      - 1,728
@@ -207,38 +231,41 @@ Project checks
 --------------
 
 These scripts measure the targets that the sign-off command does not. Each has
-a planted fault that it must be seen to fail on (``make own-faults``).
+a planted fault that it must be seen to fail on (``make own-faults``). None of
+them has a result recorded in this plan. Most of them read the routed layout,
+which does not exist yet. The Vt mix and the outline of placement place-03
+are given in its run record.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - check
-     - state
+     - result
    * - clock insertion at most 350 ps, skew at most 80 ps, clock slew, in every mode at SS and FF
      - ``make own-clock``
-     - planned
+     - not run, needs the clock tree and the routed layout
    * - SLVT at most 28% of cells
      - ``make own-vt-mix``
-     - planned
+     - no recorded result
    * - outline 1.6:1, long side north to south, 52% utilization
      - ``make own-outline``
-     - planned
+     - no recorded result
    * - rule report: reserved tracks, clock layers, padding
      - ``make own-rules``
-     - planned
+     - not run, needs the routed layout
    * - record bus at exactly two cycles in the netlist
      - ``make own-record``
-     - planned
+     - no recorded result
    * - scan shift through every chain
      - ``make own-scan``
-     - planned
+     - no recorded result
    * - no unknown control output after reset, in four states
      - ``make own-reset-x``
-     - planned
+     - no recorded result
    * - floorplan, pin sides, macro orientation, chains and layers of the placed design
      - ``make flow-check`` (in CI)
-     - planned
+     - no recorded result
 
 Continuous integration and sign-off
 -----------------------------------
@@ -254,3 +281,78 @@ extracted parasitics, port budgets, slew, capacitance and fanout, placement,
 routing, antennas, the power grid and static IR drop, DRC and LVS. The project
 writes no copy of these checks. A target that the block misses stays in
 ``signoff/pending`` with its figure until a run meets it.
+
+.. list-table:: Sign-off checks that have run
+   :header-rows: 1
+
+   * - check
+     - commit
+     - result
+   * - lock, design
+     - 4d728cb
+     - passed
+   * - bench (the eleven runs on the RTL)
+     - 4d728cb
+     - passed, 23.7 s of simulation
+   * - coverage
+     - 4d728cb
+     - passed: lines 99.54% (1,730 of 1,738), branches 98.46% (893 of 907), against 90% each
+   * - mutants (``--only mutants``)
+     - cf4c1d4
+     - passed: 26 of 30 caught over all modules (26 needed), 18 of 20 in control logic (14 needed)
+
+The coverage figures are the same as at cf4c1d4 (99.5% and 98.5%), so the cases
+added at 4d728cb reach no line or branch that the others missed. The 8 lines
+and 14 branches not reached are listed in ``coverage/uncovered.txt`` of the
+sign-off run. Most are the ring crossing's paths for a withdrawn request and the
+ingest's saturation of a byte count that no message reaches.
+
+What has not run
+----------------
+
+The following have no result, and nothing above stands in for them:
+
+* the mutant draw with the cases added at 4d728cb (its last run is at cf4c1d4)
+* gate-level simulation of the bench on the synthesized netlist and on the
+  final netlist, which does not exist yet
+* the clock tree, routing and everything after placement: hold at SS and FF,
+  setup with extracted parasitics, clock insertion and skew, slew,
+  capacitance and fanout
+* static IR drop, DRC and LVS
+* the project's own checks on a routed layout (clock, rules, record bus, scan)
+  and their planted faults
+* equivalence of the placed netlist with the RTL and the floorplan check, which
+  CI runs but whose results are not recorded here
+
+Known weaknesses of the bench
+-----------------------------
+
+* The mutant at ``write_release`` in ``rtl/ste_scheduler.sv`` survives. It
+  loses a result only when two engines finish in the same cycle while the
+  write-back is idle and the higher-numbered engine was written last. Of 54
+  seeded runs, 1 catches it, and none of the eleven runs in ``design.json``
+  does.
+* The other survivors of the draw at cf4c1d4 were judged harmless by reading
+  the code, not by a proof or a test: the reload of ``issue_slot`` in the
+  scheduler, the order of ``read_last`` in the ticket lane, the clock of one
+  head gate of the scheduler, the enable of a lookup data SRAM stuck at 1, and
+  the timing of the ``gen`` load in the ingest.
+* The bench sees only the ports. It measures the timing that ``latehash``
+  needs and fails the run if it does not hold, but the targets of
+  ``abortjob``, ``vdfull`` and ``straddle`` rest on cycle counts of the
+  present RTL. A probe inside the block, run once outside the bench at
+  4d728cb, showed that each ``ch_first`` of ``abortjob`` landed in the
+  binder-key or finished-key HMAC of context 9, that in the two rounds looked
+  at context 20 then took the key-chain slot that the aborted handshake freed,
+  that the TICKET of ``vdfull`` was taken with 12 verdicts queued, and that
+  the pool had no free slot in 2,112 cycles of ``straddle`` and in over
+  14,000 of ``poolpad`` (seed 6). A change of engine, scheduler or ingest
+  timing can move these cases off their targets without any run failing.
+* In ``abortjob``, where a ``ch_first`` meets a handshake whose BINDER is in,
+  the bench accepts the handshake's own verdict or ABORTED. Both such rounds
+  gave ABORTED, so the other branch of that race has not been seen.
+* A TICKET that reaches the block while both ticket buffers wait for their
+  HMAC stops the stream, as the ticket lane's interface allows. A first form
+  of the ticket ``latehash`` case, with three ticket handshakes ahead of it,
+  missed its 300-cycle window by 82 cycles for this reason, so the case now
+  keeps the engines busy with open transcripts instead.
