@@ -24,7 +24,7 @@ describes each run and the bench's known weaknesses.
      - With one block pair per context, a 760-byte transcript sent as one message advances one block per compression (about 68 cycles) and holds the shared stream for about 680 cycles. The goal fails at any engine count (2,760 engine cycles per decision at four engines).
      - serious
      - The partial-block SRAMs form a pool of 128 slots shared by all contexts. Complete blocks wait in the pool, and the stream waits only when the pool is empty.
-     - Bench ``workload``: passed, 672 cycles per decision with 3 engines (2,016 engine cycles against 2,200). ``backpressure`` cases ``poolfull`` and ``straddle``: passed with both seeds. Message model, deadlock freedom: passed.
+     - Bench ``workload``: passed, 700 cycles per decision with 3 engines on ticket resumptions alone (2,100 engine cycles against 2,200, commit a76f871). ``backpressure`` cases ``poolfull`` and ``straddle``: passed with both seeds. Message model, deadlock freedom: passed.
    * - R2
      - A repeated or unexpected message gave a second verdict, which the cluster took as the next handshake's, so a handshake could be accepted on another's result. A lost BINDER held its context for ever.
      - serious
@@ -59,7 +59,7 @@ describes each run and the bench's known weaknesses.
      - At 67 to 68 cycles a compression and with the idle time of the run's drain, the throughput bound left about 1% for scheduling.
      - minor
      - A compression costs at most 66 cycles (65 back to back), and the workload measures steady state without the first and last 16 decisions.
-     - Bench ``workload``, goal on the product of its two figures: passed, 672 x 3 = 2,016 engine cycles per decision.
+     - Bench ``workload``, goal on the product of its two figures: passed, 700 x 3 = 2,100 engine cycles per decision (commit a76f871).
    * - R9
      - The floorplan's columns were wider than the die, and the AES lane between face-to-face key SRAMs was 20 um wide for the lane, its hold buffers and 1,042 SRAM pins.
      - minor

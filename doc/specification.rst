@@ -532,24 +532,32 @@ time is not a property of the block.
    :header-rows: 1
 
    * - ``SHA_ENGINES``
+     - workload
      - cycles per decision
      - engine cycles per decision
      - run
    * - 3
+     - ticket resumptions alone
+     - 700
+     - 2,100
+     - bench workload, commit a76f871
+   * - 3
+     - four ticket resumptions to one identity resumption
      - 672
      - 2,016
      - function sign-off (bench), commit 1138f50
    * - 4
+     - four ticket resumptions to one identity resumption
      - 502
      - 2,008
      - workload, recorded with place-02
 
-The workload sends one identity resumption (27 compressions) after every four
-ticket resumptions (32 compressions), 31 compressions a decision on average,
-which at 65 cycles is 2,015 engine cycles. The measured 2,016 and 2,008 are at
-that floor, so the scheduler loses almost no engine cycles in steady state. A
-workload of ticket resumptions alone needs at least 2,080 engine cycles a
-decision, 120 below the goal.
+The mixed workload needs 31 compressions a decision on average, which at 65
+cycles is 2,015 engine cycles, and a workload of ticket resumptions alone
+needs 2,080. The measured figures lie at those floors, so the scheduler loses
+almost no engine cycles in steady state. The workload run now sends ticket
+resumptions alone, the case that the goal counts, and leaves 100 engine cycles
+a decision below the goal.
 
 Floorplan
 ---------

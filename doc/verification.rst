@@ -44,7 +44,7 @@ either.
    * - ``workload`` (1)
      - sustained ticket resumptions, 760-byte transcripts sent whole, 130-byte tickets, many contexts in flight
      - ``FIGURE cycles_per_decision`` in steady state (first and last 16 decisions left out) and ``FIGURE sha_engines`` read over the ring. Their product is at most 2,200. The run also gives the activity for power.
-     - passed: 672 cycles x 3 engines = 2,016
+     - passed: 700 cycles x 3 engines = 2,100 (commit a76f871)
    * - ``ticket`` (2)
      - format rules (N from 32 to 112, a 178-byte ticket and one of 179), key and MAC failures, the RFC 8448 resumption PSK in a ticket, tickets in flight on many contexts, key slots rewritten, case ``latehash``
      - each code of the ticket path and the fields of its verdict
