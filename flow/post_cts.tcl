@@ -41,9 +41,11 @@ proc tree_below {net} {
 # SRAM buffer drives the long wire and the 25 fF clock pin on a net of its own.
 # The buffer starts beside the buffer that drives the SRAM's nearest leaf, one
 # level above the registers, and moves a level at a time, never back to a
-# level that it left, until the SRAM's clock arrives between 15 and 55 ps
-# before the registers' mean arrival.
+# level that it left, until the SRAM's clock arrives up to 40 ps before the
+# registers' mean arrival. The placement estimate gave routed SRAM clocks up
+# to 25 ps earlier than it, so the aim is 20 ps and the skew limit keeps room.
 set sram_buffer [[$block getDataBase] findMaster BUFx12_ASAP7_75t_SL]
+set dbu [$block getDbUnitsPerMicron]
 set sram_levels [dict create]
 foreach entry $::sram_clocks {
   lassign $entry name net_name
@@ -65,7 +67,10 @@ foreach entry $::sram_clocks {
     }
   }
 
-  # List the tree cells from the leaf up to a clock gate or the root
+  # List the tree cells from the leaf up to a clock gate or the root, and no
+  # further than 50 um from the SRAM's clock pin. A longer SRAM clock wire was
+  # estimated far slower than it routed, so that a buffer hung near the root
+  # gave the SRAM its clock 150 ps early with a slew of 212 ps.
   set anchors [list $best]
   set cell $best
   while {1} {
@@ -76,6 +81,8 @@ foreach entry $::sram_clocks {
       }
     }
     if {$driver eq ""} break
+    set box [$driver getBBox]
+    if {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter]) > 50 * $dbu} break
     lappend anchors $driver
     set cell $driver
   }
@@ -130,9 +137,9 @@ for {set round 0} {$round < 6} {incr round} {
     set early [expr {$mean - [get_property [get_pins $name/clk] arrival_max_rise]}]
     dict set sram_early $name $level $early
     set next $level
-    if {$early < 15 && $level < [llength $anchors] - 1} {
+    if {$early < 0 && $level < [llength $anchors] - 1} {
       set next [expr {$level + 1}]
-    } elseif {$early > 55 && $level > 0} {
+    } elseif {$early > 40 && $level > 0} {
       set next [expr {$level - 1}]
     }
     if {$next != $level && $next ni $tried} {
@@ -146,15 +153,15 @@ for {set round 0} {$round < 6} {incr round} {
   if {!$moved} break
 }
 
-# Keep each SRAM at the level tried that came nearest 35 ps early
+# Keep each SRAM at the level tried that came nearest 20 ps early
 dict for {name entry} $sram_levels {
   lassign $entry buffer anchors level tried
   set best_level $level
   set best_error 1e9
   dict for {tried_level early} [dict get $sram_early $name] {
-    if {abs($early - 35) < $best_error} {
+    if {abs($early - 20) < $best_error} {
       set best_level $tried_level
-      set best_error [expr {abs($early - 35)}]
+      set best_error [expr {abs($early - 20)}]
     }
   }
   dict set sram_levels $name [list $buffer $anchors $best_level $tried]
@@ -177,6 +184,36 @@ global_connect
 # cross between leaves and need hold buffers
 set ::scan_restitch 1
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Give each scan output a port buffer of its own, held against removal, since
+# the chain's last flop also drives logic and the port would otherwise meet it
+# directly
+set port_buffer [[$block getDataBase] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+for {set chain 0} {$chain < 17} {incr chain} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set net [$bterm getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]
+        && [llength [$net getITerms]] == 1} {
+      set buffered 1
+    }
+  }
+  if {$buffered} continue
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm Y] connect $port_net
+  [$buffer findITerm A] connect $net
+  set place [$bterm getBBox]
+  $buffer setLocation [$place xMin] [expr {max([$place yMin], [$core yMin])}]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells "scan_out_buffer_$chain"]
+}
+global_connect
+puts "post_cts: scan outputs buffered"
 
 # Time against the built tree, with the port budgets at the mean arrival
 set ::clock_tree_built 1
