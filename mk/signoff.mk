@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG ?= signoff/ste.toml
 SIGNOFF_OUT ?= build/signoff/ste
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff clean-layout
 
@@ -12,16 +12,17 @@ clean-layout:
 	  $(STE_BUILD)/route $(STE_BUILD)/fill $(STE_BUILD)/eco $(STE_BUILD)/final $(STE_BUILD)/views $(STE_BUILD)/orfs
 
 # Rebuild to GDS with the ECO and the views, then run the sign-off command and
-# the own checks to the end, and fail if either failed
+# the own checks side by side to the end, and fail if either failed
 signoff: clean-layout
 	$(MAKE) --no-print-directory views
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@status=0; \
-	echo "signoff: signoff run $(SIGNOFF_CONFIG)"; \
+	@echo "signoff: signoff run $(SIGNOFF_CONFIG), own checks beside it"
+	@( $(MAKE) --no-print-directory own-checks >$(SIGNOFF_OUT)_own.log 2>&1; echo $$? >$(SIGNOFF_OUT)_own.status ) & \
+	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) >$(SIGNOFF_OUT).log 2>&1 || status=1; \
-	grep -E "FAIL|OPEN|ERROR|SIGNOFF" $(SIGNOFF_OUT).log | tail -60; \
-	echo "signoff: own checks"; \
-	$(MAKE) --no-print-directory own-checks >$(SIGNOFF_OUT)_own.log 2>&1 || status=1; \
+	wait; \
+	grep -E "^(FAIL|OPEN|ERROR)|^ +fail|SIGNOFF" $(SIGNOFF_OUT).log; \
 	grep -E "^(own-checks|FIGURE|PASS|FAIL)|FAILED" $(SIGNOFF_OUT)_own.log; \
+	[ "$$(cat $(SIGNOFF_OUT)_own.status)" = 0 ] || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL (logs $(SIGNOFF_OUT).log, $(SIGNOFF_OUT)_own.log)"; fi; \
 	exit $$status
