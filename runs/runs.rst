@@ -54,3 +54,25 @@ given once the stage that produces them has run.
      - 70,307
      - 52% at floorplan
      - `place-03-timing-met.rst`
+   * - route-01
+     - ca31d4e placement, flow scripts of 5b0171b in trial
+     - GDS and views; own checks
+     - +49.0 (final report)
+     - 0.0
+     - +9.6 FF after the ECO
+     - 122 tracks over the adjusted capacity, none over the real
+     - 2
+     - 88,111
+     - 54.9%
+     - `route-01-first-gds.rst`
+   * - route-02
+     - 2dea7ad (RTL of ad38161)
+     - GDS and views; sign-off stopped after 56 minutes
+     - +62.9 (sign-off, func SS)
+     - 0.0
+     - +5.9 (sign-off, FF)
+     - 154 tracks over the adjusted capacity, none over the real
+     - 0
+     - 80,967
+     - 53.0%
+     - `route-02-signoff.rst`
