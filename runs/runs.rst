@@ -76,3 +76,14 @@ given once the stage that produces them has run.
      - 80,967
      - 53.0%
      - `route-02-signoff.rst`
+   * - route-03
+     - 06770d4
+     - GDS and views; sign-off and own checks
+     - +65.9 (sign-off, func SS)
+     - 0.0
+     - +8.9 (sign-off, FF)
+     - 219 tracks over the adjusted capacity, none over the real
+     - 0
+     - 82,915
+     - 53.2%
+     - `route-03-signoff.rst`
