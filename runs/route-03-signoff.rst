@@ -80,6 +80,9 @@ The sign-off command's items that did not pass, when this record was written::
   OPEN  ir           0 of 2 items passed
           fail drop/VDD: 7.659 % (at most 3), 53.6 mV at output1246 (191.862, 345.33)
           fail drop/VSS: 16.108 % (at most 3), 113 mV at rebuffer2821 (191.835, 345.06)
+  FAIL  gatesim      20 of 22 items passed
+          fail final/test=resets,seed=8: ... the beat waiting through the reset was taken 262 cycles after rst_n rose, not in the first allowed cycle (261)
+          fail final/test=resets,seed=18: ... (the same)
 
 The rtl item is the pending row of route-02, whose cause (a layout older than
 the RTL) is gone; the row was removed. The scan outputs of route-02 all have
@@ -93,7 +96,11 @@ the top row of the 9 um channel between the table's data SRAMs, where port
 buffers of the ``ins_`` pins stand. The grid was not changed, and its
 strapping of the channel's short rows has not been checked.
 
+The gate-level reset test fails on the routed netlist only, one cycle late,
+with every start state; the synthesized netlist passes it. Its cause has not
+been found.
+
 lock, size, placement, design, grid, equiv, crossings, lvs, bench, coverage,
-parasitics, slack, corners, power, macros and routing passed. drc, mutants,
-gatesim, the timing audits (clocks, sdc, constrained, exceptions), record and
-goals had not finished when this record was written.
+parasitics, slack, corners, power, macros, routing, exceptions, constrained,
+clocks and sdc passed. drc, mutants, record and goals had not finished when
+this record was written.
