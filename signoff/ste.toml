@@ -66,6 +66,18 @@ from = ["u_ring_cdc.held_*"]
 reason = "Access fields and response held stable by the sending side from before its request or acknowledge rises until the handshake ends, and loaded only behind the synchronized request or acknowledge."
 
 # faults of the project's own checks
+# Verdict bits that the interface specification fixes at 0
+[[allow]]
+what = "constant_output"
+names = ["vd_data[38]", "vd_data[39]", "vd_data[40]", "vd_data[41]", "vd_data[42]", "vd_data[43]", "vd_data[44]", "vd_data[45]", "vd_data[46]", "vd_data[47]", "vd_data[48]", "vd_data[49]", "vd_data[50]", "vd_data[51]", "vd_data[52]", "vd_data[53]", "vd_data[54]", "vd_data[55]", "vd_data[56]", "vd_data[57]", "vd_data[58]", "vd_data[59]", "vd_data[60]", "vd_data[61]", "vd_data[62]", "vd_data[63]"]
+reason = "the verdict word's bits 63:38 are 0 by the interface specification"
+
+# Identity bits that the lookup never compares
+[[allow]]
+what = "unread_input"
+names = ["ins_data[297]", "ins_data[298]", "ins_data[299]", "ins_data[300]", "ins_data[301]", "ins_data[302]", "ins_data[303]", "ins_data[304]", "ins_data[305]", "ins_data[306]", "ins_data[307]", "ins_data[308]", "ins_data[309]", "ins_data[310]", "ins_data[311]", "ins_data[312]", "ins_data[313]", "ins_data[314]", "ins_data[315]", "ins_data[316]", "ins_data[317]", "ins_data[318]", "ins_data[319]"]
+reason = "identity bits 63:41 of an install are not compared or stored: bank, set and tag come from bits 39:0 and the replacement way from bit 40"
+
 [[fault]]
 name = "sram_turned_away"
 build = "python3 tests/faults/flip_macro.py build/ste/place/ste_top.def build/ste/place/ste_top.def"
