@@ -564,9 +564,14 @@ Floorplan
 
 The outline is a rectangle of 1.6:1 with the long side north to south, sized
 for 52% utilization counted as standard-cell and macro area over the core area.
-It is derived here from the area that placement place-03 measured. It will be
-fixed at RTL freeze, after the first pass through routing, from the scan
-netlist's measured area, and the regions below will be derived again from it.
+It is derived here from the area that placement place-03 measured, with the
+scan netlist of the RTL that is now frozen.
+
+The RTL is frozen at commit c61b7f2, after the first pass through routing and
+sign-off (runs route-02 and route-03). The outline is fixed with it: a die of
+217.5 x 348 um (75,690 um2), 1.6:1 with the long side north to south. From now
+on an RTL change needs a reason from a report, a review finding or a failing
+test.
 
 .. list-table:: Area of the outline
    :header-rows: 1
