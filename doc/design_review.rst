@@ -49,12 +49,12 @@ describes each run and the bench's known weaknesses.
      - The cell estimate left out port buffers, the clock tree and hold repair, and the SRAMs' 50 ps input hold at FF would need thousands of delay buffers, pushing the sizing rule down to three engines.
      - serious
      - SRAM clock pins hang one buffer level above the register leaves, about 40 ps early. The estimate counts port buffers and the tree (about 52,000 placed cells at four engines).
-     - Placement place-03 at c61b7f2: 70,307 placed cells with three engines, setup met at SS by +1.8 ps with ideal clocks. The count is above the estimate, and the clock tree, hold repair and the count of hold buffers on SRAM inputs have not run.
+     - Placement place-03 at c61b7f2: 70,307 placed cells with three engines, setup met at SS by +1.8 ps with ideal clocks. The count is above the estimate. Route-03 (06770d4) hung each SRAM clock on its own buffer about 20 ps ahead of the registers and still needed 10,070 hold buffers after the tree, 1,918 at global route and 303 in the ECO, mostly on scan-in paths, for 82,915 routed cells; hold then passed at SS (+27.6 ps) and FF (+8.9 ps). The hold buffers on SRAM inputs were not counted apart.
    * - R7
      - From a south-edge root with LVT buffers, the farthest SRAM clock pin is about 400 um away, 340 to 360 ps with derate against the 350 ps insertion limit.
      - serious
      - ``clk`` enters at the middle of the west edge, the trunk runs to the centre, and the tree uses SLVT buffers. The longest route is 362 um.
-     - ``own-clock`` at every corner and mode on the routed layout: not run, since the clock tree and routing have not run.
+     - ``own-clock`` at every corner and mode on the routed layout: passed in route-03 (06770d4), insertion 311.3 ps and skew 53.5 ps at SS, 197.1 ps and 39.7 ps at FF.
    * - R8
      - At 67 to 68 cycles a compression and with the idle time of the run's drain, the throughput bound left about 1% for scheduling.
      - minor

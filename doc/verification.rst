@@ -307,22 +307,32 @@ and 14 branches not reached are listed in ``coverage/uncovered.txt`` of the
 sign-off run. Most are the ring crossing's paths for a withdrawn request and the
 ingest's saturation of a byte count that no message reaches.
 
+Results after routing
+---------------------
+
+The whole flow ran to GDS, and the sign-off command and the project's own
+checks ran on it (run route-03, commit 06770d4, RTL of c61b7f2). The run
+record in ``runs/route-03-signoff.rst`` has the figures. Timing passed in both
+modes at both corners, and equivalence, crossings, LVS, routing, coverage,
+the bench, power, clocks, constraints and exceptions passed. Every own check
+passed: clock skew 53.5 ps and insertion 311.3 ps at SS, the rule report
+clean, the Vt mix 3.6% SLVT, the record bus two cycles in the netlist, scan
+shift through all 17 chains, and the four-state reset simulation. Static IR
+drop, port buffers on seven inputs and two reset runs of the gate-level
+simulation on the routed netlist failed, and stand in ``signoff/pending``. The
+mutant draw with the ticket-only workload passed at a76f871 (lock, design,
+bench, coverage and mutants).
+
 What has not run
 ----------------
 
 The following have no result, and nothing above stands in for them:
 
-* the mutant draw with the cases added at 4d728cb (its last run is at cf4c1d4)
-* gate-level simulation of the bench on the synthesized netlist and on the
-  final netlist, which does not exist yet
-* the clock tree, routing and everything after placement: hold at SS and FF,
-  setup with extracted parasitics, clock insertion and skew, slew,
-  capacitance and fanout
-* static IR drop, DRC and LVS
-* the project's own checks on a routed layout (clock, rules, record bus, scan)
-  and their planted faults
-* equivalence of the placed netlist with the RTL and the floorplan check, which
-  CI runs but whose results are not recorded here
+* the DRC deck, the record of figures and the goals on a routed layout: the
+  sign-off run of route-03 stopped before they reported
+* a whole sign-off run of the flow with every port buffered (c1cd918)
+* the planted faults of the own checks on the routed layout (they ran on
+  stand-in layouts)
 
 Known weaknesses of the bench
 -----------------------------
