@@ -185,59 +185,35 @@ global_connect
 set ::scan_restitch 1
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Give every port that meets logic a buffer of its own, and hold all port
-# buffers against removal. The restitch joins each scan output to the last
-# flop of its chain, which also drives logic, and in one run seven inputs were
-# left with no buffer after placement.
+# Give each scan output a port buffer of its own, held against removal, since
+# the chain's last flop also drives logic and the port would otherwise meet it
+# directly
 set port_buffer [[$block getDataBase] findMaster BUFx2_ASAP7_75t_L]
 set core [$block getCoreArea]
-set added 0
-set held 0
-foreach bterm [$block getBTerms] {
+for {set chain 0} {$chain < 17} {incr chain} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  set name [$bterm getName]
-  if {$name in {clk ring_clk}} continue
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-
-  # Hold the buffers or inverters that already stand alone at the port: an
-  # input's net reaching those only, or an output's net driven by one and
-  # nothing else
-  set buffers {}
-  set iterms [$net getITerms]
-  foreach iterm $iterms {
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-      lappend buffers [$inst getName]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]
+        && [llength [$net getITerms]] == 1} {
+      set buffered 1
     }
   }
-  if {[llength $buffers] && [llength $buffers] == [llength $iterms] && ($input || [llength $iterms] == 1)} {
-    set_dont_touch [get_cells $buffers]
-    incr held [llength $buffers]
-    continue
-  }
-
-  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$added"]
-  set port_net [odb::dbNet_create $block "port_net_$added"]
+  if {$buffered} continue
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
   $bterm disconnect
   $bterm connect $port_net
-  if {$input} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
-    [$buffer findITerm Y] connect $port_net
-    [$buffer findITerm A] connect $net
-  }
+  [$buffer findITerm Y] connect $port_net
+  [$buffer findITerm A] connect $net
   set place [$bterm getBBox]
-  set x [expr {min(max([$place xMin], [$core xMin]), [$core xMax])}]
-  set y [expr {min(max([$place yMin], [$core yMin]), [$core yMax])}]
-  $buffer setLocation $x $y
+  $buffer setLocation [$place xMin] [expr {max([$place yMin], [$core yMin])}]
   $buffer setPlacementStatus PLACED
-  set_dont_touch [get_cells "port_buffer_$added"]
-  incr added
+  set_dont_touch [get_cells "scan_out_buffer_$chain"]
 }
 global_connect
-puts "post_cts: $added port buffers added, $held held"
+puts "post_cts: scan outputs buffered"
 
 # Time against the built tree, with the port budgets at the mean arrival
 set ::clock_tree_built 1
