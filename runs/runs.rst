@@ -87,3 +87,14 @@ given once the stage that produces them has run.
      - 82,915
      - 53.2%
      - `route-03-signoff.rst`
+   * - route-04
+     - c1cd918
+     - GDS; sign-off stopped after structure, equiv and rtl failed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `route-04-port-buffers.rst`
