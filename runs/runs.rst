@@ -98,3 +98,14 @@ given once the stage that produces them has run.
      - not read
      - not read
      - `route-04-port-buffers.rst`
+   * - route-05
+     - 5c30701
+     - GDS, views; whole sign-off (FAIL: drc, record; open: ir, gatesim, electrical)
+     - +65.9 (sign-off, func SS)
+     - 0.0
+     - +8.9 (sign-off, FF)
+     - as route-03
+     - 0 router, 263 deck markers
+     - 82,915
+     - 53.2%
+     - `route-05-signoff.rst`
