@@ -328,9 +328,9 @@ What has not run
 
 The following have no result, and nothing above stands in for them:
 
-* the DRC deck, the record of figures and the goals on a routed layout: the
-  sign-off run of route-03 stopped before they reported
-* a whole sign-off run of the flow with every port buffered (c1cd918)
+* a whole sign-off run with ``--record``, so the record check has no figures;
+  ``make signoff`` at the frozen RTL (route-05) gave SIGNOFF FAIL with drc,
+  record, IR, two gate-level reset runs and port buffers failing
 * the planted faults of the own checks on the routed layout (they ran on
   stand-in layouts)
 
