@@ -87,3 +87,8 @@ load_ff = 10
 figure = "engine_cycles_per_decision"
 value = "bench_cycles_per_decision * bench_sha_engines"
 max = 2200
+
+# outline fixed at RTL freeze: 217.5 x 348 um, 1.6 to 1, long side north-south
+[[goal]]
+figure = "die_area_um2"
+max = 75690
