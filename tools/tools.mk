@@ -18,6 +18,12 @@ FUNC_SDC = constraints/ste_func.sdc
 # line. DFFHQx4 has no scan twin and must stay out of every netlist.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# laypnr's hold repair also pads ends that meet the margin narrowly unless it
+# is told to mend only the ends that miss. From the route-05 placement that
+# padding took 790 cells after the tree. flow/post_cts.tcl passes these
+# arguments on; the global route step's own repair call does not take them.
+FLOW_HOLD_ARGS = -hold_missed_only
+
 # The tree builder spends skew on timing unless bounded; 60 ps leaves room
 # under the 80 ps limit for routing.
 FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 \
@@ -27,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(FLOW_CTS_ARGS)' \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(FLOW_CTS_ARGS)' HOLD_REPAIR_ARGS='$(FLOW_HOLD_ARGS)' \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
@@ -35,7 +41,7 @@ LATE_FLOW_FILES = flow/cts.tcl flow/post_cts.tcl flow/fastroute.tcl flow/pre_glo
   flow/final_report.tcl flow/picture.tcl flow/report_place.tcl
 FLOW_FILES = flow/config.mk $(filter-out $(LATE_FLOW_FILES),$(wildcard flow/*.tcl)) $(wildcard constraints/*.sdc)
 
-.PHONY: synth place early flow-check place-picture place-report
+.PHONY: synth place early flow-check place-picture place-report hold-report
 
 synth: $(NETLIST)
 
@@ -77,3 +83,30 @@ place-picture: $(PLACE_DIR)/ste_top.def
 place-report: $(PLACE_DIR)/ste_top.def
 	REPORT_ODB=$(ORFS_RESULTS)/3_place.odb REPORT_SDC=$(FUNC_SDC) \
 	  $(LAYPNR) -exit -no_splash flow/report_place.tcl 2>&1 | tee $(PLACE_DIR)/report.log
+
+# Hold buffers of one stage by path class, stage of origin and cause, and the
+# slack of each mode and corner: make hold-report HOLD_STAGE=cts (grt, eco or
+# final). The earlier stages' DEFs give each buffer's stage of origin.
+HOLD_STAGE ?= cts
+HOLD_REPORT_DIR = $(abspath $(STE_BUILD)/hold)
+hold-report:
+	mkdir -p $(HOLD_REPORT_DIR)
+	rm -f $(HOLD_REPORT_DIR)/hold_$(HOLD_STAGE).* $(HOLD_REPORT_DIR)/hold_$(HOLD_STAGE)_*
+	@origins=""; \
+	for stage in cts grt eco; do \
+	  [ $$stage = $(HOLD_STAGE) ] && break; \
+	  origins="$$origins $$stage:$(abspath $(STE_BUILD))/$$stage/ste_top.def"; \
+	done; \
+	for mode in repair func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/hold_report.tcl) RUN_LOG_NAME_STEM=hold_report_$(HOLD_STAGE)_$$mode \
+	    HOLD_STAGE=$(HOLD_STAGE) HOLD_MODE=$$mode HOLD_REPORT_DIR=$(HOLD_REPORT_DIR) HOLD_ORIGINS="$$origins" \
+	    HOLD_FUNC_SDC=$(abspath $(FUNC_SDC)) HOLD_SHIFT_SDC=$(abspath constraints/ste_shift.sdc) \
+	    >$(HOLD_REPORT_DIR)/hold_$(HOLD_STAGE)_$$mode.log 2>&1 || \
+	    { grep -E "FAIL|Error" $(HOLD_REPORT_DIR)/hold_$(HOLD_STAGE)_$$mode.log; exit 1; }; \
+	done
+	@for file in hold_$(HOLD_STAGE).txt hold_$(HOLD_STAGE).csv hold_$(HOLD_STAGE)_repair.txt \
+	  hold_$(HOLD_STAGE)_func.txt hold_$(HOLD_STAGE)_shift.txt; do \
+	  test -s $(HOLD_REPORT_DIR)/$$file || { echo "hold-report: $$file was not written"; exit 1; }; \
+	done
+	@cat $(HOLD_REPORT_DIR)/hold_$(HOLD_STAGE)_func.txt $(HOLD_REPORT_DIR)/hold_$(HOLD_STAGE)_shift.txt \
+	  $(HOLD_REPORT_DIR)/hold_$(HOLD_STAGE).txt
