@@ -44,7 +44,9 @@ export TNS_END_PERCENT = 100
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-export HOLD_SLACK_MARGIN = 10
+# The constraints' 10 ps hold uncertainty is the specification's margin, so
+# hold repair aims at 0 and adds none of its own.
+export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 
 # Keep setup repair off the clock tree. Its last step otherwise spends clock

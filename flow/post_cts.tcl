@@ -220,6 +220,21 @@ set ::clock_tree_built 1
 source $::env(STE_FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing_helper
+
+# Repair hold with the kit's delay cells, which the don't-use list bars
+# everywhere else, so that setup repair never takes them. At FF one HB4xp67
+# gives about the delay of two BUFx4 for the area of one. Hold is repaired
+# first and again after setup repair, since setup repair's own hold step adds
+# plain buffers where it finds hold misses.
+proc repair_hold_with_delay_cells {} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
+  unset_dont_use $delay_cells
+  repair_timing_helper -hold {*}$hold_args
+  set_dont_use $delay_cells
+}
+repair_hold_with_delay_cells
+repair_timing_helper -setup
+repair_hold_with_delay_cells
 detailed_placement
 check_placement -verbose

@@ -2,8 +2,8 @@
 
 # Sixteen chains run on clk and one on ring_clk, each on one clock, so no
 # lockup latch is needed. The flops are ordered by their places after global
-# placement, and again after the clock tree, when flops that share a clock net
-# follow each other so that few links cross between leaves of the tree. A
+# placement, and again after the clock tree, when each chain takes whole
+# leaves of the tree so that few links cross between leaves. A
 # synchronizer's first stage is always followed by its second stage, which
 # takes its scan input from its own data input, so the first stage keeps a
 # single load and no chain ends on it.
@@ -167,12 +167,49 @@ if {[lsort [dict keys $units]] ne {clk ring_clk}} {
   error "scan_stitch: flops on clocks [dict keys $units], not clk and ring_clk"
 }
 
-# Share the clk flops into strips from west to east, one chain each
-# Each chain runs north on the west half of its strip and back south on the
-# east half, so that it starts and ends near its pins on the south edge.
-set clk_units [lsort -integer -index 0 [dict get $units clk]]
+# Return members {x y ...} in nearest-neighbour order from a place, and the
+# place of the last member
+proc nearest_walk {members x y} {
+  set order {}
+  while {[llength $members]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach member $members {
+      set distance [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set member [lindex $members $best]
+    lassign $member x y
+    lappend order $member
+    set members [lreplace $members $best $best]
+  }
+  return [list $order $x $y]
+}
+
+# Return the units grouped by the clock net of their first flop, each group
+# as {x y units} with its centre
+proc clock_groups {units} {
+  set by_net [dict create]
+  foreach unit $units {
+    dict lappend by_net [[[lindex $unit 2 0] findITerm CLK] getNet] $unit
+  }
+  set groups {}
+  dict for {net members} $by_net {
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    lappend groups [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $members]
+  }
+  return $groups
+}
+
 set clk_flops 0
-foreach unit $clk_units {
+foreach unit [dict get $units clk] {
   incr clk_flops [llength [lindex $unit 2]]
 }
 set pins_by_x {}
@@ -181,55 +218,144 @@ for {set chain 0} {$chain < $chains_on_clk} {incr chain} {
 }
 set chain_of_strip [lmap pin [lsort -integer -index 0 $pins_by_x] {lindex $pin 1}]
 set orders [dict create]
-set strip 0
-set strip_units {}
-set strip_flops 0
-set counted 0
-foreach unit $clk_units {
-  lappend strip_units $unit
-  incr strip_flops [llength [lindex $unit 2]]
-  incr counted [llength [lindex $unit 2]]
-  if {$counted >= ($strip + 1) * $clk_flops / $chains_on_clk || $counted == $clk_flops} {
-    set middle [lindex [lindex $strip_units [expr {[llength $strip_units] / 2}]] 0]
-    set west {}
-    set east {}
-    foreach member $strip_units {
-      if {[lindex $member 0] < $middle} {
-        lappend west $member
+
+if {![info exists ::scan_restitch] || !$::scan_restitch} {
+  # Share the clk flops into strips from west to east, one chain each
+  # Each chain runs north on the west half of its strip and back south on the
+  # east half, so that it starts and ends near its pins on the south edge.
+  set clk_units [lsort -integer -index 0 [dict get $units clk]]
+  set strip 0
+  set strip_units {}
+  set counted 0
+  foreach unit $clk_units {
+    lappend strip_units $unit
+    incr counted [llength [lindex $unit 2]]
+    if {$counted >= ($strip + 1) * $clk_flops / $chains_on_clk || $counted == $clk_flops} {
+      set middle [lindex [lindex $strip_units [expr {[llength $strip_units] / 2}]] 0]
+      set west {}
+      set east {}
+      foreach member $strip_units {
+        if {[lindex $member 0] < $middle} {
+          lappend west $member
+        } else {
+          lappend east $member
+        }
+      }
+      set order [concat [order_half $west 0] [order_half $east 1]]
+      dict set orders [lindex $chain_of_strip $strip] [lmap member $order {lindex $member 2}]
+      incr strip
+      set strip_units {}
+    }
+  }
+
+  # Order the ring_clk flops by nearest neighbour from the chain's scan input
+  lassign [nearest_walk [dict get $units ring_clk] {*}[place_of [$block findBTerm "scan_in\[$ring_chain\]"]]] order
+  dict set orders $ring_chain [lmap member $order {lindex $member 2}]
+} else {
+  # Note each chain's length as stitched before the tree, walking from its
+  # scan input through the scan inputs that each flop's output reaches
+  set lengths [dict create]
+  for {set chain 0} {$chain < $chains_on_clk} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while {$net ne "NULL"} {
+      set next ""
+      set nets [list $net]
+      while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+          } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+            if {$next ne "" && $next ne $inst} {
+              error "scan_stitch: chain $chain reaches the scan inputs of [$next getName] and [$inst getName]"
+            }
+            set next $inst
+          }
+        }
+      }
+      if {$next eq ""} break
+      incr length
+      set net [[$next findITerm QN] getNet]
+    }
+    dict set lengths $chain $length
+  }
+  if {[tcl::mathop::+ {*}[dict values $lengths]] != $clk_flops} {
+    error "scan_stitch: the clk chains hold [tcl::mathop::+ {*}[dict values $lengths]] flops before the tree, not $clk_flops"
+  }
+
+  # Share whole leaves of the tree into the strips, so that a chain leaves
+  # each clock net once. Leaves go from west to east by their centres, and a
+  # leaf is split only where a strip is full. Each chain keeps its length, and
+  # a synchronizer pair that would overrun it goes to the next chain.
+  set queue {}
+  set group_index 0
+  foreach group [lsort -integer -index 0 [clock_groups [dict get $units clk]]] {
+    foreach unit [lsort -integer -index 0 [lindex $group 2]] {
+      lappend queue [list $group_index $unit]
+    }
+    incr group_index
+  }
+  for {set strip 0} {$strip < $chains_on_clk} {incr strip} {
+    set need [dict get $lengths [lindex $chain_of_strip $strip]]
+    set taken [dict create]
+    set left {}
+    foreach entry $queue {
+      lassign $entry group unit
+      set size [llength [lindex $unit 2]]
+      if {$need > 0 && $size <= $need} {
+        dict lappend taken $group $unit
+        incr need -$size
       } else {
-        lappend east $member
+        lappend left $entry
       }
     }
-    set order [concat [order_half $west 0] [order_half $east 1]]
-    dict set orders [lindex $chain_of_strip $strip] [lmap member $order {lindex $member 2}]
-    incr strip
-    set strip_units {}
-    set strip_flops 0
-  }
-}
-
-# Order the ring_clk flops by nearest neighbour from the chain's scan input
-set left [dict get $units ring_clk]
-lassign [place_of [$block findBTerm "scan_in\[$ring_chain\]"]] x y
-set order {}
-while {[llength $left]} {
-  set best 0
-  set best_distance -1
-  set index 0
-  foreach member $left {
-    set distance [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
+    set queue $left
+    if {$need} {
+      error "scan_stitch: chain [lindex $chain_of_strip $strip] is $need flops short"
     }
-    incr index
+
+    # Run north through the leaves of the west half and south through those
+    # of the east half, each leaf's flops by nearest neighbour
+    set parts [lmap members [dict values $taken] {
+      set xs [lmap member $members {lindex $member 0}]
+      set ys [lmap member $members {lindex $member 1}]
+      list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $members
+    }]
+    set middle [lindex [lsort -integer [lmap part $parts {lindex $part 0}]] [expr {[llength $parts] / 2}]]
+    set west {}
+    set east {}
+    foreach part $parts {
+      if {[lindex $part 0] < $middle} {
+        lappend west $part
+      } else {
+        lappend east $part
+      }
+    }
+    set chain [lindex $chain_of_strip $strip]
+    lassign [place_of [$block findBTerm "scan_in\[$chain\]"]] x y
+    set order {}
+    foreach part [concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]] {
+      lassign [nearest_walk [lindex $part 2] $x $y] walked x y
+      lappend order {*}[lmap member $walked {lindex $member 2}]
+    }
+    dict set orders $chain $order
   }
-  set member [lindex $left $best]
-  lassign $member x y
-  lappend order [lindex $member 2]
-  set left [lreplace $left $best $best]
+
+  # Order the ring_clk leaves by nearest neighbour from the chain's scan
+  # input, and the flops of each leaf likewise
+  lassign [place_of [$block findBTerm "scan_in\[$ring_chain\]"]] x y
+  lassign [nearest_walk [clock_groups [dict get $units ring_clk]] $x $y] groups
+  set order {}
+  foreach group $groups {
+    lassign [nearest_walk [lindex $group 2] $x $y] walked x y
+    lappend order {*}[lmap member $walked {lindex $member 2}]
+  }
+  dict set orders $ring_chain $order
 }
-dict set orders $ring_chain $order
 
 # Connect each chain from its scan input through its flops to its scan output
 set chain_lines {}
