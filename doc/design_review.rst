@@ -34,7 +34,7 @@ describes each run and the bench's known weaknesses.
      - A synchronous reset does not reach flops behind a closed clock gate, so an idle group of contexts leaves reset with its old state (unknown in four-state simulation).
      - serious
      - The clock-gate wrapper ORs the domain's reset into the enable, and the minimum reset length counts the gate's latch edge.
-     - Bench ``resets`` with idle gated groups: passed with both seeds. ``resets`` from a random start state in four states (``make bench-poppy``): passed. ``own-reset-x``: no recorded result.
+     - Bench ``resets`` with idle gated groups: passed with both seeds. ``resets`` from a random start state in four states (``make bench-fourstate``): passed. ``own-reset-x``: no recorded result.
    * - R4
      - Resetting the record stages and the ring's forwarding path with the engine dropped about 26 beats of record traffic, which has no ready.
      - serious

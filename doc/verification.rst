@@ -83,7 +83,7 @@ signoff/ste.toml --only lock,design,bench,coverage``) both ran every entry at
 4d728cb, and every run passed. The sign-off counted 23.7 s of RTL simulation
 for the eleven runs, against its limit of 40 s.
 
-Two more runs of the bench are made in four states by ``make bench-poppy``: the
+Two more runs of the bench are made in four states by ``make bench-fourstate``: the
 ``identity`` run, and the ``resets`` run from a random start state of
 ``ste_top``. Both passed at 4d728cb, the ``identity`` run with its ``latehash``
 case.
