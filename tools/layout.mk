@@ -27,7 +27,7 @@ route: $(STE_BUILD)/route/ste_top.def
 fill: $(STE_BUILD)/fill/ste_top.def
 eco: $(STE_BUILD)/eco/ste_top.def
 final: $(FINAL_DIR)/ste_top.gds
-views: $(VIEWS_DIR)/ste_top.lef
+views: $(VIEWS_DIR)/contents.txt
 
 $(FLOORPLAN_DIR)/ste_top.def: $(PLACE_DIR)/ste_top.def
 	rm -f $@
@@ -87,8 +87,11 @@ $(FINAL_DIR)/ste_top.gds: $(STE_BUILD)/eco/ste_top.def $(FLOORPLAN_DIR)/ste_top.
 	cp $(ORFS_RESULTS)/scan_chains.txt $(FINAL_DIR)/scan_chains.txt
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# Timing views, one corner a session, from constraints without the port drivers
-$(VIEWS_DIR)/ste_top.lef: $(FINAL_DIR)/ste_top.gds flow/views.tcl $(FUNC_SDC) constraints/ste_shift.sdc
+# Timing views, parasitics, the netlist with supply pins and the abstract, one
+# corner a session, from constraints without the port drivers. The flow's run
+# target hides the tool's exit code, so each view is looked for afterwards.
+$(VIEWS_DIR)/contents.txt: $(FINAL_DIR)/ste_top.gds flow/views.tcl flow/tracks.tcl $(FUNC_SDC) \
+  constraints/ste_shift.sdc scripts/rule_report.tcl mk/views.mk
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	sed '/^set_driving_cell/d' $(FUNC_SDC) >$(VIEWS_DIR)/ste_func_views.sdc
 	for corner in fast slow; do \
@@ -96,12 +99,11 @@ $(VIEWS_DIR)/ste_top.lef: $(FINAL_DIR)/ste_top.gds flow/views.tcl $(FUNC_SDC) co
 	    VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_SDC=$(abspath $(VIEWS_DIR)/ste_func_views.sdc) || exit 1; \
 	done
 	rm $(VIEWS_DIR)/ste_func_views.sdc
-	cp $(FINAL_DIR)/ste_top.gds $(FINAL_DIR)/ste_top.v $(VIEWS_DIR)/
-	cp $(FUNC_SDC) constraints/ste_shift.sdc $(VIEWS_DIR)/
-	@for file in ste_top.lef ste_top_slow.lib ste_top_fast.lib ste_top_slow.spef ste_top_fast.spef ste_top.gds ste_top.v; do \
-	  test -s $(VIEWS_DIR)/$$file || { echo "views: $$file was not written"; exit 1; }; \
+	@for file in ste_top.lef ste_top_pg.v ste_top_slow.lib ste_top_fast.lib ste_top_slow.spef ste_top_fast.spef; do \
+	  test -s $(VIEWS_DIR)/$$file || { echo "views: $$file was not written (logs $(ORFS_LOGS)/views_*.log)"; exit 1; }; \
 	done
-	@ls $(VIEWS_DIR)
+	$(MAKE) --no-print-directory view-files ROUTER_DRC_REPORTS="$(wildcard $(ORFS_REPORTS)/5_route_drc.rpt \
+	  $(ORFS_REPORTS)/5_4_eco_drc.rpt)"
 
 final-picture: $(FINAL_DIR)/ste_top.gds
 	PICTURE_DEF=$(FINAL_DIR)/ste_top.def PICTURE_PNG=$(FINAL_DIR)/ste_top.png QT_QPA_PLATFORM=offscreen \
