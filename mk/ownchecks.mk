@@ -8,6 +8,7 @@ OWN_SPEF ?= $(OWN_LAYOUT_DIR)/ste_top.spef
 OWN_SPEF_SS ?= $(OWN_SPEF)
 OWN_SPEF_FF ?= $(OWN_SPEF)
 OWN_CHAIN_LIST ?= build/ste/orfs/results/asap7/ste/base/scan_chains.txt
+OWN_ABSTRACT ?= build/ste/views/ste_top.lef
 OWN_CORE_AREA ?= $(shell sed -n 's/^export CORE_AREA *= *//p' flow/config.mk)
 OWN_OUT ?= build/own_checks
 OWN_FAULTS = $(OWN_OUT)/faults
@@ -18,11 +19,12 @@ OWN_SRAMS ?= fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64
 OWN_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 OWN_CELL_LEFS ?= $(foreach vt,L SL R,$(OWN_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach sram,$(OWN_SRAMS),$(OWN_LEF_DIR)/$(sram).lef)
-OWN_LEFS ?= $(OWN_LEF_DIR)/asap7_tech_1x_201209.lef $(OWN_CELL_LEFS)
-OWN_CHECKS = own-clock own-vt-mix own-outline own-rules own-record own-scan own-reset-x
+OWN_TECH_LEF ?= $(OWN_LEF_DIR)/asap7_tech_1x_201209.lef
+OWN_LEFS ?= $(OWN_TECH_LEF) $(OWN_CELL_LEFS)
+OWN_CHECKS = own-clock own-vt-mix own-outline own-rules own-abstract own-record own-scan own-reset-x
 OWN_FAULT_RUNS = own-fault-clock own-fault-clock-slew own-fault-vt-mix own-fault-outline \
-  own-fault-rules-reserved own-fault-rules-clock own-fault-rules-padding own-fault-record own-fault-scan \
-  own-fault-reset-x
+  own-fault-rules-reserved own-fault-rules-clock own-fault-rules-padding own-fault-abstract own-fault-record \
+  own-fault-scan own-fault-reset-x
 
 .PHONY: own-checks own-faults $(OWN_CHECKS) $(OWN_FAULT_RUNS)
 
@@ -69,6 +71,11 @@ own-rules:
 	  status=$$?; grep -E "^(FIGURE|rule_report:|PASS|FAIL)" $(OWN_OUT)/rule_report.log; \
 	  grep -q "^PASS rule_report" $(OWN_OUT)/rule_report.log && [ $$status -eq 0 ]
 
+# Obstructions of the abstract on the reserved tracks, against the layout's
+# supply shapes
+own-abstract:
+	python3 scripts/abstract_check.py --lef $(OWN_ABSTRACT) --def $(OWN_DEF) --tech-lef $(OWN_TECH_LEF)
+
 own-record:
 	python3 scripts/record_two_cycles.py $(OWN_NETLIST) --lef $(OWN_CELL_LEFS)
 
@@ -86,7 +93,7 @@ define expect_failure
 	if ! grep -q "$(3)" $(OWN_FAULTS)/$(1).log; then \
 	  echo "fault $(1): MISSED, the check failed without '$(3)' (log $(OWN_FAULTS)/$(1).log)"; exit 1; \
 	fi; \
-	grep -E "^(clock_report|vt_mix|outline_check|rule_report|record_two_cycles|scan_chains|scan_shift|reset_x):" \
+	grep -E "^(clock_report|vt_mix|outline_check|rule_report|abstract_check|record_two_cycles|scan_chains|scan_shift|reset_x):" \
 	  $(OWN_FAULTS)/$(1).log | grep -vi "reading\|writing\|building\|running" | head -4; \
 	echo "fault $(1): caught"
 endef
@@ -130,6 +137,12 @@ own-fault-rules-reserved own-fault-rules-clock own-fault-rules-padding: own-faul
 	$(call expect_failure,rules_$*,env LAYOUT_DEF=$(OWN_FAULTS)/rules_$*.def LEF_FILES="$(OWN_LEFS)" \
 	  CLOCK_PORTS="$(OWN_CLOCKS)" REPORT_FILE=$(OWN_FAULTS)/rules_$*.txt \
 	  openroad -no_init -exit scripts/rule_report.tcl,FAIL rule_report)
+
+own-fault-abstract:
+	@mkdir -p $(OWN_FAULTS)
+	python3 tests/faults/abstract_bloat.py $(OWN_ABSTRACT) $(OWN_FAULTS)/abstract_bloat.lef
+	$(call expect_failure,abstract,python3 scripts/abstract_check.py --lef $(OWN_FAULTS)/abstract_bloat.lef \
+	  --def $(OWN_DEF) --tech-lef $(OWN_TECH_LEF),FAIL abstract_check)
 
 own-fault-record:
 	@mkdir -p $(OWN_FAULTS)
