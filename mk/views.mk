@@ -3,6 +3,7 @@
 VIEW_FILES = ste_top.gds ste_top.v ste_top_pg.v ste_top.lef ste_top_slow.lib ste_top_fast.lib \
   ste_top_slow.spef ste_top_fast.spef ste_func.sdc ste_shift.sdc ste_top_rules.txt
 ROUTER_DRC_REPORTS ?=
+VIEW_RUN ?=
 
 .PHONY: view-files
 
@@ -36,3 +37,9 @@ view-files:
 	cd $(VIEWS_DIR) && sha256sum $(VIEW_FILES) $$(ls ste_top_*drc.rpt 2>/dev/null) >contents.tmp
 	mv $(VIEWS_DIR)/contents.tmp $(VIEWS_DIR)/contents.txt
 	@ls -l $(VIEWS_DIR)
+
+# Print the worst setup and clock-to-output time of each interface in the slow
+# timing view beside the port budgets, as the table of the integration notes
+.PHONY: port-timing
+port-timing:
+	@python3 scripts/port_timing.py $(VIEWS_DIR)/ste_top_slow.lib --run "$(VIEW_RUN)"
