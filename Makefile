@@ -14,7 +14,8 @@ help:
 	@echo "make fill      filler cells"
 	@echo "make eco       timing repair on the routed layout"
 	@echo "make final     final netlist, parasitics and GDS in build/ste/final"
-	@echo "make views     hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC"
+	@echo "make views     hand-off views: GDS, LEF, Liberty per corner, netlists, SPEF, SDC, rule report"
+	@echo "make port-timing  port timing of the slow view against the port budgets"
 	@echo "make signoff   whole flow and sign-off from a clean checkout"
 
 -include tools/tools.mk
