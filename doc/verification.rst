@@ -254,6 +254,15 @@ are given in its run record.
    * - rule report: reserved tracks, clock layers, padding
      - ``make own-rules``
      - not run, needs the routed layout
+   * - the abstract leaves the reserved M6 and M7 tracks open but for supply
+       stacks, with the layout's pins and size
+     - ``make own-abstract``
+     - passed on the abstract that the present views step wrote from the
+       route-05 database: of 1,359 reserved M6 tracks 1,245 are free end to
+       end and 114 are cut only by supply shapes, and of 849 M7 tracks 807 and
+       42. Route-05's own abstract, written with every occupied layer blocked,
+       failed on every reserved track (5,306 pieces on M6, 1,371 on M7), and so
+       did the planted fault, which closes M6 and M7 in the same way
    * - record bus at exactly two cycles in the netlist
      - ``make own-record``
      - no recorded result
