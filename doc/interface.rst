@@ -348,8 +348,37 @@ Verdict
      - ABORTED
      - a new handshake started on the context
 
-Fields that do not apply to the code are 0. Verdicts of different contexts may
-leave in any order. Verdicts wait in a queue of 16. The stream stops
+Each code carries the fields below, and every other field is 0.
+
+.. list-table:: Verdict fields by code
+   :header-rows: 1
+
+   * - code
+     - path
+     - transcript length
+     - bits 37:32
+   * - ACCEPT, BINDER_MISMATCH
+     - 1 or 2
+     - yes
+     - the ticket's key slot, or the bank and way of the hit
+   * - TICKET_MAC, TICKET_KEY
+     - 1
+     - yes
+     - the key slot that key name byte 15 gives
+   * - TICKET_FORMAT
+     - 1
+     - yes
+     - 0
+   * - IDENTITY_MISS
+     - 2
+     - yes
+     - 0
+   * - PROTOCOL, ABORTED
+     - 0
+     - 0
+     - 0
+
+Verdicts of different contexts may leave in any order. Verdicts wait in a queue of 16. The stream stops
 (``ch_ready`` low) while fewer than four places are free. While the queue is
 full, the block holds back the result that would make the next verdict, so no
 verdict is lost.
