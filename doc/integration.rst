@@ -4,12 +4,13 @@ Swellfish-STE integration notes
 The chip carries eight copies of ``ste_top``, one per handshake cluster, and
 you place and connect each one as a hard block of its own. Each copy is
 217.5 x 348 um, with its long side north to south and its pins on all four
-edges. That is the outline of placement place-03, derived in the specification
-from its measured area. The outline is fixed at RTL freeze, after the first
-pass through routing, from the scan netlist's measured area, so you should
-expect it to change until then. The ports and their behaviour are in the
-interface specification, and the figures below are what the chip must do
-around them.
+edges. The outline was fixed with the RTL at commit c61b7f2. The ports and
+their behaviour are in the interface specification, and the figures below
+are what the chip must do around them.
+
+Figures taken from a layout name the run that made them. Until the block
+signs off they come from run route-05 (flow at 0c2523b, RTL c61b7f2), the last
+whole run, and the release run will replace them.
 
 Placement and pins
 ------------------
@@ -19,56 +20,273 @@ Placement and pins
 
    * - edge
      - ports
+     - layer
+     - position (um)
      - connect to
    * - north
-     - ``ch_*``, ``ins_*``
-     - the handshake cluster's ClientHello stream and the session store's install port
+     - ``ch_*``
+     - M5
+     - x 37.7 to 128.1
+     - the handshake cluster's ClientHello stream
+   * - north
+     - ``ins_*``
+     - M5
+     - x 129.5 to 214.2
+     - the session store's install port
    * - south
-     - ``vd_*``, ``ring_*``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - the cluster's verdict port, the register ring, resets and the test controller
+     - ``vd_*``
+     - M5
+     - x 37.9 to 104.2
+     - the cluster's verdict port
+   * - south
+     - ``rst_n``, ``ring_rst_n``, ``ring_clk``, ``ring_in*``, ``ring_out*``
+     - M5
+     - x 113.6 to 179.2
+     - resets and the register ring
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - M7
+     - x 39.4 to 178.1
+     - the test controller
    * - west
-     - ``rec_in_data``, ``rec_in_side``, ``clk`` at the middle of the edge
-     - the record bus from the decrypt block, and the core clock
+     - ``clk``
+     - M6
+     - y 174.1
+     - the core clock
+   * - west
+     - ``rec_in_data``, ``rec_in_side``
+     - M6
+     - y 228.1 to 292.0
+     - the record bus from the decrypt block
    * - east
      - ``rec_out_data``, ``rec_out_side``
+     - M6
+     - y 228.1 to 292.0
      - the record bus onwards
 
-Pins are on M5 along the north and south edges, on M6 along the west and east
-edges, and the scan ports on M7, all off the reserved tracks. The record-bus
-pins lie in a band from 228 to 292 um above the south edge, level with each
-other on the west and east edges, and ``clk`` is at 174 um. Every fourth M6
-and M7 track over the block is kept free for you, and you may route chip
-signals on those tracks across the block. M8 and M9 over the block carry only
-its power mesh.
+Pins on M5 are 0.024 um wide and reach 0.192 um into the block. Pins on M6 and
+M7 are 0.032 um wide and reach 0.256 um in. Every signal pin lies off the
+reserved tracks. The record-bus pins are level with each other on the west and
+east edges, so the bus can cross the chip's column of copies straight.
+
+Reserved tracks
+---------------
+
+Every fourth track of M6 and M7 over the block is kept free for your own
+routing, and you may route chip signals on those tracks across the block. The
+block's router had a blockage on each of them, so no signal of the block uses
+them, and the abstract leaves them open. M6 and M7 have a track pitch of
+0.064 um, with the first track 0.016 um from the block's south or west edge,
+and the fourth track of each group of four is the reserved one.
+
+.. list-table:: Reserved tracks (abstract of route-05)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - centre lines (um)
+     - tracks
+     - free end to end
+     - cut by supply stacks
+   * - M6
+     - west to east
+     - y = 0.208 + 0.256 k
+     - 1,359
+     - 1,245
+     - 114, at 2,800 places
+   * - M7
+     - south to north
+     - x = 0.208 + 0.256 k
+     - 849
+     - 807
+     - 42, at 457 places
+
+The via stacks that take the M3 straps, and over the SRAMs the M5 straps, up
+to the M8 mesh pass through M6 and M7 and cut the reserved tracks that they
+meet. On M6 these are the three or four reserved tracks under each M8 strap,
+cut at every stack along the strap. On M7 they are the reserved tracks that
+pass within about 0.1 um of a stack column, cut under each M8 strap of that
+column's supply. Route across the block on the tracks that are free end to
+end, and use a cut track only between its cuts. The abstract check
+(``scripts/abstract_check.py``) counts the tracks and cuts, and it fails where
+an obstruction of the abstract on a reserved track is not a supply shape of the
+layout. M8 and M9 over the block carry only its power mesh, so keep your
+signals off them.
 
 Clocks and resets
 -----------------
 
-``clk`` (1.176 ns) enters at the middle of the west edge, and the block's own
-tree has an insertion delay of at most 350 ps at every corner. Balance the
-chip's tree to the pin with that figure. ``ring_clk`` (10 ns) is asynchronous
-to ``clk`` and enters at the south edge. The block is timed with 35 ps of
-setup and 10 ps of hold uncertainty on both clocks, from the clock pins on. In
-scan shift both clocks run at 100 MHz.
+``clk`` (1.176 ns) enters at the middle of the west edge and ``ring_clk``
+(10 ns, asynchronous to ``clk``) at the south edge. The block is timed with
+35 ps of setup and 10 ps of hold uncertainty on both clocks, from the clock pins
+on. In scan shift both clocks run at 100 MHz.
+
+.. list-table:: Clock trees of route-05, functional mode
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion delay, latest register (ps)
+     - skew (ps)
+     - mean arrival at the registers (ps)
+   * - ``clk``
+     - SS
+     - 311.3
+     - 53.5
+     - 275.3
+   * - ``clk``
+     - FF
+     - 197.1
+     - 39.7
+     - 167.6
+   * - ``ring_clk``
+     - SS
+     - 74.1
+     - 1.7
+     - 68.8
+   * - ``ring_clk``
+     - FF
+     - 44.8
+     - 2.1
+     - 41.3
+
+The insertion delay and skew are those of the project's clock check, and the
+mean arrival is that of the sign-off command, both on route-05. The sign-off
+command extracts the layout itself, so its mean can differ by a few
+picoseconds from what the clock check reads. The port budgets below count
+from the mean arrival, so balance the chip's registers on the block's ports to
+it.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous active-low inputs. Each is
 synchronized inside the block, so you may drive them from any clock or none.
-The minimum low times and the first transfer after each release are in the
-interface specification (40 ns for ``rst_n``, four ``ring_clk`` cycles for
-``ring_rst_n``). ``ring_rst_n`` must be the reset of the whole ring, shared by
-every node on it, because a ring reset drops the flits in flight. A core reset
-of one copy leaves its ring node forwarding, so the rest of the ring keeps
-working.
+Their minimum low times, the rule for their release and the first transfer
+after each release are in the section Resets of the interface specification. ``ring_rst_n`` must be the
+reset of the whole ring, shared by every node on it, because a ring reset
+drops the flits in flight. A core reset of one copy leaves its ring node
+forwarding, so the rest of the ring keeps working.
+
+Port timing
+-----------
+
+The block's constraints give the chip a share of each cycle on every port,
+counted from the mean clock arrival at the block's registers. A chip path into
+an input may use that share from its launching edge, and a chip path from an
+output gets that share to its capturing register. The sign-off limits hold
+these budgets, and the sign-off checks the block's constraints against them.
+
+The table gives, for each interface, the input with the latest setup time and
+the output with the latest clock-to-output time in the slow timing view, read
+at 20 ps of slew on the clock and data pins and 10 fF on the output. The time
+left to the chip is the period less 35 ps of uncertainty, then less the setup
+time and the view's latest insertion delay for an input, or plus the view's
+earliest insertion delay and less the clock-to-output time for an output. Every
+port leaves the chip more than its budget.
+
+.. list-table:: Port timing at 0.63 V, 100 C, route-05 (flow at 0c2523b)
+   :header-rows: 1
+
+   * - interface
+     - worst port
+     - clock
+     - arc
+     - in the view (ps)
+     - budget (ps)
+     - left to the chip (ps)
+   * - ``ch_*``
+     - ``ch_valid``
+     - clk
+     - setup
+     - 190
+     - 530
+     - 671
+   * - ``ch_*``
+     - ``ch_ready``
+     - clk
+     - clock to output
+     - 600
+     - 530
+     - 763
+   * - ``ins_*``
+     - ``ins_valid``
+     - clk
+     - setup
+     - 292
+     - 470
+     - 570
+   * - ``ins_*``
+     - ``ins_ready``
+     - clk
+     - clock to output
+     - 604
+     - 470
+     - 759
+   * - ``vd_*``
+     - ``vd_ready``
+     - clk
+     - setup
+     - 240
+     - 470
+     - 621
+   * - ``vd_*``
+     - ``vd_data[0]``
+     - clk
+     - clock to output
+     - 423
+     - 470
+     - 941
+   * - ``rec_*``
+     - ``rec_in_data[240]``
+     - clk
+     - setup
+     - -51
+     - 590
+     - 912
+   * - ``rec_*``
+     - ``rec_out_data[390]``
+     - clk
+     - clock to output
+     - 599
+     - 590
+     - 764
+   * - ``ring_*``
+     - ``ring_in_valid``
+     - ring_clk
+     - setup
+     - 546
+     - 4000
+     - 9365
+   * - ``ring_*``
+     - ``ring_out[15]``
+     - ring_clk
+     - clock to output
+     - 244
+     - 4000
+     - 9772
+
+The table is generated by ``make port-timing`` (``scripts/port_timing.py``)
+from the slow timing view of run route-05 (flow at 0c2523b), and the budgets
+in it are read from the sign-off limits. The view leaves out the following,
+so allow for them where you time the chip against it:
+
+* the clock uncertainty, which the table takes off itself
+* the 5% late derate on the clock-to-output times, about 30 ps here. At 10 fF
+  and an ideal clock edge, a timing run of route-05 gives ``ch_ready`` 625.7 ps
+  with the derates and 595.9 ps without them, which is what the view gives.
+  The setup times of the view do include the derate.
+* the bound on the delay from the reset pins, for which the view gives a setup
+  time to the pin's clock instead. The resets are synchronized inside the
+  block, so time ``rst_n`` and ``ring_rst_n`` as asynchronous inputs.
+* scan shift, since the view is written from the functional constraints
+* IR drop, because the cells are timed at the corner's nominal supply
+* accurate SRAM timing, because the SRAMs have a typical view only, derated by
+  10%, so every figure whose path runs through an SRAM is an estimate
 
 Record bus
 ----------
 
 ``rec_out_*`` equals ``rec_in_*`` two ``clk`` edges earlier, with no reset and
 no clock gate, so the block adds exactly two cycles to the chip's record path
-and never drops or repeats a beat on a reset. The block's constraints give 590 ps of each cycle to the
-chip on either side: a chip path into ``rec_in_*`` may use 590 ps from its
-launching edge, and a chip path from ``rec_out_*`` gets 590 ps to its capturing
-register. In scan shift the two stages are part of the chains, so
+and never drops or repeats a beat on a reset. In scan shift the two stages are part of the chains, so
 ``rec_out_*`` carries scan data then.
 
 Identity fold
@@ -89,10 +307,28 @@ Power
 The block has an M8 and M9 mesh with straps of each supply every 20 um, the M9
 straps running north to south. Feed each supply on every one of its M9 straps,
 at points 50 um apart along the strap, the first 25 um from the block's south
-edge. At the present outline that is seven points on each strap, on 10 straps
-of VDD and 11 of VSS, so 70 points of VDD and 77 of VSS. The block is signed
-off with exactly these points as its sources, which the sign-off configuration
-lists.
+edge.
+
+.. list-table:: Feed points
+   :header-rows: 1
+
+   * - supply
+     - M9 straps, centre x (um)
+     - points on each strap, y (um)
+     - points
+   * - VDD
+     - 17.16 to 197.16, every 20 (10 straps)
+     - 25 to 325, every 50
+     - 70
+   * - VSS
+     - 7.16 to 207.16, every 20 (11 straps)
+     - 25 to 325, every 50
+     - 77
+
+The straps are 1.6 um wide, and the abstract gives each one as a pin of its
+supply. The block is signed off with exactly these points as its sources,
+which the sign-off configuration lists (``scripts/power_sources.py`` writes
+them from the layout).
 
 Fifty microns keeps every point of an M9 strap within 25 um of a feed, so the
 top mesh takes little of the budget and most of it stays for the rails, the M3
@@ -104,7 +340,9 @@ The block is held to a static IR drop of 3% of the supply on each rail,
 measured from these feed points. The drop of the chip's own grid down to the
 feed points adds to it, so it is the chip's share: whatever the chip's total
 budget leaves after 3% (2% of the supply for a total of 5%). The macro power
-used for the analysis is in the specification.
+used for the analysis is in the specification. The block does not meet its
+share yet. The last sign-off run, route-05, measured 7.66% on VDD and 16.1% on
+VSS, and both rails are open items of the sign-off.
 
 Scan
 ----
@@ -123,33 +361,89 @@ Scan
 
 Every flop of the block is a mux-scan flop. The chains are stitched by location
 after the first global placement, and no chain mixes the clocks or ends on the
-first stage of a synchronizer. The stitch run reports each chain's length.
-``scan_en`` drives a buffer tree inside the block. Shift at 100 MHz on both clocks with ``scan_en`` high. Capture
-is timed with the functional constraints. The RTL ties ``scan_out`` to 0, so a
-netlist from before the stitch has no chains.
+first stage of a synchronizer. ``scan_en`` drives a buffer tree inside the
+block. Shift at 100 MHz on both clocks with ``scan_en`` high. Capture is timed
+with the functional constraints. The RTL ties ``scan_out`` to 0, so a netlist
+from before the stitch has no chains.
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A chain whose
+``scan_out`` is inverted delivers the complement of each bit that was shifted
+in, after as many shift cycles as the chain has flops.
+
+.. list-table:: Scan chains of route-05
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+     - ``scan_out``
+   * - 0, 1, 2, 4, 5, 7, 8, 10, 11, 13
+     - ``clk``
+     - 1,135
+     - inverted
+   * - 14
+     - ``clk``
+     - 1,135
+     - true
+   * - 3, 6, 12, 15
+     - ``clk``
+     - 1,136
+     - true
+   * - 9
+     - ``clk``
+     - 1,136
+     - inverted
+   * - 16
+     - ``ring_clk``
+     - 125
+     - true
+
+The 17 chains hold all 18,290 flops. ``scripts/scan_chains.py`` traced them in
+the routed netlist of route-05 and found them equal to the flow's list of
+chains (``scan_chains.txt`` beside the final layout).
 
 Hand-off
 --------
 
+``make views`` writes every view from the routed database into
+``build/ste/views``. The two timing views and the parasitics are written in a
+session of their own for each corner, because with both corners loaded the
+fast view takes the slow corner's delays.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - the routed block, SRAM abstracts merged
-   * - LEF
-     - the block's abstract: outline, pins, obstructions and the power mesh pins on M9
-   * - Liberty
-     - timing views at SS (0.63 V, 100 C) and FF
-   * - netlist
-     - the routed netlist with scan chains
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - the constraints of both modes, ``func`` and ``shift``
-   * - rule report
-     - the product's rule report from the routed database
+   * - file
+     - view
+   * - ``ste_top.gds``
+     - the routed block, with the SRAM abstracts merged
+   * - ``ste_top.lef``
+     - the abstract: outline, signal pins, supply pins on the M9 straps,
+       M1 to M5 obstructed over the whole block, and M6, M7 and M8 obstructed
+       only where the block has metal, so the reserved tracks stay open
+   * - ``ste_top_slow.lib``, ``ste_top_fast.lib``
+     - timing views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), from the
+       functional constraints without the port drivers
+   * - ``ste_top.v``
+     - the routed netlist with the scan chains, without supply pins or
+       physical-only cells
+   * - ``ste_top_pg.v``
+     - the routed netlist with supply pins and every cell, taps, decaps and
+       fill included
+   * - ``ste_top_slow.spef``, ``ste_top_fast.spef``
+     - parasitics extracted from the routed wires in each corner's session
+   * - ``ste_func.sdc``, ``ste_shift.sdc``
+     - the constraints of the ``func`` and ``shift`` modes, as the flow and
+       the sign-off read them. Both source the sign-off command's SDC helper
+       for the mean clock arrival that the port budgets count from.
+   * - ``ste_top_rules.txt``
+     - the project's rule report: shapes on reserved tracks, clock wiring
+       below M6 and cells without their padding
+   * - ``ste_top_route_drc.rpt``, ``ste_top_eco_drc.rpt``
+     - the router's DRC reports of detailed routing and of the ECO, where the
+       build folder holds them (an empty report lists no violation)
+   * - ``contents.txt``
+     - every file above with its SHA-256
 
 Until the block signs off, the views come from its best routed database, and
 the README says that it is not signed off.
