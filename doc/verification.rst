@@ -231,10 +231,10 @@ Project checks
 --------------
 
 These scripts measure the targets that the sign-off command does not. Each has
-a planted fault that it must be seen to fail on (``make own-faults``). None of
-them has a result recorded in this plan. Most of them read the routed layout,
-which does not exist yet. The Vt mix and the outline of placement place-03
-are given in its run record.
+a planted fault that it must be seen to fail on (``make own-faults``). The
+table records the result of the abstract check, and the results of the others
+on the routed layout are in the section on results after routing. The Vt mix
+and the outline of placement place-03 are given in its run record.
 
 .. list-table::
    :header-rows: 1
