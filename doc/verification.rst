@@ -83,7 +83,7 @@ signoff/ste.toml --only lock,design,bench,coverage``) both ran every entry at
 4d728cb, and every run passed. The sign-off counted 23.7 s of RTL simulation
 for the eleven runs, against its limit of 40 s.
 
-Two more runs of the bench are made in four states by ``make bench-poppy``: the
+Two more runs of the bench are made in four states by ``make bench-fourstate``: the
 ``identity`` run, and the ``resets`` run from a random start state of
 ``ste_top``. Both passed at 4d728cb, the ``identity`` run with its ``latehash``
 case.
@@ -231,10 +231,10 @@ Project checks
 --------------
 
 These scripts measure the targets that the sign-off command does not. Each has
-a planted fault that it must be seen to fail on (``make own-faults``). None of
-them has a result recorded in this plan. Most of them read the routed layout,
-which does not exist yet. The Vt mix and the outline of placement place-03
-are given in its run record.
+a planted fault that it must be seen to fail on (``make own-faults``). The
+table records the result of the abstract check, and the results of the others
+on the routed layout are in the section on results after routing. The Vt mix
+and the outline of placement place-03 are given in its run record.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +254,15 @@ are given in its run record.
    * - rule report: reserved tracks, clock layers, padding
      - ``make own-rules``
      - not run, needs the routed layout
+   * - the abstract leaves the reserved M6 and M7 tracks open but for supply
+       stacks, with the layout's pins and size
+     - ``make own-abstract``
+     - passed on the abstract that the present views step wrote from the
+       route-05 database: of 1,359 reserved M6 tracks 1,245 are free end to
+       end and 114 are cut only by supply shapes, and of 849 M7 tracks 807 and
+       42. Route-05's own abstract, written with every occupied layer blocked,
+       failed on every reserved track (5,306 pieces on M6, 1,371 on M7), and so
+       did the planted fault, which closes M6 and M7 in the same way
    * - record bus at exactly two cycles in the netlist
      - ``make own-record``
      - no recorded result
