@@ -19,6 +19,7 @@ parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--lef", nargs="+", required=True, help="cell and SRAM LEF")
 parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
 parser.add_argument("--strap-layers", nargs="+", default=["M3", "M5", "M8", "M9"])
+parser.add_argument("--mesh-layer", default="M8", help="horizontal mesh layer that the stacks reach")
 parser.add_argument("--rail-layer", default="M2", help="layer of the row rails that the straps meet")
 parser.add_argument("--max-gap", type=float, default=40.0, help="widest gap, in um, taken as a channel")
 args = parser.parse_args()
@@ -77,7 +78,8 @@ for wire in wires:
         straps[(wire.net, wire.layer)].append(wire)
 
 
-# Find the core from the rails, and the pitch of each net's mesh straps
+# Find the core from the rails, and the farthest that a regular mesh puts a rail
+# from a stack, which is half the pitch of the net's mesh straps and half that of its rails
 rails = defaultdict(list)
 for wire in wires:
     if wire.layer == args.rail_layer and wire.shape == "FOLLOWPIN":
@@ -85,7 +87,7 @@ for wire in wires:
 everything = [box for net in rails for box in rails[net]]
 core = (min(box[0] for box in everything), min(box[1] for box in everything),
         max(box[2] for box in everything), max(box[3] for box in everything))
-mesh_layer = args.strap_layers[-2]
+mesh_layer = args.mesh_layer
 reach_limit = {}
 for net in args.nets:
     centres = sorted({round((wire.box[1] + wire.box[3]) / 2, 4) for wire in straps[(net, mesh_layer)]
@@ -94,7 +96,9 @@ for net in args.nets:
     if not steps:
         print(f"grid_channels: {net} has fewer than two horizontal {mesh_layer} straps")
         sys.exit(1)
-    reach_limit[net] = steps[len(steps) // 2] / 2
+    levels = sorted({round((box[1] + box[3]) / 2, 4) for box in rails[net]})
+    rail_steps = sorted(high - low for low, high in zip(levels, levels[1:]) if high - low > EPSILON)
+    reach_limit[net] = round(steps[len(steps) // 2] / 2 + rail_steps[len(rail_steps) // 2] / 2, 3)
 
 # Follow every rail to the M3 straps it meets and along them to the nearest stack
 stacks_on = {}
@@ -257,8 +261,8 @@ for record in rail_records:
     groups[(round(record["x0"], 3), round(record["x1"], 3))].append(record)
 print()
 print("Row segments, the rails of one extent together. A rail is fed when an M3 strap that it meets carries a "
-      f"stack to M8. A rail is far when its nearest stack lies over half the {mesh_layer} pitch away "
-      f"({', '.join(f'{net} {reach_limit[net]:g} um' for net in args.nets)}).")
+      f"stack to M8. A rail is far when its nearest stack lies farther than half the {mesh_layer} pitch and half "
+      f"the rail pitch ({', '.join(f'{net} {reach_limit[net]:g} um' for net in args.nets)}).")
 print()
 heading = f"{'segment x (um)':<16} {'y (um)':<15}"
 for net in args.nets:
