@@ -659,7 +659,7 @@ the store's keep-out, and stage 2 ends at x 127.4 um, just west of the table's
 keep-out. Measured to the middle of each region, the hops are about 43, 78 and
 96 um. On M6, with one track in four reserved and a 64 nm pitch, 536 nets need
 536 x 0.064 / 0.75 = 46 um of height, and the via stacks of the power mesh take
-about 4% more, so the corridor must be at least 48 um high. It is 64 um high.
+about 9% more, so the corridor must be at least 51 um high. It is 64 um high.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -723,9 +723,9 @@ in the SRAM read cycle. Registers on port paths stay near the mean arrival.
 Power
 -----
 
-Followpin rails on M1 and M2 are collected by thin M3 straps and carried to an
-M8 and M9 mesh, which is the only power above M7. Over the macros, M5 straps
-take the macros' M4 pins up to the mesh.
+Followpin rails on M1 and M2 are collected by M3 straps and carried by via
+stacks to an M8 and M9 mesh, which is the only power above M7. Over the
+macros, M5 straps take the macros' M4 pins up to the mesh.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -733,7 +733,7 @@ take the macros' M4 pins up to the mesh.
    * - layer
      - shape
      - width (um)
-     - pitch (um)
+     - pitch of each net (um)
    * - M1, M2
      - followpin rails
      - 0.018
@@ -741,24 +741,75 @@ take the macros' M4 pins up to the mesh.
    * - M3
      - straps
      - 0.09
-     - 10.8
+     - 5.4
+   * - M3 to M8
+     - via stacks where an M3 strap crosses an M8 strap of its net, six cuts a level
+     -
+     - 5.4 x 10
    * - M5 (over macros)
-     - straps
+     - straps, stacked to M8 in the same way
      - 0.12
      - 5.4
    * - M8
      - straps
      - 0.8
-     - 20
+     - 10
    * - M9
      - straps, fed by the chip
      - 1.6
      - 20
 
-The M8 straps are kept narrow because each via stack from M3 to M8 cuts the M6
-tracks under it, and M6 carries the record bus. Static IR drop is at most 3% of
-the supply on each rail, measured from the feed points on the M9 straps that
-the integration notes give.
+Static IR drop must stay within 3% of the 0.7 V supply (21 mV) on each rail,
+measured from the feed points on the M9 straps that the integration notes
+give. The grid is sized from the block's power of 70.5 mW (route-05), or
+101 mA. The 19 SRAMs take 43.5 mW of it (62 mA, see below) and the standard
+cells the remaining 27 mW (39 mA), on about 46,000 um2 of rows, which is
+0.84 uA/um2 on average. The densest logic, such as the hash engines and the
+record stages, draws about three times that, so the grid is sized for a
+current density J of 2.5 uA/um2. Resistances are the extraction rules'
+sheet and cut values (M1 1.27, M2 0.83, M3 0.65, M8 and M9 0.40 ohm a
+square; V3 17.2, V4 and V5 11.8, V6 and V7 8.2 ohm a cut).
+
+.. list-table:: Drop of each part of the grid at 2.5 uA/um2
+   :header-rows: 1
+
+   * - part
+     - model
+     - drop (mV)
+   * - rails
+     - M1 and M2 in parallel, 27.9 ohm/um, a row fed by a strap of its net every 5.4 um
+     - 0.1
+   * - M3 strap
+     - 7.3 ohm/um, collecting J x 5.4 um, tapped every 10 um: J x 5.4 x 7.3 x 10\ :sup:`2` / 8
+     - 1.2
+   * - via stack
+     - 9.6 ohm (five levels of six cuts), carrying J x 5.4 x 10 um2 = 135 uA
+     - 1.3
+   * - M8 strap
+     - 0.5 ohm/um, collecting J x 10 um, tapped by M9 every 20 um
+     - 0.6
+   * - M9 strap and feed
+     - 0.25 ohm/um, collecting the average 2.3 uA/um2 of the SRAM columns over 20 um, fed every 50 um
+     - 3.6
+   * - total
+     -
+     - 7
+
+That leaves about two thirds of the 21 mV for what the model leaves out:
+current gathered along the rails and the mesh, the SRAMs' own pins, and
+local clusters denser than 2.5 uA/um2.
+
+The first grid had M3 straps every 10.8 um and M8 straps every 20 um of each
+net. A 9 um channel between SRAMs then held one M3 strap of one net, and the
+rows at the north edge lay up to 18 um along a single M3 strap from the
+nearest stack of their net. With the record outputs' 536 port buffers
+crowded into the top of one such channel, VSS dropped 16.1% and VDD 7.7%.
+The denser grid, and port buffers held with their record stage, remove both
+causes (see the runs table). The via stacks have six rows of cuts, so that
+their landing shapes stay within the deck's largest width across M4 (480 nm)
+and M6 (640 nm). Under each M8 strap they cut about seven M6 tracks, 9% of the
+M6 tracks at the 10 um spacing of the two nets' straps, which the record
+corridor allows for (see the floorplan section).
 
 The requirements estimate 2 mW for each active ``fakeram7_64x256`` and
 ``fakeram_256x128`` and 1 mW for each other macro, 35 mW with all 19 active.

@@ -41,6 +41,9 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
 
+# Ports are buffered by the flow's own hook before global placement
+export DONT_BUFFER_PORTS = 1
+
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
@@ -66,7 +69,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_SYNTH_TCL = $(FLOW_DIR)/post_synth.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/reserved_tracks.tcl
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rules.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/rules.tcl

@@ -81,9 +81,15 @@ set store_east [expr {$core_x0 + $store_width + 2}]
 set table_west [expr {$core_x1 - 4 * $data_width - 2 * 9.0 - 2}]
 set keys_west [expr {$core_x1 - $store_width - 2}]
 
-# ClientHello stream over the centre column, entry install over the resumption table
-place_row [ports ch_valid ch_ready ch_first ch_last ch_type* ch_ctx* ch_bytes* ch_data*] M5 north $store_east $table_west
-place_row [ports ins_valid ins_ready ins_data*] M5 north [expr {$table_west + 1}] [expr {$core_x1 - 1}]
+# ClientHello stream and entry install side by side over the centre column
+# The table's SRAMs reach the north edge, so install pins over them would
+# crowd their buffers and first registers into the two 9 um channels.
+set hello_ports [ports ch_valid ch_ready ch_first ch_last ch_type* ch_ctx* ch_bytes* ch_data*]
+set install_ports [ports ins_valid ins_ready ins_data*]
+set split [expr {$store_east + ($table_west - $store_east) * [llength $hello_ports] \
+  / ([llength $hello_ports] + [llength $install_ports])}]
+place_row $hello_ports M5 north $store_east [expr {$split - 0.5}]
+place_row $install_ports M5 north [expr {$split + 0.5}] $table_west
 
 # Verdict, ring, resets and ring clock along the south, clear of the SRAMs
 set south_middle [expr {($store_east + $keys_west) / 2}]
