@@ -7,3 +7,9 @@ EQUIV_DIR = $(STE_BUILD)/equiv
 equiv:
 	@test -s $(PLACE_DIR)/ste_top.v || { echo "equiv: no placed netlist, run make place first"; exit 1; }
 	bash tools/equiv.sh $(PLACE_DIR)/ste_top.v $(SYNTH_DIR)/stages $(EQUIV_DIR) $(RTL_FILES)
+
+# Runs on the synthesized netlist, before placement
+.PHONY: equiv-synth
+equiv-synth:
+	@test -s $(NETLIST) || { echo "equiv: no synthesized netlist, run make synth first"; exit 1; }
+	bash tools/equiv.sh $(NETLIST) $(SYNTH_DIR)/stages $(STE_BUILD)/equiv_synth $(RTL_FILES)

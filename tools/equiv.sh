@@ -1,5 +1,5 @@
 #!/bin/bash
-# Equivalence of the placed netlist with the RTL (eqcheck)
+# Equivalence of a netlist with the RTL (eqcheck)
 #
 # tools/equiv.sh NETLIST STAGES_DIR OUT_DIR RTL_FILE...
 # eqcheck refuses paths through symbolic links and inputs in its working
@@ -52,11 +52,17 @@ echo "equiv: reference findings by kind:"
 cut -d' ' -f1 "$out/in/findings.txt" | sort | uniq -c | sed 's/^/    /'
 grep -v '^\(wire\|module\|memory\|file\) ' "$out/in/findings.txt" | sed 's/^/    /' || true
 
-# Let an x of the reference match any value where the RTL reads past an array
-golden_x=free
-if grep -q '^\(x\|undriven\|full_case\|parallel_case\) ' "$out/in/findings.txt"; then
-  golden_x=dont_care
-  echo "equiv: the reference holds x, so golden_x is dont_care"
+# Refuse a reference that can hold x. Under golden_x free every x of the
+# reference is a free value that the netlist has to match, so any x that still
+# reaches a compared point fails the proof as well. The constant x that is left
+# is the unused default of case and enable logic ("x Const").
+x_sources=$(grep -E '^(x|z|undriven|full_case|parallel_case) ' "$out/in/findings.txt" \
+  | grep -v '^x Const in ' || true)
+past_end=$(grep -E '^warning .*can pass the end' "$out/in/findings.txt" || true)
+if [ -n "$x_sources$past_end" ]; then
+  echo "equiv: FAIL (the reference holds x)"
+  printf '%s\n' "$x_sources" "$past_end" | grep . | sed 's/^/    /'
+  exit 1
 fi
 
 # Take the scan outputs off a copy of the netlist
@@ -82,7 +88,7 @@ cd "$out"
   printf "'%s', " "${lib_list[@]}" | sed 's/, $//'
   echo "]"
   echo "mode: replace"
-  echo "golden_x: $golden_x"
+  echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock: [clk, ring_clk]"
   echo "control_rule: off"
