@@ -537,13 +537,17 @@ module ste_scheduler #(
   logic                    fetch_mid_grant;
   logic                    fetch_constant;
 
+  // Read each engine's request by its own constant index. An index as wide as the engine number
+  // can pass the last engine, and that read would be x.
   always_comb begin
     fetch_found = 1'b0;
     fetch_pick = '0;
     for (int k = ENGINES; k >= 1; k--) begin
-      if (blk_req_valid[(int'(fetch_last) + k) % ENGINES]) begin
-        fetch_found = 1'b1;
-        fetch_pick = ($bits(fetch_pick))'((int'(fetch_last) + k) % ENGINES);
+      for (int e = 0; e < ENGINES; e++) begin
+        if ((int'(fetch_last) + k) % ENGINES == e && blk_req_valid[e]) begin
+          fetch_found = 1'b1;
+          fetch_pick = ($bits(fetch_pick))'(e);
+        end
       end
     end
   end
@@ -594,8 +598,12 @@ module ste_scheduler #(
   always_ff @(posedge clk) begin
     if (fetch_state == FETCH_IDLE && fetch_found) begin
       fetch_engine <= fetch_pick;
-      fetch_tag <= blk_req_tag[fetch_pick];
-      fetch_index <= blk_req_index[fetch_pick];
+      for (int e = 0; e < ENGINES; e++) begin
+        if (fetch_pick == ($bits(fetch_pick))'(e)) begin
+          fetch_tag <= blk_req_tag[e];
+          fetch_index <= blk_req_index[e];
+        end
+      end
     end
   end
 
@@ -681,8 +689,17 @@ module ste_scheduler #(
     end
   end
 
-  assign write_digest = res_digest[write_engine];
-  assign write_tag = res_tag[write_engine];
+  // Select the written engine's result, and 0 for an engine number that no engine has
+  always_comb begin
+    write_digest = '0;
+    write_tag = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (write_engine == ($bits(write_engine))'(e)) begin
+        write_digest = res_digest[e];
+        write_tag = res_tag[e];
+      end
+    end
+  end
   assign write_kind = tag_kind(write_tag);
 
   assign write_pool_req = write_state == WRITE_START && write_kind != KIND_TRANSCRIPT && write_kind != KIND_TICKET;

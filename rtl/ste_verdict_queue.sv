@@ -29,6 +29,7 @@ module ste_verdict_queue (
   logic        out_load;
   logic        take_entry;
   logic        store_entry;
+  logic [37:0] head_entry;
 
   assign pop = vd_valid && vd_ready;
   assign out_load = !vd_valid || pop;
@@ -48,6 +49,16 @@ module ste_verdict_queue (
     end
   end
 
+  // Read the queue head by constant indices, since a 4-bit index can pass the fifteenth place
+  always_comb begin
+    head_entry = '0;
+    for (int p = 0; p < PLACES - 1; p++) begin
+      if (read_index == 4'(p)) begin
+        head_entry = entries[p];
+      end
+    end
+  end
+
   // Fill the output register from the queue, or straight from a push
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -56,7 +67,7 @@ module ste_verdict_queue (
     end else if (out_load) begin
       if (held != 5'd0) begin
         vd_valid <= 1'b1;
-        vd_fields <= entries[read_index];
+        vd_fields <= head_entry;
       end else if (push_valid) begin
         vd_valid <= 1'b1;
         vd_fields <= push_data;
