@@ -81,7 +81,8 @@
       "+test=ring +seed=7",
       "+test=resets +seed=8",
       "+test=resets +seed=18",
-      "+test=abort +seed=9"
+      "+test=abort +seed=9",
+      "+test=writeback +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -260,8 +260,10 @@ class Case:
     def wait(self, kind, context=0, note=""):
         self._header(OP_WAIT, 0, context, kind, note=note or "wait %d" % kind)
 
-    def drain(self):
-        self.wait(WAIT_DRAIN, note="drain")
+    def drain(self, within=0):
+        """Wait for every expected verdict; with within, fail after that many cycles."""
+        self._header(OP_WAIT, 0, 0, WAIT_DRAIN, within, 0,
+                     "drain within %d cycles" % within if within else "drain")
         self.pending_sets.clear()
 
     def delay(self, cycles):
@@ -1533,6 +1535,53 @@ def gen_abort(case):
     case.end()
 
 
+def gen_writeback(case):
+    """Two engines finishing in one cycle, the higher one written back last.
+
+    The binder-key and finished-key HMACs of context 0 run on the lowest
+    engine while another context's transcript is hashed block after block on
+    the next one. Each result is held until it is written back, so when both
+    engines finish in one cycle the write-back must take the second result
+    after the first. A block starts when the scheduler's scan, sixteen contexts
+    a cycle, reaches its context, so the finishing cycle depends on the group
+    of sixteen as well as on the arrival. The case sweeps both, eight groups
+    and four delays, and a lost result leaves a handshake without its verdict.
+    """
+    rng = case.random
+    case.mark("writebk")
+    case.knobs(ch_gap=0, ins_gap=0, vd_low=0)
+    identity = identity_with(rng)
+    secret = case.rand_bytes(32)
+    case.install(identity, secret)
+    case.wait_installs()
+    for group in range(8):
+        other = 16 * group + 9
+        for delay in (186, 190, 194, 198):
+            case.mark("g%dd%d" % (group, delay))
+
+            # Start the key chain of context 0, then the other transcript
+            transcript = case.rand_bytes(40)
+            case.msg(0, TRANSCRIPT, transcript, first=True)
+            case.msg(0, IDENTITY, id_bytes(identity))
+            case.wait(WAIT_STREAM)
+            case.delay(delay)
+            other_transcript = case.rand_bytes(640)
+            case.msg(other, TRANSCRIPT, other_transcript, first=True)
+
+            # Close both once the ten blocks are hashed
+            case.wait(WAIT_STREAM)
+            case.delay(600)
+            case.msg(0, BINDER, model.binder_for(secret, transcript))
+            case.msg(other, IDENTITY, id_bytes(identity))
+            case.msg(other, BINDER, model.binder_for(secret, other_transcript))
+            case.settle(0)
+            case.settle(other)
+            case.drain(within=3000)
+    case.ring_read(REG_VERDICTS, count=1)
+    case.ring_read(REG_ACCEPTS, count=2)
+    case.end()
+
+
 RUNS = {
     "workload": gen_workload,
     "ticket": gen_ticket,
@@ -1543,6 +1592,7 @@ RUNS = {
     "ring": gen_ring,
     "resets": gen_resets,
     "abort": gen_abort,
+    "writeback": gen_writeback,
 }
 
 

@@ -939,10 +939,20 @@ module ste_tb;
     while (expected_queue[context_number].size() > 0) @(negedge clk);
   endtask
 
-  task automatic wait_until_drained();
+  task automatic wait_until_drained(int limit = 0);
+    int unsigned start;
     wait_until_stream_idle();
     wait_until_installs_idle();
-    while (expected_pending > 0) @(negedge clk);
+    start = cycle;
+    while (expected_pending > 0) begin
+      if (limit > 0 && cycle - start > limit && !stop_requested) begin
+        fail($sformatf("%0d verdicts outstanding %0d cycles after the drain began (case line %0d)",
+                       expected_pending, limit, op_line));
+        show_pending();
+        stop_requested = 1'b1;
+      end
+      @(negedge clk);
+    end
     repeat (20) @(negedge clk);
     if (expected_pending != 0) fail("verdicts still outstanding after the drain");
   endtask
@@ -1250,7 +1260,7 @@ module ste_tb;
           case (int'(header[103:96]))
             0: wait_until_installs_idle();
             1: wait_until_ring_idle();
-            2: wait_until_drained();
+            2: wait_until_drained(int'(header[95:64]));
             3: wait_until_context_free(int'(header[110:104]));
             4: wait_until_stream_idle();
             5: while (!core_ready_seen) @(negedge clk);
