@@ -12,6 +12,9 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+# The stock step applies the don't-use list only after this hook, and without
+# it the buffers came out as delay cells too weak for the record outputs.
+set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports -inputs -outputs
 
 # Return 1 if a net is driven by a tie cell, directly or through buffers
