@@ -3,12 +3,14 @@ Design review
 
 The plan of the block was reviewed before design work by working concrete
 cases through it. Every fault below was shown with a failing case, and the
-design adopts the fix given. Rows R1 to R11 come from that review, rows A to
-C from a second review of the plan, and row D from the message model. No
-requirement was eased. The last column gives each covering run with its
-result and the commit it ran on, and says "not run" where a run has no result.
-Bench results are those of the eleven runs at 4d728cb, and the message and
-bank models passed ``make model`` at the same commit. The verification plan
+fix given is adopted. Rows R1 to R11 come from that review, rows A to C from a
+second review of the plan, and row D from the message model. Row E comes from
+the reports of synthesis and equivalence after the RTL freeze, and row F from
+the mutant draw. No requirement was eased. The last column gives each covering
+run with its result and the commit it ran on, and says "not run" where a run
+has no result. Bench results are those of the twelve runs at 34bf467, which
+passed with the same verdicts as the eleven runs at 4d728cb, and the message
+and bank models passed ``make model`` at 4d728cb. The verification plan
 describes each run and the bench's known weaknesses.
 
 .. list-table::
@@ -95,6 +97,16 @@ describes each run and the bench's known weaknesses.
      - serious
      - The sequencer takes an event only while the queue has a free place, so a result that makes a verdict waits at its source.
      - Message model: passed, and overflows as expected when results push directly. Bench ``backpressure`` case ``vdhold`` and ``protocol`` case ``vdfull``: passed, every verdict once after the port was held for 8,000 cycles.
+   * - E
+     - The scheduler reads its arrays of three engines with two-bit engine numbers, and the verdict queue reads its fifteen places with a four-bit index. The RTL holds x where such a read passes the end, so the equivalence check let an x of the RTL match any value and could not see a netlist fault at those points.
+     - serious
+     - Each of the six reads selects its entry by a constant index, and an index past the last entry gives 0 or leaves the register unchanged, a post-freeze change (ee0b73c). The equivalence step runs with x free and fails on a reference that can hold x.
+     - Equivalence at ee0b73c with x free: the synthesized and the placed netlist are equivalent. The synthesized netlist is also equivalent to the frozen RTL of c61b7f2 wherever that RTL defines a value. The step refused the frozen RTL, as it must. Bench at ee0b73c: all eleven runs passed, 700 cycles per decision.
+   * - F
+     - When two engines finish in one cycle and the higher one was written back last, a write release stuck at 1 drops the higher engine's result, and its handshake never gives a verdict. The bench caught that mutant in 1 of 54 seeded runs.
+     - serious
+     - Bench run ``writeback``: the key chain of one context on the lowest engine against another context's transcript on the next, over the eight scan groups and four delays, with each trial drained within 3,000 cycles.
+     - Bench ``writeback`` at 34bf467: passed, 64 ACCEPT. On a local copy of the RTL with the release stuck at 1 it failed with each of 20 seeds. Mutant draw at 34bf467: that mutant caught by ``writeback``, 19 of 20 in control logic.
 
 Two doubts were settled by reading the kit. The padding rule counts every pin
 but supply and ground, so the scan flop's clock pin counts and every scan flop

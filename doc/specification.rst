@@ -573,18 +573,19 @@ sign-off (runs route-02 and route-03). The outline is fixed with it: a die of
 on an RTL change needs a reason from a report, a review finding or a failing
 test.
 
-One change was made after the freeze, for a report of synthesis and of the
-equivalence reference. Six reads could pass the end of their array, where
-simulation gives x and the netlist any value, so the equivalence check had to
-let an x of the RTL match any value. Five are in the scheduler, whose two-bit
-engine numbers index arrays of three engines (the block requests, their tags
-and block indexes at the fetch, the digest and tag at the write-back). The
-sixth is the head of the verdict queue, whose four-bit index reads fifteen
-places. Each read now selects its entry by a constant index and gives 0 past
-the last entry. No index passes the end after reset, so every port behaves as
-before in every cycle. The bench gave the same results, and the synthesized
-netlist of the changed RTL was proved equal to the frozen RTL wherever the
-frozen RTL defines a value. The equivalence check now runs with x free.
+One change was made after the freeze (commit ee0b73c), for a report of
+synthesis and of the equivalence reference. Six reads could pass the end of
+their array, where simulation gives x and the netlist any value, so the
+equivalence check had to let an x of the RTL match any value. Five are in the
+scheduler, whose two-bit engine numbers index arrays of three engines (the
+block requests, their tags and block indexes at the fetch, the digest and tag
+at the write-back). The sixth is the head of the verdict queue, whose four-bit
+index reads fifteen places. Each read now selects its entry by a constant
+index, and an index past the last entry gives 0 or leaves the register
+unchanged. No index passes the end after reset, so every port behaves as before
+in every cycle. The bench gave the same results, and the synthesized netlist of
+the changed RTL was proved equal to the frozen RTL wherever the frozen RTL
+defines a value. The equivalence check now runs with x free.
 
 .. list-table:: Area of the outline
    :header-rows: 1

@@ -12,9 +12,9 @@ of the identity table. The installed ``signoff`` command is the sign-off, and a
 few scripts of the project measure what it does not.
 
 A run counts as done only where its result is recorded, with the commit it ran
-on. The top-level bench, the unit benches, the model tests, the protocol models
-and the coverage check have passed at 4d728cb, and the mutant draw was last run
-at cf4c1d4. The block has been synthesized and placed (run place-03 at c61b7f2
+on. The top-level bench, the unit benches, the model tests, the coverage check
+and the mutant draw have passed at 34bf467, and the protocol models at 4d728cb.
+The block has been synthesized and placed (run place-03 at c61b7f2
 met setup at SS with +1.8 ps and 70,307 cells, see the run records), but the
 flow after placement has not run. The section on what has not run lists the
 rest, and the section on known weaknesses lists what the bench misses.
@@ -40,7 +40,7 @@ either.
    * - run (seed)
      - what it drives
      - what it must show
-     - result at 4d728cb
+     - result at 34bf467
    * - ``workload`` (1)
      - sustained ticket resumptions, 760-byte transcripts sent whole, 130-byte tickets, many contexts in flight
      - ``FIGURE cycles_per_decision`` in steady state (first and last 16 decisions left out) and ``FIGURE sha_engines`` read over the ring. Their product is at most 2,200. The run also gives the activity for power.
@@ -77,11 +77,31 @@ either.
      - ``ch_first`` while a ticket HMAC runs, while the transcript is hashed, after a lookup, after the BINDER, three times in a row, and neighbours that take the freed slots, case ``abortjob``
      - ABORTED for each old handshake, clean results for the new ones and the neighbours
      - passed, 189 verdicts
+   * - ``writeback`` (10)
+     - the binder-key and finished-key HMACs of context 0 on one engine while a 640-byte transcript of another context is hashed block after block on the next, that context swept over the eight scan groups of sixteen contexts and its start over four delays (32 trials)
+     - every engine result taken when two engines finish in the same cycle with the higher one written back last, so both handshakes of each trial give ACCEPT within 3,000 cycles of the trial's drain
+     - passed, 64 verdicts
 
 ``make test`` and the function part of the sign-off (``signoff run
-signoff/ste.toml --only lock,design,bench,coverage``) both ran every entry at
-4d728cb, and every run passed. The sign-off counted 23.7 s of RTL simulation
-for the eleven runs, against its limit of 40 s.
+signoff/ste.toml --only lock,design,bench,coverage,mutants``) both ran every
+entry at 34bf467, and every run passed. The sign-off counted 22.5 s of RTL
+simulation for the twelve runs, against its limit of 40 s. ``make test`` also
+passed the 18 model tests, the case check and the eight unit benches.
+
+The ``writeback`` run answers the mutant that forced the scheduler's write
+release to 1. Every result is held until it is written back, and the write-back
+takes the lowest engine first, so that mutant drops the result of the higher
+engine when two engines finish in one cycle and the higher one was written back
+last. The bench cannot place two results in one cycle directly. A block starts
+when the scheduler's scan, sixteen contexts a cycle, reaches its context, so the
+case sweeps the group of sixteen as well as the start. It was shown in two ways.
+A local copy of the RTL with that mutant, which was not committed, failed the
+run with each of 20 seeds (1 to 20) in the trial of group 1 at delay 186, with
+one verdict outstanding 3,000 cycles after the drain began. A probe bound into
+the scheduler outside the bench, run once on the design, found both results
+held with the higher engine written back last in 3 of the 32 trials (group 1 at
+delays 186, 190 and 194), the same with seeds 1, 2 and 10. The sign-off's mutant
+draw at 34bf467 counts that mutant as caught by ``writeback``.
 
 Two more runs of the bench are made in four states by ``make bench-poppy``: the
 ``identity`` run, and the ``resets`` run from a random start state of
@@ -288,24 +308,65 @@ writes no copy of these checks. A target that the block misses stays in
    * - check
      - commit
      - result
-   * - lock, design
-     - 4d728cb
-     - passed
-   * - bench (the eleven runs on the RTL)
-     - 4d728cb
-     - passed, 23.7 s of simulation
+   * - design
+     - 34bf467
+     - passed (lock had nothing to compare with)
+   * - bench (the eleven runs on the changed RTL)
+     - ee0b73c
+     - passed, 19.3 s of simulation
+   * - bench (the twelve runs, with ``writeback``)
+     - 34bf467
+     - passed, 22.5 s of simulation
    * - coverage
-     - 4d728cb
-     - passed: lines 99.54% (1,730 of 1,738), branches 98.46% (893 of 907), against 90% each
-   * - mutants (``--only mutants``)
-     - cf4c1d4
+     - ee0b73c and 34bf467
+     - passed: lines 99.54% (1,745 of 1,753), branches 98.47% (899 of 913), against 90% each
+   * - mutants
+     - ee0b73c
      - passed: 26 of 30 caught over all modules (26 needed), 18 of 20 in control logic (14 needed)
+   * - mutants
+     - 34bf467
+     - passed: 26 of 30 caught over all modules (26 needed), 19 of 20 in control logic (14 needed), the write release now caught by ``writeback``
 
-The coverage figures are the same as at cf4c1d4 (99.5% and 98.5%), so the cases
-added at 4d728cb reach no line or branch that the others missed. The 8 lines
-and 14 branches not reached are listed in ``coverage/uncovered.txt`` of the
-sign-off run. Most are the ring crossing's paths for a withdrawn request and the
-ingest's saturation of a byte count that no message reaches.
+The RTL change of ee0b73c added 15 lines and 6 branches, and every one is
+reached. The ``writeback`` run reaches no line or branch that the others
+missed. The 8 lines and 14 branches not reached are listed in
+``coverage/uncovered.txt`` of the sign-off run. Most are the ring crossing's
+paths for a withdrawn request and the ingest's saturation of a byte count that
+no message reaches.
+
+The draw at route-05 set aside the mutant that holds the enable of a lookup
+data SRAM at 1, by its rule for a RAM's idle pins. At ee0b73c and 34bf467 the
+proof behind that rule did not finish within the command's limit, so the mutant
+counts as a survivor and the draw over all modules stands exactly at its bar.
+A mutant run on an uncommitted copy of 34bf467 with the verdict queue's read as
+at c61b7f2 set it aside again (proof in 0.6 s), so the change to the verdict
+queue's read is what leaves it undecided.
+
+Equivalence
+~~~~~~~~~~~
+
+``make equiv-synth`` and ``make equiv`` prove the synthesized and the placed
+netlist equal to the RTL with every x of the RTL free, so an x can no longer
+hide a difference. The step stops before the proof when the reference names an
+x source or a read past the end of an array. It stopped on the frozen RTL of
+c61b7f2, which has six such reads, and the post-freeze change of ee0b73c
+removed them (see the specification's note on the RTL freeze).
+
+.. list-table:: Equivalence at ee0b73c
+   :header-rows: 1
+
+   * - netlist
+     - reference
+     - result
+   * - synthesized, 61,090 cells
+     - RTL of ee0b73c, x free
+     - equivalent, 5,003 points compared (620 outputs and 3,456 SRAM inputs among them), 25 s
+   * - placed, 78,340 instances with the SRAMs, taps and scan chains
+     - RTL of ee0b73c, x free
+     - equivalent with ``scan_en`` at 0, 27 s
+   * - synthesized, 61,090 cells
+     - frozen RTL of c61b7f2, x as any value
+     - equivalent, so the change alters no value that the frozen RTL defines
 
 Results after routing
 ---------------------
@@ -337,12 +398,14 @@ The following have no result, and nothing above stands in for them:
 Known weaknesses of the bench
 -----------------------------
 
-* The mutant at ``write_release`` in ``rtl/ste_scheduler.sv`` survives. It
-  loses a result only when two engines finish in the same cycle while the
-  write-back is idle and the higher-numbered engine was written last. Of 54
-  seeded runs, 1 catches it, and none of the eleven runs in ``design.json``
-  does.
-* The other survivors of the draw at cf4c1d4 were judged harmless by reading
+* The mutant at ``write_release`` in ``rtl/ste_scheduler.sv`` loses a result
+  only when two engines finish in the same cycle while the write-back is idle
+  and the higher-numbered engine was written last. Before ``writeback``, 1 of
+  54 seeded runs caught it. The ``writeback`` run catches it with each of the
+  20 seeds tried, but its trials reach that cycle through the cycle counts of the
+  present RTL (3 of its 32 trials on the design), so a change of engine or
+  scheduler timing can move them off it without any run failing.
+* The other survivors of the draw at 34bf467 were judged harmless by reading
   the code, not by a proof or a test: the reload of ``issue_slot`` in the
   scheduler, the order of ``read_last`` in the ticket lane, the clock of one
   head gate of the scheduler, the enable of a lookup data SRAM stuck at 1, and
