@@ -195,7 +195,7 @@ module ste_tb;
     ring_rise_time = $realtime;
   end
 
-  // Move a reset release off the clock edges, where the synchronizer may take either value
+  // Move a ring reset release off the clock edges, where the synchronizer may take either value
   task automatic step_off_edges();
     for (int attempt = 0; attempt < 4; attempt++) begin
       real to_clk;
@@ -208,6 +208,23 @@ module ste_tb;
     end
   endtask
 
+  // Wait for the release phase of rst_n, three quarters of a period after a rising edge of clk
+  // A release in the low phase of clk is sampled first at the next rising edge,
+  // which the interface counts as the first edge of the walk. A ring reset
+  // released with it must also keep 50 ps from the rising edges of ring_clk.
+  task automatic wait_core_release_phase(logic with_ring);
+    real release_time;
+    real to_ring;
+    release_time = clk_rise_time + 0.75 * clk_period;
+    forever begin
+      while (release_time < $realtime) release_time += clk_period;
+      #(release_time - $realtime);
+      to_ring = ring_rise_time + ring_period - $realtime;
+      if (!with_ring || (to_ring >= 0.05 && to_ring <= ring_period - 0.05)) break;
+      release_time += clk_period;
+    end
+  endtask
+
   // Reset edge counters
   int core_fall_edges = 0;
   int core_rise_edges = 0;
@@ -215,11 +232,9 @@ module ste_tb;
   int ring_rise_edges = 0;
   logic core_walk_pending = '0;
   logic core_ready_seen = '0;
-  logic first_access_armed = '0;
   logic first_beat_due = '0;
   logic first_install_due = '0;
   logic first_flit_due = '0;
-  int unsigned walk_end_cycle = 0;
   int core_resets = 0;
   int ring_resets = 0;
 
@@ -299,10 +314,6 @@ module ste_tb;
         end
         core_walk_pending = 1'b0;
         core_ready_seen = 1'b1;
-        walk_end_cycle = cycle;
-        first_beat_due = first_access_armed;
-        first_install_due = first_access_armed;
-        first_access_armed = 1'b0;
         $display("progress: core ready %0d cycles after rst_n rose (cycle %0d)", core_rise_edges,
                  cycle);
       end
@@ -526,13 +537,16 @@ module ste_tb;
     when = cycle + 1;
     beats_sent++;
     progress_cycle = cycle;
+    // Check the beat held through a core reset against the clk edges since the release
+    // The count is read here and not from the ready check, because both run at
+    // this falling edge in an order that the simulator chooses.
     if (first_beat_due) begin
       first_beat_due = 1'b0;
-      if (when != walk_end_cycle + 1) begin
-        fail($sformatf("the beat waiting through the reset was taken %0d cycles after rst_n rose, not in the first allowed cycle (%0d)",
-                       when - walk_end_cycle + WALK_CYCLES, WALK_CYCLES + 1));
+      if (core_rise_edges + 1 != WALK_CYCLES + 1) begin
+        fail($sformatf("the beat waiting through the reset was taken at clk edge %0d after rst_n rose, not at the first allowed edge (%0d)",
+                       core_rise_edges + 1, WALK_CYCLES + 1));
       end else begin
-        $display("progress: first beat taken %0d cycles after rst_n rose", WALK_CYCLES + 1);
+        $display("progress: first beat taken at clk edge %0d after rst_n rose", core_rise_edges + 1);
       end
     end
     if (beat.time_start && (beat.time_head ? beat.head : beat.last)) time_start_cycle = when;
@@ -551,11 +565,11 @@ module ste_tb;
     progress_cycle = cycle;
     if (first_install_due) begin
       first_install_due = 1'b0;
-      if (cycle + 1 != walk_end_cycle + 1) begin
-        fail($sformatf("the install waiting through the reset was taken %0d cycles after rst_n rose, not in the first allowed cycle (%0d)",
-                       cycle + 1 - walk_end_cycle + WALK_CYCLES, WALK_CYCLES + 1));
+      if (core_rise_edges + 1 != WALK_CYCLES + 1) begin
+        fail($sformatf("the install waiting through the reset was taken at clk edge %0d after rst_n rose, not at the first allowed edge (%0d)",
+                       core_rise_edges + 1, WALK_CYCLES + 1));
       end else begin
-        $display("progress: first install taken %0d cycles after rst_n rose", WALK_CYCLES + 1);
+        $display("progress: first install taken at clk edge %0d after rst_n rose", core_rise_edges + 1);
       end
     end
     last_ins_transfer = cycle + 1;
@@ -992,11 +1006,13 @@ module ste_tb;
       if ($realtime - start > length_ns) fail("bench: the probes outlasted the core reset");
     end
     #(start + length_ns - $realtime);
-    step_off_edges();
+    if (kind & 1) wait_core_release_phase((kind & 2) != 0);
+    else step_off_edges();
     if (kind & 1) begin
       rst_n = 1'b1;
       core_walk_pending = 1'b1;
-      first_access_armed = early;
+      first_beat_due = early;
+      first_install_due = early;
     end
     if (kind & 2) begin
       ring_rst_n = 1'b1;
@@ -1427,13 +1443,12 @@ module ste_tb;
       ring_got[i] = '0;
       ring_got_stamp[i] = 0;
     end
-    first_access_armed = 1'b0;
     first_beat_due = 1'b0;
     first_install_due = 1'b0;
     first_flit_due = 1'b0;
     capability_engines = 0;
-    #(MIN_RESET_NS + 0.3);
-    step_off_edges();
+    #(MIN_RESET_NS);
+    wait_core_release_phase(1'b1);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     core_walk_pending = 1'b1;
