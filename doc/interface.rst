@@ -455,15 +455,26 @@ Resets
 Both resets are asynchronous at the pins and synchronized by two flops in
 their own domain.
 
-``rst_n`` resets the engine. It must be held low for at least 40 ns (four
-``ring_clk`` cycles), which covers the synchronizer, the clock gates' latch
-cycle and the ring side's view of the reset. After it rises, the engine clears
-the 256 tag words of each bank. ``ch_ready`` and ``ins_ready`` stay low
-through the reset and the walk and rise 260 ``clk`` cycles after ``rst_n``
-rises (plus one where the release meets the clock edge). STATUS bit 0 follows.
-Open handshakes, queued verdicts, key slots' valid bits and the resumption
-table are lost. The ring keeps forwarding, and accesses to core registers
-answer NOT_READY.
+``rst_n`` resets the engine. It must be held low for at least 40 ns at the
+pin (four ``ring_clk`` cycles), at any phase of ``clk``, which covers the
+synchronizer, the clock gates' latch cycle and the ring side's view of the
+reset. After it rises, the engine clears the 256 tag words of each bank. Open
+handshakes, queued verdicts, key slots' valid bits and the resumption table
+are lost. The ring keeps forwarding, and accesses to core registers answer
+NOT_READY.
+
+The cycles after a release are counted in rising edges of ``clk``. Edge 1 is
+the first rising edge at which the synchronizer's first flop samples ``rst_n``
+high. ``ch_ready`` and ``ins_ready`` stay low through the reset and the walk
+and are first high after edge 260, so a beat or an install held valid through
+the reset is transferred at edge 261. STATUS bit 0 follows.
+
+Release ``rst_n`` while ``clk`` is low, for example from a flop clocked on the
+falling edge of ``clk``. Edge 1 is then the next rising edge of ``clk``. A
+release while ``clk`` is high may be sampled at the rising edge just before
+it, because the clock reaches the first flop later than the reset does, or at
+the next one. Edge 1 is then either of the two, and you cannot tell which from
+the pins.
 
 ``ring_rst_n`` resets the ring node and its half of the crossing. It must be
 held low for at least four ``ring_clk`` cycles. Flits in flight are dropped.
