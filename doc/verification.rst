@@ -71,8 +71,8 @@ either.
      - passed, 27 verdicts
    * - ``resets`` (8, 18)
      - each reset alone in mid-traffic, a long core reset probed from the ring, a ring reset in each cycle of a core access and of a ring access, both resets together, each at its minimum length
-     - NOT_READY during the core reset and walk, the first transfer of each port in its first allowed cycle, the record bus undisturbed
-     - passed with both seeds
+     - NOT_READY during the core reset and walk, the first transfer of each port at its first allowed edge (a beat and an install held through a core reset at ``clk`` edge 261), the record bus undisturbed
+     - passed with both seeds (see the gate-level reset runs for the bench at d65f82c)
    * - ``abort`` (9)
      - ``ch_first`` while a ticket HMAC runs, while the transcript is hashed, after a lookup, after the BINDER, three times in a row, and neighbours that take the freed slots, case ``abortjob``
      - ABORTED for each old handshake, clean results for the new ones and the neighbours
@@ -323,6 +323,73 @@ simulation on the routed netlist failed, and stand in ``signoff/pending``. The
 mutant draw with the ticket-only workload passed at a76f871 (lock, design,
 bench, coverage and mutants).
 
+Gate-level reset runs
+~~~~~~~~~~~~~~~~~~~~~
+
+In the sign-off run of route-05 (flow at 0c2523b, RTL of c61b7f2), both
+``resets`` runs failed on the routed netlist from all four start states and
+passed on the synthesized netlist. The bench reported the beat held through a
+core reset as taken 262 cycles after ``rst_n`` rose, against 261, and the
+install held with it 7,819 and 7,808 cycles after. The block was not at fault.
+A repeat of seed 8 with a probe bound into the bench showed the release at
+18,945.384 ns, 0.565 ns before the next rising edge of ``clk``. The
+synchronizer's first flop took it at that edge (cycle 16,111) and the second
+flop one edge later. ``ch_ready`` and ``ins_ready`` rose at edge 260 (cycle
+16,370, 19,250.533 ns), as in the RTL, and the held beat and install were
+transferred at edge 261. The input buffer on ``rst_n`` and the clock tree are
+plain assignments in the zero-delay simulation, so they moved nothing, and the
+tag walk through the SRAM models took as many cycles as in the RTL.
+
+The fault was in the bench. Its ready check and its stream driver both run at
+the falling edge of ``clk``, and the ready check armed the first-transfer
+check. In the model that the simulator built from the routed netlist, the
+stream driver ran first at that edge, so the held beat and install went through
+unchecked and the check then judged the next beat (edge 262) and the next
+install. In the models built from the synthesized netlist and from the RTL, the
+ready check ran first. From d65f82c the check is armed at the release and reads
+the number of rising edges since the release at the transfer, so the order no
+longer matters. The bench also releases ``rst_n`` three quarters of a period
+after a rising edge of ``clk``, the phase for which the interface specification
+fixes edge 1 as the next rising edge.
+
+The runs below were repeated outside the sign-off command, with its simulator
+(Verilator 5.046), its options and its start states (three random and all
+ones), on the netlists that it had flattened in route-05.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench at 4d728cb
+     - bench at d65f82c
+   * - routed netlist, seeds 8 and 18
+     - failed from every start state (sign-off run), and again for seed 8 from the first random state
+     - passed from every start state, each held beat and install at edge 261
+   * - synthesized netlist, seeds 8 and 18
+     - passed from every start state (sign-off run), and again for seed 8 from the first random state
+     - passed from every start state, each held beat and install at edge 261
+   * - both netlists, seeds 1, 28 and 38
+     - not run
+     - passed from the first random state
+   * - RTL, ``make test`` (model tests, cases, unit benches and the eleven bench runs)
+     - passed
+     - passed
+   * - RTL, ``resets`` with seeds 1, 2, 3, 28, 38, 48, 58 and 68
+     - not run
+     - passed
+   * - RTL in four states from a random start (the simulator of ``make bench-poppy``), ``resets`` with seeds 8, 18, 1 and 28
+     - seed 8 passed at 4d728cb
+     - passed
+
+With the expected edge moved to 262 in a local copy of the bench, both RTL
+``resets`` runs failed on every held beat and install, so the check is seen to
+fail on a wrong count.
+
+That a release while ``clk`` is low is first taken at the next rising edge
+rests on the path from ``rst_n`` to the first flop being shorter than the
+clock's insertion delay to it. Static timing of the route-05 netlist with its
+parasitics gave 41 ps against 289 ps at SS and 22 ps against 180 ps at FF.
+
 What has not run
 ----------------
 
@@ -333,6 +400,10 @@ The following have no result, and nothing above stands in for them:
   record, IR, two gate-level reset runs and port buffers failing
 * the planted faults of the own checks on the routed layout (they ran on
   stand-in layouts)
+* the sign-off command's gatesim check with the bench at d65f82c, so its two
+  ``resets`` rows stay in ``signoff/pending`` until it passes (the runs were
+  repeated outside it, see the gate-level reset runs)
+* the mutant draw and the coverage check with the bench at d65f82c
 
 Known weaknesses of the bench
 -----------------------------
@@ -361,6 +432,12 @@ Known weaknesses of the bench
 * In ``abortjob``, where a ``ch_first`` meets a handshake whose BINDER is in,
   the bench accepts the handshake's own verdict or ABORTED. Both such rounds
   gave ABORTED, so the other branch of that race has not been seen.
+* Every core reset of the bench is released in the low phase of ``clk``. A
+  release while ``clk`` is high, where edge 1 may be either of two edges, is
+  not run, and no zero-delay simulation can show which edge takes it.
+* ``ring_rst_n`` has no such phase rule yet. The bench moves its release at
+  least 50 ps off the rising edges of ``ring_clk``, which does not allow for
+  the ring clock's insertion delay.
 * A TICKET that reaches the block while both ticket buffers wait for their
   HMAC stops the stream, as the ticket lane's interface allows. A first form
   of the ticket ``latehash`` case, with three ticket handshakes ahead of it,
