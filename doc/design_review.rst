@@ -34,7 +34,7 @@ describes each run and the bench's known weaknesses.
      - A synchronous reset does not reach flops behind a closed clock gate, so an idle group of contexts leaves reset with its old state (unknown in four-state simulation).
      - serious
      - The clock-gate wrapper ORs the domain's reset into the enable, and the minimum reset length counts the gate's latch edge.
-     - Bench ``resets`` with idle gated groups: passed with both seeds. ``resets`` from a random start state in four states (``make bench-poppy``): passed. Gate-level ``resets`` on the synthesized and routed netlists of route-05, repeated outside the sign-off command with the bench at d65f82c: passed with seeds 8 and 18 from every start state, where the routed netlist had failed through an order dependence in the bench's first-transfer check. The sign-off command's own gatesim check: not rerun. ``own-reset-x``: no recorded result.
+     - Bench ``resets`` with idle gated groups: passed with both seeds. ``resets`` from a random start state in four states (``make bench-poppy``): passed. Gate-level ``resets`` on the synthesized and routed netlists of route-05 with the bench at d65f82c: passed with seeds 8 and 18 from every start state, where the routed netlist had failed through an order dependence in the bench's first-transfer check. The sign-off command's gatesim check on those netlists: all 88 runs passed. ``own-reset-x``: no recorded result.
    * - R4
      - Resetting the record stages and the ring's forwarding path with the engine dropped about 26 beats of record traffic, which has no ready.
      - serious

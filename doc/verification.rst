@@ -381,6 +381,12 @@ ones), on the netlists that it had flattened in route-05.
      - seed 8 passed at 4d728cb
      - passed
 
+The sign-off command's own gatesim check then ran on the same two netlists
+with the bench at d65f82c (``signoff run signoff/ste.toml --only gatesim``).
+All 88 runs passed, the eleven entries of ``design.json`` from four start
+states on each netlist, and the check failed only because its two ``resets``
+rows in ``signoff/pending`` no longer cover a failure and must be removed.
+
 With the expected edge moved to 262 in a local copy of the bench, both RTL
 ``resets`` runs failed on every held beat and install, so the check is seen to
 fail on a wrong count.
@@ -400,9 +406,6 @@ The following have no result, and nothing above stands in for them:
   record, IR, two gate-level reset runs and port buffers failing
 * the planted faults of the own checks on the routed layout (they ran on
   stand-in layouts)
-* the sign-off command's gatesim check with the bench at d65f82c, so its two
-  ``resets`` rows stay in ``signoff/pending`` until it passes (the runs were
-  repeated outside it, see the gate-level reset runs)
 * the mutant draw and the coverage check with the bench at d65f82c
 
 Known weaknesses of the bench
