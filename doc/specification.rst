@@ -120,7 +120,7 @@ two-flop synchronizer in three ring edges at most.
    * - ``rst_n``
      - 40 ns
      - 2 synchronizer edges, 1 clock-gate latch edge, 1 edge of pin alignment, at the 100 MHz test clock
-     - ``ch_`` and ``ins_`` ports 260 ``clk`` cycles after the release (2 synchronizer edges, the 256-cycle tag walk, the ready registers), one more where the release meets a clock edge
+     - ready high after the 260th ``clk`` rising edge counted from the first edge that samples the release (2 synchronizer edges, the 256-cycle tag walk, the ready registers), so a held transfer is taken at edge 261. A release while ``clk`` is low fixes that first edge (see the interface specification, Resets)
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - 2 synchronizer edges, 1 edge of pin alignment, 1 edge for the reset to act
