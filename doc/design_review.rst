@@ -3,12 +3,14 @@ Design review
 
 The plan of the block was reviewed before design work by working concrete
 cases through it. Every fault below was shown with a failing case, and the
-design adopts the fix given. Rows R1 to R11 come from that review, rows A to
-C from a second review of the plan, and row D from the message model. No
-requirement was eased. The last column gives each covering run with its
-result and the commit it ran on, and says "not run" where a run has no result.
-Bench results are those of the eleven runs at 4d728cb, and the message and
-bank models passed ``make model`` at the same commit. The verification plan
+fix given is adopted. Rows R1 to R11 come from that review, rows A to C from a
+second review of the plan, and row D from the message model. Row E comes from
+the reports of synthesis and equivalence after the RTL freeze, and row F from
+the mutant draw. No requirement was eased. The last column gives each covering
+run with its result and the commit it ran on, and says "not run" where a run
+has no result. Bench results are those of the twelve runs at 34bf467, which
+passed with the same verdicts as the eleven runs at 4d728cb, and the message
+and bank models passed ``make model`` at 4d728cb. The verification plan
 describes each run and the bench's known weaknesses.
 
 .. list-table::
@@ -34,7 +36,7 @@ describes each run and the bench's known weaknesses.
      - A synchronous reset does not reach flops behind a closed clock gate, so an idle group of contexts leaves reset with its old state (unknown in four-state simulation).
      - serious
      - The clock-gate wrapper ORs the domain's reset into the enable, and the minimum reset length counts the gate's latch edge.
-     - Bench ``resets`` with idle gated groups: passed with both seeds. ``resets`` from a random start state in four states (``make bench-poppy``): passed. ``own-reset-x``: no recorded result.
+     - Bench ``resets`` with idle gated groups: passed with both seeds. ``resets`` from a random start state in four states (``make bench-fourstate``): passed. Gate-level ``resets`` on the synthesized and routed netlists of route-05 with the bench at d65f82c: passed with seeds 8 and 18 from every start state, where the routed netlist had failed through an order dependence in the bench's first-transfer check. The sign-off command's gatesim check on those netlists: all 88 runs passed. ``own-reset-x``: no recorded result.
    * - R4
      - Resetting the record stages and the ring's forwarding path with the engine dropped about 26 beats of record traffic, which has no ready.
      - serious
@@ -95,6 +97,16 @@ describes each run and the bench's known weaknesses.
      - serious
      - The sequencer takes an event only while the queue has a free place, so a result that makes a verdict waits at its source.
      - Message model: passed, and overflows as expected when results push directly. Bench ``backpressure`` case ``vdhold`` and ``protocol`` case ``vdfull``: passed, every verdict once after the port was held for 8,000 cycles.
+   * - E
+     - The scheduler reads its arrays of three engines with two-bit engine numbers, and the verdict queue reads its fifteen places with a four-bit index. The RTL holds x where such a read passes the end, so the equivalence check let an x of the RTL match any value and could not see a netlist fault at those points.
+     - serious
+     - Each of the six reads selects its entry by a constant index, and an index past the last entry gives 0 or leaves the register unchanged, a post-freeze change (ee0b73c). The equivalence step runs with x free and fails on a reference that can hold x.
+     - Equivalence at ee0b73c with x free: the synthesized and the placed netlist are equivalent. The synthesized netlist is also equivalent to the frozen RTL of c61b7f2 wherever that RTL defines a value. The step refused the frozen RTL, as it must. Bench at ee0b73c: all eleven runs passed, 700 cycles per decision.
+   * - F
+     - When two engines finish in one cycle and the higher one was written back last, a write release stuck at 1 drops the higher engine's result, and its handshake never gives a verdict. The bench caught that mutant in 1 of 54 seeded runs.
+     - serious
+     - Bench run ``writeback``: the key chain of one context on the lowest engine against another context's transcript on the next, over the eight scan groups and four delays, with each trial drained within 3,000 cycles.
+     - Bench ``writeback`` at 34bf467: passed, 64 ACCEPT. On a local copy of the RTL with the release stuck at 1 it failed with each of 20 seeds. Mutant draw at 34bf467: that mutant caught by ``writeback``, 19 of 20 in control logic.
 
 Two doubts were settled by reading the kit. The padding rule counts every pin
 but supply and ground, so the scan flop's clock pin counts and every scan flop

@@ -12,9 +12,9 @@ of the identity table. The installed ``signoff`` command is the sign-off, and a
 few scripts of the project measure what it does not.
 
 A run counts as done only where its result is recorded, with the commit it ran
-on. The top-level bench, the unit benches, the model tests, the protocol models
-and the coverage check have passed at 4d728cb, and the mutant draw was last run
-at cf4c1d4. The block has been synthesized and placed (run place-03 at c61b7f2
+on. The top-level bench, the unit benches, the model tests, the coverage check
+and the mutant draw have passed at 34bf467, and the protocol models at 4d728cb.
+The block has been synthesized and placed (run place-03 at c61b7f2
 met setup at SS with +1.8 ps and 70,307 cells, see the run records), but the
 flow after placement has not run. The section on what has not run lists the
 rest, and the section on known weaknesses lists what the bench misses.
@@ -40,7 +40,7 @@ either.
    * - run (seed)
      - what it drives
      - what it must show
-     - result at 4d728cb
+     - result at 34bf467
    * - ``workload`` (1)
      - sustained ticket resumptions, 760-byte transcripts sent whole, 130-byte tickets, many contexts in flight
      - ``FIGURE cycles_per_decision`` in steady state (first and last 16 decisions left out) and ``FIGURE sha_engines`` read over the ring. Their product is at most 2,200. The run also gives the activity for power.
@@ -71,19 +71,39 @@ either.
      - passed, 27 verdicts
    * - ``resets`` (8, 18)
      - each reset alone in mid-traffic, a long core reset probed from the ring, a ring reset in each cycle of a core access and of a ring access, both resets together, each at its minimum length
-     - NOT_READY during the core reset and walk, the first transfer of each port in its first allowed cycle, the record bus undisturbed
-     - passed with both seeds
+     - NOT_READY during the core reset and walk, the first transfer of each port at its first allowed edge (a beat and an install held through a core reset at ``clk`` edge 261), the record bus undisturbed
+     - passed with both seeds (see the gate-level reset runs for the bench at d65f82c)
    * - ``abort`` (9)
      - ``ch_first`` while a ticket HMAC runs, while the transcript is hashed, after a lookup, after the BINDER, three times in a row, and neighbours that take the freed slots, case ``abortjob``
      - ABORTED for each old handshake, clean results for the new ones and the neighbours
      - passed, 189 verdicts
+   * - ``writeback`` (10)
+     - the binder-key and finished-key HMACs of context 0 on one engine while a 640-byte transcript of another context is hashed block after block on the next, that context swept over the eight scan groups of sixteen contexts and its start over four delays (32 trials)
+     - every engine result taken when two engines finish in the same cycle with the higher one written back last, so both handshakes of each trial give ACCEPT within 3,000 cycles of the trial's drain
+     - passed, 64 verdicts
 
 ``make test`` and the function part of the sign-off (``signoff run
-signoff/ste.toml --only lock,design,bench,coverage``) both ran every entry at
-4d728cb, and every run passed. The sign-off counted 23.7 s of RTL simulation
-for the eleven runs, against its limit of 40 s.
+signoff/ste.toml --only lock,design,bench,coverage,mutants``) both ran every
+entry at 34bf467, and every run passed. The sign-off counted 22.5 s of RTL
+simulation for the twelve runs, against its limit of 40 s. ``make test`` also
+passed the 18 model tests, the case check and the eight unit benches.
 
-Two more runs of the bench are made in four states by ``make bench-poppy``: the
+The ``writeback`` run answers the mutant that forced the scheduler's write
+release to 1. Every result is held until it is written back, and the write-back
+takes the lowest engine first, so that mutant drops the result of the higher
+engine when two engines finish in one cycle and the higher one was written back
+last. The bench cannot place two results in one cycle directly. A block starts
+when the scheduler's scan, sixteen contexts a cycle, reaches its context, so the
+case sweeps the group of sixteen as well as the start. It was shown in two ways.
+A local copy of the RTL with that mutant, which was not committed, failed the
+run with each of 20 seeds (1 to 20) in the trial of group 1 at delay 186, with
+one verdict outstanding 3,000 cycles after the drain began. A probe bound into
+the scheduler outside the bench, run once on the design, found both results
+held with the higher engine written back last in 3 of the 32 trials (group 1 at
+delays 186, 190 and 194), the same with seeds 1, 2 and 10. The sign-off's mutant
+draw at 34bf467 counts that mutant as caught by ``writeback``.
+
+Two more runs of the bench are made in four states by ``make bench-fourstate``: the
 ``identity`` run, and the ``resets`` run from a random start state of
 ``ste_top``. Both passed at 4d728cb, the ``identity`` run with its ``latehash``
 case.
@@ -231,10 +251,10 @@ Project checks
 --------------
 
 These scripts measure the targets that the sign-off command does not. Each has
-a planted fault that it must be seen to fail on (``make own-faults``). None of
-them has a result recorded in this plan. Most of them read the routed layout,
-which does not exist yet. The Vt mix and the outline of placement place-03
-are given in its run record.
+a planted fault that it must be seen to fail on (``make own-faults``). The
+table records the result of the abstract check, and the results of the others
+on the routed layout are in the section on results after routing. The Vt mix
+and the outline of placement place-03 are given in its run record.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +274,15 @@ are given in its run record.
    * - rule report: reserved tracks, clock layers, padding
      - ``make own-rules``
      - not run, needs the routed layout
+   * - the abstract leaves the reserved M6 and M7 tracks open but for supply
+       stacks, with the layout's pins and size
+     - ``make own-abstract``
+     - passed on the abstract that the present views step wrote from the
+       route-05 database: of 1,359 reserved M6 tracks 1,245 are free end to
+       end and 114 are cut only by supply shapes, and of 849 M7 tracks 807 and
+       42. Route-05's own abstract, written with every occupied layer blocked,
+       failed on every reserved track (5,306 pieces on M6, 1,371 on M7), and so
+       did the planted fault, which closes M6 and M7 in the same way
    * - record bus at exactly two cycles in the netlist
      - ``make own-record``
      - no recorded result
@@ -288,24 +317,65 @@ writes no copy of these checks. A target that the block misses stays in
    * - check
      - commit
      - result
-   * - lock, design
-     - 4d728cb
-     - passed
-   * - bench (the eleven runs on the RTL)
-     - 4d728cb
-     - passed, 23.7 s of simulation
+   * - design
+     - 34bf467
+     - passed (lock had nothing to compare with)
+   * - bench (the eleven runs on the changed RTL)
+     - ee0b73c
+     - passed, 19.3 s of simulation
+   * - bench (the twelve runs, with ``writeback``)
+     - 34bf467
+     - passed, 22.5 s of simulation
    * - coverage
-     - 4d728cb
-     - passed: lines 99.54% (1,730 of 1,738), branches 98.46% (893 of 907), against 90% each
-   * - mutants (``--only mutants``)
-     - cf4c1d4
+     - ee0b73c and 34bf467
+     - passed: lines 99.54% (1,745 of 1,753), branches 98.47% (899 of 913), against 90% each
+   * - mutants
+     - ee0b73c
      - passed: 26 of 30 caught over all modules (26 needed), 18 of 20 in control logic (14 needed)
+   * - mutants
+     - 34bf467
+     - passed: 26 of 30 caught over all modules (26 needed), 19 of 20 in control logic (14 needed), the write release now caught by ``writeback``
 
-The coverage figures are the same as at cf4c1d4 (99.5% and 98.5%), so the cases
-added at 4d728cb reach no line or branch that the others missed. The 8 lines
-and 14 branches not reached are listed in ``coverage/uncovered.txt`` of the
-sign-off run. Most are the ring crossing's paths for a withdrawn request and the
-ingest's saturation of a byte count that no message reaches.
+The RTL change of ee0b73c added 15 lines and 6 branches, and every one is
+reached. The ``writeback`` run reaches no line or branch that the others
+missed. The 8 lines and 14 branches not reached are listed in
+``coverage/uncovered.txt`` of the sign-off run. Most are the ring crossing's
+paths for a withdrawn request and the ingest's saturation of a byte count that
+no message reaches.
+
+The draw at route-05 set aside the mutant that holds the enable of a lookup
+data SRAM at 1, by its rule for a RAM's idle pins. At ee0b73c and 34bf467 the
+proof behind that rule did not finish within the command's limit, so the mutant
+counts as a survivor and the draw over all modules stands exactly at its bar.
+A mutant run on an uncommitted copy of 34bf467 with the verdict queue's read as
+at c61b7f2 set it aside again (proof in 0.6 s), so the change to the verdict
+queue's read is what leaves it undecided.
+
+Equivalence
+~~~~~~~~~~~
+
+``make equiv-synth`` and ``make equiv`` prove the synthesized and the placed
+netlist equal to the RTL with every x of the RTL free, so an x can no longer
+hide a difference. The step stops before the proof when the reference names an
+x source or a read past the end of an array. It stopped on the frozen RTL of
+c61b7f2, which has six such reads, and the post-freeze change of ee0b73c
+removed them (see the specification's note on the RTL freeze).
+
+.. list-table:: Equivalence at ee0b73c
+   :header-rows: 1
+
+   * - netlist
+     - reference
+     - result
+   * - synthesized, 61,090 cells
+     - RTL of ee0b73c, x free
+     - equivalent, 5,003 points compared (620 outputs and 3,456 SRAM inputs among them), 25 s
+   * - placed, 78,340 instances with the SRAMs, taps and scan chains
+     - RTL of ee0b73c, x free
+     - equivalent with ``scan_en`` at 0, 27 s
+   * - synthesized, 61,090 cells
+     - frozen RTL of c61b7f2, x as any value
+     - equivalent, so the change alters no value that the frozen RTL defines
 
 Results after routing
 ---------------------
@@ -323,6 +393,79 @@ simulation on the routed netlist failed, and stand in ``signoff/pending``. The
 mutant draw with the ticket-only workload passed at a76f871 (lock, design,
 bench, coverage and mutants).
 
+Gate-level reset runs
+~~~~~~~~~~~~~~~~~~~~~
+
+In the sign-off run of route-05 (flow at 0c2523b, RTL of c61b7f2), both
+``resets`` runs failed on the routed netlist from all four start states and
+passed on the synthesized netlist. The bench reported the beat held through a
+core reset as taken 262 cycles after ``rst_n`` rose, against 261, and the
+install held with it 7,819 and 7,808 cycles after. The block was not at fault.
+A repeat of seed 8 with a probe bound into the bench showed the release at
+18,945.384 ns, 0.565 ns before the next rising edge of ``clk``. The
+synchronizer's first flop took it at that edge (cycle 16,111) and the second
+flop one edge later. ``ch_ready`` and ``ins_ready`` rose at edge 260 (cycle
+16,370, 19,250.533 ns), as in the RTL, and the held beat and install were
+transferred at edge 261. The input buffer on ``rst_n`` and the clock tree are
+plain assignments in the zero-delay simulation, so they moved nothing, and the
+tag walk through the SRAM models took as many cycles as in the RTL.
+
+The fault was in the bench. Its ready check and its stream driver both run at
+the falling edge of ``clk``, and the ready check armed the first-transfer
+check. In the model that the simulator built from the routed netlist, the
+stream driver ran first at that edge, so the held beat and install went through
+unchecked and the check then judged the next beat (edge 262) and the next
+install. In the models built from the synthesized netlist and from the RTL, the
+ready check ran first. From d65f82c the check is armed at the release and reads
+the number of rising edges since the release at the transfer, so the order no
+longer matters. The bench also releases ``rst_n`` three quarters of a period
+after a rising edge of ``clk``, the phase for which the interface specification
+fixes edge 1 as the next rising edge.
+
+The runs below were repeated outside the sign-off command, with its simulator
+(Verilator 5.046), its options and its start states (three random and all
+ones), on the netlists that it had flattened in route-05.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench at 4d728cb
+     - bench at d65f82c
+   * - routed netlist, seeds 8 and 18
+     - failed from every start state (sign-off run), and again for seed 8 from the first random state
+     - passed from every start state, each held beat and install at edge 261
+   * - synthesized netlist, seeds 8 and 18
+     - passed from every start state (sign-off run), and again for seed 8 from the first random state
+     - passed from every start state, each held beat and install at edge 261
+   * - both netlists, seeds 1, 28 and 38
+     - not run
+     - passed from the first random state
+   * - RTL, ``make test`` (model tests, cases, unit benches and the eleven bench runs)
+     - passed
+     - passed
+   * - RTL, ``resets`` with seeds 1, 2, 3, 28, 38, 48, 58 and 68
+     - not run
+     - passed
+   * - RTL in four states from a random start (the simulator of ``make bench-fourstate``), ``resets`` with seeds 8, 18, 1 and 28
+     - seed 8 passed at 4d728cb
+     - passed
+
+The sign-off command's own gatesim check then ran on the same two netlists
+with the bench at d65f82c (``signoff run signoff/ste.toml --only gatesim``).
+All 88 runs passed, the eleven entries of ``design.json`` from four start
+states on each netlist, and the check failed only because its two ``resets``
+rows in ``signoff/pending`` no longer cover a failure and must be removed.
+
+With the expected edge moved to 262 in a local copy of the bench, both RTL
+``resets`` runs failed on every held beat and install, so the check is seen to
+fail on a wrong count.
+
+That a release while ``clk`` is low is first taken at the next rising edge
+rests on the path from ``rst_n`` to the first flop being shorter than the
+clock's insertion delay to it. Static timing of the route-05 netlist with its
+parasitics gave 41 ps against 289 ps at SS and 22 ps against 180 ps at FF.
+
 What has not run
 ----------------
 
@@ -333,16 +476,19 @@ The following have no result, and nothing above stands in for them:
   record, IR, two gate-level reset runs and port buffers failing
 * the planted faults of the own checks on the routed layout (they ran on
   stand-in layouts)
+* the mutant draw and the coverage check with the bench at d65f82c
 
 Known weaknesses of the bench
 -----------------------------
 
-* The mutant at ``write_release`` in ``rtl/ste_scheduler.sv`` survives. It
-  loses a result only when two engines finish in the same cycle while the
-  write-back is idle and the higher-numbered engine was written last. Of 54
-  seeded runs, 1 catches it, and none of the eleven runs in ``design.json``
-  does.
-* The other survivors of the draw at cf4c1d4 were judged harmless by reading
+* The mutant at ``write_release`` in ``rtl/ste_scheduler.sv`` loses a result
+  only when two engines finish in the same cycle while the write-back is idle
+  and the higher-numbered engine was written last. Before ``writeback``, 1 of
+  54 seeded runs caught it. The ``writeback`` run catches it with each of the
+  20 seeds tried, but its trials reach that cycle through the cycle counts of the
+  present RTL (3 of its 32 trials on the design), so a change of engine or
+  scheduler timing can move them off it without any run failing.
+* The other survivors of the draw at 34bf467 were judged harmless by reading
   the code, not by a proof or a test: the reload of ``issue_slot`` in the
   scheduler, the order of ``read_last`` in the ticket lane, the clock of one
   head gate of the scheduler, the enable of a lookup data SRAM stuck at 1, and
@@ -361,6 +507,12 @@ Known weaknesses of the bench
 * In ``abortjob``, where a ``ch_first`` meets a handshake whose BINDER is in,
   the bench accepts the handshake's own verdict or ABORTED. Both such rounds
   gave ABORTED, so the other branch of that race has not been seen.
+* Every core reset of the bench is released in the low phase of ``clk``. A
+  release while ``clk`` is high, where edge 1 may be either of two edges, is
+  not run, and no zero-delay simulation can show which edge takes it.
+* ``ring_rst_n`` has no such phase rule yet. The bench moves its release at
+  least 50 ps off the rising edges of ``ring_clk``, which does not allow for
+  the ring clock's insertion delay.
 * A TICKET that reaches the block while both ticket buffers wait for their
   HMAC stops the stream, as the ticket lane's interface allows. A first form
   of the ticket ``latehash`` case, with three ticket handshakes ahead of it,
