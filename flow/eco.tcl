@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source [file join [file dirname [info script]] rules.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -27,7 +28,7 @@ proc routed_slacks {} {
 # Time the routed layout on extracted wires
 set before [routed_slacks]
 puts "eco: before $before"
-set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) / 2.0}]
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set needed 0
 foreach {name value} $before {
   if {[string match setup_* $name] && $value < 0} { set needed 1 }
@@ -47,7 +48,10 @@ if {$needed} {
   global_route -start_incremental
   repair_design -verbose
   repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS) -verbose
+  set_dont_use $delay_cells
   detailed_placement
   check_placement -verbose
 
