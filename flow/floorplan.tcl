@@ -145,7 +145,7 @@ foreach name $placed_srams {
 # Stage 1 sits just east of the store and stage 2 just west of the
 # resumption table, so that no hop is longer than about 100 um.
 lassign $::env(RECORD_CORRIDOR) corridor_y0 corridor_y1
-set stage_width 12.0
+set stage_width 18.0
 set record ""
 set stage1 {}
 foreach inst [$block getInsts] {
