@@ -47,8 +47,14 @@ export DONT_BUFFER_PORTS = 1
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-export HOLD_SLACK_MARGIN = 10
+# The constraints' 10 ps hold uncertainty is the specification's margin, so
+# hold repair aims at 0 and adds none of its own.
+export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
+
+# The ECO's own extraction read hold 0.5 ps better than sign-off's at FF
+# (route-05: 9.4 against 8.9 ps), so the ECO aims 2 ps above zero.
+export ECO_HOLD_MARGIN = 2
 
 # Keep setup repair off the clock tree. Its last step otherwise spends clock
 # skew on near misses, which took one gated branch to 381 ps of insertion.
