@@ -648,13 +648,13 @@ south-west corner.
      - hash-context store: the four partial-block SRAMs at the north, then the two midstate SRAMs and the lengths SRAM, all MY with their pins facing east
      - x 2.2 to 35.4, y 38.9 to 345.5 (33.3 x 306.6)
    * - north-east
-     - resumption table: each bank a row of two pairs, bank 0 at the north and bank 1 under it. In a pair, way 0 (MY) and way 1 (R0) of one half face each other across a 9 um channel that holds the way multiplexer. The low half is the west pair, the high half the east pair, and their backs are 1 um apart. The tag SRAMs stand under the way-1 columns and face each other across the 26.8 um between them, which holds the tag compare.
+     - resumption table: each bank a row of two pairs, bank 0 at the north and bank 1 under it. In a pair, way 0 (MY) and way 1 (R0) of one half face each other across a 9 um channel that holds the way multiplexer, the drivers of the write data and the install secret's registers, held there by a region of the floorplan. The low half is the west pair, the high half the east pair, and their backs are 1 um apart. The tag SRAMs stand under the way-1 columns and face each other across the 26.8 um between them, which holds the tag compare.
      - x 129.4 to 215.3, y 133.9 to 345.4 (85.9 x 211.4)
    * - south-east
      - ticket keys: the two key SRAMs stacked against the east edge, R0 with their pins facing west
      - x 182.0 to 215.3, y 2.2 to 96.2 (33.3 x 94.1)
    * - centre column
-     - logic between the store and the table, under the ``ch_`` pins
+     - logic between the store and the table, under the ``ch_`` and ``ins_`` pins
      - x 35.4 to 129.4 beside the table (94.0 wide, 90.0 between the keep-outs), widening east to the key SRAMs (x 182.0) below y 133.9
    * - south edge
      - logic under the store and along the south edge, under the verdict, ring, reset and scan pins
@@ -668,10 +668,12 @@ for the logic that reads them.
 The record bus crosses the north half on M5 to M7, in a corridor from y 228 to
 292 um, over the partial-block SRAMs and the resumption table's data SRAMs. Its
 pins on the west and east edges lie in the same band. Each stage is held in a
-region of the corridor 12 um wide. Stage 1 lies from x 37.4 um, just east of
-the store's keep-out, and stage 2 ends at x 127.4 um, just west of the table's
-keep-out. Measured to the middle of each region, the hops are about 43, 78 and
-96 um. On M6, with one track in four reserved and a 64 nm pitch, 536 nets need
+region of the corridor 18 um wide, together with the port buffers of its
+side. Stage 1 lies from x 37.4 um, just east of the store's keep-out, and
+stage 2 ends at x 127.4 um, just west of the table's keep-out. Measured to the
+middle of each region, the hops are about 46, 72 and 99 um. The regions were
+12 um wide until the record port buffers joined them, which made the two
+regions the densest logic of the block and the worst points of both rails. On M6, with one track in four reserved and a 64 nm pitch, 536 nets need
 536 x 0.064 / 0.75 = 46 um of height, and the via stacks of the power mesh take
 about 9% more, so the corridor must be at least 51 um high. It is 64 um high.
 

@@ -52,9 +52,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 
-# The ECO's own extraction read hold 0.5 ps better than sign-off's at FF
-# (route-05: 9.4 against 8.9 ps), so the ECO aims 2 ps above zero.
-export ECO_HOLD_MARGIN = 2
+# The ECO's own extraction read hold at FF 0.5, 1.8 and 4.7 ps better than
+# sign-off's (route-05, route-06, and a trial with the ECO aiming at 2 ps that
+# failed sign-off at -2.5 ps on input ports), so the ECO aims 8 ps above zero.
+export ECO_HOLD_MARGIN = 8
 
 # Keep setup repair off the clock tree. Its last step otherwise spends clock
 # skew on near misses, which took one gated branch to 381 ps of insertion.

@@ -25,18 +25,24 @@ proc routed_slacks {} {
   return $figures
 }
 
-# Time the routed layout on extracted wires
-set before [routed_slacks]
-puts "eco: before $before"
-set hold_margin $::env(ECO_HOLD_MARGIN)
-set needed 0
-foreach {name value} $before {
-  if {[string match setup_* $name] && $value < 0} { set needed 1 }
-  if {[string match hold_* $name] && $value < $hold_margin} { set needed 1 }
-  if {$name in {slew capacitance} && $value > 0} { set needed 1 }
+# Return 1 if extracted slacks or limits ask for a repair
+proc repair_needed {figures} {
+  foreach {name value} $figures {
+    if {[string match setup_* $name] && $value < 0} { return 1 }
+    if {[string match hold_* $name] && $value < $::env(ECO_HOLD_MARGIN)} { return 1 }
+    if {$name in {slew capacitance} && $value > 0} { return 1 }
+  }
+  return 0
 }
 
-if {$needed} {
+# Time the routed layout on extracted wires, and repair in up to three rounds
+# A round's new wires move hold again, so its result is timed before the next.
+set figures [routed_slacks]
+puts "eco: before $figures"
+set round 0
+while {[repair_needed $figures] && $round < 3} {
+  incr round
+
   # Note each cell's master and place, to find the nets that the repair touches
   set cells [dict create]
   foreach inst [$block getInsts] {
@@ -50,7 +56,7 @@ if {$needed} {
   repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   set_dont_use $delay_cells
   detailed_placement
   check_placement -verbose
@@ -73,7 +79,7 @@ if {$needed} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [dict size $touched] nets routed again"
+  puts "eco: round $round, [dict size $touched] nets routed again"
 
   # Route the touched nets and fill the rows again
   global_route -end_incremental
@@ -84,9 +90,10 @@ if {$needed} {
   global_connect
   check_placement
 
-  set after [routed_slacks]
-  puts "eco: after $after"
-} else {
+  set figures [routed_slacks]
+  puts "eco: after round $round $figures"
+}
+if {$round == 0} {
   puts "eco: nothing to repair"
 }
 

@@ -174,4 +174,51 @@ foreach stage {1 2} members [list $stage1 $stage2] \
   }
   puts "floorplan: record stage $stage, [llength $members] registers at x [format %.1f $x0], y $corridor_y0 to $corridor_y1"
 }
+# Hold the cells on each half's data SRAM pins in the channel of that half:
+# the way multiplexer on the read data, the drivers of the write data and the
+# install secret's registers behind them. With the install pins over the
+# centre column the placer otherwise takes them west of the table, and the
+# way-0 SRAMs then face away from their logic.
+foreach half {0 1} {
+  set west_edge [edge_of [$block findInst [dict get $pairs 0 $half 0]] xMax]
+  set east_edge [edge_of [$block findInst [dict get $pairs 0 $half 1]] xMin]
+  set south_edge [edge_of [$block findInst [dict get $pairs 1 $half 0]] yMin]
+  set north_edge [edge_of [$block findInst [dict get $pairs 0 $half 0]] yMax]
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {install_secret\\?\[(\d+)\\?\]} [$inst getName] -> bit] && $bit / 128 == $half} {
+      dict set members [$inst getName] $inst
+    }
+  }
+  set registers [dict size $members]
+  if {$registers != 128} {
+    error "floorplan: $registers install secret registers of half $half, not 128"
+  }
+  foreach bank {0 1} {
+    foreach way {0 1} {
+      foreach iterm [[$block findInst [dict get $pairs $bank $half $way]] getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![regexp {^(rd_out|wd_in)} $pin] || [llength [$net getITerms]] > 8} continue
+        foreach other [$net getITerms] {
+          set inst [$other getInst]
+          if {[[$inst getMaster] isBlock]} continue
+          if {[string match rd_out* $pin] || [$other isOutputSignal]} {
+            dict set members [$inst getName] $inst
+          }
+        }
+      }
+    }
+  }
+  set region [odb::dbRegion_create $block data_channel$half]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round(($west_edge + $keep_out_x) * $dbu)}] [expr {round($south_edge * $dbu)}] \
+    [expr {round(($east_edge - $keep_out_x) * $dbu)}] [expr {round($north_edge * $dbu)}]
+  set group [odb::dbGroup_create $region data_channel$half]
+  dict for {name inst} $members {
+    $group addInst $inst
+  }
+  puts "floorplan: data channel of half $half holds $registers install secret registers and [expr {[dict size $members] - $registers}] cells on the SRAM data pins, from x [format %.1f [expr {$west_edge + $keep_out_x}]]"
+}
+
 puts "floorplan: [llength $placed_srams] SRAMs placed"
