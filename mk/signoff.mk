@@ -3,6 +3,8 @@
 SIGNOFF_CONFIG ?= signoff/ste.toml
 SIGNOFF_OUT ?= build/signoff/ste
 SIGNOFF_JOBS ?= 6
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff clean-layout
 
@@ -19,7 +21,7 @@ signoff: clean-layout
 	@echo "signoff: signoff run $(SIGNOFF_CONFIG), own checks beside it"
 	@( $(MAKE) --no-print-directory own-checks >$(SIGNOFF_OUT)_own.log 2>&1; echo $$? >$(SIGNOFF_OUT)_own.status ) & \
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) >$(SIGNOFF_OUT).log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) >$(SIGNOFF_OUT).log 2>&1 || status=1; \
 	wait; \
 	grep -E "^(FAIL|OPEN|ERROR)|^ +fail|SIGNOFF" $(SIGNOFF_OUT).log; \
 	grep -E "^(own-checks|FIGURE|PASS|FAIL)|FAILED" $(SIGNOFF_OUT)_own.log; \
