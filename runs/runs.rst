@@ -109,3 +109,36 @@ given once the stage that produces them has run.
      - 82,915
      - 53.2%
      - `route-05-signoff.rst`
+   * - route-06
+     - 4df5857 (RTL of ee0b73c)
+     - GDS, views; whole sign-off (FAIL: gatesim with the bench before its fix, faults on the own floorplan check; ir, drc, electrical failed only on rows that no longer failed)
+     - +69.0 (sign-off, func SS)
+     - 0.0
+     - +6.6 (sign-off, FF)
+     - 56 tracks over the adjusted capacity, none over the real
+     - 0 router, 0 deck markers beyond the stock classes
+     - 81,183
+     - 51.5% at floorplan
+     - `route-06-grid-and-port-buffers.rst`
+   * - hold-01
+     - de3843f, from route-05's placement
+     - clock tree and global route
+     - +39.3 (global route)
+     - 0.0
+     - +2.9 (global route, FF)
+     - below route-05's
+     - not run
+     - 76,455
+     - not read
+     - `hold-01.rst`
+   * - route-07
+     - feabde0
+     - GDS; sign-off slack and electrical
+     - +61.2 (sign-off, func SS)
+     - 0.0
+     - +4.1 (sign-off, FF)
+     - not read
+     - not run
+     - 76,310
+     - 51.5% at floorplan
+     - `route-07-hold-and-channels.rst`
