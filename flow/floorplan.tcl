@@ -175,25 +175,19 @@ foreach stage {1 2} members [list $stage1 $stage2] \
   puts "floorplan: record stage $stage, [llength $members] registers at x [format %.1f $x0], y $corridor_y0 to $corridor_y1"
 }
 # Hold the cells on each half's data SRAM pins in the channel of that half:
-# the way multiplexer on the read data, the drivers of the write data and the
-# install secret's registers behind them. With the install pins over the
-# centre column the placer otherwise takes them west of the table, and the
-# way-0 SRAMs then face away from their logic.
+# the way multiplexer on the read data and the drivers of the write data.
+# With the install pins over the centre column the placer otherwise takes
+# them west of the table, and the way-0 SRAMs then face away from their logic.
+# The install secret's registers stay free: held in the channels too, their
+# clock leaves ran 4.9 um wide and 170 um long and broke the clock slew limit.
+# The cells are kept with dont_touch, since timing repair in placement
+# otherwise replaced some drivers by new buffers outside the region.
 foreach half {0 1} {
   set west_edge [edge_of [$block findInst [dict get $pairs 0 $half 0]] xMax]
   set east_edge [edge_of [$block findInst [dict get $pairs 0 $half 1]] xMin]
   set south_edge [edge_of [$block findInst [dict get $pairs 1 $half 0]] yMin]
   set north_edge [edge_of [$block findInst [dict get $pairs 0 $half 0]] yMax]
   set members [dict create]
-  foreach inst [$block getInsts] {
-    if {[regexp {install_secret\\?\[(\d+)\\?\]} [$inst getName] -> bit] && $bit / 128 == $half} {
-      dict set members [$inst getName] $inst
-    }
-  }
-  set registers [dict size $members]
-  if {$registers != 128} {
-    error "floorplan: $registers install secret registers of half $half, not 128"
-  }
   foreach bank {0 1} {
     foreach way {0 1} {
       foreach iterm [[$block findInst [dict get $pairs $bank $half $way]] getITerms] {
@@ -217,8 +211,9 @@ foreach half {0 1} {
   set group [odb::dbGroup_create $region data_channel$half]
   dict for {name inst} $members {
     $group addInst $inst
+    $inst setDoNotTouch 1
   }
-  puts "floorplan: data channel of half $half holds $registers install secret registers and [expr {[dict size $members] - $registers}] cells on the SRAM data pins, from x [format %.1f [expr {$west_edge + $keep_out_x}]]"
+  puts "floorplan: data channel of half $half holds [dict size $members] cells on the SRAM data pins, from x [format %.1f [expr {$west_edge + $keep_out_x}]]"
 }
 
 puts "floorplan: [llength $placed_srams] SRAMs placed"
