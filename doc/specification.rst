@@ -757,11 +757,11 @@ macros, M5 straps take the macros' M4 pins up to the mesh.
    * - M3
      - straps
      - 0.09
-     - 5.4
+     - 3.6
    * - M3 to M8
      - via stacks where an M3 strap crosses an M8 strap of its net, six cuts a level
      -
-     - 5.4 x 10
+     - 3.6 x 10
    * - M5 (over macros)
      - straps, stacked to M8 in the same way
      - 0.12
@@ -793,14 +793,14 @@ square; V3 17.2, V4 and V5 11.8, V6 and V7 8.2 ohm a cut).
      - model
      - drop (mV)
    * - rails
-     - M1 and M2 in parallel, 27.9 ohm/um, a row fed by a strap of its net every 5.4 um
+     - M1 and M2 in parallel, 27.9 ohm/um, a row fed by a strap of its net every 3.6 um
      - 0.1
    * - M3 strap
-     - 7.3 ohm/um, collecting J x 5.4 um, tapped every 10 um: J x 5.4 x 7.3 x 10\ :sup:`2` / 8
-     - 1.2
+     - 7.3 ohm/um, collecting J x 3.6 um, tapped every 10 um: J x 3.6 x 7.3 x 10\ :sup:`2` / 8
+     - 0.8
    * - via stack
-     - 9.6 ohm (five levels of six cuts), carrying J x 5.4 x 10 um2 = 135 uA
-     - 1.3
+     - 9.6 ohm (five levels of six cuts), carrying J x 3.6 x 10 um2 = 90 uA
+     - 0.9
    * - M8 strap
      - 0.5 ohm/um, collecting J x 10 um, tapped by M9 every 20 um
      - 0.6
@@ -809,7 +809,7 @@ square; V3 17.2, V4 and V5 11.8, V6 and V7 8.2 ohm a cut).
      - 3.6
    * - total
      -
-     - 7
+     - 6
 
 That leaves about two thirds of the 21 mV for what the model leaves out:
 current gathered along the rails and the mesh, the SRAMs' own pins, and
@@ -820,8 +820,13 @@ net. A 9 um channel between SRAMs then held one M3 strap of one net, and the
 rows at the north edge lay up to 18 um along a single M3 strap from the
 nearest stack of their net. With the record outputs' 536 port buffers
 crowded into the top of one such channel, VSS dropped 16.1% and VDD 7.7%.
-The denser grid, and port buffers held with their record stage, remove both
-causes (see the runs table). The via stacks have six rows of cuts, so that
+A grid with M3 straps every 5.4 um and M8 straps every 10 um, and port
+buffers held with their record stage, removed both causes (route-06: 2.22%
+and 2.45%). The record output buffers then crowded the east edge of the
+stage-2 region, and VSS reached 2.81% there (route-08). The solver's model of
+that layout put the drop mostly in the M3 straps: with them every 3.6 um it
+read 1.68% on VSS, against 2.19% with M8 straps every 5 um, so the M3 pitch
+was cut to 3.6 um. The via stacks have six rows of cuts, so that
 their landing shapes stay within the deck's largest width across M4 (480 nm)
 and M6 (640 nm). Under each M8 strap they cut about seven M6 tracks, 9% of the
 M6 tracks at the 10 um spacing of the two nets' straps, which the record

@@ -6,15 +6,17 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2, M3 straps of each net every 5.4 um, and the M8 and
+# Rails on M1 and M2, M3 straps of each net every 3.6 um, and the M8 and
 # M9 mesh. The M3 pitch puts a strap of each net into every channel between
-# SRAMs, and the 10 um M8 pitch keeps every row within 5 um of an M3 to M8
-# stack, which holds the drop of each rail under 3% (see the specification's
-# power grid section). Nothing but the mesh carries power above M7.
+# SRAMs and serves the record stages' port buffers, the densest current of
+# the block, and the 10 um M8 pitch keeps every row within 5 um of an M3 to
+# M8 stack. Together they hold the drop of each rail under 3% (see the
+# specification's power grid section). Nothing but the mesh carries power
+# above M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M3 -width 0.09 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M3 -width 0.09 -pitch 3.6 -offset 0.9
 add_pdn_stripe -grid core -layer M8 -width 0.8 -pitch 10.0 -offset 2.5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
