@@ -142,3 +142,14 @@ given once the stage that produces them has run.
      - 76,310
      - 51.5% at floorplan
      - `route-07-hold-and-channels.rst`
+   * - route-08
+     - b1e14b0, clean clone
+     - GDS, views; whole sign-off (FAIL: clocks, slew at TT on the install secret's registers)
+     - +61.2 (sign-off, func SS)
+     - 0.0
+     - +4.1 (sign-off, FF)
+     - not read
+     - 0 router, 0 deck markers beyond the stock classes
+     - 76,310
+     - 52.4% routed
+     - `route-08-signoff.rst`
