@@ -20,6 +20,7 @@ SRAM_FILL = "#dfe6ee"
 SRAM_EDGE = "#2f3f4f"
 PIN_EDGE = "#d00000"
 REGION = "#000000"
+OTHER_REGION = "#1f3fbf"
 
 parser = argparse.ArgumentParser(description="Draw the floorplan: SRAMs, pin edges, regions and cells by unit.")
 parser.add_argument("--def", dest="layout_def", required=True)
@@ -166,7 +167,16 @@ sheet.paste(picture, (0, 0))
 draw = ImageDraw.Draw(sheet)
 draw.rectangle([0, 0, picture.width - 1, picture.height - 1], outline="#000000")
 
-# Draw the record corridor under the SRAMs, and the stage regions
+# Draw the record corridor under the SRAMs, the stage regions and the other
+# regions (the data channels)
+record_regions = {name: value for name, value in regions.items() if name.startswith("record")}
+other_regions = {name: value for name, value in regions.items() if not name.startswith("record")}
+for name, (boxes, kind) in sorted(other_regions.items()):
+    for box in boxes:
+        left, top = spot(box[0], box[3])
+        right, bottom = spot(box[2], box[1])
+        draw.rectangle([left, top, right, bottom], outline=OTHER_REGION, width=1)
+regions = record_regions
 if regions:
     corridor_y0 = min(box[1] for boxes, kind in regions.values() for box in boxes)
     corridor_y1 = max(box[3] for boxes, kind in regions.values() for box in boxes)
@@ -238,6 +248,12 @@ if regions:
         draw.line([x + dash, y + 7, x + dash + 6, y + 7], fill=REGION)
     draw.text((x + 32, y), f"record corridor, y {corridor_y0:g} to {corridor_y1:g} um",
               fill="#000000", font=font(12))
+    y += 22
+if other_regions:
+    draw.rectangle([x, y, x + 24, y + 14], outline=OTHER_REGION, width=1)
+    label = "data channel regions" if all(name.startswith("data_channel") for name in other_regions) \
+        else f"other regions ({len(other_regions)})"
+    draw.text((x + 32, y), label, fill="#000000", font=font(12))
     y += 22
 draw.rectangle([x, y, x + 24, y + 14], fill=ROWS, outline="#b0b0b0")
 draw.text((x + 32, y), "empty rows", fill="#000000", font=font(12))
