@@ -73,6 +73,7 @@ foreach entry $::sram_clocks {
   # gave the SRAM its clock 150 ps early with a slew of 212 ps.
   set anchors [list $best]
   set cell $best
+  set reach 50
   while {1} {
     set driver ""
     foreach iterm [[[$cell findITerm A] getNet] getITerms] {
@@ -82,7 +83,17 @@ foreach entry $::sram_clocks {
     }
     if {$driver eq ""} break
     set box [$driver getBBox]
-    if {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter]) > 50 * $dbu} break
+    set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+
+    # An SRAM with no tree cell above its leaf within reach, such as the
+    # table's data SRAMs with no registers beside them, reaches up to 160 um
+    # and gets a second buffer beside its clock pin for the long wire. On
+    # their nearest leaf alone they were clocked up to 86 ps after the
+    # registers (route-09).
+    if {$distance > $reach * $dbu && [llength $anchors] == 1 && $reach == 50} {
+      set reach 160
+    }
+    if {$distance > $reach * $dbu} break
     lappend anchors $driver
     set cell $driver
   }
@@ -91,8 +102,19 @@ foreach entry $::sram_clocks {
   set net [odb::dbNet_create $block "clknet_sram_$::sram_buffers"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  [$sram findITerm clk] connect $net
   $buffer setPlacementStatus PLACED
+  if {$reach > 50} {
+    set repeater [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$::sram_buffers\_near"]
+    set near_net [odb::dbNet_create $block "clknet_sram_$::sram_buffers\_near"]
+    $near_net setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $near_net
+    [$sram findITerm clk] connect $near_net
+    $repeater setLocation [$pin xCenter] [$pin yCenter]
+    $repeater setPlacementStatus PLACED
+  } else {
+    [$sram findITerm clk] connect $net
+  }
   set level [expr {min(1, [llength $anchors] - 1)}]
   dict set sram_levels $name [list $buffer $anchors $level [list $level]]
   incr ::sram_buffers
@@ -123,6 +145,7 @@ proc register_mean_arrival {} {
 }
 
 set_propagated_clock [all_clocks]
+
 set sram_early [dict create]
 for {set round 0} {$round < 6} {incr round} {
   dict for {name entry} $sram_levels {
