@@ -55,7 +55,7 @@ out the wire that the buffers add. On that estimate, 5,558 buffers served
 paths that met hold at both corners without them (scan 2,239, SRAM 2,001,
 functional 691, port 627). These buffers paid for ``HOLD_SLACK_MARGIN`` of
 10 ps, which came on top of the constraints' 10 ps hold uncertainty, and for
-laypnr's padding of ends that meet the margin narrowly. At global route, the
+the repair's padding of ends that meet the margin narrowly. At global route, the
 repair added 1,918 buffers for 628 ends that missed.
 
 The causes, with their figures:
