@@ -8,9 +8,9 @@ edges. The outline was fixed with the RTL at commit c61b7f2. The ports and
 their behaviour are in the interface specification, and the figures below
 are what the chip must do around them.
 
-Figures taken from a layout name the run that made them. Until the block
-signs off they come from run route-05 (flow at 0c2523b, RTL c61b7f2), the last
-whole run, and the release run will replace them.
+Figures taken from a layout name the run that made them. They come from run
+route-10, the release run of version 1.0 (see the README for its commit and
+verdict).
 
 Placement and pins
 ------------------
@@ -79,7 +79,7 @@ them, and the abstract leaves them open. M6 and M7 have a track pitch of
 0.064 um, with the first track 0.016 um from the block's south or west edge,
 and the fourth track of each group of four is the reserved one.
 
-.. list-table:: Reserved tracks (abstract of route-05)
+.. list-table:: Reserved tracks (abstract of route-10)
    :header-rows: 1
 
    * - layer
@@ -92,14 +92,14 @@ and the fourth track of each group of four is the reserved one.
      - west to east
      - y = 0.208 + 0.256 k
      - 1,359
-     - 1,245
-     - 114, at 2,800 places
+     - 1,208
+     - 151, at 6,860 places
    * - M7
      - south to north
      - x = 0.208 + 0.256 k
      - 849
-     - 807
-     - 42, at 457 places
+     - 772
+     - 77, at 1,801 places
 
 The via stacks that take the M3 straps, and over the SRAMs the M5 straps, up
 to the M8 mesh pass through M6 and M7 and cut the reserved tracks that they
@@ -121,41 +121,41 @@ Clocks and resets
 35 ps of setup and 10 ps of hold uncertainty on both clocks, from the clock pins
 on. In scan shift both clocks run at 100 MHz.
 
-.. list-table:: Clock trees of route-05, functional mode
+.. list-table:: Clock trees of route-10, functional mode
    :header-rows: 1
 
    * - clock
      - corner
-     - insertion delay, latest register (ps)
+     - insertion delay, latest sink (ps)
      - skew (ps)
-     - mean arrival at the registers (ps)
+     - earliest sink (ps)
    * - ``clk``
      - SS
-     - 311.3
-     - 53.5
-     - 275.3
+     - 348.3
+     - 62.7
+     - 285.6
    * - ``clk``
      - FF
-     - 197.1
-     - 39.7
-     - 167.6
+     - 222.3
+     - 40.9
+     - 181.4
    * - ``ring_clk``
      - SS
-     - 74.1
-     - 1.7
-     - 68.8
+     - 84.3
+     - 2.2
+     - 82.1
    * - ``ring_clk``
      - FF
-     - 44.8
-     - 2.1
-     - 41.3
+     - 52.9
+     - 1.5
+     - 51.4
 
-The insertion delay and skew are those of the project's clock check, and the
-mean arrival is that of the sign-off command, both on route-05. The sign-off
-command extracts the layout itself, so its mean can differ by a few
-picoseconds from what the clock check reads. The port budgets below count
-from the mean arrival, so balance the chip's registers on the block's ports to
-it.
+The figures are those of the project's clock check on route-10, over the
+register and SRAM clock pins. The latest ``clk`` sinks are SRAMs of the
+resumption table, which hang on their own buffers. The sign-off command reads
+the mean arrival at the registers itself (295 ps at SS on route-08, whose tree
+was close to this one), and the port budgets below count from that mean, so
+balance the chip's registers on the block's ports to it.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous active-low inputs. Each is
 synchronized inside the block, so you may drive them from any clock or none.
@@ -182,7 +182,7 @@ time and the view's latest insertion delay for an input, or plus the view's
 earliest insertion delay and less the clock-to-output time for an output. Every
 port leaves the chip more than its budget.
 
-.. list-table:: Port timing at 0.63 V, 100 C, route-05 (flow at 0c2523b)
+.. list-table:: Port timing at 0.63 V, 100 C, route-10
    :header-rows: 1
 
    * - interface
@@ -196,75 +196,75 @@ port leaves the chip more than its budget.
      - ``ch_valid``
      - clk
      - setup
-     - 190
+     - 92
      - 530
-     - 671
+     - 736
    * - ``ch_*``
      - ``ch_ready``
      - clk
      - clock to output
-     - 600
+     - 483
      - 530
-     - 763
+     - 904
    * - ``ins_*``
      - ``ins_valid``
      - clk
      - setup
-     - 292
+     - 132
      - 470
-     - 570
+     - 697
    * - ``ins_*``
      - ``ins_ready``
      - clk
      - clock to output
-     - 604
+     - 466
      - 470
-     - 759
+     - 921
    * - ``vd_*``
      - ``vd_ready``
      - clk
      - setup
-     - 240
+     - 202
      - 470
-     - 621
+     - 626
    * - ``vd_*``
-     - ``vd_data[0]``
+     - ``vd_data[7]``
      - clk
      - clock to output
-     - 423
+     - 425
      - 470
-     - 941
+     - 962
    * - ``rec_*``
-     - ``rec_in_data[240]``
+     - ``rec_in_data[252]``
      - clk
      - setup
-     - -51
+     - -81
      - 590
-     - 912
+     - 910
    * - ``rec_*``
-     - ``rec_out_data[390]``
+     - ``rec_out_side[17]``
      - clk
      - clock to output
-     - 599
+     - 493
      - 590
-     - 764
+     - 895
    * - ``ring_*``
      - ``ring_in_valid``
      - ring_clk
      - setup
-     - 546
+     - 511
      - 4000
-     - 9365
+     - 9376
    * - ``ring_*``
-     - ``ring_out[15]``
+     - ``ring_out[10]``
      - ring_clk
      - clock to output
-     - 244
+     - 229
      - 4000
-     - 9772
+     - 9809
 
 The table is generated by ``make port-timing`` (``scripts/port_timing.py``)
-from the slow timing view of run route-05 (flow at 0c2523b), and the budgets
+from the slow timing view of run route-10, and the budgets
 in it are read from the sign-off limits. The view leaves out the following,
 so allow for them where you time the chip against it:
 
@@ -360,8 +360,9 @@ Scan
      - chain 16, on ``ring_clk``
 
 Every flop of the block is a mux-scan flop. The chains are stitched by location
-after the first global placement, and no chain mixes the clocks or ends on the
-first stage of a synchronizer. ``scan_en`` drives a buffer tree inside the
+after the first global placement and ordered again by clock leaf after the
+clock tree, and no chain mixes the clocks or ends on the first stage of a
+synchronizer. ``scan_en`` drives a buffer tree inside the
 block. Shift at 100 MHz on both clocks with ``scan_en`` high. Capture is timed
 with the functional constraints. The RTL ties ``scan_out`` to 0, so a netlist
 from before the stitch has no chains.
@@ -370,26 +371,26 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A chain whose
 ``scan_out`` is inverted delivers the complement of each bit that was shifted
 in, after as many shift cycles as the chain has flops.
 
-.. list-table:: Scan chains of route-05
+.. list-table:: Scan chains of route-10
    :header-rows: 1
 
    * - chains
      - clock
      - flops in each
      - ``scan_out``
-   * - 0, 1, 2, 4, 5, 7, 8, 10, 11, 13
+   * - 0, 1, 2, 4, 5, 7, 8, 10, 13, 14
      - ``clk``
      - 1,135
      - inverted
-   * - 14
+   * - 11
      - ``clk``
      - 1,135
      - true
-   * - 3, 6, 12, 15
+   * - 3, 6, 9, 12
      - ``clk``
      - 1,136
      - true
-   * - 9
+   * - 15
      - ``clk``
      - 1,136
      - inverted
@@ -399,7 +400,7 @@ in, after as many shift cycles as the chain has flops.
      - true
 
 The 17 chains hold all 18,290 flops. ``scripts/scan_chains.py`` traced them in
-the routed netlist of route-05 and found them equal to the flow's list of
+the routed netlist of route-10 and found them equal to the flow's list of
 chains (``scan_chains.txt`` beside the final layout).
 
 Hand-off
