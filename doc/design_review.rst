@@ -51,7 +51,7 @@ describes each run and the bench's known weaknesses.
      - The cell estimate left out port buffers, the clock tree and hold repair, and the SRAMs' 50 ps input hold at FF would need thousands of delay buffers, pushing the sizing rule down to three engines.
      - serious
      - SRAM clock pins hang one buffer level above the register leaves, about 40 ps early. The estimate counts port buffers and the tree (about 52,000 placed cells at four engines).
-     - Placement place-03 at c61b7f2: 70,307 placed cells with three engines, setup met at SS by +1.8 ps with ideal clocks. The count is above the estimate. Route-03 (06770d4) hung each SRAM clock on its own buffer about 20 ps ahead of the registers and still needed 10,070 hold buffers after the tree, 1,918 at global route and 303 in the ECO, for 82,915 routed cells; hold then passed at SS (+27.6 ps) and FF (+8.9 ps). Counted by ``make hold-report`` on route-05 (hold-01), 5,840 of those 12,291 sat on SRAM inputs, 3,302 on scan links, 2,438 on port paths and 711 on functional paths, and 5,558 served ends that met hold without them. Route-07 (feabde0), with no flow margin above the constraints' uncertainty, delay cells for hold, repair only at missing ends before the ECO and scan links restitched by clock leaf, routed 76,310 cells with 5,437 hold buffers (2,399 SRAM, 1,542 port, 1,000 scan, 496 functional), hold +20.2 ps at SS and +4.1 ps at FF in sign-off. The count stays above the estimate.
+     - Placement place-03 at c61b7f2: 70,307 placed cells with three engines, setup met at SS by +1.8 ps with ideal clocks. The count is above the estimate. Route-03 (06770d4) hung each SRAM clock on its own buffer about 20 ps ahead of the registers and still needed 10,070 hold buffers after the tree, 1,918 at global route and 303 in the ECO, for 82,915 routed cells; hold then passed at SS (+27.6 ps) and FF (+8.9 ps). Counted by ``make hold-report`` on route-05 (hold-01), 5,840 of those 12,291 sat on SRAM inputs, 3,302 on scan links, 2,438 on port paths and 711 on functional paths, and 5,558 served ends that met hold without them. The release run route-10, with no flow margin above the constraints' uncertainty, delay cells for hold, repair only at missing ends before the ECO, scan links restitched by clock leaf and the SRAMs of the table clocked early again, routed 75,370 cells with 5,172 hold buffers (1,840 SRAM, 1,669 port, 1,026 scan, 637 functional; 2,184 of them the ECO's 8 ps margin). The count stays above the estimate.
    * - R7
      - From a south-edge root with LVT buffers, the farthest SRAM clock pin is about 400 um away, 340 to 360 ps with derate against the 350 ps insertion limit.
      - serious
