@@ -340,9 +340,9 @@ The block is held to a static IR drop of 3% of the supply on each rail,
 measured from these feed points. The drop of the chip's own grid down to the
 feed points adds to it, so it is the chip's share: whatever the chip's total
 budget leaves after 3% (2% of the supply for a total of 5%). The macro power
-used for the analysis is in the specification. The block does not meet its
-share yet. The last sign-off run, route-05, measured 7.66% on VDD and 16.1% on
-VSS, and both rails are open items of the sign-off.
+used for the analysis is in the specification. The release run, route-10,
+measured 2.21% on VDD (at the lengths SRAM in the
+south-west) and 1.80% on VSS (at the record output buffers of stage 2).
 
 Scan
 ----
