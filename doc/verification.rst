@@ -14,10 +14,10 @@ few scripts of the project measure what it does not.
 A run counts as done only where its result is recorded, with the commit it ran
 on. The top-level bench, the unit benches, the model tests, the coverage check
 and the mutant draw have passed at 34bf467, and the protocol models at 4d728cb.
-The block has been synthesized and placed (run place-03 at c61b7f2
-met setup at SS with +1.8 ps and 70,307 cells, see the run records), but the
-flow after placement has not run. The section on what has not run lists the
-rest, and the section on known weaknesses lists what the bench misses.
+The whole flow has run from RTL to GDS, and the release run route-10 ran
+``make signoff`` from a clean checkout (see the section on results after
+routing). The section on what has not run lists the rest, and the section on
+known weaknesses lists what the bench misses.
 
 Top-level bench
 ---------------
@@ -380,18 +380,17 @@ removed them (see the specification's note on the RTL freeze).
 Results after routing
 ---------------------
 
-The whole flow ran to GDS, and the sign-off command and the project's own
-checks ran on it (run route-03, commit 06770d4, RTL of c61b7f2). The run
-record in ``runs/route-03-signoff.rst`` has the figures. Timing passed in both
-modes at both corners, and equivalence, crossings, LVS, routing, coverage,
-the bench, power, clocks, constraints and exceptions passed. Every own check
-passed: clock skew 53.5 ps and insertion 311.3 ps at SS, the rule report
-clean, the Vt mix 3.6% SLVT, the record bus two cycles in the netlist, scan
-shift through all 17 chains, and the four-state reset simulation. Static IR
-drop, port buffers on seven inputs and two reset runs of the gate-level
-simulation on the routed netlist failed, and stand in ``signoff/pending``. The
-mutant draw with the ticket-only workload passed at a76f871 (lock, design,
-bench, coverage and mutants).
+The release run, route-10, rebuilt the block with ``make signoff`` from a
+clean checkout and a clean build folder, and ran the sign-off command at its
+release bars beside the project's own checks. Its record
+(``runs/route-10-release.rst``) gives the verdict and the figures, and
+``runs/signoff.csv`` holds the figures that later runs are compared with.
+It ended in ``SIGNOFF PASS ste: 30 passed; not applicable: frozen, antenna, rebuilt, levels``. Every own check passed on that layout: clock insertion 348.3 ps and
+skew 62.7 ps at SS, the rule report clean, 6.0% SLVT, the record bus two
+cycles in the netlist, the abstract leaving every reserved track open but at
+supply stacks, scan shift through all 17 chains, and the four-state reset
+simulation. The runs before it, and what each one fixed, are in
+``runs/runs.rst``.
 
 Gate-level reset runs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -471,12 +470,11 @@ What has not run
 
 The following have no result, and nothing above stands in for them:
 
-* a whole sign-off run with ``--record``, so the record check has no figures;
-  ``make signoff`` at the frozen RTL (route-05) gave SIGNOFF FAIL with drc,
-  record, IR, two gate-level reset runs and port buffers failing
+* a whole sign-off run with ``--record``: the recorded figures come from a run
+  of the checks that give them (see the release record), and the release run
+  compared its own with them
 * the planted faults of the own checks on the routed layout (they ran on
   stand-in layouts)
-* the mutant draw and the coverage check with the bench at d65f82c
 
 Known weaknesses of the bench
 -----------------------------

@@ -153,3 +153,25 @@ given once the stage that produces them has run.
      - 76,310
      - 52.4% routed
      - `route-08-signoff.rst`
+   * - route-09
+     - 9d5b432, clean clone
+     - GDS, views and own checks; the sign-off command refused ``--record`` with ``--release``
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - `route-09-sram-clocks.rst`
+   * - route-10
+     - 5cad6d6, clean clone (release 1.0)
+     - GDS, views; whole sign-off at the release bars and own checks
+     - +86.2 (sign-off, func SS)
+     - 0.0
+     - +5.8 (sign-off, FF)
+     - 31 tracks over the adjusted capacity, none over the real
+     - 0 router, 0 deck markers beyond the stock classes
+     - 75,370
+     - 52.3% routed
+     - `route-10-release.rst`
