@@ -283,6 +283,29 @@ lookup at the transfer of the IDENTITY message's last beat. An install and a
 lookup in the same cycle are applied install first. Two installs to one set
 apply in transfer order.
 
+A remove takes an identity out of the table. You write the identity's bits
+39:0 to REMOVE_ID_HIGH, REMOVE_ID_MID and REMOVE_ID_LOW over the register ring
+(section Register ring), then write REMOVE. The remove matches bank, set and
+tag as a lookup does. If a valid way of the set holds the tag, its valid bit is
+cleared. The other way of the set, every secret and every other set are left
+as they were. A remove that matches no valid way changes nothing. The response
+of the REMOVE write leaves after the tag word is written.
+
+A remove is ordered against installs and lookups at the ports as follows:
+
+* A lookup or install transferred after the REMOVE response has left on
+  ``ring_out`` comes after the remove. Such a lookup of the removed identity
+  misses, unless an install transferred after that response put it back.
+* A lookup or install transferred before the first flit of the REMOVE write is
+  sent on ``ring_in`` comes before the remove.
+* A lookup or install transferred in between comes either before or after
+  the remove, never both and never neither. For an install of the removed
+  identity this decides whether the identity stays in the table.
+
+An install and a remove that meet on one set in any overlap both take effect,
+whichever ways they touch. A remove of one way never clears an install into
+the other way, and an install never makes a removed way valid again.
+
 Binder check
 ~~~~~~~~~~~~
 
@@ -458,6 +481,26 @@ Status 0 is OK, 1 NOT_READY (the core is in reset or clearing its tables),
      - read, write
      - core
      - bits 5:0 slot, bit 8 valid
+   * - 0x0130
+     - REMOVE_ID_HIGH
+     - write, reads 0
+     - core
+     - bits 7:0 are identity bits 39:32
+   * - 0x0131
+     - REMOVE_ID_MID
+     - write, reads 0
+     - core
+     - identity bits 31:16
+   * - 0x0132
+     - REMOVE_ID_LOW
+     - write, reads 0
+     - core
+     - identity bits 15:0
+   * - 0x0133
+     - REMOVE
+     - write, reads 0
+     - core
+     - a write removes the identity held in REMOVE_ID_*, any data
 
 The key material is, from bit 511 down, the key name (128 bits), the last
 round key of the AES-128 key schedule (128 bits) and the HMAC key (256 bits).
@@ -465,6 +508,19 @@ A write to KEY_COMMIT writes the staged material into the slot and sets its
 valid bit to bit 8. The response of that write leaves after the slot is
 written. Registers of the core domain answer NOT_READY while the core is in
 reset or clearing its tables. Another address answers BAD_ADDRESS.
+
+A write to REMOVE starts the remove of the identity that REMOVE_ID_HIGH,
+REMOVE_ID_MID and REMOVE_ID_LOW hold, and its response leaves after the tag
+word is written (section Identity lookup and install). The REMOVE_ID words are
+the remove's own and are never read by a KEY_COMMIT, and KEY_STAGE words are
+never read by a remove, so a key update and a remove by two agents may
+interleave their writes in any order. The REMOVE_ID words keep their value
+after a remove, so a write to REMOVE alone removes the same identity again.
+They have no reset: write all three after a core reset. Like every core
+register, they and REMOVE answer NOT_READY while the core is in reset or
+clearing its tables. A REMOVE write in flight when a core reset starts answers
+OK if the remove was done before the reset, else NOT_READY. The walk after the
+reset clears the table in either case.
 
 A ticket reads its key slot once, after its last beat and before its verdict.
 A commit whose response has returned before the TICKET message's first beat is

@@ -441,6 +441,48 @@ The lookup works one SRAM access a cycle per bank.
 #. The ingest holds installs back from the transfer of an IDENTITY beat that
    may start a lookup until that lookup has reached the table, so the order at
    the ports is the order at the table.
+#. A remove (release 1.1) goes through the install machine as an operation of
+   its own. It is taken in a cycle in which the machine is idle or in WRITE and
+   no install transfers, and while a remove waits, ``ins_ready`` is held low so
+   that the next free cycle goes to it. It reads the tag word (READ), clears the
+   valid bit of each way whose valid tag matches (DECIDE) and writes the tag
+   word and no data word (WRITE). Rules 3 and 4 apply to it as to an install.
+   Installs and removes pass through the machine one at a time, and each reads
+   the tag word after the one before it has written it, so neither writes back
+   a stale copy of the way that the other changed.
+
+Remove request path
+~~~~~~~~~~~~~~~~~~~
+
+The register slave ``u_regs`` sits beside the ring crossing in the south-east
+(x about 172 um, y about 48 um in route-10), and the install control of the
+table sits at x about 150 um, y about 170 um, between the tag SRAMs. The
+remove crosses that distance in three register-to-register hops, each timed
+as an ordinary single-cycle path at 1.176 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - unit
+     - loaded from
+   * - ``remove_identity`` (40 bits), ``remove_valid``
+     - ``u_regs``
+     - the crossing's access registers, on a REMOVE_ID or REMOVE write
+   * - ``remove_request``
+     - ``u_lookup``
+     - ``remove_valid``, one cycle later
+   * - ``remove_done``
+     - ``u_lookup``
+     - the remove's WRITE cycle, read by ``u_regs`` to end the access
+
+Only ``remove_request`` feeds the take decision, ``ins_ready``, the install
+clock gate's enable and the lookup hold bit, so none of these sees the long
+wire. The identity bits go from ``remove_identity`` through the install
+register's 2:1 select in one cycle. They do not change while a remove is in
+flight, because the ring master keeps one access outstanding, but they are
+timed as single-cycle paths all the same, with no exception. The worst slack
+of these paths is reported with the ECO's run record.
 
 Protocol models
 ~~~~~~~~~~~~~~~
