@@ -113,3 +113,88 @@ but supply and ground, so the scan flop's clock pin counts and every scan flop
 is padded. The macros' Liberty already charges 2.29 mW each while their clocks
 run at 850 MHz, which covers the requirements' power estimate for the IR
 analysis, so that estimate is not added a second time.
+
+Identity remove (release 1.1)
+-----------------------------
+
+The remove command and its ECO on the 1.0 layout were reviewed before the RTL
+patch, from the requirements, the interface text, the ECO plan and the 1.0
+sources alone, by working cases through them. Rows E1 to E5 were found on the
+first form of the change order and rows E6 to E13 on the interface text and the
+plan as first written. Every fix is in the interface specification, the
+specification or the ECO plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Taking only the changed registers' fan-in cones leaves the 1.0 logic on the tag and data SRAMs' ``ce`` and ``we`` pins and on the install clock gate's enable, which come from gates and not registers. A remove then answers OK and writes nothing, or clears the last identity looked up.
+     - serious
+     - The ECO compares every register input, SRAM input pin, clock-gate enable and output between the patched and the 1.0 netlist, and takes in each changed one's cone.
+     - not run
+   * - E2
+     - Added flops come from synthesis as plain flops, and the scan swap and stitch run only as placement hooks. Full scan is lost, and a changed register that took the new netlist's plain cell breaks a 1.0 chain.
+     - serious
+     - Start scan flops keep their cells with only their data inputs rewired. Added flops become scan flops linked into the chain of their clock leaf, and the chain list is written for the ECO layout.
+     - not run
+   * - E3
+     - Staging the identity in KEY_STAGE words lets a remove corrupt a key update in progress, or a key update change what a remove matches.
+     - serious
+     - The remove has its own REMOVE_ID registers and writes no KEY_STAGE word.
+     - not run
+   * - E4
+     - An order stated against the lookup pipeline cannot be checked at the ports, because a remove takes tens of ``clk`` cycles through the ring's synchronizers.
+     - serious
+     - The order is stated at the ports with one edge C between the first request flit and the response.
+     - not run
+   * - E5
+     - The two ways share one tag word. An install into way 1 that reads the word before a remove of way 0 writes it, then writes it back, makes the removed entry valid again. The reverse overlap loses the install.
+     - serious
+     - Removes and installs pass one at a time through the install machine, each reading the tag word after the one before has written it. The bank model takes removes.
+     - not run
+   * - E6
+     - Context 5 has a ticket check in flight, and context 3's IDENTITY beat for X is taken behind it at cycle t+1. A REMOVE of X starts at t+2 and writes its tag word about 55 cycles later, but context 3's lookup reaches the table about 400 cycles after t and misses, although it was transferred before the remove. Nothing held the remove behind lookups still in the ingest.
+     - serious
+     - The remove waits, as an install does, until the ingest holds no lookup or install taken before it (``remove_clear``), and the ingest holds ``ins_ready`` low while a remove waits (``remove_pending``). The interface says the response can wait for such lookups.
+     - not run
+   * - E7
+     - "Before or after, never both" per lookup lets a lookup of X miss at cycle a and a later one hit the old secret at a+5 with no install between, a revoked entry coming back.
+     - minor
+     - One edge C orders the remove against every lookup and install of the window, and the window ends at flit 0 of the response.
+     - not run
+   * - E8
+     - A ring reset during a REMOVE drops its response, so the window never closes and a miss followed by a hit passes at any later time.
+     - serious
+     - The interface states that the dropped remove is done or dropped before the core performs its next core-register access, and that the agent writes the REMOVE_ID words and REMOVE again.
+     - not run
+   * - E9
+     - "OK if done, else NOT_READY" at a core reset is false: an acknowledge cleared by the reset after the tag write is seen in only some phases, so a done remove can answer NOT_READY.
+     - minor
+     - The interface allows OK or NOT_READY, and the walk clears the table in either case.
+     - not run
+   * - E10
+     - Two agents that both remove interleave their REMOVE_ID words and remove an identity made of both, which may be a third live entry.
+     - minor
+     - The interface states that removes come from one agent at a time.
+     - Stated only, no test.
+   * - E11
+     - Comparing cones by structure marks about 15,000 of 19,000 points as changed, because synthesis of the patched RTL restructures logic that the patch does not touch.
+     - serious
+     - Points whose cones differ in structure are proved equal or different by a SAT solver on the miter of the two cones, and only those that differ are changed.
+     - not run
+   * - E12
+     - The plan gave no added or removed counts beforehand, so the goals could not be judged against it.
+     - minor
+     - The plan states both counts from the comparison before the layout step runs.
+     - not run
+   * - E13
+     - Repair before routing without the padding rule can place a new cell in a start cell's padding site, and hold read before extraction misses the FF corner.
+     - minor
+     - The layout step sources the rule settings before placing, routes, and then repairs on extracted wires in rounds with the 8 ps hold margin.
+     - not run

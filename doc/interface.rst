@@ -291,16 +291,20 @@ cleared. The other way of the set, every secret and every other set are left
 as they were. A remove that matches no valid way changes nothing. The response
 of the REMOVE write leaves after the tag word is written.
 
-A remove is ordered against installs and lookups at the ports as follows:
+A remove takes its place among installs and lookups at one rising edge C of
+``clk``. C comes after the first flit of the REMOVE write is sent on
+``ring_in`` and before flit 0 of its response leaves on ``ring_out``. Every
+lookup and install transferred before C comes before the remove, and every one
+transferred at or after C comes after it. So a lookup of the removed identity
+transferred after the response misses, unless an install transferred after C
+put the identity back, and a lookup transferred before the first flit sees the
+table without the remove. You cannot tell C from the ports, but it is one edge
+for every lookup and install of that window.
 
-* A lookup or install transferred after the REMOVE response has left on
-  ``ring_out`` comes after the remove. Such a lookup of the removed identity
-  misses, unless an install transferred after that response put it back.
-* A lookup or install transferred before the first flit of the REMOVE write is
-  sent on ``ring_in`` comes before the remove.
-* A lookup or install transferred in between comes either before or after
-  the remove, never both and never neither. For an install of the removed
-  identity this decides whether the identity stays in the table.
+A remove waits, as an install does, until every lookup transferred before it
+has reached the table. Its response can therefore be delayed for as long as
+such a lookup is held, for example while the verdict queue is full. The block
+may hold ``ins_ready`` low while a remove waits.
 
 An install and a remove that meet on one set in any overlap both take effect,
 whichever ways they touch. A remove of one way never clears an install into
@@ -519,8 +523,17 @@ after a remove, so a write to REMOVE alone removes the same identity again.
 They have no reset: write all three after a core reset. Like every core
 register, they and REMOVE answer NOT_READY while the core is in reset or
 clearing its tables. A REMOVE write in flight when a core reset starts answers
-OK if the remove was done before the reset, else NOT_READY. The walk after the
-reset clears the table in either case.
+OK or NOT_READY, and the walk after the reset clears the table in either case.
+
+Removes must come from one agent at a time. Two interleaved sequences of
+REMOVE_ID and REMOVE writes remove the identity made of the words written last.
+
+If a ring reset drops the response of a REMOVE write, the remove has either
+been done or been dropped, and which of the two is settled before the core
+performs its next core-register access. A lookup or install transferred after
+the response of that next access comes after the remove, if it was done. A
+REMOVE_ID write whose response is dropped may or may not have been done, so
+write all three words and REMOVE again after a ring reset.
 
 A ticket reads its key slot once, after its last beat and before its verdict.
 A commit whose response has returned before the TICKET message's first beat is

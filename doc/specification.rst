@@ -442,14 +442,17 @@ The lookup works one SRAM access a cycle per bank.
    may start a lookup until that lookup has reached the table, so the order at
    the ports is the order at the table.
 #. A remove (release 1.1) goes through the install machine as an operation of
-   its own. It is taken in a cycle in which the machine is idle or in WRITE and
-   no install transfers, and while a remove waits, ``ins_ready`` is held low so
-   that the next free cycle goes to it. It reads the tag word (READ), clears the
-   valid bit of each way whose valid tag matches (DECIDE) and writes the tag
-   word and no data word (WRITE). Rules 3 and 4 apply to it as to an install.
-   Installs and removes pass through the machine one at a time, and each reads
-   the tag word after the one before it has written it, so neither writes back
-   a stale copy of the way that the other changed.
+   its own. It is taken in a cycle in which the machine is idle or in WRITE, no
+   install transfers and the ingest holds no lookup or install taken at the
+   ports before that cycle (``remove_clear``, a register of the ingest). While
+   a remove waits, the ingest holds ``ins_ready`` low (``remove_pending``, a
+   register of the lookup unit), so installs cannot starve it. The take cycle
+   is the edge C of the interface specification. The remove reads the tag word
+   (READ), clears the valid bit of each way whose valid tag matches (DECIDE)
+   and writes the tag word and no data word (WRITE). Rules 3 and 4 apply to it
+   as to an install. Installs and removes pass through the machine one at a
+   time, and each reads the tag word after the one before it has written it,
+   so neither writes back a stale copy of the way that the other changed.
 
 Remove request path
 ~~~~~~~~~~~~~~~~~~~
@@ -457,8 +460,9 @@ Remove request path
 The register slave ``u_regs`` sits beside the ring crossing in the south-east
 (x about 172 um, y about 48 um in route-10), and the install control of the
 table sits at x about 150 um, y about 170 um, between the tag SRAMs. The
-remove crosses that distance in three register-to-register hops, each timed
-as an ordinary single-cycle path at 1.176 ns:
+ingest's install control sits at x about 65 um, y about 265 um. The remove
+crosses these distances in register-to-register hops, each timed as an
+ordinary single-cycle path at 1.176 ns:
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +479,12 @@ as an ordinary single-cycle path at 1.176 ns:
    * - ``remove_done``
      - ``u_lookup``
      - the remove's WRITE cycle, read by ``u_regs`` to end the access
+   * - ``remove_pending``
+     - ``u_lookup``
+     - a remove that waits, read by the ingest to hold ``ins_ready`` low
+   * - ``remove_clear``
+     - ``u_ingest``
+     - no lookup or install taken at the ports is still in the ingest
 
 Only ``remove_request`` feeds the take decision, ``ins_ready``, the install
 clock gate's enable and the lookup hold bit, so none of these sees the long
