@@ -3,13 +3,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=${BENCH_OUT:-build/bench}
+design=${BENCH_DESIGN:-design.json}
 mkdir -p "$out"
 
 # Build the bench the way the function sign-off builds it
-python3 - >"$out/files.f" <<'EOF'
+python3 - "$design" >"$out/files.f" <<'EOF'
 import glob
 import json
-design = json.load(open("design.json"))
+import sys
+design = json.load(open(sys.argv[1]))
 for path in design["files"] + sorted(glob.glob("rtl/models/*.sv")) + design["bench"]["files"]:
     print(path)
 EOF
@@ -30,9 +32,9 @@ fi
 if [ $# -gt 0 ]; then
   runs=("$*")
 else
-  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 fi
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 passed=0
 failed=0
 for run in "${runs[@]}"; do
