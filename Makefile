@@ -21,4 +21,5 @@ help:
 -include tools/tools.mk
 -include tools/equiv.mk
 -include tools/layout.mk
+-include tools/eco.mk
 -include mk/*.mk
