@@ -38,6 +38,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 LATE_FLOW_FILES = flow/cts.tcl flow/post_cts.tcl flow/fastroute.tcl flow/pre_global_route.tcl flow/eco.tcl flow/views.tcl \
+  flow/eco_function.tcl \
   flow/final_report.tcl flow/picture.tcl flow/report_place.tcl
 FLOW_FILES = flow/config.mk $(filter-out $(LATE_FLOW_FILES),$(wildcard flow/*.tcl)) $(wildcard constraints/*.sdc)
 
