@@ -104,21 +104,6 @@ proc layout_net {name} {
 set eco_starts_dict [dict create {*}$eco_starts]
 set eco_reused_dict [dict create {*}$eco_reused]
 
-# Create the gates of the cone under new names
-set new_insts {}
-set gate_count 0
-foreach gate $eco_gates {
-  lassign $gate name master_name pins
-  set master [$db findMaster $master_name]
-  if {$master eq "NULL"} { error "eco: no master $master_name" }
-  incr gate_count
-  set inst [odb::dbInst_create $block $master ${prefix}_g$gate_count]
-  foreach {pin net} $pins {
-    [$inst findITerm $pin] connect [layout_net $net]
-  }
-  lappend new_insts $inst
-}
-
 # Create the added flops as the scan flops of the 1.0 swap, under their names
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set new_flops {}
@@ -135,6 +120,21 @@ foreach flop $eco_flops {
   }
   lappend new_insts $inst
   lappend new_flops $inst
+}
+
+# Create the gates of the cone under new names
+set new_insts {}
+set gate_count 0
+foreach gate $eco_gates {
+  lassign $gate name master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { error "eco: no master $master_name" }
+  incr gate_count
+  set inst [odb::dbInst_create $block $master ${prefix}_g$gate_count]
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect [layout_net $net]
+  }
+  lappend new_insts $inst
 }
 
 # Move each changed end to its new driver, keeping its old net for the sweep
@@ -247,6 +247,23 @@ foreach value [dict keys $ties] {
   }
   $inst setPlacementStatus PLACED
   lappend new_insts $inst
+}
+
+# Put back any start cell that a repair shifted, since repairs legalize
+# their buffers by moving neighbours a site or two
+proc restore_start_places {} {
+  global block start_cells
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    set place [lrange [dict get $start_cells $name] 1 2]
+    if {[$inst getLocation] ne $place} {
+      $inst setLocation {*}$place
+      incr count
+    }
+  }
+  return $count
 }
 
 # Lock the start cells, legalize the new ones into free sites, unlock
@@ -438,8 +455,10 @@ foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 
+orfs_write_db $::env(RESULTS_DIR)/5_eco_patched.odb
 set figures [routed_slacks]
 puts "eco: after the patch $figures"
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 set round 0
 while {[repair_needed $figures] && $round < 3} {
   incr round
@@ -453,8 +472,9 @@ while {[repair_needed $figures] && $round < 3} {
   repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
   set_dont_use $delay_cells
+  puts "eco: [restore_start_places] start cells put back where a repair had shifted them"
   lock_start_cells 1
   detailed_placement
   lock_start_cells 0
@@ -479,11 +499,14 @@ while {[repair_needed $figures] && $round < 3} {
   set figures [routed_slacks]
   puts "eco: after repair round $round $figures"
 }
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 
 # Count what changed against the start layout
 set added 0
 set moved 0
+set moved_names {}
 set resized 0
 set names [dict create]
 foreach inst [$block getInsts] {
@@ -494,7 +517,10 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $start_cells $name] master x y
-  if {[list $x $y] ne [$inst getLocation]} { incr moved }
+  if {[list $x $y] ne [$inst getLocation]} {
+    incr moved
+    lappend moved_names "$name from $x $y to [$inst getLocation]"
+  }
   if {$master ne [[$inst getMaster] getName]} { incr resized }
 }
 set lost {}
@@ -538,7 +564,10 @@ foreach filler $start_fillers {
 puts "eco: $restored start fillers put back, [llength $dropped] gave way to new cells"
 filler_placement -prefix ${prefix}_FILLER_ $::env(FILL_CELLS)
 global_connect
-check_placement
+if {[catch {check_placement -verbose} message]} {
+  puts "eco: placement check failed: $message"
+  set ::placement_failed 1
+}
 
 set report [open $::env(ECO_REPORT) w]
 puts $report "cells_added $added"
@@ -550,9 +579,14 @@ puts $report "nets_rerouted [llength $rerouted]"
 puts $report "repair_rounds $round"
 puts $report "figures $figures"
 foreach name $lost { puts $report "removed $name" }
+foreach line $moved_names { puts $report "moved $line" }
 foreach line $attached { puts $report "flop $line" }
 close $report
 puts "eco: cells added $added, removed [llength $lost], moved $moved, resized $resized, nets rerouted [llength $rerouted]"
 
+if {[info exists ::placement_failed]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_eco_failed.odb
+  error "eco: the placement check failed"
+}
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -2,6 +2,7 @@
 """Endpoint comparison of two gate netlists, and the cones that an ECO takes in."""
 import argparse
 import gzip
+import hashlib
 import json
 import multiprocessing
 import os
@@ -399,7 +400,7 @@ def equal_by_sat(cells, old, old_net, new, new_net, solver):
 # Gates of the new netlist between the changed points and their starts. A net
 # whose structure equals that of a base net that the layout still holds is
 # taken from the layout instead.
-def cone_gates(netlist, nets, cells, reuse):
+def cone_gates(netlist, nets, cells, reuse, matcher=None):
     gates = set()
     reused = {}
     stack = list(nets)
@@ -414,6 +415,11 @@ def cone_gates(netlist, nets, cells, reuse):
         if net in reuse:
             reused[net] = reuse[net]
             continue
+        if matcher is not None:
+            match = matcher(net)
+            if match is not None:
+                reused[net] = match
+                continue
         name, _ = netlist.driver[net]
         gates.add(name)
         master, pins = netlist.instances[name]
@@ -421,6 +427,94 @@ def cone_gates(netlist, nets, cells, reuse):
             if pin in pins:
                 stack.append(pins[pin])
     return gates, reused
+
+
+# Random simulation: each start gets a random word, each gate output the word
+# of its function, so that nets of equal function have equal words
+WIDTH = 256
+MASK = (1 << WIDTH) - 1
+
+
+def compile_function(tree):
+    def text(node):
+        kind = node[0]
+        if kind == "pin":
+            return "v[%r]" % node[1]
+        if kind == "const":
+            return "MASK" if node[1] else "0"
+        if kind == "not":
+            return "(MASK ^ %s)" % text(node[1])
+        operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+        return "(%s %s %s)" % (text(node[1]), operator, text(node[2]))
+    return eval("lambda v: " + text(tree), {"MASK": MASK})
+
+
+class Simulator:
+    def __init__(self, netlist, cells):
+        self.netlist = netlist
+        self.cells = cells
+        self.words = {}
+        self.functions = {}
+
+    def start_word(self, start):
+        if start == "C:0":
+            return 0
+        if start == "C:1":
+            return MASK
+        return int.from_bytes(hashlib.sha256(start.encode()).digest(), "big") & MASK
+
+    def word(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.words:
+                stack.pop()
+                continue
+            start = start_of(self.netlist, current, self.cells)
+            if start is not None:
+                self.words[current] = self.start_word(start)
+                stack.pop()
+                continue
+            name, pin = self.netlist.driver[current]
+            master, pins = self.netlist.instances[name]
+            inputs = {input_pin: pins[input_pin] for input_pin in self.cells[master]["inputs"] if input_pin in pins}
+            missing = [input_net for input_net in inputs.values() if input_net not in self.words]
+            if missing:
+                stack.extend(missing)
+                continue
+            stack.pop()
+            key = (master, pin)
+            if key not in self.functions:
+                self.functions[key] = compile_function(parse_function(self.cells[master]["outputs"][pin]))
+            self.words[current] = self.functions[key]({p: self.words[n] for p, n in inputs.items()})
+        return self.words[net]
+
+
+# Base nets of the layout that equal a net of the patched cone, found by
+# simulation and proved by the solver
+class Matcher:
+    def __init__(self, old, new, cells, layout_nets, solver):
+        self.old = old
+        self.new = new
+        self.cells = cells
+        self.solver = solver
+        self.old_sim = Simulator(old, cells)
+        self.new_sim = Simulator(new, cells)
+        self.by_word = {}
+        for net in old.driver:
+            if net in layout_nets and "[" not in net and start_of(old, net, cells) is None:
+                self.by_word.setdefault(self.old_sim.word(net), []).append(net)
+        self.tried = 0
+        self.proved = 0
+
+    def __call__(self, net):
+        candidates = self.by_word.get(self.new_sim.word(net), [])
+        for old_net in candidates[:3]:
+            self.tried += 1
+            if equal_by_sat(self.cells, self.old, old_net, self.new, net, self.solver):
+                self.proved += 1
+                return old_net
+        return None
 
 
 # Worker state for the solver runs, shared by fork
@@ -508,14 +602,20 @@ def main():
         layout_nets = set(open(args.layout_nets).read().split())
         by_key = {}
         for net, key in old_hash.keys.items():
-            if net in layout_nets and start_of(old, net, cells) is None:
+            if net in layout_nets and "[" not in net and start_of(old, net, cells) is None:
                 by_key.setdefault(key, net)
         for net in new.driver:
             if start_of(new, net, cells) is None:
                 key = new_hash.key(net)
                 if key in by_key:
                     reuse[net] = by_key[key]
-    gates, reused = cone_gates(new, [new_points[point] for point in changed + added_points], cells, reuse)
+    matcher = None
+    if args.layout_nets:
+        log("simulating both netlists to find base nets that the cone can reuse")
+        matcher = Matcher(old, new, cells, layout_nets, solver)
+    gates, reused = cone_gates(new, [new_points[point] for point in changed + added_points], cells, reuse, matcher)
+    if matcher is not None:
+        log("%d base nets reused, %d proved by the solver in %d tries" % (len(reused), matcher.proved, matcher.tried))
     removed_points = sorted(point for point in old_points if point.split("/")[0] in removed)
 
     # Nets of the cone: starts that the layout holds, and new nets
@@ -543,6 +643,34 @@ def main():
         start = start_of(new, net, cells)
         if start is not None:
             starts[net] = start
+    # Base gates left without a load once the changed points are moved, an
+    # estimate of the gates that the layout step removes
+    reused_nets = set(reused.values())
+    loads = {net: len(items) for net, items in old.loads.items()}
+    for point in changed:
+        if not point.startswith("O:"):
+            net = old_points[point]
+            loads[net] = loads.get(net, 0) - 1
+    dead = set()
+    queue = [old_points[point] for point in changed if not point.startswith("O:")]
+    while queue:
+        net = queue.pop()
+        if loads.get(net, 0) > 0 or net in reused_nets or net in old.outputs or net not in old.driver:
+            continue
+        name, _ = old.driver[net]
+        master, pins = old.instances[name]
+        if name in dead or is_sequential(master, cells) or master.startswith("TIE"):
+            continue
+        outputs = [pins[pin] for pin in cells[master]["outputs"] if pin in pins]
+        if any(loads.get(output, 0) > 0 for output in outputs):
+            continue
+        dead.add(name)
+        for pin in cells[master]["inputs"]:
+            if pin in pins:
+                loads[pins[pin]] = loads.get(pins[pin], 0) - 1
+                queue.append(pins[pin])
+    log("%d base gates are left without a load" % len(dead))
+
     result = {
         "old": args.old,
         "new": args.new,
@@ -554,6 +682,7 @@ def main():
         "endpoint_nets": drivers,
         "starts": starts,
         "reused": reused,
+        "dead_gates": sorted(dead),
         "cone": cone,
     }
     with open(args.out, "w") as handle:
@@ -578,10 +707,12 @@ def main():
             report.write("  removed %s\n" % name)
         report.write("cone gates to take in %d\n" % len(cone))
         report.write("base nets that the cone reuses %d\n" % len(reused))
+        report.write("base gates left without a load %d\n" % len(dead))
     log("cone of %d gates and %d flops to take in, %d starts; %.0f s" % (len(cone), len(added), len(starts), time.time() - started))
     print("FIGURE eco_changed_points %d" % len(changed))
     print("FIGURE eco_added_flops %d" % len(added))
     print("FIGURE eco_cone_gates %d" % len(cone))
+    print("FIGURE eco_dead_gates %d" % len(dead))
 
 
 # The layout escapes the brackets of instance names
