@@ -29,7 +29,7 @@ eco1-layout: $(ECO_FINAL)/ste_top.gds
 
 $(ECO_FINAL)/ste_top.gds: $(ECO_CONE_TCL) $(FINAL_DIR)/ste_top.gds flow/eco_function.tcl flow/rules.tcl
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ORFS_WORK)/reports/asap7/ste/$(ECO_VARIANT) $(ORFS_WORK)/objects/asap7/ste/$(ECO_VARIANT) $(ECO_FINAL)
-	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
+	mkdir -p $(ECO_RESULTS) $(ECO_FINAL) $(ECO_LOGS) $(ORFS_WORK)/reports/asap7/ste/$(ECO_VARIANT) $(ORFS_WORK)/objects/asap7/ste/$(ECO_VARIANT)
 	cp $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_base.odb
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_base.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_function.tcl) RUN_LOG_NAME_STEM=5_eco_function \
