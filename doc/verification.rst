@@ -161,6 +161,117 @@ not hold. In ``abortjob`` with the BINDER in, the ``ch_first`` comes later, and
 the bench accepts either the old handshake's own verdict or ABORTED, but exactly
 one.
 
+Identity remove (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The remove is tested by a patch to the bench (``eco/tb.patch``), which make
+applies with the RTL patch to a copy of the sources (``make eco1-src``). The
+base bench, model and cases stay as in release 1.0. The patched bench reads its
+case files from the folder given by ``+cases=DIR`` (``tests/cases`` by default),
+and the ECO's design description gives it the patched copy's folder. The
+reference model gains the remove (``IdentityTable.remove``, with a model test),
+and the patched generator writes the cases of the patched copy, so
+``make cases-check`` holds inside that copy. The new cases join the
+``identity`` and ``ring`` runs, and the twelve runs of ``design.json`` stay as
+they are. In ``ring``, address 0x0130 left the BAD_ADDRESS list for 0x0134.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - remove cases
+     - what they must show
+   * - ``identity``
+     - a hit removed in way 0 (bank 0) and in way 1 (bank 1), then the way refilled; identities one bit away (bits 0, 3, 9, 24, 39), an empty set and the same tag in the other bank; remove, install and lookup with a new secret; REMOVE alone with the identity words kept; the ``window`` and ``winins`` groups; the ``overlap`` sweep; case ``behind``
+     - the model's verdict for every lookup, and one edge C for each group
+   * - ``ring``
+     - the remove registers read 0 and a read of REMOVE removes nothing; REMOVE_ID words between KEY_STAGE writes and their KEY_COMMIT, and KEY_COMMIT and REMOVE alternating back to back; a ring reset at eight points of a REMOVE; a core reset at four points of a REMOVE; REMOVE_ID and REMOVE in the walk and in a 2 us core reset
+     - keys and removes intact (staged words read back, tickets of both slots accepted, only the named identities gone); OK or NOT_READY for a REMOVE met by a core reset and NOT_READY in reset and walk, the table empty after the walk; after a ring reset, the case ``remring`` below
+
+How the order is checked
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A window case is an order group: a REMOVE sent without waiting for its
+response, and the lookups and installs (the events) sent around it. The
+generator models the remove at every position among the events and gives the
+bench, for each lookup, its verdict at each position. The bench records the
+clk edge of each event's transfer, the first clk edge after the ``ring_clk``
+edge that takes the REMOVE's first flit, and the last clk edge before flit 0 of
+the response leaves. Position p is possible only where an edge C lies after
+event p-1 and at or before event p inside that window, and each verdict keeps
+the positions whose verdict it equals. The run fails as soon as no position is
+left, so one C must explain every result. An event that the case places before
+the first flit or after the response fails the run as a timing precondition
+when it misses that place. A ring reset group (``remring``) keeps only the
+remove before every event or no remove, and the lookups in it are sent after
+the next core access has answered.
+
+The groups at 99e3dd1 (seed 3 for ``identity``, 7 for ``ring``, and seeds 11
+to 16 for both) gave the following. In ``window``, the lookup 21 cycles after
+the first flit came before the remove and the ones 41 and 61 cycles after came
+after it, with the lookups before the first flit and after the response on
+their fixed sides. In ``winins``, a lookup came before the remove and an
+install of the same identity after it, inside the window. The ``overlap`` sweep
+sends the install of another tag into the set 26 to 43 cycles after the first
+flit. The first 12 of its 18 trials came before the remove and the last 6 after
+it, with every seed, so the install crossed the remove's take. In ``behind``
+(review row E6), the IDENTITY was taken 2 cycles after the TICKET's last beat
+and the REMOVE's window grew from 76 to about 460 clk edges, because the remove
+waited for that lookup, which hit. In ``remring`` the remove was dropped when
+the reset came within 9 cycles of the first flit and done from 17 cycles on.
+
+.. list-table:: Patched bench on the patched RTL at 99e3dd1 (``make eco1-bench``)
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``workload`` (1)
+     - passed, 1.2 s, 700 cycles x 3 engines
+   * - ``ticket`` (2)
+     - passed, 0.4 s
+   * - ``identity`` (3)
+     - passed, 1.6 s, 176 verdicts
+   * - ``order`` (4)
+     - passed, 0.2 s
+   * - ``protocol`` (5)
+     - passed, 2.4 s
+   * - ``backpressure`` (6, 16)
+     - passed, 3.4 s and 2.1 s
+   * - ``ring`` (7)
+     - passed, 1.5 s, 72 verdicts
+   * - ``resets`` (8, 18)
+     - passed, 1.2 s each
+   * - ``abort`` (9)
+     - passed, 1.1 s
+   * - ``writeback`` (10)
+     - passed, 1.2 s
+
+The twelve runs took 17.5 s of simulation. The remove cases lengthen the
+``identity`` run from about 32,000 to 99,700 cycles and the ``ring`` run from
+69,000 to 101,000 cycles. The sign-off command's bench check of ``ste-eco1``
+has not run on this bench yet.
+
+Each change below was made to an uncommitted copy of the patched RTL and run
+with the ``identity`` and ``ring`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - caught by
+   * - the remove writes the tag word with the valid bit kept
+     - ``identity`` cases ``rmway0`` and after, the ``window`` and ``overlap`` groups, ``behind``; ``ring`` cases ``remkey`` and the second REMOVE of ``remring``
+   * - the remove clears both ways of the set
+     - ``identity`` cases ``keepway`` and ``nearmiss``, the ``winins`` group and most ``overlap`` trials
+   * - ``remove_clear`` held at 1 (remove not held behind lookups in the ingest)
+     - ``identity`` case ``behind`` alone (both rounds)
+   * - the remove taken in any state of the install machine
+     - ``identity`` ``overlap`` trials with the install 36 to 38 cycles after the first flit
+   * - bit 39 of the identity dropped in REMOVE_ID_HIGH
+     - ``identity`` cases ``rmway0`` and after, ``window`` and ``overlap``; ``ring`` cases ``remkey`` and ``remring``
+   * - ``remove_done`` raised at the take, before the tag write
+     - not caught (see the known weaknesses)
+
 Unit benches
 ------------
 
@@ -511,6 +622,22 @@ Known weaknesses of the bench
 * ``ring_rst_n`` has no such phase rule yet. The bench moves its release at
   least 50 ps off the rising edges of ``ring_clk``, which does not allow for
   the ring clock's insertion delay.
+* The remove's response that leaves before its tag write is not seen at the
+  ports, because the response crosses to ``ring_clk`` and takes far longer
+  than the three cycles of the write. A lookup sent after the response cannot
+  reach the table before the write.
+* The ``overlap`` sweep places the install by cycle counts of the present RTL
+  (the remove took effect at the 39th clk edge of its window in every seed). A change of the request path can move the sweep off the take
+  without any run failing, and which stage of the install the remove met is
+  not seen at the ports.
+* Lookups sent 6 or 12 cycles apart held the remove until the last of eight
+  had passed (6 cycles apart, C came more than 110 clk edges after the first
+  flit, against 39 with no lookups). The interface allows this, as for an install, and gives no
+  bound, so the ``window`` group spaces its lookups 20 cycles apart.
+* Removes from two agents (review row E10) are not tested. After a ring reset
+  in a REMOVE, lookups before the next core access are not checked. The bank
+  pipeline's protocol model does not yet take removes, so no counterexample of
+  it is a case.
 * A TICKET that reaches the block while both ticket buffers wait for their
   HMAC stops the stream, as the ticket lane's interface allows. A first form
   of the ticket ``latehash`` case, with three ticket handshakes ahead of it,
