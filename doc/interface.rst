@@ -292,8 +292,9 @@ as they were. A remove that matches no valid way changes nothing. The response
 of the REMOVE write leaves after the tag word is written.
 
 A remove takes its place among installs and lookups at one rising edge C of
-``clk``. C comes after the first flit of the REMOVE write is sent on
-``ring_in`` and before flit 0 of its response leaves on ``ring_out``. Every
+``clk``. C comes after the ``ring_clk`` edge at which the block takes the
+first flit of the REMOVE write from ``ring_in``, and before flit 0 of its
+response leaves on ``ring_out``. Every
 lookup and install transferred before C comes before the remove, and every one
 transferred at or after C comes after it. So a lookup of the removed identity
 transferred after the response misses, unless an install transferred after C
@@ -301,10 +302,11 @@ put the identity back, and a lookup transferred before the first flit sees the
 table without the remove. You cannot tell C from the ports, but it is one edge
 for every lookup and install of that window.
 
-A remove waits, as an install does, until every lookup transferred before it
-has reached the table. Its response can therefore be delayed for as long as
-such a lookup is held, for example while the verdict queue is full. The block
-may hold ``ins_ready`` low while a remove waits.
+A remove is taken, as an install is, only while no lookup transferred at the
+ports is still on its way to the table. Its response can therefore wait for as
+long as lookups keep arriving or one is held, for example while the verdict
+queue is full, and no bound is given. The block may hold ``ins_ready`` low
+while a remove waits.
 
 An install and a remove that meet on one set in any overlap both take effect,
 whichever ways they touch. A remove of one way never clears an install into

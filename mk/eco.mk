@@ -13,13 +13,16 @@ ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/ste_top.v
 ECO_COMPARE_DIR = $(ECO_BUILD)/compare
 ECO_CONE_TCL = $(ECO_COMPARE_DIR)/cone.tcl
-ECO_FINAL = $(ECO_BUILD)/final
+ECO_FINAL ?= $(ECO_BUILD)/final
 ECO_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SIMPLE_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
 ECO_COMPARE_JOBS ?= 8
+ECO_VIEWS = $(ECO_BUILD)/views
+ECO_OWN_OUT = build/own_checks_eco1
+ECO_SIGNOFF_OUT ?= build/signoff/ste-eco1
 
-.PHONY: eco1-src eco1-compare
+.PHONY: eco1-src eco1-compare eco1-frozen eco1-own-checks eco1-signoff
 
 # Copy the sources and apply the patches to the copy. The base stays as it is.
 eco1-src: $(ECO_DESIGN)
@@ -51,5 +54,34 @@ $(ECO_CONE_TCL): $(ECO_NETLIST) $(NETLIST) $(FINAL_DIR)/ste_top.def scripts/eco_
 	  --layout-nets $(ECO_COMPARE_DIR)/layout_nets.txt --jobs $(ECO_COMPARE_JOBS) \
 	  --out $(ECO_COMPARE_DIR)/cone.json --report $(ECO_COMPARE_DIR)/report.txt --tcl $@.tmp
 	mv $@.tmp $@
+
+# The frozen exceptions of signoff/ste-eco1.toml must be those of the layout
+eco1-frozen: $(ECO_FINAL)/ste_top.gds
+	python3 scripts/eco_frozen.py $(ECO_FINAL)/eco_report.txt signoff/ste-eco1.toml
+
+# The own checks on the ECO layout: its netlist, chains and abstract, and the
+# four-state reset of the patched RTL
+eco1-own-checks: $(ECO_VIEWS)/contents.txt
+	@mkdir -p $(ECO_OWN_OUT)
+	python3 -c 'import glob, json; d = json.load(open("$(ECO_DESIGN)")); \
+	  print("\n".join(d["files"] + sorted(glob.glob("rtl/models/*.sv")) + ["tests/reset/reset_x_tb.sv"]))' \
+	  >$(ECO_OWN_OUT)/reset_x_files.f
+	$(MAKE) --no-print-directory own-checks OWN_LAYOUT_DIR=$(ECO_FINAL) OWN_CHAIN_LIST=$(ECO_FINAL)/scan_chains.txt \
+	  OWN_ABSTRACT=$(ECO_VIEWS)/ste_top.lef OWN_OUT=$(ECO_OWN_OUT) \
+	  RESET_X_FILES=$(abspath $(ECO_OWN_OUT)/reset_x_files.f) RESET_X_OUT=$(ECO_OWN_OUT)/reset_x
+
+# Sign-off of the ECO at the release bars, with its own checks beside it
+eco1-signoff: eco1-frozen $(ECO_VIEWS)/contents.txt
+	@mkdir -p $(dir $(ECO_SIGNOFF_OUT))
+	@echo "eco1-signoff: signoff run signoff/ste-eco1.toml, own checks beside it"
+	@( $(MAKE) --no-print-directory eco1-own-checks >$(ECO_SIGNOFF_OUT)_own.log 2>&1; echo $$? >$(ECO_SIGNOFF_OUT)_own.status ) & \
+	status=0; \
+	signoff run signoff/ste-eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) >$(ECO_SIGNOFF_OUT).log 2>&1 || status=1; \
+	wait; \
+	grep -E "^(FAIL|OPEN|ERROR)|^ +fail|SIGNOFF" $(ECO_SIGNOFF_OUT).log; \
+	grep -E "^(own-checks|FIGURE|PASS|FAIL)|FAILED" $(ECO_SIGNOFF_OUT)_own.log; \
+	[ "$$(cat $(ECO_SIGNOFF_OUT)_own.status)" = 0 ] || status=1; \
+	if [ $$status -eq 0 ]; then echo "eco1-signoff: PASS"; else echo "eco1-signoff: FAIL (logs $(ECO_SIGNOFF_OUT).log, $(ECO_SIGNOFF_OUT)_own.log)"; fi; \
+	exit $$status
 
 endif

@@ -11,13 +11,240 @@ synth = "build/eco1/synth/ste_top.v"
 def = "build/eco1/final/ste_top.def"
 gds = "build/eco1/final/ste_top.gds"
 
-# The start is the 1.0 final layout. Filler cells are taken out for the
-# placement of new cells and put back where they still fit.
+# The start is the 1.0 final layout. The except list names the flops that
+# the change adds to the clock tree and the gates of the changed cones that
+# the layout step removes. scripts/eco_frozen.py writes it from the layout
+# step's report, and the step fails where the two differ.
 [frozen]
 start = "build/ste/final/ste_top.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "eco1_FILLER_*"]
-reason = "the fillers that overlap new cells give way, and the flops that the change adds join the tree at their nearest leaves"
+except = [
+  "u_core.u_regs.remove_identity*",
+  "u_core.u_regs.remove_valid*",
+  "u_core.u_lookup.remove_*",
+  "u_core.u_lookup.install_remove*",
+  "u_core.u_ingest.remove_clear*",
+  "_068858_",
+  "_068862_",
+  "_076111_",
+  "_076112_",
+  "_078306_",
+  "_078308_",
+  "_078309_",
+  "_078747_",
+  "_078748_",
+  "_078749_",
+  "_078750_",
+  "_078751_",
+  "_078761_",
+  "_079294_",
+  "_079297_",
+  "_083549_",
+  "_083881_",
+  "_084023_",
+  "_084554_",
+  "_084587_",
+  "_084588_",
+  "_084589_",
+  "_084590_",
+  "_084592_",
+  "_084593_",
+  "_084594_",
+  "_085445_",
+  "_085457_",
+  "_085458_",
+  "_085459_",
+  "_085460_",
+  "_085461_",
+  "_085551_",
+  "_085552_",
+  "_085553_",
+  "_085554_",
+  "_085555_",
+  "_085556_",
+  "_085557_",
+  "_085558_",
+  "_085559_",
+  "_085560_",
+  "_085561_",
+  "_085562_",
+  "_085563_",
+  "_085564_",
+  "_085565_",
+  "_085566_",
+  "_085567_",
+  "_085568_",
+  "_085569_",
+  "_085570_",
+  "_085571_",
+  "_085572_",
+  "_085574_",
+  "_085663_",
+  "_085664_",
+  "_085665_",
+  "_085666_",
+  "_085667_",
+  "_085668_",
+  "_085669_",
+  "_085670_",
+  "_085671_",
+  "_085672_",
+  "_085673_",
+  "_085674_",
+  "_085675_",
+  "_085676_",
+  "_085677_",
+  "_088377_",
+  "_088378_",
+  "_088502_",
+  "_090058_",
+  "_090194_",
+  "_090195_",
+  "_090196_",
+  "_101003_",
+  "_101004_",
+  "_101005_",
+  "_101006_",
+  "_101007_",
+  "_101008_",
+  "_101009_",
+  "_101010_",
+  "_101011_",
+  "_101012_",
+  "_101013_",
+  "_101014_",
+  "_101015_",
+  "_101115_",
+  "_101116_",
+  "_101117_",
+  "_101118_",
+  "_101119_",
+  "_101120_",
+  "_101121_",
+  "_101122_",
+  "_101123_",
+  "_101124_",
+  "_101125_",
+  "_101126_",
+  "_101127_",
+  "_101128_",
+  "_101129_",
+  "_101130_",
+  "_101131_",
+  "_101132_",
+  "_101133_",
+  "_102658_",
+  "_103880_",
+  "_103881_",
+  "_103882_",
+  "_103883_",
+  "_103884_",
+  "_103885_",
+  "_103886_",
+  "_103887_",
+  "_103888_",
+  "_103889_",
+  "_103890_",
+  "_103891_",
+  "_103892_",
+  "_103893_",
+  "_103894_",
+  "_103895_",
+  "_103903_",
+  "_103904_",
+  "_103905_",
+  "_103906_",
+  "_103907_",
+  "_103908_",
+  "_103909_",
+  "_103910_",
+  "_103911_",
+  "_103912_",
+  "_103913_",
+  "_103914_",
+  "_103915_",
+  "_103916_",
+  "_103917_",
+  "_103918_",
+  "load_slew11909",
+  "load_slew11910",
+  "load_slew11912",
+  "load_slew11913",
+  "load_slew11914",
+  "load_slew11915",
+  "load_slew11916",
+  "load_slew11917",
+  "load_slew12022",
+  "load_slew12064",
+  "load_slew12065",
+  "rebuffer10313",
+  "rebuffer10314",
+  "rebuffer10315",
+  "rebuffer10317",
+  "rebuffer10318",
+  "rebuffer10319",
+  "rebuffer10320",
+  "rebuffer10321",
+  "rebuffer10322",
+  "rebuffer10323",
+  "rebuffer10325",
+  "rebuffer10326",
+  "rebuffer10327",
+  "rebuffer10328",
+  "rebuffer10329",
+  "rebuffer10330",
+  "rebuffer10331",
+  "rebuffer10332",
+  "rebuffer10333",
+  "rebuffer10334",
+  "rebuffer10980",
+  "rebuffer15390",
+  "rebuffer15471",
+  "rebuffer15472",
+  "rebuffer15527",
+  "rebuffer15657",
+  "rebuffer15658",
+  "rebuffer15679",
+  "rebuffer15680",
+  "rebuffer15813",
+  "rebuffer15814",
+  "rebuffer15839",
+  "rebuffer1852",
+  "rebuffer1919",
+  "rebuffer1921",
+  "rebuffer1923",
+  "rebuffer1924",
+  "rebuffer1925",
+  "rebuffer1926",
+  "rebuffer1934",
+  "rebuffer1935",
+  "rebuffer1936",
+  "rebuffer1938",
+  "rebuffer1945",
+  "rebuffer1953",
+  "rebuffer1954",
+  "rebuffer1957",
+  "rebuffer1959",
+  "rebuffer1961",
+  "rebuffer1962",
+  "rebuffer1963",
+  "rebuffer1964",
+  "rebuffer1965",
+  "rebuffer1967",
+  "rebuffer1968",
+  "rebuffer2400",
+  "rebuffer2401",
+  "rebuffer2431",
+  "rebuffer4306",
+  "rebuffer4307",
+  "rebuffer5319",
+  "rebuffer5412",
+  "rebuffer5413",
+  "rebuffer5930",
+  "remap16535",
+  "remap16536",
+]
+reason = "the added flops join the clock tree at their nearest leaves, and the gates that drove only changed ends are removed"
 
 # goals of the ECO
 [[goal]]
