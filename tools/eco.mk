@@ -19,7 +19,7 @@ $(ECO_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
 
 # The layout step runs as a variant of the flow beside the base, from a copy
 # of the base's final database, and finishes as the base does
-ECO_VARIANT = eco1
+ECO_VARIANT ?= eco1
 ECO_RESULTS = $(ORFS_WORK)/results/asap7/ste/$(ECO_VARIANT)
 ECO_LOGS = $(ORFS_WORK)/logs/asap7/ste/$(ECO_VARIANT)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
@@ -50,3 +50,22 @@ $(ECO_FINAL)/ste_top.gds: $(ECO_CONE_TCL) $(FINAL_DIR)/ste_top.gds flow/eco_func
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_FINAL)/ste_top.sdc
 	cp $(ECO_RESULTS)/scan_chains.txt $(ECO_FINAL)/scan_chains.txt
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+# Hand-off views of the ECO layout, written as the base's are
+.PHONY: eco1-views
+eco1-views: $(ECO_VIEWS)/contents.txt
+
+$(ECO_VIEWS)/contents.txt: $(ECO_FINAL)/ste_top.gds flow/views.tcl flow/tracks.tcl $(FUNC_SDC) \
+  constraints/ste_shift.sdc scripts/rule_report.tcl mk/views.mk
+	rm -rf $(ECO_VIEWS) && mkdir -p $(ECO_VIEWS)
+	sed '/^set_driving_cell/d' $(FUNC_SDC) >$(ECO_VIEWS)/ste_func_views.sdc
+	for corner in fast slow; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	    VIEW_DIR=$(abspath $(ECO_VIEWS)) VIEW_SDC=$(abspath $(ECO_VIEWS)/ste_func_views.sdc) || exit 1; \
+	done
+	rm $(ECO_VIEWS)/ste_func_views.sdc
+	@for file in ste_top.lef ste_top_pg.v ste_top_slow.lib ste_top_fast.lib ste_top_slow.spef ste_top_fast.spef; do \
+	  test -s $(ECO_VIEWS)/$$file || { echo "eco1-views: $$file was not written (logs $(ECO_LOGS)/views_*.log)"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory view-files FINAL_DIR=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS) \
+	  ROUTER_DRC_REPORTS="$(wildcard $(ORFS_WORK)/reports/asap7/ste/$(ECO_VARIANT)/5_eco_function_drc.rpt)"
