@@ -64,6 +64,64 @@ No tool computes the patch. The steps are scripts of the project:
 Because the 1.0 layout has no spare cells, the change reaches every layer,
 from the diffusion of the new cells to the routing layers.
 
+Changed points and counts
+-------------------------
+
+The comparison (``make eco1-compare``) of the patched netlist with the 1.0
+netlist reads 41,600 compare points in the base. Of these, 12,774 differ in
+structure, because synthesis of the patched RTL rebuilt logic that the patch
+does not touch, and the solver proves 12,607 of them equal. The 167 points
+that change are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - points
+   * - ``u_lookup``
+     - ``install_identity`` (41), ``install_word`` (64), ``install_state[0]``,
+       ``ins_ready``, ``lookup_behind``, the install clock gate's enable, and
+       ``ce_in`` and ``we_in`` of the eight data SRAMs
+   * - ``u_ingest``
+     - ``ins_ready``
+   * - ``u_regs``
+     - ``reg_done``, ``reg_status[1]``
+   * - ``u_ring_node``
+     - ``state`` (3), ``response_status`` (2)
+   * - ``u_ring_cdc``
+     - ``held_address`` (16), ``held_wdata`` (16), ``held_write``, ``launch``,
+       whose load enable follows the node's core-address decode
+
+The 47 added flops are ``remove_identity`` (40) and ``remove_valid`` in
+``u_regs``, ``remove_request``, ``remove_busy``, ``remove_pending``,
+``remove_done`` and ``install_remove`` in ``u_lookup``, and ``remove_clear``
+in ``u_ingest``. No flop is removed. With nets matched by structure alone, the cones
+of the changed points would take in 513 gates. Random simulation then finds
+further nets of the patched cone whose words equal those of a layout net, and
+the solver proves 52 of 247 such pairs equal. 281 nets in all are taken from
+the layout, which leaves 388 gates to take in.
+
+The counts stated before the layout step ran, from these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stated beforehand
+     - derivation
+   * - cells added
+     - about 550, at most 1,000
+     - 388 gates and 47 flops, and about 120 buffers of repair for the wires
+       that cross from ``u_regs`` and ``u_ingest`` to the table
+   * - cells removed
+     - about 220
+     - 144 gates of the 1.0 netlist that drive only changed points, and the
+       repair buffers of the 1.0 layout on their nets
+   * - cells moved
+     - 0
+     - start cells are locked in every legalization and marked don't-touch
+       in every repair
+
 Frozen items
 ------------
 

@@ -18,11 +18,12 @@ ECO_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SIMPLE_$(vt)_SS_nldm_211120.lib
   AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
 ECO_COMPARE_JOBS ?= 8
+ECO_VARIANT ?= eco1
 ECO_VIEWS = $(ECO_BUILD)/views
 ECO_OWN_OUT = build/own_checks_eco1
 ECO_SIGNOFF_OUT ?= build/signoff/ste-eco1
 
-.PHONY: eco1-src eco1-compare eco1-frozen eco1-own-checks eco1-signoff
+.PHONY: eco1-src eco1-compare eco1-frozen eco1-own-checks eco1-signoff eco1-paths
 
 # Copy the sources and apply the patches to the copy. The base stays as it is.
 eco1-src: $(ECO_DESIGN)
@@ -82,6 +83,26 @@ eco1-signoff: eco1-frozen $(ECO_VIEWS)/contents.txt
 	grep -E "^(own-checks|FIGURE|PASS|FAIL)|FAILED" $(ECO_SIGNOFF_OUT)_own.log; \
 	[ "$$(cat $(ECO_SIGNOFF_OUT)_own.status)" = 0 ] || status=1; \
 	if [ $$status -eq 0 ]; then echo "eco1-signoff: PASS"; else echo "eco1-signoff: FAIL (logs $(ECO_SIGNOFF_OUT).log, $(ECO_SIGNOFF_OUT)_own.log)"; fi; \
+	exit $$status
+
+# Worst setup and hold of the paths through the new logic, by mode and corner
+ECO_FLOP_PATTERNS = u_core.u_regs.remove_* u_core.u_lookup.remove_* u_core.u_lookup.install_remove* \
+  u_core.u_ingest.remove_clear*
+eco1-paths: $(ECO_FINAL)/ste_top.gds
+	@mkdir -p $(ECO_BUILD)/paths
+	@status=0; \
+	for entry in $(OWN_MODES); do \
+	  mode=$${entry%%:*}; \
+	  sdc=$${entry#*:}; \
+	  for corner in SS FF; do \
+	    log=$(ECO_BUILD)/paths/paths_$${mode}_$$corner.log; \
+	    CORNER=$$corner MODE=$$mode SDC_FILE=$$sdc LAYOUT_DEF=$(ECO_FINAL)/ste_top.def SPEF_FILE=$(ECO_FINAL)/ste_top.spef \
+	      LEF_FILES="$(OWN_LEFS)" ECO_PREFIX=$(ECO_VARIANT)_ ECO_FLOPS="$(ECO_FLOP_PATTERNS)" \
+	      openroad -no_init -exit scripts/eco_paths.tcl >$$log 2>&1 || status=1; \
+	    grep -E "^(FIGURE|eco_paths:|PASS|FAIL)" $$log; \
+	    grep -q "^PASS eco_paths" $$log || { status=1; echo "eco1-paths: $$mode $$corner did not pass (log $$log)"; }; \
+	  done; \
+	done; \
 	exit $$status
 
 endif
