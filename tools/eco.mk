@@ -19,7 +19,6 @@ $(ECO_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
 
 # The layout step runs as a variant of the flow beside the base, from a copy
 # of the base's final database, and finishes as the base does
-ECO_VARIANT ?= eco1
 ECO_RESULTS = $(ORFS_WORK)/results/asap7/ste/$(ECO_VARIANT)
 ECO_LOGS = $(ORFS_WORK)/logs/asap7/ste/$(ECO_VARIANT)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
