@@ -193,7 +193,18 @@ while {[llength $queue]} {
 puts "eco: [llength $removed] gates removed"
 
 # Place each new cell at the mean of the placed cells that it connects to,
-# several passes so that new cells that meet only new cells follow them
+# several passes so that new cells that meet only new cells follow them. A
+# flop goes beside the logic that drives its data input, except a flop that
+# only copies another flop, a stage of a long path, which goes beside its loads.
+proc flop_nets {inst} {
+  set d_net [[$inst findITerm D] getNet]
+  foreach iterm [$d_net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      return [list [[$inst findITerm QN] getNet]]
+    }
+  }
+  return [list $d_net]
+}
 proc pin_point {iterm} {
   set inst [$iterm getInst]
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
@@ -207,8 +218,15 @@ foreach pass {1 2 3 4 5 6} {
     set xs 0
     set ys 0
     set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
+    if {$inst in $new_flops} {
+      set nets [flop_nets $inst]
+    } else {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        lappend nets [$iterm getNet]
+      }
+    }
+    foreach net $nets {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
       if {[$net getName] eq [$scan_en_net getName]} continue
       foreach other [$net getITerms] {
@@ -455,6 +473,11 @@ foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 
+# Aim new paths 30 ps past zero. The new logic sits where the start layout
+# left room, with longer wires than its neighbours, and the 1.0 repair read
+# slacks here up to 5 ps better than sign-off did.
+set setup_margin 30
+
 orfs_write_db $::env(RESULTS_DIR)/5_eco_patched.odb
 set figures [routed_slacks]
 puts "eco: after the patch $figures"
@@ -469,7 +492,7 @@ while {[repair_needed $figures] && $round < 3} {
   remove_fillers
   global_route -start_incremental
   repair_design -verbose
-  repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
