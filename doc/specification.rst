@@ -505,13 +505,35 @@ only stuttering steps remain, and from every state a state without a waiting
 beat and one with all work drained can be reached).
 
 ``ste_bank_pipeline.m`` follows one bank cycle by cycle through the install
-states, the lookup request register with its hold bit, the sense stage and the
-single-port SRAMs, on one set of two ways with three tags and four data values.
-Each cycle may bring an install, a lookup or both. It checks that a lookup
-returns what a reference table gives at its transfer (installs applied first
-in a tie), that an idle bank holds the reference table (so no install is lost
-and two installs to one set keep their order), one access per SRAM a cycle,
-and the three-cycle result of a lookup without contention.
+machine, the lookup request register with its hold bit, the sense stage, the
+tag SRAM (one word with both ways) and the two data SRAMs, on one set of two
+ways with three tags and four data values. Each cycle may bring an install, a
+lookup and a remove request. The remove follows rule 6 and the section Remove
+request path: ``remove_valid`` and the identity in the register slave, ``remove_request`` one cycle later, the take, ``remove_busy``,
+``ins_ready`` held low while a remove waits, and ``remove_done`` registered in
+the remove's WRITE cycle. The model checks the following:
+
+* A lookup returns what a reference table gives at its transfer. Installs and
+  removes apply to the reference at their take, before a lookup in the same
+  cycle.
+* An idle bank holds the reference tag word and data words. So no install or
+  remove is lost, two operations on one set keep their order, a remove clears
+  exactly the matching valid way and leaves the other way and every data word
+  as it was, and a remove and an install that overlap on one set both take
+  effect.
+* The tag SRAM and each data SRAM see at most one access a cycle.
+* A lookup without contention has its result three cycles after transfer.
+* When ``remove_done`` is high, the tag word holds no valid way of the removed
+  tag unless the reference holds it again.
+* A remove is taken at most four cycles after ``remove_request`` rises, even
+  with an install offered every cycle. The bound is reached when an install
+  transfers in the first cycle of the request and a lookup, held behind the
+  install before it, delays that install's READ by one cycle.
+
+With the remove added, the bank model passes with 371,320 states and
+15,914,832 rules fired in 154 s on four threads (``make model``), of which
+about two minutes are the deadlock check. Tags are a scalarset, so states
+that differ only by a renaming of tags count once.
 
 The design passes both models, and each hazard of the first plan, put back on
 its own, is caught. The verification plan lists the runs with their figures.
@@ -532,26 +554,62 @@ The counterexamples, in short:
   context whose first message is a TICKET is taken with two places free and
   fills the queue with ABORTED and PROTOCOL, and then another context, whose
   BINDER is already in, fails its ticket check. Its verdict has no place.
-* Lookup not held. A lookup transferred while an install to its set is in READ
-  issues at once, reads the set before the install's write and misses the
-  entry.
+* Lookup not held. An install and a lookup of the same identity transfer in
+  one cycle, and the lookup issues at once, reads the set before the install's
+  write and misses the entry. A lookup transferred while the install is in
+  READ fails in the same way.
 * Lookup first in a tie. An install and a lookup of the same identity transfer
   in one cycle and the lookup issues first, so it misses the install that the
   tie rule applies before it.
+
+Each hazard of the remove is caught on its own. Cycle R is the first cycle
+in which ``remove_request`` is high. A, B and C are identities of one set.
+
+* Remove beside the install. The remove has a machine of its own and takes
+  the tag SRAM only in free cycles. An install of A transfers in cycle R-1 and
+  a remove of B, which is not in the table, is taken in R. The remove reads the
+  tag word in R+1, before the install writes A in R+2, and writes that stale
+  word back in R+3, so A is lost.
+* No stall of ``ins_ready``. An install is offered in every cycle from R on.
+  Each transfers in the WRITE cycle of the one before, so the remove is never
+  taken, and the bound of four cycles is passed in R+4.
+* Lookup not held behind a remove. A remove is taken in R and is in DECIDE in
+  R+2, when a lookup transfers. The lookup issues in R+3, the remove's WRITE
+  cycle, and meets the write on the tag SRAM.
+* Remove writes data. A goes into way 0 and B into way 1. A remove of C, which
+  is not in the table, chooses way 0 by the install rule (bit 40 loads as 0)
+  and writes the secret register, which still holds the secret of B, over the
+  secret of A. A later lookup of A returns the secret of B.
+* Done in DECIDE. ``remove_done`` is registered in the remove's DECIDE cycle,
+  so it is high in the WRITE cycle while the tag word still holds A. The ring
+  crossing delays the response by far more than this cycle, so the ports
+  would not show it.
 
 The writer of the models had to decide what the first plan left open. Those decisions
 are the sequencer rules above: a failed check waits for the BINDER, a
 ``ch_first`` aborts at once and opens after the drain, every verdict waits for a
 place, and two-block padding takes its slots one at a time.
 
+For the remove, the writer of the bank model had to decide the following. The
+register slave clears ``remove_valid`` in the cycle after ``remove_done``,
+and a new REMOVE write reaches it at the earliest one cycle later, because its
+response leaves first. The remove loads identity bit 40 as 0 and does not load
+the secret register. The reference orders a remove at its take, which lies
+between the REMOVE write and its response as the interface specification
+requires. None of these changes what the ports show while the design follows
+rule 6.
+
 The models leave out more contexts, slots and engines, the second ticket
 buffer, transcripts longer than one and a half blocks (so the two-block padding
 case is argued above but not modelled), lengths other than a broken ticket, the
 65,535-byte limit, key commits, resets and all data values but the table's.
-The bank model leaves out the second bank, the tag walk and the port ordering of
-rule 5. Deadlock is checked in Rumur's form, which asks that a state without a
-waiting beat can be reached from every state, not that it is reached under a
-fair schedule.
+The bank model leaves out the second bank, other sets (so a remove leaving
+other sets alone is not checked here), the tag walk and ``init_done``, the
+port ordering of rule 5, the ring crossing and resets during a remove. It keeps
+no tag or data word of an invalid way, because no rule reads one, so it cannot
+see a remove write a secret into the way that it clears. Deadlock is checked
+in Rumur's form, which asks that a state without a waiting beat can be reached
+from every state, not that it is reached under a fair schedule.
 
 Throughput
 ----------

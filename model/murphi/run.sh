@@ -90,8 +90,17 @@ check messages_shared_key_slot ste_messages "written over a transcript block tha
 check messages_whole_beat_wait ste_messages "deadlock" FIX_B=false
 check messages_no_discard ste_messages "result of an ended handshake taken by its successor" FIX_C=false
 check messages_direct_verdict ste_messages "verdict queue overflow" FIX_D=false
-check bank_no_hold ste_bank_pipeline "lookup hit differs|single-port SRAM" MUTANT_NO_HOLD=true
+check bank_no_hold ste_bank_pipeline "lookup hit differs|single-port" MUTANT_NO_HOLD=true
 check bank_lookup_first_in_tie ste_bank_pipeline "lookup hit differs" MUTANT_TIE_ORDER=true
+
+# each hazard of the remove alone, which must be caught
+check bank_remove_beside ste_bank_pipeline "idle bank holds the reference tag word" \
+    MUTANT_REMOVE_BESIDE=true
+check bank_remove_no_stall ste_bank_pipeline "remove not taken within" MUTANT_REMOVE_NO_STALL=true
+check bank_remove_no_hold ste_bank_pipeline "lookup hit differs|single-port" MUTANT_REMOVE_NO_HOLD=true
+check bank_remove_data ste_bank_pipeline "idle bank holds the reference data words" MUTANT_REMOVE_DATA=true
+check bank_remove_early_done ste_bank_pipeline "remove done before its tag word was written" \
+    MUTANT_REMOVE_EARLY_DONE=true
 
 if [ $failures -ne 0 ]; then
     echo "MODEL FAIL: $failures run(s) failed"

@@ -1,20 +1,38 @@
 -- Swellfish-STE resumption-table bank pipeline
 
 const
-  NTAG   : 3;
-  NDATA  : 4;
-  MAXAGE : 7;
+  NTAG        : 3;
+  NDATA       : 4;
+  MAXAGE      : 7;
+  REMOVE_WAIT : 4;
 
-  -- each true restores a hazard that run.sh expects to be caught
-  MUTANT_NO_HOLD   : false;
-  MUTANT_TIE_ORDER : false;
+  -- each true puts in a hazard that run.sh expects to be caught
+  MUTANT_NO_HOLD           : false;
+  MUTANT_TIE_ORDER         : false;
+  MUTANT_REMOVE_BESIDE     : false;
+  MUTANT_REMOVE_NO_STALL   : false;
+  MUTANT_REMOVE_NO_HOLD    : false;
+  MUTANT_REMOVE_DATA       : false;
+  MUTANT_REMOVE_EARLY_DONE : false;
 
 type
-  tag_t   : 0..NTAG-1;
+  tag_t   : scalarset(NTAG);
   way_t   : 0..1;
   data_t  : 0..NDATA-1;
   age_t   : 0..MAXAGE;
+  wait_t  : 0..REMOVE_WAIT;
   state_t : enum { IDLE, READ, DECIDE, WRITE };
+
+  -- tag SRAM word of the set, both ways
+  slot_t : record
+    valid : boolean;
+    tag   : tag_t;
+  end;
+
+  word_t : array [way_t] of slot_t;
+
+  -- data SRAM words of the set, one per way
+  block_t : array [way_t] of data_t;
 
   entry_t : record
     valid : boolean;
@@ -31,11 +49,14 @@ type
     data : data_t;
   end;
 
-  install_t : record
+  -- install machine, which also carries removes
+  operation_t : record
     state  : state_t;
+    remove : boolean;
     tag    : tag_t;
     victim : way_t;
     data   : data_t;
+    word   : word_t;
     way    : way_t;
   end;
 
@@ -57,13 +78,23 @@ type
   end;
 
 var
-  sram      : set_t;
-  rdata     : set_t;
-  reference : set_t;
-  install   : install_t;
-  lookup    : lookup_t;
-  sense     : sense_t;
-  next_data : data_t;
+  tag_sram       : word_t;
+  data_sram      : block_t;
+  tag_rdata      : word_t;
+  data_rdata     : block_t;
+  reference      : set_t;
+  install        : operation_t;
+  side           : operation_t;
+  ins_ready      : boolean;
+  lookup         : lookup_t;
+  sense          : sense_t;
+  remove_valid   : boolean;
+  remove_tag     : tag_t;
+  remove_request : boolean;
+  remove_busy    : boolean;
+  remove_done    : boolean;
+  remove_wait    : wait_t;
+  next_data      : data_t;
 
 -- table rules
 
@@ -83,20 +114,83 @@ begin
   return e;
 end;
 
-function install_way(s : set_t; t : tag_t; victim : way_t) : way_t;
+function sense_find(tags : word_t; data : block_t; t : tag_t) : expect_t;
+var e : expect_t;
+begin
+  e.hit := false;
+  undefine e.way;
+  undefine e.data;
+  for w : way_t do
+    if !e.hit & tags[w].valid & tags[w].tag = t then
+      e.hit := true;
+      e.way := w;
+      e.data := data[w];
+    end;
+  end;
+  return e;
+end;
+
+function install_way(tags : word_t; t : tag_t; victim : way_t) : way_t;
 begin
   for w : way_t do
-    if s[w].valid & s[w].tag = t then
+    if tags[w].valid & tags[w].tag = t then
       return w;
     end;
   end;
-  if !s[0].valid then
+  if !tags[0].valid then
     return 0;
   end;
-  if !s[1].valid then
+  if !tags[1].valid then
     return 1;
   end;
   return victim;
+end;
+
+function installed(tags : word_t; t : tag_t; way : way_t) : word_t;
+var result : word_t;
+begin
+  result := tags;
+  result[way].valid := true;
+  result[way].tag := t;
+  return result;
+end;
+
+-- An invalid way's tag is never compared, so it is dropped to keep states few.
+function removed(tags : word_t; t : tag_t) : word_t;
+var result : word_t;
+begin
+  result := tags;
+  for w : way_t do
+    if result[w].valid & result[w].tag = t then
+      result[w].valid := false;
+      undefine result[w].tag;
+    end;
+  end;
+  return result;
+end;
+
+function holds(tags : word_t; t : tag_t) : boolean;
+begin
+  return exists w : way_t do tags[w].valid & tags[w].tag = t end;
+end;
+
+function tags_of(s : set_t) : word_t;
+var result : word_t;
+begin
+  for w : way_t do
+    result[w].valid := s[w].valid;
+    if s[w].valid then
+      result[w].tag := s[w].tag;
+    else
+      undefine result[w].tag;
+    end;
+  end;
+  return result;
+end;
+
+function present(s : set_t; t : tag_t) : boolean;
+begin
+  return exists w : way_t do s[w].valid & s[w].tag = t end;
 end;
 
 function older(a : age_t) : age_t;
@@ -104,13 +198,18 @@ begin
   return a < MAXAGE ? a + 1 : MAXAGE;
 end;
 
-procedure clear_install();
+procedure clear_operation(var op : operation_t);
 begin
-  install.state := IDLE;
-  undefine install.tag;
-  undefine install.victim;
-  undefine install.data;
-  undefine install.way;
+  op.state := IDLE;
+  undefine op.remove;
+  undefine op.tag;
+  undefine op.victim;
+  undefine op.word;
+  undefine op.way;
+  -- the secret register keeps its value, which a remove that writes data uses
+  if !MUTANT_REMOVE_DATA then
+    undefine op.data;
+  end;
 end;
 
 procedure clear_lookup();
@@ -135,87 +234,171 @@ end;
 startstate
 begin
   for w : way_t do
-    sram[w].valid := false;
-    undefine sram[w].tag;
-    undefine sram[w].data;
+    tag_sram[w].valid := false;
+    undefine tag_sram[w].tag;
+    undefine data_sram[w];
     reference[w].valid := false;
     undefine reference[w].tag;
     undefine reference[w].data;
-    undefine rdata[w];
   end;
-  clear_install();
+  undefine tag_rdata;
+  undefine data_rdata;
+  clear_operation(install);
+  undefine install.data;
+  clear_operation(side);
+  undefine side.data;
+  ins_ready := true;
   clear_lookup();
   clear_sense();
+  remove_valid := false;
+  undefine remove_tag;
+  remove_request := false;
+  remove_busy := false;
+  remove_done := false;
+  undefine remove_wait;
   next_data := 0;
 end;
 
 -- One rule firing is one clk edge. The inputs of the cycle are the rule's
 -- parameters. Every register takes its next value from the values that
--- the registers held during the cycle.
+-- the registers held during the cycle. A remove request is the REMOVE write
+-- reaching the register slave, which can only come once the response of the
+-- one before has left. An idle input takes the tag of another input, so
+-- that each cycle's inputs fire once and the tags stay symmetric.
 
 ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
-        lk_valid : boolean; lk_tag : tag_t do
+        lk_valid : boolean; lk_tag : tag_t;
+        rm_valid : boolean; rm_tag : tag_t do
   rule "clock edge"
-    (ins_valid | (ins_tag = 0 & ins_bit40 = 0)) & (lk_valid | lk_tag = 0)
+    (ins_valid | ins_tag = lk_tag & ins_bit40 = 0)
+    & (lk_valid | lk_tag = rm_tag)
+    & (rm_valid | rm_tag = ins_tag)
+    & !(rm_valid & remove_valid)
   ==>
-  var ins_ready    : boolean;
-      lk_ready     : boolean;
-      ins_fire     : boolean;
-      lk_fire      : boolean;
-      lookup_issue : boolean;
-      install_read : boolean;
-      result       : expect_t;
-      old_install  : install_t;
-      old_lookup   : lookup_t;
-      old_rdata    : set_t;
-      port_users   : 0..3;
-      way          : way_t;
+  var lk_ready       : boolean;
+      ins_fire       : boolean;
+      lk_fire        : boolean;
+      remove_waiting : boolean;
+      remove_take    : boolean;
+      op_fire        : boolean;
+      lookup_issue   : boolean;
+      install_read   : boolean;
+      install_write  : boolean;
+      side_read      : boolean;
+      side_write     : boolean;
+      data_write     : array [way_t] of boolean;
+      result         : expect_t;
+      old_install    : operation_t;
+      old_side       : operation_t;
+      old_lookup     : lookup_t;
+      old_tag_rdata  : word_t;
+      old_data_rdata : block_t;
+      old_remove_valid   : boolean;
+      old_remove_request : boolean;
+      port_users     : 0..5;
+      way            : way_t;
   begin
     old_install := install;
+    old_side := side;
     old_lookup := lookup;
-    old_rdata := rdata;
+    old_tag_rdata := tag_rdata;
+    old_data_rdata := data_rdata;
+    old_remove_valid := remove_valid;
+    old_remove_request := remove_request;
 
-    -- port handshakes, ins_ready from a register, lk_ready from the request register
-    ins_ready := old_install.state = IDLE | old_install.state = WRITE;
+    -- take an install, else a waiting remove when the machine is free
+    ins_fire := ins_valid & ins_ready;
+    remove_waiting := remove_request & !remove_busy;
+    if MUTANT_REMOVE_BESIDE then
+      remove_take := remove_waiting & old_side.state = IDLE;
+      op_fire := ins_fire;
+    else
+      remove_take := remove_waiting & !ins_fire
+                   & (old_install.state = IDLE | old_install.state = WRITE);
+      op_fire := ins_fire | remove_take;
+    end;
+
+    -- lookup handshake from the request register
     lookup_issue := old_lookup.pending & !old_lookup.behind;
     lk_ready := !old_lookup.pending | lookup_issue;
-    ins_fire := ins_valid & ins_ready;
     lk_fire := lk_valid & lk_ready;
+
+    -- SRAM accesses of the cycle
     install_read := old_install.state = READ & !lookup_issue;
+    install_write := old_install.state = WRITE;
+    side_read := old_side.state = READ & !lookup_issue & !install_read & !install_write;
+    side_write := old_side.state = WRITE & !lookup_issue & !install_read & !install_write;
+    for w : way_t do
+      data_write[w] := install_write
+                     & (!old_install.remove | MUTANT_REMOVE_DATA)
+                     & old_install.way = w;
+    end;
 
     -- single-port SRAMs: one read or write a cycle
     port_users := 0;
     if lookup_issue then port_users := port_users + 1; end;
     if install_read then port_users := port_users + 1; end;
-    if old_install.state = WRITE then port_users := port_users + 1; end;
-    assert port_users <= 1 "two accesses in one cycle on a single-port SRAM";
+    if install_write then port_users := port_users + 1; end;
+    if side_read then port_users := port_users + 1; end;
+    if side_write then port_users := port_users + 1; end;
+    assert port_users <= 1 "two accesses in one cycle on the single-port tag SRAM";
+    for w : way_t do
+      assert !(lookup_issue & data_write[w]) "two accesses in one cycle on a single-port data SRAM";
+    end;
 
     -- compare and way select in the read data cycle, result registered
     if sense.valid then
-      result := find(old_rdata, sense.tag);
+      result := sense_find(old_tag_rdata, old_data_rdata, sense.tag);
       assert result.hit = sense.expect.hit
-        "lookup hit differs from the latest install transferred before it";
+        "lookup hit differs from the reference table at its transfer";
       if result.hit then
         assert result.way = sense.expect.way & result.data = sense.expect.data
-          "lookup returned data of another install than the latest before it";
+          "lookup returned other data than the reference table at its transfer";
       end;
       assert !sense.quiet | sense.age = 1
         "lookup without contention missed its registered hit three cycles after transfer";
       assert sense.age < MAXAGE "lookup waited without bound";
     end;
 
-    -- SRAM read data for the next cycle, write at this edge
-    if lookup_issue | install_read then
-      rdata := sram;
+    -- remove response only once the tag word no longer holds the identity
+    if remove_done then
+      assert remove_valid "remove done without a remove outstanding";
+      assert present(reference, remove_tag) | !holds(tag_sram, remove_tag)
+        "remove done before its tag word was written";
+    end;
+
+    -- SRAM read data for the next cycle, writes at this edge
+    if lookup_issue | install_read | side_read then
+      tag_rdata := tag_sram;
     else
-      for w : way_t do
-        undefine rdata[w];
+      undefine tag_rdata;
+    end;
+    if lookup_issue then
+      data_rdata := data_sram;
+    else
+      undefine data_rdata;
+    end;
+    if install_write then
+      tag_sram := old_install.word;
+    end;
+    if side_write then
+      tag_sram := old_side.word;
+    end;
+    for w : way_t do
+      if data_write[w] then
+        if isundefined(old_install.data) then
+          undefine data_sram[w];
+        else
+          data_sram[w] := old_install.data;
+        end;
       end;
     end;
-    if old_install.state = WRITE then
-      sram[old_install.way].valid := true;
-      sram[old_install.way].tag := old_install.tag;
-      sram[old_install.way].data := old_install.data;
+
+    -- drop the data word of an invalid way, which is never read, to keep states few
+    for w : way_t do
+      if !tag_sram[w].valid then
+        undefine data_sram[w];
+      end;
     end;
 
     -- sense stage
@@ -229,10 +412,10 @@ ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
       clear_sense();
     end;
 
-    -- install: read the set, choose the way, write
+    -- install machine: read the tag word, decide, write
     switch old_install.state
     case IDLE:
-      if ins_fire then
+      if op_fire then
         install.state := READ;
       end;
     case READ:
@@ -240,34 +423,91 @@ ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
         install.state := DECIDE;
       end;
     case DECIDE:
-      install.way := install_way(old_rdata, old_install.tag, old_install.victim);
+      if old_install.remove then
+        install.word := removed(old_tag_rdata, old_install.tag);
+        if MUTANT_REMOVE_DATA then
+          install.way := install_way(old_tag_rdata, old_install.tag, old_install.victim);
+        end;
+      else
+        install.way := install_way(old_tag_rdata, old_install.tag, old_install.victim);
+        install.word := installed(old_tag_rdata, old_install.tag, install.way);
+      end;
       install.state := WRITE;
     case WRITE:
-      if ins_fire then
+      if op_fire then
         install.state := READ;
       else
-        clear_install();
+        clear_operation(install);
       end;
     end;
     if ins_fire then
+      install.remove := false;
       install.tag := ins_tag;
       install.victim := ins_bit40;
       install.data := next_data;
+      undefine install.word;
       undefine install.way;
+    elsif remove_take & !MUTANT_REMOVE_BESIDE then
+      install.remove := true;
+      install.tag := remove_tag;
+      undefine install.word;
+      undefine install.way;
+      -- identity bit 40 is not in REMOVE_ID and loads as 0
+      if MUTANT_REMOVE_DATA then
+        install.victim := 0;
+      else
+        undefine install.victim;
+        undefine install.data;
+      end;
     end;
 
-    -- lookup request register, held behind every install taken before it or with it
+    -- remove machine of its own, used only by the hazard that runs beside the install
+    switch old_side.state
+    case IDLE:
+      if remove_take & MUTANT_REMOVE_BESIDE then
+        side.state := READ;
+        side.remove := true;
+        side.tag := remove_tag;
+      end;
+    case READ:
+      if side_read then
+        side.state := DECIDE;
+      end;
+    case DECIDE:
+      side.word := removed(old_tag_rdata, old_side.tag);
+      side.state := WRITE;
+    case WRITE:
+      if side_write then
+        clear_operation(side);
+      end;
+    end;
+
+    -- ins_ready is held low while a remove waits, so the next free cycle is the remove's
+    ins_ready := install.state = IDLE | install.state = WRITE;
+    if !MUTANT_REMOVE_NO_STALL & !MUTANT_REMOVE_BESIDE then
+      ins_ready := ins_ready & !(remove_waiting & !remove_take);
+    end;
+
+    -- lookup request register, held behind every operation taken before it or with it
     if lk_fire then
       lookup.pending := true;
       if MUTANT_NO_HOLD then
         lookup.behind := false;
       elsif MUTANT_TIE_ORDER then
         lookup.behind := old_install.state = READ | old_install.state = DECIDE;
+      elsif MUTANT_REMOVE_NO_HOLD then
+        lookup.behind := ins_fire
+                       | (old_install.state = READ | old_install.state = DECIDE) & !old_install.remove;
+      elsif MUTANT_REMOVE_BESIDE then
+        lookup.behind := op_fire | remove_take
+                       | old_install.state = READ | old_install.state = DECIDE
+                       | old_side.state != IDLE;
       else
-        lookup.behind := ins_fire | old_install.state = READ | old_install.state = DECIDE;
+        lookup.behind := op_fire | old_install.state = READ | old_install.state = DECIDE;
       end;
       lookup.tag := lk_tag;
-      lookup.quiet := !ins_fire & old_install.state = IDLE & !old_lookup.pending & !sense.valid;
+      lookup.quiet := !op_fire & !remove_take & old_install.state = IDLE & old_side.state = IDLE
+                    & !old_lookup.pending & !sense.valid;
       lookup.age := 0;
     elsif lookup_issue then
       clear_lookup();
@@ -275,45 +515,112 @@ ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
       if old_lookup.pending then
         lookup.age := older(old_lookup.age);
       end;
-      if old_install.state = WRITE then
+      if MUTANT_REMOVE_BESIDE then
+        if old_install.state != READ & old_install.state != DECIDE
+           & (old_side.state = IDLE | side_write) then
+          lookup.behind := false;
+        end;
+      elsif install_write then
         lookup.behind := false;
       end;
     end;
 
-    -- reference table: installs and lookups apply at transfer, install first
+    -- count the cycles that a remove waits to be taken
+    if remove_waiting & !remove_take then
+      assert isundefined(remove_wait) | remove_wait < REMOVE_WAIT
+        "remove not taken within its bound of cycles after its request";
+      remove_wait := isundefined(remove_wait) ? 1 : remove_wait + 1;
+    else
+      undefine remove_wait;
+    end;
+
+    -- reference table: operations apply at their take, before a lookup in the same cycle
     if ins_fire then
-      way := install_way(reference, ins_tag, ins_bit40);
+      way := install_way(tags_of(reference), ins_tag, ins_bit40);
       reference[way].valid := true;
       reference[way].tag := ins_tag;
       reference[way].data := next_data;
       next_data := next_data = NDATA - 1 ? 0 : next_data + 1;
     end;
+    if remove_take then
+      for w : way_t do
+        if reference[w].valid & reference[w].tag = remove_tag then
+          reference[w].valid := false;
+          undefine reference[w].tag;
+          undefine reference[w].data;
+        end;
+      end;
+    end;
     if lk_fire then
       lookup.expect := find(reference, lk_tag);
+    end;
+
+    -- remove request path: register slave, request flop, busy, done
+    if rm_valid then
+      remove_valid := true;
+      remove_tag := rm_tag;
+    elsif remove_done then
+      remove_valid := false;
+      undefine remove_tag;
+    end;
+    remove_request := old_remove_valid;
+    if remove_take then
+      remove_busy := true;
+    elsif !old_remove_request then
+      remove_busy := false;
+    end;
+    if MUTANT_REMOVE_EARLY_DONE then
+      remove_done := old_install.state = DECIDE & old_install.remove;
+    else
+      remove_done := install_write & old_install.remove | side_write;
     end;
   end;
 end;
 
 -- Properties
 
-invariant "idle bank holds the reference table"
-  (install.state != IDLE | lookup.pending | sense.valid)
+invariant "idle bank holds the reference tag word"
+  install.state != IDLE | side.state != IDLE
   | forall w : way_t do
-      sram[w].valid = reference[w].valid
-      & (!sram[w].valid | sram[w].tag = reference[w].tag & sram[w].data = reference[w].data)
+      tag_sram[w].valid = reference[w].valid
+      & (!tag_sram[w].valid | tag_sram[w].tag = reference[w].tag)
+    end;
+
+invariant "idle bank holds the reference data words"
+  install.state != IDLE | side.state != IDLE
+  | forall w : way_t do
+      isundefined(data_sram[w]) = isundefined(reference[w].data)
+      & (isundefined(data_sram[w]) | data_sram[w] = reference[w].data)
     end;
 
 invariant "a tag sits in one way only"
-  !(sram[0].valid & sram[1].valid & sram[0].tag = sram[1].tag);
+  !(tag_sram[0].valid & tag_sram[1].valid & tag_sram[0].tag = tag_sram[1].tag);
 
 liveness "requests drain"
-  install.state = IDLE & !lookup.pending & !sense.valid;
+  install.state = IDLE & side.state = IDLE & !lookup.pending & !sense.valid
+  & !remove_valid & !remove_request & !remove_busy & !remove_done;
 
 cover "lookup held behind an install"
-  lookup.pending & lookup.behind;
+  lookup.pending & lookup.behind & install.state != IDLE & !install.remove;
 
 cover "install waits to read while a lookup issues"
   install.state = READ & lookup.pending & !lookup.behind;
 
 cover "install to a full set evicts by bit 40"
-  install.state = DECIDE & reference[0].valid & reference[1].valid;
+  install.state = DECIDE & !install.remove & reference[0].valid & reference[1].valid;
+
+cover "lookup held behind a remove"
+  lookup.pending & lookup.behind & install.state != IDLE & install.remove;
+
+cover "remove clears one way of a full set"
+  install.state = DECIDE & install.remove & tag_rdata[0].valid & tag_rdata[1].valid
+  & (tag_rdata[0].tag = install.tag | tag_rdata[1].tag = install.tag);
+
+cover "install taken in the write cycle of a remove"
+  install.state = READ & !install.remove & remove_done;
+
+cover "remove waits for an install"
+  remove_request & !remove_busy & install.state != IDLE & !install.remove;
+
+cover "remove waits its longest"
+  !isundefined(remove_wait) & remove_wait = REMOVE_WAIT;
