@@ -514,36 +514,55 @@ verdict queue never overflows, and freedom from deadlock (no state in which
 only stuttering steps remain, and from every state a state without a waiting
 beat and one with all work drained can be reached).
 
-``ste_bank_pipeline.m`` follows one bank cycle by cycle through the install
-machine, the lookup request register with its hold bit, the sense stage, the
-tag SRAM (one word with both ways) and the two data SRAMs, on one set of two
-ways with three tags and four data values. Each cycle may bring an install, a
-lookup and a remove request. The remove follows rule 6 and the section Remove
-request path: ``remove_valid`` and the identity in the register slave, ``remove_request`` one cycle later, the take, ``remove_busy``,
-``ins_ready`` held low while a remove waits, and ``remove_done`` registered in
-the remove's WRITE cycle. The model checks the following:
+``ste_bank_pipeline.m`` follows one bank cycle by cycle from the ports to the
+SRAMs, on one set of two ways with three tags. It contains the ingest's side
+of rules 5 and 6 (the count ``candidates`` of IDENTITY messages whose lookups
+have not reached the table, up to two, the held install, ``ins_ready`` and
+``remove_clear``), the lookup unit as rules 1 to 6 give it (the install
+machine and its ``ins_ready``, the lookup request register with its hold bit,
+the sense stage, ``remove_request``, the take, ``remove_busy``,
+``remove_pending`` and ``remove_done``), the tag SRAM (one word with both
+ways), the two data SRAMs and ``remove_valid`` in the register slave. Each
+cycle may bring an install and an IDENTITY message at the ports and a REMOVE
+write at the register slave. In each cycle the oldest IDENTITY message in the
+ingest either sends its lookup to the table, waits or is dropped, so a lookup
+reaches the table after any delay or never. As in the ingest, a lookup waits
+while an install is held. The model checks the following:
 
-* A lookup returns what a reference table gives at its transfer. Installs and
-  removes apply to the reference at their take, before a lookup in the same
-  cycle.
-* An idle bank holds the reference tag word and data words. So no install or
-  remove is lost, two operations on one set keep their order, a remove clears
-  exactly the matching valid way and leaves the other way and every data word
-  as it was, and a remove and an install that overlap on one set both take
-  effect.
+* A lookup returns what a reference table gives at its port transfer. The
+  reference applies each install and lookup in the cycle of its port transfer
+  and a remove in its take cycle C, in the order remove, install, lookup. So
+  a lookup or install taken at the ports before C comes before the remove, and
+  one taken at or after C comes after it.
+* An idle bank (install machine idle and no install held) holds the reference
+  tag word and data words. So no install or remove is lost, two operations on
+  one set keep their order, a remove clears exactly the matching valid way and
+  leaves the other way and every data word as it was, and a remove and an
+  install that overlap on one set both take effect.
 * The tag SRAM and each data SRAM see at most one access a cycle.
-* A lookup without contention has its result three cycles after transfer.
+* A lookup that meets no install, remove or other lookup issues in the cycle
+  after its transfer into the lookup unit, so its result is registered three
+  cycles after that transfer.
 * When ``remove_done`` is high, the tag word holds no valid way of the removed
   tag unless the reference holds it again.
-* A remove is taken at most four cycles after ``remove_request`` rises, even
-  with an install offered every cycle. The bound is reached when an install
-  transfers in the first cycle of the request and a lookup, held behind the
-  install before it, delays that install's READ by one cycle.
+* A remove is taken at most 7 cycles after the first cycle S in which
+  ``remove_request`` is high and the ingest holds no lookup. The bound is
+  reached when installs are taken at the ports in S-1 and S+1 (``ins_ready``
+  sees ``remove_pending`` only two cycles after the remove starts to wait) and
+  a lookup held behind the install before them issues in S+1, which delays the
+  READ of the first by one cycle. The second enters the machine in S+4 and
+  writes in S+7, when the remove is taken.
 
-With the remove added, the bank model passes with 371,320 states and
-15,914,832 rules fired in 154 s on four threads (``make model``), of which
-about two minutes are the deadlock check. Tags are a scalarset, so states
-that differ only by a renaming of tags count once.
+The bound starts only once the ingest holds no lookup. IDENTITY messages that
+follow each other so closely that ``candidates`` never falls to zero hold a
+remove back without limit, as they hold installs in release 1.0.
+
+The bank model passes with 191,857 states and 3,142,296 rules fired in 152 s
+on four threads (``make model``), of which the search takes 24 s and the
+deadlock check the rest. Tags and secrets are scalarsets, so states that
+differ only by a renaming of either count once. Six secret values are enough,
+because each install takes a value that no register or SRAM word of the model
+holds at that time.
 
 The design passes both models, and each hazard of the first plan, put back on
 its own, is caught. The verification plan lists the runs with their figures.
@@ -564,50 +583,86 @@ The counterexamples, in short:
   context whose first message is a TICKET is taken with two places free and
   fills the queue with ABORTED and PROTOCOL, and then another context, whose
   BINDER is already in, fails its ticket check. Its verdict has no place.
-* Lookup not held. An install and a lookup of the same identity transfer in
-  one cycle, and the lookup issues at once, reads the set before the install's
-  write and misses the entry. A lookup transferred while the install is in
-  READ fails in the same way.
-* Lookup first in a tie. An install and a lookup of the same identity transfer
-  in one cycle and the lookup issues first, so it misses the install that the
-  tie rule applies before it.
+* Lookup not held. An install of A is taken at the ports in cycle 0 and enters
+  the machine in cycle 1. An IDENTITY message of A is taken in cycle 2, and its
+  lookup reaches the table in cycle 3 while the install is in DECIDE. It issues
+  in cycle 4 and meets the install's write on the tag SRAM.
 
-Each hazard of the remove is caught on its own. Cycle R is the first cycle
-in which ``remove_request`` is high. A, B and C are identities of one set.
+The 1.0 hazard in which a lookup transferred in the same cycle as an install
+issues first can no longer be reached. The ingest passes a lookup to the table
+only while no install is held, and a remove is taken only while the ingest
+holds no lookup, so a lookup never transfers into the lookup unit in the cycle
+of an install or remove. The variant without ``install_transfer`` in the hold
+bit passes the bank model with the same 191,857 states, and it is no longer
+among the runs. The RTL keeps the term.
 
-* Remove beside the install. The remove has a machine of its own and takes
-  the tag SRAM only in free cycles. An install of A transfers in cycle R-1 and
-  a remove of B, which is not in the table, is taken in R. The remove reads the
-  tag word in R+1, before the install writes A in R+2, and writes that stale
-  word back in R+3, so A is lost.
-* No stall of ``ins_ready``. An install is offered in every cycle from R on.
-  Each transfers in the WRITE cycle of the one before, so the remove is never
-  taken, and the bound of four cycles is passed in R+4.
-* Lookup not held behind a remove. A remove is taken in R and is in DECIDE in
-  R+2, when a lookup transfers. The lookup issues in R+3, the remove's WRITE
-  cycle, and meets the write on the tag SRAM.
-* Remove writes data. A goes into way 0 and B into way 1. A remove of C, which
-  is not in the table, chooses way 0 by the install rule (bit 40 loads as 0)
-  and writes the secret register, which still holds the secret of B, over the
-  secret of A. A later lookup of A returns the secret of B.
-* Done in DECIDE. ``remove_done`` is registered in the remove's DECIDE cycle,
-  so it is high in the WRITE cycle while the tag word still holds A. The ring
-  crossing delays the response by far more than this cycle, so the ports
-  would not show it.
+Each hazard of the remove is caught on its own. Cycles are counted from the
+first cycle of the trace, and A, B and C are identities of one set. Cycle R
+is the first in which ``remove_request`` is high, two cycles after the REMOVE
+write reaches the register slave.
+
+* Remove not waiting for ``remove_clear``. An install of A is taken at the
+  ports in cycle 0 and is in WRITE in cycle 4. A REMOVE of A is written in
+  cycle 2 (R is 4), and an IDENTITY message of A is taken at the ports in
+  cycle 3. The remove is taken in cycle 4 while the lookup is still in the
+  ingest, and writes the tag word in cycle 7. The lookup reaches the table in
+  cycle 7, issues in cycle 8 and misses, though it was taken at the ports
+  before C and must hit.
+* Remove beside the install. The remove has a machine of its own, waits only
+  for ``remove_clear`` and takes the tag SRAM only in free cycles. An install
+  of A and a REMOVE of B, which is not in the table, come in cycle 0. The
+  install enters the machine in cycle 1 and reads the tag word in cycle 2. The
+  remove is taken in cycle 2, reads the tag word in cycle 3, before the install
+  writes A in cycle 4, and writes that stale word back in cycle 5, so A is lost.
+* No hold of ``ins_ready``. A REMOVE of A is written in cycle 0 (R is 2), and
+  installs are offered in cycles 1, 4 and 7. Each install enters the machine in
+  the WRITE cycle of the one before, and is held in the ingest during that
+  cycle, so ``remove_clear`` is low whenever the machine could take the remove.
+  The bound of 7 cycles is passed in cycle 9.
+* Lookup not held behind a remove. A REMOVE of A is written in cycle 0 and
+  taken in cycle 2, so it is in DECIDE in cycle 4. An IDENTITY message of A is
+  taken at the ports in cycle 3, and its lookup reaches the table in cycle 4.
+  It issues in cycle 5, the remove's WRITE cycle, and meets the write on the
+  tag SRAM.
+* Remove writes data. A is installed in cycle 0 into way 0 and B in cycle 3
+  into way 1. A REMOVE of C, which is not in the table, is written in cycle 5
+  and taken in cycle 7. It chooses way 0 by the install rule (bit 40 loads as
+  0) and in cycle 10 writes the secret register, which still holds the secret
+  of B, over the secret of A. A later lookup of A returns the secret of B.
+* Done in DECIDE. An install of A is taken in cycle 0, and a REMOVE of A is
+  written in cycle 2 and taken in cycle 4, the install's WRITE cycle.
+  ``remove_done`` is registered in the remove's DECIDE cycle, so it is high in
+  cycle 7 while the tag word still holds A. The ring crossing delays the
+  response by far more than this cycle, so the ports would not show it.
 
 The writer of the models had to decide what the first plan left open. Those decisions
 are the sequencer rules above: a failed check waits for the BINDER, a
 ``ch_first`` aborts at once and opens after the drain, every verdict waits for a
 place, and two-block padding takes its slots one at a time.
 
-For the remove, the writer of the bank model had to decide the following. The
-register slave clears ``remove_valid`` in the cycle after ``remove_done``,
-and a new REMOVE write reaches it at the earliest one cycle later, because its
-response leaves first. The remove loads identity bit 40 as 0 and does not load
-the secret register. The reference orders a remove at its take, which lies
-between the REMOVE write and its response as the interface specification
-requires. None of these changes what the ports show while the design follows
-rule 6.
+For the remove, the writer of the bank model had to decide the following:
+
+* An IDENTITY message is taken at the ports in one cycle, the cycle of its
+  first beat. The interface orders its lookup at the last beat, but the count
+  rises at the first, and no install or remove is taken while it is above zero,
+  so both cycles give the same order.
+* Which IDENTITY message sends a lookup, and when, is left free. The
+  sequencer's response, ``lookup_outstanding`` and the verdict queue only
+  narrow that choice.
+* Installs and IDENTITY messages are offered only in cycles in which the ports
+  take them, and ``core_ready`` stays high.
+* ``remove_clear`` is loaded from the ingest's next values, so in each cycle
+  it shows the ingest as it is in that cycle. ``remove_pending`` is loaded in
+  the lookup unit and then read into ``ins_ready``, so the ports take installs
+  for two cycles after a remove starts to wait. The starvation bound includes
+  both.
+* The register slave clears ``remove_valid`` in the cycle after
+  ``remove_done``, and a new REMOVE write reaches it at the earliest one cycle
+  later, because its response leaves first.
+* The remove loads identity bit 40 as 0 and does not load the secret register.
+
+None of these changes what the ports show while the design follows rules 5 and
+6.
 
 The models leave out more contexts, slots and engines, the second ticket
 buffer, transcripts longer than one and a half blocks (so the two-block padding
@@ -615,11 +670,14 @@ case is argued above but not modelled), lengths other than a broken ticket, the
 65,535-byte limit, key commits, resets and all data values but the table's.
 The bank model leaves out the second bank, other sets (so a remove leaving
 other sets alone is not checked here), the tag walk and ``init_done``, the
-port ordering of rule 5, the ring crossing and resets during a remove. It keeps
-no tag or data word of an invalid way, because no rule reads one, so it cannot
-see a remove write a secret into the way that it clears. Deadlock is checked
-in Rumur's form, which asks that a state without a waiting beat can be reached
-from every state, not that it is reached under a fair schedule.
+ingest's message states and the sequencer (the lookup's delay stands for
+them), more than two IDENTITY messages in the ingest, ``core_ready`` low, the
+ring crossing and resets during a remove. It keeps no tag or data word of an
+invalid way, because no rule reads one, so it cannot see a remove write a
+secret into the way that it clears. Deadlock is checked in Rumur's form, which
+asks that a state with all work drained can be reached from every state, not
+that it is reached under a fair schedule. It therefore does not show the hold
+of a remove by a stream of IDENTITY messages described above.
 
 Throughput
 ----------

@@ -207,45 +207,85 @@ Protocol models
 
 ``make model`` runs ``model/murphi/run.sh`` outside CI. The script compiles each
 verifier with ``-O2 -mcx16``, stops any run after five minutes as a failure,
-and runs each hazard of the first plan on its own, which must be caught. A
-hazard run uses one thread, so that its search is breadth-first and gives the
-same shortest counterexample each time. The state counts below are those of the
-run at 4d728cb, and they equal those of every earlier run. The specification describes what the models check, their
-counterexamples and what they leave out.
+and runs each hazard of the first plan and of the remove on its own, which
+must be caught. A hazard run uses one thread, so that its search is
+breadth-first and gives the same shortest counterexample each time. The table
+gives the run of ``make model`` with ``MODEL_THREADS=4`` after the bank model
+took in the ingest's order and the remove of release 1.1, with the verifiers
+pinned to four cores. The message model's state counts equal those of every
+earlier run, and the bank model's count before the remove was 111,178. The
+specification describes what the models check, their counterexamples and what
+they leave out.
 
-.. list-table:: Last run (``make model`` at 4d728cb, 4 threads)
+.. list-table:: Last run (``make model``, 4 threads, bank model of release 1.1)
    :header-rows: 1
 
    * - run
      - result
      - states
+     - time
    * - ``messages``
      - passed, every cover reached
-     - 2,526,922 in 80 s
+     - 2,526,922
+     - 71 s
    * - ``bank_pipeline``
      - passed, every cover reached
-     - 111,178 in 13 s
+     - 191,857
+     - 152 s
    * - ``messages_plan``
      - caught: PSK written over a transcript block that is not hashed
      - 1,728
+     - below 1 s
    * - ``messages_shared_key_slot``
      - caught: PSK written over a transcript block that is not hashed
      - 1,728
+     - below 1 s
    * - ``messages_whole_beat_wait``
      - caught: deadlock
      - 4,685
+     - below 1 s
    * - ``messages_no_discard``
      - caught: result of an ended handshake taken by its successor
      - 3,413
+     - below 1 s
    * - ``messages_direct_verdict``
      - caught: verdict queue overflow
      - 599,794
+     - 15 s
    * - ``bank_no_hold``
-     - caught: lookup hit differs from the latest install before it
-     - 260
-   * - ``bank_lookup_first_in_tie``
-     - caught: lookup hit differs from the latest install before it
-     - 287
+     - caught: two accesses in one cycle on the single-port tag SRAM
+     - 4,891
+     - 1 s
+   * - ``bank_remove_no_clear``
+     - caught: lookup hit differs from the reference table at its port transfer
+     - 106,009
+     - 35 s
+   * - ``bank_remove_beside``
+     - caught: idle bank holds the reference tag word
+     - 19,529
+     - 4 s
+   * - ``bank_remove_no_stall``
+     - caught: remove not taken within its bound of cycles after the ingest emptied
+     - 82,168
+     - 27 s
+   * - ``bank_remove_no_hold``
+     - caught: two accesses in one cycle on the single-port tag SRAM
+     - 7,452
+     - 2 s
+   * - ``bank_remove_data``
+     - caught: idle bank holds the reference data words
+     - 116,119
+     - 45 s
+   * - ``bank_remove_early_done``
+     - caught: remove done before its tag word was written
+     - 39,008
+     - 12 s
+
+The run ``bank_lookup_first_in_tie`` of release 1.0 was dropped. With the
+ingest in the model, its variant passes with 191,857 states (218 s on one
+thread), because a lookup never transfers into the lookup unit in the cycle
+of an install or remove. The bank model was written from the RTL patch of the
+remove by reading it. No simulation compares the two.
 
 Project checks
 --------------

@@ -71,7 +71,7 @@ check() {
         fi
     else
         if [ $status -ne 0 ] && grep -Eq "$expect" "$work/$name.log"; then
-            echo "PASS $name: caught as expected, \"$found\" after $explored"
+            echo "PASS $name: caught as expected, \"$found\" after $explored in ${elapsed}s"
         else
             echo "FAIL $name: expected \"$expect\", got \"${found:-no error}\" (exit $status)"
             failures=$((failures + 1))
@@ -91,9 +91,9 @@ check messages_whole_beat_wait ste_messages "deadlock" FIX_B=false
 check messages_no_discard ste_messages "result of an ended handshake taken by its successor" FIX_C=false
 check messages_direct_verdict ste_messages "verdict queue overflow" FIX_D=false
 check bank_no_hold ste_bank_pipeline "lookup hit differs|single-port" MUTANT_NO_HOLD=true
-check bank_lookup_first_in_tie ste_bank_pipeline "lookup hit differs" MUTANT_TIE_ORDER=true
 
 # each hazard of the remove alone, which must be caught
+check bank_remove_no_clear ste_bank_pipeline "lookup hit differs|idle bank holds" MUTANT_REMOVE_NO_CLEAR=true
 check bank_remove_beside ste_bank_pipeline "idle bank holds the reference tag word" \
     MUTANT_REMOVE_BESIDE=true
 check bank_remove_no_stall ste_bank_pipeline "remove not taken within" MUTANT_REMOVE_NO_STALL=true

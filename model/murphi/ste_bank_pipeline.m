@@ -2,13 +2,14 @@
 
 const
   NTAG        : 3;
-  NDATA       : 4;
-  MAXAGE      : 7;
-  REMOVE_WAIT : 4;
+  NDATA       : 6;
+  MAXAGE      : 5;
+  QMAX        : 2;
+  REMOVE_WAIT : 7;
 
   -- each true puts in a hazard that run.sh expects to be caught
   MUTANT_NO_HOLD           : false;
-  MUTANT_TIE_ORDER         : false;
+  MUTANT_REMOVE_NO_CLEAR   : false;
   MUTANT_REMOVE_BESIDE     : false;
   MUTANT_REMOVE_NO_STALL   : false;
   MUTANT_REMOVE_NO_HOLD    : false;
@@ -18,10 +19,13 @@ const
 type
   tag_t   : scalarset(NTAG);
   way_t   : 0..1;
-  data_t  : 0..NDATA-1;
+  data_t  : scalarset(NDATA);
   age_t   : 0..MAXAGE;
   wait_t  : 0..REMOVE_WAIT;
+  count_t : 0..QMAX;
+  slot_index_t : 0..QMAX-1;
   state_t : enum { IDLE, READ, DECIDE, WRITE };
+  head_t  : enum { STAY, FORWARD, DROP };
 
   -- tag SRAM word of the set, both ways
   slot_t : record
@@ -42,11 +46,25 @@ type
 
   set_t : array [way_t] of entry_t;
 
-  -- outcome of a lookup in the reference table at its transfer
+  -- outcome of a lookup in the reference table at its port transfer
   expect_t : record
     hit  : boolean;
     way  : way_t;
     data : data_t;
+  end;
+
+  -- IDENTITY message taken at the ports whose lookup has not reached the table
+  candidate_t : record
+    tag    : tag_t;
+    expect : expect_t;
+  end;
+
+  -- install taken at the port and held by the ingest
+  held_t : record
+    valid  : boolean;
+    tag    : tag_t;
+    victim : way_t;
+    data   : data_t;
   end;
 
   -- install machine, which also carries removes
@@ -73,28 +91,38 @@ type
     valid  : boolean;
     tag    : tag_t;
     expect : expect_t;
-    quiet  : boolean;
-    age    : age_t;
   end;
 
 var
-  tag_sram       : word_t;
-  data_sram      : block_t;
-  tag_rdata      : word_t;
-  data_rdata     : block_t;
-  reference      : set_t;
-  install        : operation_t;
-  side           : operation_t;
-  ins_ready      : boolean;
-  lookup         : lookup_t;
-  sense          : sense_t;
-  remove_valid   : boolean;
-  remove_tag     : tag_t;
-  remove_request : boolean;
-  remove_busy    : boolean;
-  remove_done    : boolean;
-  remove_wait    : wait_t;
-  next_data      : data_t;
+  tag_sram        : word_t;
+  data_sram       : block_t;
+  tag_rdata       : word_t;
+  data_rdata      : block_t;
+  reference       : set_t;
+
+  -- ingest
+  candidates      : count_t;
+  queue           : array [slot_index_t] of candidate_t;
+  held            : held_t;
+  ins_ready       : boolean;
+  remove_clear    : boolean;
+
+  -- lookup unit
+  table_ins_ready : boolean;
+  install         : operation_t;
+  side            : operation_t;
+  lookup          : lookup_t;
+  sense           : sense_t;
+  remove_request  : boolean;
+  remove_busy     : boolean;
+  remove_pending  : boolean;
+  remove_done     : boolean;
+
+  -- register slave
+  remove_valid    : boolean;
+  remove_tag      : tag_t;
+
+  remove_wait     : wait_t;
 
 -- table rules
 
@@ -193,9 +221,32 @@ begin
   return exists w : way_t do s[w].valid & s[w].tag = t end;
 end;
 
-function older(a : age_t) : age_t;
+-- Secrets are symmetric, and each install takes one that no register or
+-- SRAM word holds, so that a secret read from the table names its install.
+function holds_data(var x : data_t; d : data_t) : boolean;
 begin
-  return a < MAXAGE ? a + 1 : MAXAGE;
+  return !isundefined(x) & x = d;
+end;
+
+function data_in_use(d : data_t) : boolean;
+begin
+  return exists w : way_t do
+           holds_data(reference[w].data, d) | holds_data(data_sram[w], d)
+           | holds_data(data_rdata[w], d)
+         end
+       | holds_data(held.data, d) | holds_data(install.data, d)
+       | holds_data(lookup.expect.data, d) | holds_data(sense.expect.data, d)
+       | exists i : slot_index_t do holds_data(queue[i].expect.data, d) end;
+end;
+
+function fresh_data() : data_t;
+begin
+  for d : data_t do
+    if !data_in_use(d) then
+      return d;
+    end;
+  end;
+  error "no free secret value";
 end;
 
 procedure clear_operation(var op : operation_t);
@@ -227,8 +278,14 @@ begin
   sense.valid := false;
   undefine sense.tag;
   undefine sense.expect;
-  undefine sense.quiet;
-  undefine sense.age;
+end;
+
+procedure clear_held();
+begin
+  held.valid := false;
+  undefine held.tag;
+  undefine held.victim;
+  undefine held.data;
 end;
 
 startstate
@@ -243,85 +300,122 @@ begin
   end;
   undefine tag_rdata;
   undefine data_rdata;
+
+  candidates := 0;
+  undefine queue;
+  clear_held();
+  ins_ready := true;
+  remove_clear := true;
+
+  table_ins_ready := true;
   clear_operation(install);
   undefine install.data;
   clear_operation(side);
   undefine side.data;
-  ins_ready := true;
   clear_lookup();
   clear_sense();
-  remove_valid := false;
-  undefine remove_tag;
   remove_request := false;
   remove_busy := false;
+  remove_pending := false;
   remove_done := false;
+
+  remove_valid := false;
+  undefine remove_tag;
+
   undefine remove_wait;
-  next_data := 0;
 end;
 
--- One rule firing is one clk edge. The inputs of the cycle are the rule's
--- parameters. Every register takes its next value from the values that
--- the registers held during the cycle. A remove request is the REMOVE write
+-- One rule firing is one clk edge, and the rule's parameters are the inputs
+-- of the cycle. Every register takes its next value from the values that the
+-- registers held during the cycle. An IDENTITY message stands for its first
+-- beat at the ports, and its lookup later reaches the table or is dropped
+-- when the head parameter says so. Installs and IDENTITY messages are offered
+-- only when the ports can take them, and a remove request is the REMOVE write
 -- reaching the register slave, which can only come once the response of the
--- one before has left. An idle input takes the tag of another input, so
--- that each cycle's inputs fire once and the tags stay symmetric.
+-- one before has left. An idle input takes the tag of another input, so that
+-- each cycle's inputs fire once and the tags stay symmetric.
 
 ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
-        lk_valid : boolean; lk_tag : tag_t;
+        id_valid : boolean; id_tag : tag_t; head : head_t;
         rm_valid : boolean; rm_tag : tag_t do
   rule "clock edge"
-    (ins_valid | ins_tag = lk_tag & ins_bit40 = 0)
-    & (lk_valid | lk_tag = rm_tag)
+    (ins_valid | ins_tag = id_tag & ins_bit40 = 0)
+    & (id_valid | id_tag = rm_tag)
     & (rm_valid | rm_tag = ins_tag)
+    & (!ins_valid | ins_ready)
+    & (!id_valid | candidates < QMAX)
+    & (candidates > 0 | head = STAY)
     & !(rm_valid & remove_valid)
   ==>
-  var lk_ready       : boolean;
-      ins_fire       : boolean;
-      lk_fire        : boolean;
-      remove_waiting : boolean;
-      remove_take    : boolean;
-      op_fire        : boolean;
-      lookup_issue   : boolean;
-      install_read   : boolean;
-      install_write  : boolean;
-      side_read      : boolean;
-      side_write     : boolean;
-      data_write     : array [way_t] of boolean;
-      result         : expect_t;
-      old_install    : operation_t;
-      old_side       : operation_t;
-      old_lookup     : lookup_t;
-      old_tag_rdata  : word_t;
-      old_data_rdata : block_t;
+  var install_accept     : boolean;
+      install_transfer   : boolean;
+      held_next          : boolean;
+      lk_ready           : boolean;
+      lk_transfer        : boolean;
+      candidate_out      : boolean;
+      candidates_next    : count_t;
+      remove_waiting     : boolean;
+      remove_take        : boolean;
+      op_transfer        : boolean;
+      lookup_issue       : boolean;
+      install_read       : boolean;
+      install_write      : boolean;
+      side_read          : boolean;
+      side_write         : boolean;
+      data_write         : array [way_t] of boolean;
+      result             : expect_t;
+      old_install        : operation_t;
+      old_side           : operation_t;
+      old_lookup         : lookup_t;
+      old_held           : held_t;
+      old_head           : candidate_t;
+      old_tag_rdata      : word_t;
+      old_data_rdata     : block_t;
       old_remove_valid   : boolean;
       old_remove_request : boolean;
-      port_users     : 0..5;
-      way            : way_t;
+      old_remove_pending : boolean;
+      port_users         : 0..5;
+      way                : way_t;
+      secret             : data_t;
   begin
+    secret := fresh_data();
     old_install := install;
     old_side := side;
     old_lookup := lookup;
+    old_held := held;
     old_tag_rdata := tag_rdata;
     old_data_rdata := data_rdata;
     old_remove_valid := remove_valid;
     old_remove_request := remove_request;
-
-    -- take an install, else a waiting remove when the machine is free
-    ins_fire := ins_valid & ins_ready;
-    remove_waiting := remove_request & !remove_busy;
-    if MUTANT_REMOVE_BESIDE then
-      remove_take := remove_waiting & old_side.state = IDLE;
-      op_fire := ins_fire;
+    old_remove_pending := remove_pending;
+    if candidates > 0 then
+      old_head := queue[0];
     else
-      remove_take := remove_waiting & !ins_fire
-                   & (old_install.state = IDLE | old_install.state = WRITE);
-      op_fire := ins_fire | remove_take;
+      undefine old_head;
     end;
 
-    -- lookup handshake from the request register
+    -- port install into the held slot, held install into the table
+    install_accept := ins_valid & ins_ready;
+    install_transfer := old_held.valid & table_ins_ready;
+    held_next := install_accept | old_held.valid & !table_ins_ready;
+
+    -- lookup handshake from the request register, lookups wait while an install is held
     lookup_issue := old_lookup.pending & !old_lookup.behind;
     lk_ready := !old_lookup.pending | lookup_issue;
-    lk_fire := lk_valid & lk_ready;
+    lk_transfer := head = FORWARD & !old_held.valid & lk_ready;
+    candidate_out := lk_transfer | head = DROP;
+    candidates_next := candidates + (id_valid ? 1 : 0) - (candidate_out ? 1 : 0);
+
+    -- take a waiting remove when the ingest is clear and the machine is free
+    remove_waiting := remove_request & !remove_busy;
+    if MUTANT_REMOVE_BESIDE then
+      remove_take := remove_waiting & remove_clear & old_side.state = IDLE;
+      op_transfer := install_transfer;
+    else
+      remove_take := remove_waiting & (remove_clear | MUTANT_REMOVE_NO_CLEAR) & !install_transfer
+                   & (old_install.state = IDLE | old_install.state = WRITE);
+      op_transfer := install_transfer | remove_take;
+    end;
 
     -- SRAM accesses of the cycle
     install_read := old_install.state = READ & !lookup_issue;
@@ -350,14 +444,17 @@ ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
     if sense.valid then
       result := sense_find(old_tag_rdata, old_data_rdata, sense.tag);
       assert result.hit = sense.expect.hit
-        "lookup hit differs from the reference table at its transfer";
+        "lookup hit differs from the reference table at its port transfer";
       if result.hit then
         assert result.way = sense.expect.way & result.data = sense.expect.data
-          "lookup returned other data than the reference table at its transfer";
+          "lookup returned other data than the reference table at its port transfer";
       end;
-      assert !sense.quiet | sense.age = 1
+    end;
+
+    -- the result is registered two cycles after the issue
+    if lookup_issue then
+      assert !old_lookup.quiet | old_lookup.age = 0
         "lookup without contention missed its registered hit three cycles after transfer";
-      assert sense.age < MAXAGE "lookup waited without bound";
     end;
 
     -- remove response only once the tag word no longer holds the identity
@@ -406,8 +503,6 @@ ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
       sense.valid := true;
       sense.tag := old_lookup.tag;
       sense.expect := old_lookup.expect;
-      sense.quiet := old_lookup.quiet;
-      sense.age := older(old_lookup.age);
     else
       clear_sense();
     end;
@@ -415,7 +510,7 @@ ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
     -- install machine: read the tag word, decide, write
     switch old_install.state
     case IDLE:
-      if op_fire then
+      if op_transfer then
         install.state := READ;
       end;
     case READ:
@@ -434,17 +529,17 @@ ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
       end;
       install.state := WRITE;
     case WRITE:
-      if op_fire then
+      if op_transfer then
         install.state := READ;
       else
         clear_operation(install);
       end;
     end;
-    if ins_fire then
+    if install_transfer then
       install.remove := false;
-      install.tag := ins_tag;
-      install.victim := ins_bit40;
-      install.data := next_data;
+      install.tag := old_held.tag;
+      install.victim := old_held.victim;
+      install.data := old_held.data;
       undefine install.word;
       undefine install.way;
     elsif remove_take & !MUTANT_REMOVE_BESIDE then
@@ -482,38 +577,32 @@ ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
       end;
     end;
 
-    -- ins_ready is held low while a remove waits, so the next free cycle is the remove's
-    ins_ready := install.state = IDLE | install.state = WRITE;
-    if !MUTANT_REMOVE_NO_STALL & !MUTANT_REMOVE_BESIDE then
-      ins_ready := ins_ready & !(remove_waiting & !remove_take);
-    end;
-
     -- lookup request register, held behind every operation taken before it or with it
-    if lk_fire then
+    if lk_transfer then
       lookup.pending := true;
       if MUTANT_NO_HOLD then
         lookup.behind := false;
-      elsif MUTANT_TIE_ORDER then
-        lookup.behind := old_install.state = READ | old_install.state = DECIDE;
       elsif MUTANT_REMOVE_NO_HOLD then
-        lookup.behind := ins_fire
+        lookup.behind := op_transfer
                        | (old_install.state = READ | old_install.state = DECIDE) & !old_install.remove;
       elsif MUTANT_REMOVE_BESIDE then
-        lookup.behind := op_fire | remove_take
+        lookup.behind := op_transfer | remove_take
                        | old_install.state = READ | old_install.state = DECIDE
                        | old_side.state != IDLE;
       else
-        lookup.behind := op_fire | old_install.state = READ | old_install.state = DECIDE;
+        lookup.behind := op_transfer | old_install.state = READ | old_install.state = DECIDE;
       end;
-      lookup.tag := lk_tag;
-      lookup.quiet := !op_fire & !remove_take & old_install.state = IDLE & old_side.state = IDLE
+      lookup.tag := old_head.tag;
+      lookup.expect := old_head.expect;
+      lookup.quiet := !op_transfer & !remove_take & old_install.state = IDLE & old_side.state = IDLE
                     & !old_lookup.pending & !sense.valid;
       lookup.age := 0;
     elsif lookup_issue then
       clear_lookup();
     else
       if old_lookup.pending then
-        lookup.age := older(old_lookup.age);
+        assert old_lookup.age < MAXAGE "lookup waited without bound";
+        lookup.age := old_lookup.age + 1;
       end;
       if MUTANT_REMOVE_BESIDE then
         if old_install.state != READ & old_install.state != DECIDE
@@ -525,37 +614,10 @@ ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
       end;
     end;
 
-    -- count the cycles that a remove waits to be taken
-    if remove_waiting & !remove_take then
-      assert isundefined(remove_wait) | remove_wait < REMOVE_WAIT
-        "remove not taken within its bound of cycles after its request";
-      remove_wait := isundefined(remove_wait) ? 1 : remove_wait + 1;
-    else
-      undefine remove_wait;
-    end;
+    -- lookup unit's ins_ready as in release 1.0
+    table_ins_ready := install.state = IDLE | install.state = WRITE;
 
-    -- reference table: operations apply at their take, before a lookup in the same cycle
-    if ins_fire then
-      way := install_way(tags_of(reference), ins_tag, ins_bit40);
-      reference[way].valid := true;
-      reference[way].tag := ins_tag;
-      reference[way].data := next_data;
-      next_data := next_data = NDATA - 1 ? 0 : next_data + 1;
-    end;
-    if remove_take then
-      for w : way_t do
-        if reference[w].valid & reference[w].tag = remove_tag then
-          reference[w].valid := false;
-          undefine reference[w].tag;
-          undefine reference[w].data;
-        end;
-      end;
-    end;
-    if lk_fire then
-      lookup.expect := find(reference, lk_tag);
-    end;
-
-    -- remove request path: register slave, request flop, busy, done
+    -- remove request path: register slave, request flop, busy, pending, done
     if rm_valid then
       remove_valid := true;
       remove_tag := rm_tag;
@@ -569,10 +631,69 @@ ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
     elsif !old_remove_request then
       remove_busy := false;
     end;
+    remove_pending := remove_waiting & !remove_take;
     if MUTANT_REMOVE_EARLY_DONE then
       remove_done := old_install.state = DECIDE & old_install.remove;
     else
       remove_done := install_write & old_install.remove | side_write;
+    end;
+
+    -- count the cycles that a remove waits while the ingest holds no lookup
+    if remove_waiting & !remove_take & candidates = 0 then
+      assert isundefined(remove_wait) | remove_wait < REMOVE_WAIT
+        "remove not taken within its bound of cycles after the ingest emptied";
+      remove_wait := isundefined(remove_wait) ? 1 : remove_wait + 1;
+    else
+      undefine remove_wait;
+    end;
+
+    -- reference table in port order: the remove at its take, then the port install, then the lookup
+    if remove_take then
+      for w : way_t do
+        if reference[w].valid & reference[w].tag = remove_tag then
+          reference[w].valid := false;
+          undefine reference[w].tag;
+          undefine reference[w].data;
+        end;
+      end;
+    end;
+    if install_accept then
+      way := install_way(tags_of(reference), ins_tag, ins_bit40);
+      reference[way].valid := true;
+      reference[way].tag := ins_tag;
+      reference[way].data := secret;
+    end;
+
+    -- candidate queue of the ingest, oldest first
+    if candidate_out then
+      for i : slot_index_t do
+        if i < QMAX - 1 then
+          queue[i] := queue[i + 1];
+        end;
+      end;
+      undefine queue[QMAX - 1];
+    end;
+    if id_valid then
+      queue[candidates_next - 1].tag := id_tag;
+      queue[candidates_next - 1].expect := find(reference, id_tag);
+    end;
+    candidates := candidates_next;
+
+    -- held install slot
+    if install_accept then
+      held.valid := true;
+      held.tag := ins_tag;
+      held.victim := ins_bit40;
+      held.data := secret;
+    elsif !held_next then
+      clear_held();
+    end;
+
+    -- ingest registers, each from the cycle's next values
+    remove_clear := !held_next & candidates_next = 0;
+    ins_ready := !held_next & candidates_next = 0;
+    if !MUTANT_REMOVE_NO_STALL then
+      ins_ready := ins_ready & !old_remove_pending;
     end;
   end;
 end;
@@ -580,14 +701,14 @@ end;
 -- Properties
 
 invariant "idle bank holds the reference tag word"
-  install.state != IDLE | side.state != IDLE
+  install.state != IDLE | side.state != IDLE | held.valid
   | forall w : way_t do
       tag_sram[w].valid = reference[w].valid
       & (!tag_sram[w].valid | tag_sram[w].tag = reference[w].tag)
     end;
 
 invariant "idle bank holds the reference data words"
-  install.state != IDLE | side.state != IDLE
+  install.state != IDLE | side.state != IDLE | held.valid
   | forall w : way_t do
       isundefined(data_sram[w]) = isundefined(reference[w].data)
       & (isundefined(data_sram[w]) | data_sram[w] = reference[w].data)
@@ -598,6 +719,7 @@ invariant "a tag sits in one way only"
 
 liveness "requests drain"
   install.state = IDLE & side.state = IDLE & !lookup.pending & !sense.valid
+  & candidates = 0 & !held.valid
   & !remove_valid & !remove_request & !remove_busy & !remove_done;
 
 cover "lookup held behind an install"
@@ -611,6 +733,21 @@ cover "install to a full set evicts by bit 40"
 
 cover "lookup held behind a remove"
   lookup.pending & lookup.behind & install.state != IDLE & install.remove;
+
+cover "lookup waits in the ingest behind a held install"
+  candidates > 0 & held.valid;
+
+cover "two lookups in the ingest"
+  candidates = QMAX;
+
+cover "remove waits for a lookup in the ingest"
+  remove_request & !remove_busy & candidates > 0;
+
+cover "remove waits for a held install"
+  remove_request & !remove_busy & held.valid & candidates = 0;
+
+cover "install held behind a remove"
+  held.valid & install.state != IDLE & install.remove;
 
 cover "remove clears one way of a full set"
   install.state = DECIDE & install.remove & tag_rdata[0].valid & tag_rdata[1].valid
