@@ -444,9 +444,11 @@ The lookup works one SRAM access a cycle per bank.
 #. A remove (release 1.1) goes through the install machine as an operation of
    its own. It is taken in a cycle in which the machine is idle or in WRITE, no
    install transfers and the ingest holds no lookup or install taken at the
-   ports before that cycle (``remove_clear``, a register of the ingest). While
-   a remove waits, the ingest holds ``ins_ready`` low (``remove_pending``, a
-   register of the lookup unit), so installs cannot starve it. The take cycle
+   ports before that cycle (``remove_clear``, a register of the ingest). From
+   the third cycle of a remove's wait the ingest holds ``ins_ready`` low
+   (``remove_pending``, a register of the lookup unit), so installs cannot
+   starve it. Installs taken at the ports in those first two cycles come
+   before the remove, as its order edge requires. The take cycle
    is the edge C of the interface specification. The remove reads the tag word
    (READ), clears the valid bit of each way whose valid tag matches (DECIDE)
    and writes the tag word and no data word (WRITE). Rules 3 and 4 apply to it
