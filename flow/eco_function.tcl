@@ -192,8 +192,10 @@ while {[llength $queue]} {
 }
 puts "eco: [llength $removed] gates removed"
 
-# Place each new cell at the mean of the placed cells that it connects to,
-# several passes so that new cells that meet only new cells follow them. A
+# Place each new cell at the median of the cells that drive its inputs and
+# take its output, several passes so that new cells that meet only new cells
+# follow them. The median keeps a cell beside its neighbours when one
+# connection, such as a request from across the block, lies far away. A
 # flop goes beside the logic that drives its data input, except a flop that
 # only copies another flop, a stage of a long path, which goes beside its loads.
 proc flop_nets {inst} {
@@ -213,11 +215,14 @@ proc pin_point {iterm} {
   }
   return [$inst getLocation]
 }
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
 foreach pass {1 2 3 4 5 6} {
   foreach inst $new_insts {
-    set xs 0
-    set ys 0
-    set count 0
+    set xs {}
+    set ys {}
     if {$inst in $new_flops} {
       set nets [flop_nets $inst]
     } else {
@@ -226,26 +231,31 @@ foreach pass {1 2 3 4 5 6} {
         lappend nets [$iterm getNet]
       }
     }
+
+    # Take the driver of each input net and every load of each output net
     foreach net $nets {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
       if {[$net getName] eq [$scan_en_net getName]} continue
+      set drives 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst && [$iterm isOutputSignal]} { set drives 1 }
+      }
       foreach other [$net getITerms] {
         if {[$other getInst] eq $inst} continue
+        if {$drives == [$other isOutputSignal]} continue
         set point [pin_point $other]
         if {![llength $point]} continue
-        set xs [expr {$xs + [lindex $point 0]}]
-        set ys [expr {$ys + [lindex $point 1]}]
-        incr count
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
       }
       foreach bterm [$net getBTerms] {
         set box [$bterm getBBox]
-        set xs [expr {$xs + [$box xMin]}]
-        set ys [expr {$ys + [$box yMin]}]
-        incr count
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
       }
     }
-    if {$count} {
-      set ::guess($inst) [list [expr {$xs / $count}] [expr {$ys / $count}]]
+    if {[llength $xs]} {
+      set ::guess($inst) [list [median $xs] [median $ys]]
     }
   }
 }
@@ -463,7 +473,7 @@ proc routed_slacks {} {
 }
 proc repair_needed {figures} {
   foreach {name value} $figures {
-    if {[string match setup_* $name] && $value < 0} { return 1 }
+    if {[string match setup_* $name] && $value < $::setup_margin / 2.0} { return 1 }
     if {[string match hold_* $name] && $value < $::env(ECO_HOLD_MARGIN)} { return 1 }
     if {$name in {slew capacitance} && $value > 0} { return 1 }
   }
@@ -476,7 +486,7 @@ foreach inst [$block getInsts] {
 # Aim new paths 30 ps past zero. The new logic sits where the start layout
 # left room, with longer wires than its neighbours, and the 1.0 repair read
 # slacks here up to 5 ps better than sign-off did.
-set setup_margin 30
+set ::setup_margin 30
 
 orfs_write_db $::env(RESULTS_DIR)/5_eco_patched.odb
 set figures [routed_slacks]
@@ -492,7 +502,7 @@ while {[repair_needed $figures] && $round < 3} {
   remove_fillers
   global_route -start_incremental
   repair_design -verbose
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp -verbose
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose

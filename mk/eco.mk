@@ -43,16 +43,19 @@ $(ECO_DESIGN): $(ECO_PATCHES) $(ECO_BASE_FILES) scripts/eco_design.py
 eco1-bench: $(ECO_DESIGN)
 	BENCH_DESIGN=$(ECO_DESIGN) BENCH_OUT=$(ECO_BUILD)/bench bash tb/run_bench.sh
 
-# Changed points of the patched netlist against the 1.0 netlist, and the cone
-# that the layout step takes in, with the 1.0 layout's nets that it may reuse
+# Changed points of the patched netlist against the 1.0 routed netlist, and
+# the cone that the layout step takes in. The routed netlist is the one to
+# compare with, because the 1.0 repairs rebuilt some logic after synthesis, so
+# a net of the synthesized netlist may stand for another function in the
+# layout under the same name.
 eco1-compare: $(ECO_CONE_TCL)
 
-$(ECO_CONE_TCL): $(ECO_NETLIST) $(NETLIST) $(FINAL_DIR)/ste_top.def scripts/eco_compare.py
+$(ECO_CONE_TCL): $(ECO_NETLIST) $(FINAL_DIR)/ste_top.v $(FINAL_DIR)/ste_top.def scripts/eco_compare.py
 	rm -rf $(ECO_COMPARE_DIR) && mkdir -p $(ECO_COMPARE_DIR)
 	sed -n '/^NETS /,/^END NETS/p' $(FINAL_DIR)/ste_top.def | sed -n 's/^ *- *\([^ ]*\).*/\1/p' | tr -d '\\' \
 	  >$(ECO_COMPARE_DIR)/layout_nets.txt
-	python3 scripts/eco_compare.py --old $(NETLIST) --new $(ECO_NETLIST) --lib $(ECO_LIBS) \
-	  --layout-nets $(ECO_COMPARE_DIR)/layout_nets.txt --jobs $(ECO_COMPARE_JOBS) \
+	python3 scripts/eco_compare.py --old $(FINAL_DIR)/ste_top.v --new $(ECO_NETLIST) --lib $(ECO_LIBS) \
+	  --layout-nets $(ECO_COMPARE_DIR)/layout_nets.txt --jobs $(ECO_COMPARE_JOBS) --ignore-ports scan_out \
 	  --out $(ECO_COMPARE_DIR)/cone.json --report $(ECO_COMPARE_DIR)/report.txt --tcl $@.tmp
 	mv $@.tmp $@
 

@@ -535,6 +535,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--solver", default="z3 -dimacs")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--ignore-ports", nargs="*", default=[],
+                        help="output ports left out, such as the scan outputs that the layout rewires")
     parser.add_argument("--tcl", help="the same as Tcl lists, with the layout's names, for the layout step")
     parser.add_argument("--layout-nets", help="file of the net names that the layout holds; base nets named there may be reused")
     args = parser.parse_args()
@@ -550,11 +552,15 @@ def main():
                       if master not in cells and not master.startswith("fakeram")})
     if unknown:
         raise SystemExit("eco_compare: FAIL cells without Liberty: %s" % ", ".join(unknown[:10]))
-    if old.inputs != new.inputs or old.outputs != new.outputs:
+    if sorted(old.inputs) != sorted(new.inputs) or sorted(old.outputs) != sorted(new.outputs):
         raise SystemExit("eco_compare: FAIL the two netlists have different ports")
 
     old_points = endpoints(old, cells)
     new_points = endpoints(new, cells)
+    for points in (old_points, new_points):
+        for point in [point for point in points if point.startswith("O:")]:
+            if any(point[2:].startswith(prefix) for prefix in args.ignore_ports):
+                del points[point]
     old_registers = {name for name, (master, _) in old.instances.items() if is_sequential(master, cells)}
     new_registers = {name for name, (master, _) in new.instances.items() if is_sequential(master, cells)}
     added = sorted(new_registers - old_registers)
@@ -577,12 +583,6 @@ def main():
     for point in sorted(set(old_points) & set(new_points)):
         old_net = old_points[point]
         new_net = new_points[point]
-        old_start = start_of(old, old_net, cells)
-        new_start = start_of(new, new_net, cells)
-        if old_start is not None or new_start is not None:
-            if old_start != new_start:
-                changed.append(point)
-            continue
         if old_hash.key(old_net) == new_hash.key(new_net):
             continue
         to_prove.append(point)
