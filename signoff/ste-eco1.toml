@@ -24,6 +24,7 @@ except = [
   "u_core.u_lookup.remove_*",
   "u_core.u_lookup.install_remove*",
   "u_core.u_ingest.remove_clear*",
+  "_068317_",
   "_068858_",
   "_068862_",
   "_076111_",
@@ -174,7 +175,6 @@ except = [
   "load_slew11915",
   "load_slew11916",
   "load_slew11917",
-  "load_slew12022",
   "load_slew12064",
   "load_slew12065",
   "rebuffer10313",
@@ -234,7 +234,6 @@ except = [
   "rebuffer1968",
   "rebuffer2400",
   "rebuffer2401",
-  "rebuffer2431",
   "rebuffer4306",
   "rebuffer4307",
   "rebuffer5319",
