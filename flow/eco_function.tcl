@@ -505,7 +505,7 @@ while {[repair_needed $figures] && $round < 3} {
   repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp -verbose
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
   set_dont_use $delay_cells
   puts "eco: [restore_start_places] start cells put back where a repair had shifted them"
   lock_start_cells 1
