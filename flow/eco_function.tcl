@@ -488,6 +488,10 @@ foreach inst [$block getInsts] {
 # slacks here up to 5 ps better than sign-off did.
 set ::setup_margin 30
 
+# Keep 10% of each slew limit in hand. The step read no slew over the limit
+# where sign-off read 0.326 ns against 0.32 at new gates' inputs.
+set ::slew_margin 10
+
 orfs_write_db $::env(RESULTS_DIR)/5_eco_patched.odb
 set figures [routed_slacks]
 puts "eco: after the patch $figures"
@@ -501,7 +505,7 @@ while {[repair_needed $figures] && $round < 3} {
   }
   remove_fillers
   global_route -start_incremental
-  repair_design -verbose
+  repair_design -slew_margin $::slew_margin -verbose
   repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp -verbose
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
   unset_dont_use $delay_cells

@@ -6,10 +6,14 @@ name = "ste-eco1"
 design = "build/eco1/design.json"
 patience = 2
 
+# The layout to judge; -D final=FOLDER judges a trial layout
+[vars]
+final = "build/eco1/final"
+
 [files]
 synth = "build/eco1/synth/ste_top.v"
-def = "build/eco1/final/ste_top.def"
-gds = "build/eco1/final/ste_top.gds"
+def = "$final/ste_top.def"
+gds = "$final/ste_top.gds"
 
 # The start is the 1.0 final layout. The except list names the flops that
 # the change adds to the clock tree and the gates of the changed cones that
