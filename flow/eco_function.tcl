@@ -105,6 +105,7 @@ set eco_starts_dict [dict create {*}$eco_starts]
 set eco_reused_dict [dict create {*}$eco_reused]
 
 # Create the added flops as the scan flops of the 1.0 swap, under their names
+set new_insts {}
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set new_flops {}
 foreach flop $eco_flops {
@@ -123,7 +124,6 @@ foreach flop $eco_flops {
 }
 
 # Create the gates of the cone under new names
-set new_insts {}
 set gate_count 0
 foreach gate $eco_gates {
   lassign $gate name master_name pins
@@ -192,70 +192,154 @@ while {[llength $queue]} {
 }
 puts "eco: [llength $removed] gates removed"
 
-# Place each new cell at the median of the cells that drive its inputs and
-# take its output, several passes so that new cells that meet only new cells
-# follow them. The median keeps a cell beside its neighbours when one
-# connection, such as a request from across the block, lies far away. A
-# flop goes beside the logic that drives its data input, except a flop that
-# only copies another flop, a stage of a long path, which goes beside its loads.
+# A flop copies another where its data input comes from a flop, straight or
+# through one gate whose other inputs are distribution nets such as a reset
 proc flop_nets {inst} {
   set d_net [[$inst findITerm D] getNet]
+  set q_net [[$inst findITerm QN] getNet]
+  set driver ""
   foreach iterm [$d_net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-      return [list [[$inst findITerm QN] getNet]]
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  set sources {}
+  if {$driver ne "" && [regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} {
+    set sources [list $driver]
+  } elseif {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [is_wide $net]} continue
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { lappend sources [$other getInst] }
+      }
     }
   }
-  return [list $d_net]
-}
-proc pin_point {iterm} {
-  set inst [$iterm getInst]
-  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
-    if {[info exists ::guess($inst)]} { return $::guess($inst) }
-    return {}
+  if {[llength $sources] == 1 && [regexp {^(DFF|SDF)} [[[lindex $sources 0] getMaster] getName]]} {
+    return [list [list $q_net]]
   }
-  return [$inst getLocation]
+  return [list [list $d_net] [list $q_net]]
 }
+
 proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
-foreach pass {1 2 3 4 5 6} {
+
+# Return {placed x y}, {anchored x y} or {floating x y} for the cell of a pin:
+# a start cell, a new cell whose guess rests on start cells, or another
+proc pin_point {iterm} {
+  set inst [$iterm getInst]
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    if {![info exists ::guess($inst)]} { return {} }
+    return [list [expr {$::anchored($inst) ? "anchored" : "floating"}] {*}$::guess($inst)]
+  }
+  return [list placed {*}[$inst getLocation]]
+}
+
+# Return the pins that a net reaches, through buffers and inverters
+proc tree_fanout {net depth} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$depth > 0 && [regexp {^(BUF|INV)} $master]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        incr count [tree_fanout $output [expr {$depth - 1}]]
+        continue
+      }
+    }
+    incr count
+  }
+  return $count
+}
+
+# Return 1 for a net of a distribution tree, such as a reset's, counted from
+# the root of the buffers and inverters that it belongs to
+proc is_wide {net} {
+  set root $net
+  for {set level 0} {$level < 6} {incr level} {
+    set driver ""
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} break
+    set root $input
+  }
+  return [expr {[tree_fanout $root 6] > 8}]
+}
+
+# Collect the driver of each input net and every load of each output net.
+# A net that reaches many pins, or a buffer or inverter that drives several,
+# distributes a signal such as a reset, and counts only where nothing else does.
+proc collect_points {inst nets use_wide} {
+  global scan_en_net
+  set points [dict create placed {} anchored {} floating {}]
+  set wide [dict create placed {} anchored {} floating {}]
+  foreach net $nets {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$net getName] eq [$scan_en_net getName]} continue
+
+    set drives 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getInst] eq $inst} { set drives 1 }
+    }
+    set target points
+    if {[is_wide $net]} {
+      set target wide
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      if {$drives == [$other isOutputSignal]} continue
+      set point [pin_point $other]
+      if {[llength $point]} {
+        dict lappend $target [lindex $point 0] [lrange $point 1 2]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      dict lappend $target placed [list [$box xMin] [$box yMin]]
+    }
+  }
+  foreach kind {placed anchored floating} {
+    if {[llength [dict get $points $kind]]} { return [list $kind [dict get $points $kind]] }
+  }
+  if {$use_wide} {
+    foreach kind {placed anchored floating} {
+      if {[llength [dict get $wide $kind]]} { return [list $kind [dict get $wide $kind]] }
+    }
+  }
+  return {}
+}
+
+# Place each new cell at the median of its drivers and loads, several passes
+# so that new cells that meet only new cells follow them. Start cells come
+# first, then new cells placed beside start cells. Distribution nets count
+# only from the fifth pass, for cells that have found no other neighbour. A flop goes beside the
+# logic that drives it, unless that logic has no anchor or the flop only
+# copies another flop, a stage of a long path; it then goes beside its loads.
+foreach pass {1 2 3 4 5 6 7 8} {
   foreach inst $new_insts {
-    set xs {}
-    set ys {}
     if {$inst in $new_flops} {
-      set nets [flop_nets $inst]
+      set sides [flop_nets $inst]
     } else {
       set nets {}
       foreach iterm [$inst getITerms] {
         lappend nets [$iterm getNet]
       }
+      set sides [list $nets]
     }
-
-    # Take the driver of each input net and every load of each output net
-    foreach net $nets {
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      if {[$net getName] eq [$scan_en_net getName]} continue
-      set drives 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $inst && [$iterm isOutputSignal]} { set drives 1 }
-      }
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} continue
-        if {$drives == [$other isOutputSignal]} continue
-        set point [pin_point $other]
-        if {![llength $point]} continue
-        lappend xs [lindex $point 0]
-        lappend ys [lindex $point 1]
-      }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [$box xMin]
-        lappend ys [$box yMin]
-      }
+    set found {}
+    foreach nets $sides {
+      set found [collect_points $inst $nets [expr {$pass > 4}]]
+      if {[llength $found] && [lindex $found 0] ne "floating"} break
     }
-    if {[llength $xs]} {
-      set ::guess($inst) [list [median $xs] [median $ys]]
+    if {[llength $found]} {
+      lassign $found kind chosen
+      set ::guess($inst) [list [median [lmap point $chosen {lindex $point 0}]] \
+                               [median [lmap point $chosen {lindex $point 1}]]]
+      set ::anchored($inst) [expr {$kind ne "floating"}]
     }
   }
 }
@@ -310,6 +394,9 @@ lock_start_cells 1
 detailed_placement
 lock_start_cells 0
 check_placement -verbose
+foreach inst $new_flops {
+  puts "eco: [$inst getName] placed at [$inst getLocation], aimed at $::guess($inst)"
+}
 
 # Give each added flop the nearest leaf of the ungated core clock, whose
 # buffers drive register clock pins, and link it into that leaf's chain
