@@ -162,7 +162,7 @@ puts "eco: $gate_count gates and [llength $new_flops] flops created, $moved_ends
 proc is_sweepable {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isDoNotTouch]} { return 0 }
-  return [regexp {^(AND|OR|NAND|NOR|XOR|XNOR|INV|BUF|HB|AO|OA|MAJ|FA|HA|TIE)} [$master getName]]
+  return [regexp {^(AND|OR|NAND|NOR|XOR|XNOR|INV|CKINV|BUF|HB|AO|OA|MAJ|FA|HA|TIE)} [$master getName]]
 }
 set removed {}
 set queue $old_nets

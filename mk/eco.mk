@@ -61,7 +61,7 @@ $(ECO_CONE_TCL): $(ECO_NETLIST) $(FINAL_DIR)/ste_top.v $(FINAL_DIR)/ste_top.def 
 
 # The frozen exceptions of signoff/ste-eco1.toml must be those of the layout
 eco1-frozen: $(ECO_FINAL)/ste_top.gds
-	python3 scripts/eco_frozen.py $(ECO_FINAL)/eco_report.txt signoff/ste-eco1.toml
+	python3 scripts/eco_frozen.py $(ECO_FINAL)/eco_report.txt signoff/ste-eco1.toml --cone $(ECO_COMPARE_DIR)/cone.json
 
 # The own checks on the ECO layout: its netlist, chains and abstract, and the
 # four-state reset of the patched RTL

@@ -17,6 +17,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("report", help="report of the layout step")
 parser.add_argument("config", help="sign-off configuration whose [frozen] except list is kept here")
 parser.add_argument("--write", action="store_true", help="write the list into the configuration")
+parser.add_argument("--cone", help="the comparison's JSON, whose gates without a load must all be removed")
 args = parser.parse_args()
 
 removed = []
@@ -33,6 +34,13 @@ for flop in flops:
         sys.exit("eco_frozen: FAIL added flop %s matches no pattern" % flop)
 if not removed or not flops:
     sys.exit("eco_frozen: FAIL the report lists no removed gate or no added flop")
+if args.cone:
+    import json
+    dead = set(json.load(open(args.cone))["dead_gates"])
+    if dead != set(removed):
+        sys.exit("eco_frozen: FAIL the layout step removed %d gates, the comparison left %d without a load; kept: %s"
+                 % (len(removed), len(dead), " ".join(sorted(dead - set(removed))[:10])))
+    print("eco_frozen: the %d gates left without a load are all removed" % len(dead))
 
 lines = ["except = ["]
 lines += ['  "%s",' % pattern for pattern in FLOP_PATTERNS]

@@ -224,6 +224,7 @@ except = [
   "rebuffer1935",
   "rebuffer1936",
   "rebuffer1938",
+  "rebuffer1944",
   "rebuffer1945",
   "rebuffer1953",
   "rebuffer1954",
