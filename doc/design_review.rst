@@ -137,47 +137,47 @@ specification or the ECO plan.
      - Taking only the changed registers' fan-in cones leaves the 1.0 logic on the tag and data SRAMs' ``ce`` and ``we`` pins and on the install clock gate's enable, which come from gates and not registers. A remove then answers OK and writes nothing, or clears the last identity looked up.
      - serious
      - The ECO compares every register input, SRAM input pin, clock-gate enable and output between the patched and the 1.0 netlist, and takes in each changed one's cone.
-     - not run
+     - Comparison of the patched and the 1.0 routed netlist: 167 changed points, among them the 16 data SRAM pins and the install gate's enable. Bench ``identity`` cases ``rmway0``, ``rmway1``, ``otherbnk`` and ``newsec`` (remove, then lookup or install and lookup): passed at 1aaf85b. Equivalence of the ECO layout's netlist with the patched netlist: ECO_EQUIV_RESULT
    * - E2
      - Added flops come from synthesis as plain flops, and the scan swap and stitch run only as placement hooks. Full scan is lost, and a changed register that took the new netlist's plain cell breaks a 1.0 chain.
      - serious
      - Start scan flops keep their cells with only their data inputs rewired. Added flops become scan flops linked into the chain of their clock leaf, and the chain list is written for the ECO layout.
-     - not run
+     - Own checks on the eco1-01 layout (4ff396c): 18,337 scan flops, none outside the 17 chains, the 47 added flops in the chains of their leaves; the scan shift simulation through every chain passed.
    * - E3
      - Staging the identity in KEY_STAGE words lets a remove corrupt a key update in progress, or a key update change what a remove matches.
      - serious
      - The remove has its own REMOVE_ID registers and writes no KEY_STAGE word.
-     - not run
+     - Bench ``ring`` case ``remkey`` (a remove between KEY_STAGE writes and their KEY_COMMIT, and removes back to back with commits): passed at 1aaf85b.
    * - E4
      - An order stated against the lookup pipeline cannot be checked at the ports, because a remove takes tens of ``clk`` cycles through the ring's synchronizers.
      - serious
      - The order is stated at the ports with one edge C between the first request flit and the response.
-     - not run
+     - Bench ``identity`` order groups, which keep the set of edges C that fit every result and fail when it empties: passed at 1aaf85b, with one lookup 21 cycles after the first flit before the remove and those at 41 and 61 cycles after it.
    * - E5
      - The two ways share one tag word. An install into way 1 that reads the word before a remove of way 0 writes it, then writes it back, makes the removed entry valid again. The reverse overlap loses the install.
      - serious
      - Removes and installs pass one at a time through the install machine, each reading the tag word after the one before has written it. The bank model takes removes.
-     - not run
+     - Bank model with removes: passed (191,857 states), and ``bank_remove_beside`` (a remove beside the install machine) caught. Bench ``identity`` overlap trials, installs 26 to 43 cycles after the REMOVE's first flit: passed at 1aaf85b, 12 before and 6 after the remove, both taking effect each time.
    * - E6
      - Context 5 has a ticket check in flight, and context 3's IDENTITY beat for X is taken behind it at cycle t+1. A REMOVE of X starts at t+2 and writes its tag word about 55 cycles later, but context 3's lookup reaches the table about 400 cycles after t and misses, although it was transferred before the remove. Nothing held the remove behind lookups still in the ingest.
      - serious
      - The remove waits, as an install does, until the ingest holds no lookup or install taken before it (``remove_clear``), and the ingest holds ``ins_ready`` low while a remove waits (``remove_pending``). The interface says the response can wait for such lookups.
-     - not run
+     - Bank model: ``bank_remove_no_clear`` caught. Bench ``identity`` case ``behind`` (the lookup behind a ticket check hits, and the remove waits for it): passed at 1aaf85b, and it fails on a copy of the RTL with ``remove_clear`` held at 1.
    * - E7
      - "Before or after, never both" per lookup lets a lookup of X miss at cycle a and a later one hit the old secret at a+5 with no install between, a revoked entry coming back.
      - minor
      - One edge C orders the remove against every lookup and install of the window, and the window ends at flit 0 of the response.
-     - not run
+     - Bench ``identity`` order groups: passed at 1aaf85b.
    * - E8
      - A ring reset during a REMOVE drops its response, so the window never closes and a miss followed by a hit passes at any later time.
      - serious
      - The interface states that the dropped remove is done or dropped before the core performs its next core-register access, and that the agent writes the REMOVE_ID words and REMOVE again.
-     - not run
+     - Bench ``ring`` ring-reset groups: passed at 1aaf85b. Resets within 9 cycles of the first flit dropped the remove, from 17 cycles on it was done, and after the next access's response the lookups all hit or all missed.
    * - E9
      - "OK if done, else NOT_READY" at a core reset is false: an acknowledge cleared by the reset after the tag write is seen in only some phases, so a done remove can answer NOT_READY.
      - minor
      - The interface allows OK or NOT_READY, and the walk clears the table in either case.
-     - not run
+     - Bench ``ring``, core reset during a REMOVE: passed at 1aaf85b, NOT_READY three times and OK once.
    * - E10
      - Two agents that both remove interleave their REMOVE_ID words and remove an identity made of both, which may be a third live entry.
      - minor
@@ -187,14 +187,14 @@ specification or the ECO plan.
      - Comparing cones by structure marks about 15,000 of 19,000 points as changed, because synthesis of the patched RTL restructures logic that the patch does not touch.
      - serious
      - Points whose cones differ in structure are proved equal or different by a SAT solver on the miter of the two cones, and only those that differ are changed.
-     - not run
+     - Comparison at b9305e7: 15,696 points differ in structure, 15,529 of them proved equal and 167 changed. Equivalence of the ECO layout's netlist with the patched netlist: ECO_EQUIV_RESULT
    * - E12
      - The plan gave no added or removed counts beforehand, so the goals could not be judged against it.
      - minor
      - The plan states both counts from the comparison before the layout step runs.
-     - not run
+     - The ECO plan states about 550 added and 219 removed before the layout step. The layout step of eco1-01 reported 481 added, 219 removed and 0 moved, with the comparison's 219 gates without a load all removed.
    * - E13
      - Repair before routing without the padding rule can place a new cell in a start cell's padding site, and hold read before extraction misses the FF corner.
      - minor
      - The layout step sources the rule settings before placing, routes, and then repairs on extracted wires in rounds with the 8 ps hold margin.
-     - not run
+     - Own rule report on eco1-01: 0 shapes on reserved tracks, 0 clock wires below M6, 0 padding offenders among 38,610 padded cells. Hold on extracted wires: +3.1 ps worst over both modes and corners in sign-off (the recorded run of eco1-01), and +12.9 ps at FF on the paths through the new logic (``make eco1-paths``).

@@ -36,13 +36,18 @@ Method
 
 No tool computes the patch. The steps are scripts of the project:
 
-#. Compare the patched netlist with the 1.0 netlist endpoint by endpoint
-   (``scripts/eco_compare.py``). An endpoint is a register's data or enable
-   input, an SRAM input pin, a clock gate's enable or an output port. Both
-   netlists are read as gates, each endpoint's fan-in cone is hashed back to
-   registers, SRAM outputs and input ports by cell type and pin, and an
-   endpoint whose cone differs is changed. Registers that only the patched
-   netlist holds are added, and those that only 1.0 holds are removed.
+#. Compare the patched netlist with the 1.0 routed netlist endpoint by
+   endpoint (``scripts/eco_compare.py``). An endpoint is a register's data or
+   enable input, an SRAM input pin, a clock gate's enable or an output port,
+   the scan outputs aside. Both netlists are read as gates, and each
+   endpoint's fan-in cone is hashed back to registers, SRAM outputs and input
+   ports by cell function and pin, with buffers passed through. Where the
+   hashes differ, a SAT solver (Z3) decides on the miter of the two cones, and
+   only an endpoint whose function differs is changed. Registers that only
+   the patched netlist holds are added, and those that only 1.0 holds are
+   removed. The routed netlist is the one to compare with, because the 1.0
+   repairs rebuilt some logic after synthesis, so a net of the synthesized
+   netlist may stand for another function in the layout under the same name.
 #. Bring the fan-in cone of every changed or added endpoint from the patched
    netlist into the routed database (``flow/eco_function.tcl``). The cone
    stops at registers, SRAM outputs, clock gates and input ports, which it
@@ -68,10 +73,10 @@ Changed points and counts
 -------------------------
 
 The comparison (``make eco1-compare``) of the patched netlist with the 1.0
-netlist reads 41,600 compare points in the base. Of these, 12,774 differ in
-structure, because synthesis of the patched RTL rebuilt logic that the patch
-does not touch, and the solver proves 12,607 of them equal. The 167 points
-that change are:
+routed netlist finds 15,696 points of the two that differ in structure,
+because synthesis of the patched RTL and the 1.0 repairs rebuilt logic that
+the patch does not touch. The solver proves 15,529 of them equal. The 167
+points that change are:
 
 .. list-table::
    :header-rows: 1
@@ -95,11 +100,12 @@ that change are:
 The 47 added flops are ``remove_identity`` (40) and ``remove_valid`` in
 ``u_regs``, ``remove_request``, ``remove_busy``, ``remove_pending``,
 ``remove_done`` and ``install_remove`` in ``u_lookup``, and ``remove_clear``
-in ``u_ingest``. No flop is removed. With nets matched by structure alone, the cones
-of the changed points would take in 513 gates. Random simulation then finds
-further nets of the patched cone whose words equal those of a layout net, and
-the solver proves 52 of 247 such pairs equal. 281 nets in all are taken from
-the layout, which leaves 388 gates to take in.
+in ``u_ingest``. No flop is removed. Random simulation finds nets of the patched cone whose
+words equal those of a layout net, and the solver proves 53 of 240 such pairs
+equal, the rest differing only in cases that the random words missed. With
+these and the nets matched by structure, 289 nets are taken from the layout,
+which leaves 379 gates to take in. 219 gates of the routed netlist drive only
+changed points and lose every load.
 
 The counts stated before the layout step ran, from these figures:
 
@@ -111,16 +117,55 @@ The counts stated before the layout step ran, from these figures:
      - derivation
    * - cells added
      - about 550, at most 1,000
-     - 388 gates and 47 flops, and about 120 buffers of repair for the wires
+     - 379 gates and 47 flops, and about 120 buffers of repair for the wires
        that cross from ``u_regs`` and ``u_ingest`` to the table
    * - cells removed
-     - about 220
-     - 144 gates of the 1.0 netlist that drive only changed points, and the
-       repair buffers of the 1.0 layout on their nets
+     - 219
+     - the gates of the routed netlist that lose every load
    * - cells moved
      - 0
      - start cells are locked in every legalization and marked don't-touch
        in every repair
+
+Placement of the new cells
+--------------------------
+
+Each new cell goes to the median of the cells that drive its inputs and take
+its output, start cells first, then new cells that rest on start cells. Nets
+of a distribution tree, such as the reset's, count only for cells that find no
+other neighbour. An added flop goes beside the logic that drives it, or beside
+its loads where it only copies another flop, such as ``remove_request``. The
+legalizer then puts each new cell into the nearest free sites, with every
+start cell locked.
+
+In the ECO layout of eco1-01, ``remove_request``, ``remove_busy`` and
+``remove_pending`` sit beside the install control, ``remove_valid`` beside the
+register slave and ``remove_clear`` beside the ingest's install control. The
+``remove_identity`` registers sit beside their loads, the select of the install
+register, so the 16 write-data bits and three enables cross the block in
+their place.
+
+Results
+-------
+
+.. list-table:: Counts of eco1-01 against the plan
+   :header-rows: 1
+
+   * - figure
+     - stated beforehand
+     - reported by the layout step
+   * - cells added
+     - about 550, at most 1,000
+     - 481: 379 gates, 47 flops, 52 slew buffers, 3 hold buffers
+   * - cells removed
+     - 219
+     - 219, the comparison's gates without a load, checked one by one
+   * - cells moved or resized among the start cells
+     - 0
+     - 0
+   * - nets routed again
+     - not stated
+     - 850
 
 Frozen items
 ------------

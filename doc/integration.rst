@@ -448,3 +448,37 @@ fast view takes the slow corner's delays.
 
 Until the block signs off, the views come from its best routed database, and
 the README says that it is not signed off.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the identity remove of the interface specification (section
+Identity lookup and install) as a functional ECO on the routed 1.0 database,
+as the ECO plan describes. The session store, or whichever agent owns removes,
+writes REMOVE_ID_HIGH, REMOVE_ID_MID and REMOVE_ID_LOW and then REMOVE over
+the register ring. Nothing else changes at the ports, and a chip that never
+writes those addresses sees the block of 1.0, except that ``ins_ready`` can
+fall for a few cycles while a remove waits.
+
+The 1.0 layout has no spare cells, so the ECO changes every layer, from the
+diffusion of the new cells to the routing layers. ``make eco1-views`` writes
+the views of the ECO layout into ``build/eco1/views``, with the same files as
+1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against 1.0
+   * - GDS, both netlists, both SPEF files, both timing views
+     - changed
+   * - pins (shapes, layers and order) and outline
+     - equal, checked on the abstract's PIN sections and SIZE
+   * - abstract
+     - changed in its M6 and M7 obstructions, from 56,910 to 57,952
+       rectangles on M6 and from 23,916 to 24,623 on M7 (eco1-01), because
+       the nets that the ECO routed again take and leave shapes there
+
+Take the 1.1 abstract into the chip if the chip routes over the block on M6 or
+M7 outside the reserved tracks. The reserved tracks stay open, as the
+project's abstract check shows for the 1.1 layout.

@@ -493,8 +493,16 @@ clock gate's enable and the lookup hold bit, so none of these sees the long
 wire. The identity bits go from ``remove_identity`` through the install
 register's 2:1 select in one cycle. They do not change while a remove is in
 flight, because the ring master keeps one access outstanding, but they are
-timed as single-cycle paths all the same, with no exception. The worst slack
-of these paths is reported with the ECO's run record.
+timed as single-cycle paths all the same, with no exception.
+
+In the ECO layout (run eco1-01) ``remove_request``, ``remove_busy`` and
+``remove_pending`` sit beside the install control and ``remove_clear`` beside
+the ingest's install control. The ``remove_identity`` registers sit beside the
+install register's select rather than beside ``u_regs``, so the write data and
+the three word enables make the long hop instead of the identity. The worst
+setup slack of the paths through the new logic is +138.9 ps at SS, on the
+ingest's ``ins_ready`` path from ``ch_type``, and the worst hold slack +12.9 ps
+at FF (``make eco1-paths``).
 
 Protocol models
 ~~~~~~~~~~~~~~~

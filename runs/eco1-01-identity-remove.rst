@@ -1,0 +1,160 @@
+eco1-01: identity remove on the release 1.0 layout
+===================================================
+
+The identity remove of release 1.1 was built as a functional ECO on the final
+database of route-10 (flow at v1.0), as the ECO plan in the documents
+describes. The layout step (``make eco1-layout``) takes about a minute, so each
+trial below ran the whole step from the 1.0 database and was judged on the
+step's own extracted timing, then on sign-off.
+
+Cone and counts
+---------------
+
+The comparison with the 1.0 routed netlist (b9305e7) found 167 changed points
+and 47 added flops. The changed points are listed by unit in the ECO plan. 289
+nets of the patched cones are taken from the layout, 53 of them proved by the
+solver after random simulation found them, which leaves 379 gates to take in.
+219 gates of the routed netlist lose every load.
+
+.. list-table:: Cells added and removed (eco1-01, 4ff396c)
+   :header-rows: 1
+
+   * - kind
+     - added
+     - removed
+   * - gates of the patched cones (AO32 183, INV 60, XOR2 46, AND and OR
+       gates)
+     - 379
+     - 219 (AO32 101, INV 47, BUF 36 and 35 others)
+   * - flops (scan flops, SDFH)
+     - 47
+     - 0
+   * - buffers of the ECO's repair (slew 52, hold 3)
+     - 55
+     - 0
+   * - total
+     - 481
+     - 219
+   * - start cells moved or resized
+     - 0
+     - 0
+
+850 nets were routed again. Routed cells went from 75,370 to 75,632. The 47
+flops joined leaves of the ungated ``clk`` tree nearest to them and were
+linked into the scan chain of that leaf after a chained flop on it.
+
+Trials
+------
+
+The first layout took the cones with nets matched by structure alone (513
+gates). After the patch the ingest's ``ins_ready`` path from ``ch_type`` missed
+by 357 ps: the new gates sat where the legalizer found room, up to 49 um from
+their neighbours, and the repair set the two ends apart as far behind the rest
+and left them at -271.8 ps. The repair of slew also shifted three start cells
+by a site (``rebuffer10359``, ``rebuffer10362``, ``rebuffer11635``), and the
+fillers put back then overlapped two of them.
+
+Three fixes followed. The comparison now simulates both netlists with random
+words and takes every layout net that the solver proves equal to a net of the
+cone, which let ``ins_ready`` read the 1.0 candidate logic. The step puts back
+any start cell that a repair shifted before it legalizes. Hold repair mends
+only ends that miss the margin, where it had padded 154 ends of the 1.0 logic.
+Setup then read +4.4 ps in the step and +8.7 ps in the sign-off command's
+slack check. Aiming the repair 30 ps past zero gave +74.6 ps in the step.
+
+The first whole sign-off of that layout failed equivalence at three
+registers:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 521 s
+           fail registers: 3 of 18338 registers' next states differ from the
+           synthesised netlist: u_core.u_lookup.install_word[17], ...
+
+The comparison had matched nets of the synthesized 1.0 netlist and taken them
+from the layout by name. The 1.0 repairs rebuilt some cones after synthesis
+(the layout holds cells named ``remap*``), so a name in the layout need not
+carry the function that the solver had proved. The comparison now reads the
+1.0 routed netlist, whose nets are the layout's, and compares ends that one
+netlist takes straight from a start by structure as well. The next whole
+sign-off passed equivalence, and failed only the slew limit at three new
+gates' inputs (0.326 ns against 0.32) where the step had read none over. The
+ECO's repair now keeps 10% of each slew limit in hand.
+
+Two faults of the placement were then found by reading the placed flops. The
+added flops had been dropped from the list of cells to place, so the legalizer
+put all 47 into the south-west corner, and repair buffers bridged the
+distance. With the flops placed, their cones' gates followed the reset
+buffers, which connect to most of them, to the reset synchronizer in the
+south. A new cell now takes the median of its placed drivers and loads, then
+of new cells that rest on placed ones, and nets of a distribution tree count
+only where nothing else does. A flop that copies another goes beside its
+loads. Cells added fell from 612 to 481, and setup read +74.3 ps in the step.
+Last, a clock inverter of the 1.0 repair (``rebuffer1944``) was left without a
+load, because the sweep did not know its cell name, and the ECO's sign-off
+target now fails unless every gate that the comparison leaves without a load
+is removed.
+
+The abstract
+------------
+
+The abstract obstructs M6 and M7 only where the block has metal. The ECO's
+routed nets changed those layers, compared on the routed DEF with
+``scripts/upper_metal_diff.py``. The three attempts to keep the ECO below M6
+ran on the layout step as it stood before the placement fixes above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routing of the touched nets
+     - M6 to M8 shapes taken away
+     - added
+     - setup in the step (ps)
+   * - every layer (the release layout)
+     - 1,396
+     - 4,692
+     - +74.3
+   * - every layer (a layout of the step before the placement fixes)
+     - 955
+     - 6,742
+     - +74.5
+   * - held below M6 by the router's net layer setting
+     - 940
+     - 82
+     - +6.7
+   * - the same, with the start nets' wires kept
+     - 954
+     - 188
+     - -0.3
+   * - the same, with M6 and M7 given no global routing room
+     - 950
+     - 178
+     - +6.8
+
+The shapes taken away are those of removed and rerouted nets and cannot stay.
+Each of the three attempts still added metal on M6 or M7 and lost 68 ps or
+more of setup on the new paths, so the release layout routes the touched nets
+on every signal layer and its abstract differs from 1.0's. Pins and outline
+are equal.
+
+Sign-off
+--------
+
+SIGNOFF_EXCERPT
+
+Worst paths through the new logic
+---------------------------------
+
+PATHS_EXCERPT
+
+Before and after
+----------------
+
+BEFORE_AFTER_TABLE
+
+Not checked
+-----------
+
+The abstract of 1.1 is not equal to that of 1.0 (above). The early return of
+``remove_done`` cannot be seen at the ports, so only the bank model checks
+it.
