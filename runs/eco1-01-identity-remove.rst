@@ -145,12 +145,89 @@ SIGNOFF_EXCERPT
 Worst paths through the new logic
 ---------------------------------
 
-PATHS_EXCERPT
+``make eco1-paths`` times the paths through the 379 new gates and into and
+out of the 47 added flops, one session for each mode and corner, on the ECO
+layout's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst setup (ps)
+     - worst hold (ps)
+   * - func, SS
+     - +138.9
+     - +32.3
+   * - func, FF
+     - +356.5
+     - +12.9
+   * - shift, SS
+     - +997.9
+     - +32.3
+   * - shift, FF
+     - +1,080.4
+     - +12.9
+
+The worst setup path is the ingest's ``ins_ready`` from ``ch_type[0]``, through
+the 1.0 candidate logic that the cone reuses and two new gates:
+
+.. code-block:: text
+
+   530.0  858.7 v input external delay
+          ...
+    41.6 1097.0 ^ _102646_/Y (XOR2x2_ASAP7_75t_L)
+    70.9 1168.0 ^ eco1_g301/Y (AND4x1_ASAP7_75t_L)
+    77.2 1245.2 ^ eco1_g311/Y (AND3x1_ASAP7_75t_L)
+                  u_core.u_ingest.ins_ready$_DFF_P_/D
+         138.9   slack (MET)
 
 Before and after
 ----------------
 
-BEFORE_AFTER_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-10 (1.0)
+     - eco1-01 (1.1)
+   * - setup, func SS (sign-off)
+     - +86.2 ps
+     - +86.1 ps
+   * - setup, shift SS (sign-off)
+     - +538.7 ps
+     - +538.7 ps
+   * - hold, SS and FF (sign-off)
+     - +13.6 ps, +5.8 ps
+     - +12.7 ps, +3.1 ps
+   * - synthesized cells
+     - 61,090
+     - 61,783 (the patched RTL)
+   * - routed cells
+     - 75,370
+     - 75,632
+   * - wire length
+     - 1.295e6 um
+     - 1.308e6 um
+   * - power (bench workload)
+     - 69.5 mW
+     - 69.6 mW
+   * - clock insertion and skew, SS
+     - 348.3 ps, 62.7 ps
+     - 348.9 ps, 63.2 ps
+   * - clock insertion and skew, FF
+     - 222.3 ps, 40.9 ps
+     - 222.6 ps, 41.3 ps
+   * - SLVT share
+     - 6.0%
+     - 6.05%
+   * - rule report: reserved-track shapes, low clock wires, padding offenders
+     - 0, 0, 0
+     - 0, 0, 0
+
+The sign-off figures of eco1-01 are those of the run with ``--record``
+(build run of 4ff396c, checks design, bench, goals, size, placement, routing,
+slack, power, exceptions, constrained and sdc), whose figures stand in
+``runs/signoff.csv``; the own checks ran on the same layout.
 
 Not checked
 -----------

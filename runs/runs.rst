@@ -175,3 +175,14 @@ given once the stage that produces them has run.
      - 75,370
      - 52.3% routed
      - `route-10-release.rst`
+   * - eco1-01
+     - 4ff396c, on the route-10 database (release 1.1)
+     - functional ECO to GDS and views; sign-off with ``--record`` of design, bench, goals, size, placement, routing, slack, power, exceptions, constrained and sdc; own checks
+     - +86.1 (sign-off, func SS); new logic +138.9
+     - 0.0
+     - +3.1 (sign-off, FF); new logic +12.9
+     - 2 gcell edges 2 tracks over the adjusted capacity, none over the real
+     - 0 router
+     - 75,632 (481 added, 219 removed, 0 moved)
+     - 52.3% routed
+     - `eco1-01-identity-remove.rst`
