@@ -249,7 +249,13 @@ the reset came within 9 cycles of the first flit and done from 17 cycles on.
 The twelve runs took 17.5 s of simulation. The remove cases lengthen the
 ``identity`` run from about 32,000 to 99,700 cycles and the ``ring`` run from
 69,000 to 101,000 cycles. The sign-off command's bench check of ``ste-eco1``
-has not run on this bench yet.
+passed all twelve runs on the patched RTL in the recorded run of eco1-01
+(4ff396c), and CI runs it on every landing.
+
+On ``ste-eco1`` the sign-off command also runs coverage and the mutant draw on
+the patched RTL, and equivalence and gate-level simulation on the ECO
+layout's netlist against the patched netlist. Their results are in the run
+record eco1-01.
 
 Each change below was made to an uncommitted copy of the patched RTL and run
 with the ``identity`` and ``ring`` runs.
