@@ -140,7 +140,26 @@ are equal.
 Sign-off
 --------
 
-SIGNOFF_EXCERPT
+In a clean clone at 55f78c6 with an empty build folder, ``make signoff``
+rebuilt the 1.0 layout and signed it off at the release bars, and the ECO
+layout built there was byte for byte the one of eco1-01. The ECO's sign-off ran
+from ``make eco1-signoff SIGNOFF_FLAGS=--release`` in the same clone (the ECO
+step inside ``make signoff`` collided with it and stopped at the views):
+
+.. code-block:: text
+
+   SIGNOFF PASS ste: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 25 (all): ste_sram_256x128.sv:11: ...g_half[1].u_data.ce
+           stuck at 1 at pin ce_in of ...g_half[1].u_data.u_macro
+   PASS  goals        4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS ste-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks of both layouts passed in that clone. Mutants: 86.7% of the
+draw over all modules and 95% in control logic.
 
 Worst paths through the new logic
 ---------------------------------
@@ -232,6 +251,7 @@ slack, power, exceptions, constrained and sdc), whose figures stand in
 Not checked
 -----------
 
-The abstract of 1.1 is not equal to that of 1.0 (above). The early return of
+The abstract of 1.1 is not equal to that of 1.0 (above). The mutant survivor
+in changed logic (a data SRAM's ``ce`` stuck at 1) has no test that sees it. The early return of
 ``remove_done`` cannot be seen at the ports, so only the bank model checks
 it.
