@@ -137,7 +137,7 @@ specification or the ECO plan.
      - Taking only the changed registers' fan-in cones leaves the 1.0 logic on the tag and data SRAMs' ``ce`` and ``we`` pins and on the install clock gate's enable, which come from gates and not registers. A remove then answers OK and writes nothing, or clears the last identity looked up.
      - serious
      - The ECO compares every register input, SRAM input pin, clock-gate enable and output between the patched and the 1.0 netlist, and takes in each changed one's cone.
-     - Comparison of the patched and the 1.0 routed netlist: 167 changed points, among them the 16 data SRAM pins and the install gate's enable. Bench ``identity`` cases ``rmway0``, ``rmway1``, ``otherbnk`` and ``newsec`` (remove, then lookup or install and lookup): passed at 1aaf85b. Equivalence of the ECO layout's netlist with the patched netlist: ECO_EQUIV_RESULT
+     - Comparison of the patched and the 1.0 routed netlist: 167 changed points, among them the 16 data SRAM pins and the install gate's enable. Bench ``identity`` cases ``rmway0``, ``rmway1``, ``otherbnk`` and ``newsec`` (remove, then lookup or install and lookup): passed at 1aaf85b. Equivalence of the ECO layout's netlist with the patched netlist: passed in the release sign-off of ``ste-eco1`` (clean clone at 55f78c6).
    * - E2
      - Added flops come from synthesis as plain flops, and the scan swap and stitch run only as placement hooks. Full scan is lost, and a changed register that took the new netlist's plain cell breaks a 1.0 chain.
      - serious
@@ -187,7 +187,7 @@ specification or the ECO plan.
      - Comparing cones by structure marks about 15,000 of 19,000 points as changed, because synthesis of the patched RTL restructures logic that the patch does not touch.
      - serious
      - Points whose cones differ in structure are proved equal or different by a SAT solver on the miter of the two cones, and only those that differ are changed.
-     - Comparison at b9305e7: 15,696 points differ in structure, 15,529 of them proved equal and 167 changed. Equivalence of the ECO layout's netlist with the patched netlist: ECO_EQUIV_RESULT
+     - Comparison at b9305e7: 15,696 points differ in structure, 15,529 of them proved equal and 167 changed. Equivalence of the ECO layout's netlist with the patched netlist: passed in the release sign-off of ``ste-eco1`` (clean clone at 55f78c6).
    * - E12
      - The plan gave no added or removed counts beforehand, so the goals could not be judged against it.
      - minor
