@@ -1,12 +1,20 @@
-# Identity remove ECO on the release 1.0 layout: patched copy and its design
+# Functional ECO on a routed layout: patched copy of the sources and its design
+#
+# Settings: ECO_PATCHES (the RTL and bench patches of the change, applied to a
+# copy), ECO_BASE_DIR (the routed base: ste_top.odb, .sdc, .v, .def and
+# scan_chains.txt, by default this checkout's final layout) and ECO_VARIANT
+# (the name of the change, which names its build folder and flow variant).
+# Example: make eco-layout ECO_VARIANT=eco2 ECO_PATCHES="eco/rtl.patch eco/tb.patch"
 
 ifndef ECO_MK
 ECO_MK = 1
 
-ECO_BUILD ?= build/eco1
+ECO_VARIANT ?= eco
+ECO_BUILD ?= build/$(ECO_VARIANT)
 ECO_SRC = $(ECO_BUILD)/src
 ECO_DESIGN = $(ECO_BUILD)/design.json
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_PATCHES ?=
+ECO_BASE_DIR ?= $(FINAL_DIR)
 ECO_BASE_FILES = $(wildcard rtl/*.sv rtl/models/*.sv tb/* model/*.py tests/cases/*) design.json
 
 ECO_SYNTH_DIR = $(ECO_BUILD)/synth
@@ -18,54 +26,55 @@ ECO_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SIMPLE_$(vt)_SS_nldm_211120.lib
   AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
 ECO_COMPARE_JOBS ?= 8
-ECO_VARIANT ?= eco1
 ECO_VIEWS = $(ECO_BUILD)/views
-ECO_OWN_OUT = build/own_checks_eco1
-ECO_SIGNOFF_OUT ?= build/signoff/ste-eco1
+ECO_OWN_OUT = build/own_checks_$(ECO_VARIANT)
 
-.PHONY: eco1-src eco1-compare eco1-frozen eco1-own-checks eco1-signoff eco1-paths
+.PHONY: eco-src eco-compare eco-frozen eco-own-checks eco-paths
 
 # Copy the sources and apply the patches to the copy. The base stays as it is.
-eco1-src: $(ECO_DESIGN)
+eco-src: $(ECO_DESIGN)
 
 $(ECO_DESIGN): $(ECO_PATCHES) $(ECO_BASE_FILES) scripts/eco_design.py
+	@test -n "$(ECO_PATCHES)" || { echo "eco-src: ECO_PATCHES names no patch"; exit 1; }
 	rm -rf $(ECO_SRC) $(ECO_DESIGN)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model tests $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
-	  echo "eco1-src: applying $$patch"; \
+	  echo "eco-src: applying $$patch"; \
 	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) <$$patch || exit 1; \
 	done
 	python3 scripts/eco_design.py design.json $(ECO_SRC) $@
 
 # The patched bench on the patched RTL, every run of the ECO's design
-.PHONY: eco1-bench
-eco1-bench: $(ECO_DESIGN)
+.PHONY: eco-bench
+eco-bench: $(ECO_DESIGN)
 	BENCH_DESIGN=$(ECO_DESIGN) BENCH_OUT=$(ECO_BUILD)/bench bash tb/run_bench.sh
 
-# Changed points of the patched netlist against the 1.0 routed netlist, and
-# the cone that the layout step takes in. The routed netlist is the one to
-# compare with, because the 1.0 repairs rebuilt some logic after synthesis, so
-# a net of the synthesized netlist may stand for another function in the
+# Changed points of the patched netlist against the base's routed netlist,
+# and the cone that the layout step takes in. The routed netlist is the one to
+# compare with, because the base's repairs rebuilt some logic after synthesis,
+# so a net of the synthesized netlist may stand for another function in the
 # layout under the same name.
-eco1-compare: $(ECO_CONE_TCL)
+eco-compare: $(ECO_CONE_TCL)
 
-$(ECO_CONE_TCL): $(ECO_NETLIST) $(FINAL_DIR)/ste_top.v $(FINAL_DIR)/ste_top.def scripts/eco_compare.py
+$(ECO_CONE_TCL): $(ECO_NETLIST) $(ECO_BASE_DIR)/ste_top.v $(ECO_BASE_DIR)/ste_top.def scripts/eco_compare.py
 	rm -rf $(ECO_COMPARE_DIR) && mkdir -p $(ECO_COMPARE_DIR)
-	sed -n '/^NETS /,/^END NETS/p' $(FINAL_DIR)/ste_top.def | sed -n 's/^ *- *\([^ ]*\).*/\1/p' | tr -d '\\' \
+	sed -n '/^NETS /,/^END NETS/p' $(ECO_BASE_DIR)/ste_top.def | sed -n 's/^ *- *\([^ ]*\).*/\1/p' | tr -d '\\' \
 	  >$(ECO_COMPARE_DIR)/layout_nets.txt
-	python3 scripts/eco_compare.py --old $(FINAL_DIR)/ste_top.v --new $(ECO_NETLIST) --lib $(ECO_LIBS) \
+	python3 scripts/eco_compare.py --old $(ECO_BASE_DIR)/ste_top.v --new $(ECO_NETLIST) --lib $(ECO_LIBS) \
 	  --layout-nets $(ECO_COMPARE_DIR)/layout_nets.txt --jobs $(ECO_COMPARE_JOBS) --ignore-ports scan_out \
 	  --out $(ECO_COMPARE_DIR)/cone.json --report $(ECO_COMPARE_DIR)/report.txt --tcl $@.tmp
 	mv $@.tmp $@
 
-# The frozen exceptions of signoff/ste-eco1.toml must be those of the layout
-eco1-frozen: $(ECO_FINAL)/ste_top.gds
-	python3 scripts/eco_frozen.py $(ECO_FINAL)/eco_report.txt signoff/ste-eco1.toml --cone $(ECO_COMPARE_DIR)/cone.json
+# The frozen exceptions of the change's sign-off configuration
+# (ECO_CONFIG) must be those of the layout
+ECO_CONFIG ?= signoff/ste-$(ECO_VARIANT).toml
+eco-frozen: $(ECO_FINAL)/ste_top.gds
+	python3 scripts/eco_frozen.py $(ECO_FINAL)/eco_report.txt $(ECO_CONFIG) --cone $(ECO_COMPARE_DIR)/cone.json
 
 # The own checks on the ECO layout: its netlist, chains and abstract, and the
 # four-state reset of the patched RTL
-eco1-own-checks: $(ECO_VIEWS)/contents.txt
+eco-own-checks: $(ECO_VIEWS)/contents.txt
 	@mkdir -p $(ECO_OWN_OUT)
 	python3 -c 'import glob, json; d = json.load(open("$(ECO_DESIGN)")); \
 	  print("\n".join(d["files"] + sorted(glob.glob("rtl/models/*.sv")) + ["tests/reset/reset_x_tb.sv"]))' \
@@ -74,24 +83,10 @@ eco1-own-checks: $(ECO_VIEWS)/contents.txt
 	  OWN_ABSTRACT=$(ECO_VIEWS)/ste_top.lef OWN_OUT=$(ECO_OWN_OUT) \
 	  RESET_X_FILES=$(abspath $(ECO_OWN_OUT)/reset_x_files.f) RESET_X_OUT=$(ECO_OWN_OUT)/reset_x
 
-# Sign-off of the ECO at the release bars, with its own checks beside it
-eco1-signoff: eco1-frozen $(ECO_VIEWS)/contents.txt
-	@mkdir -p $(dir $(ECO_SIGNOFF_OUT))
-	@echo "eco1-signoff: signoff run signoff/ste-eco1.toml, own checks beside it"
-	@( $(MAKE) --no-print-directory eco1-own-checks >$(ECO_SIGNOFF_OUT)_own.log 2>&1; echo $$? >$(ECO_SIGNOFF_OUT)_own.status ) & \
-	status=0; \
-	signoff run signoff/ste-eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) >$(ECO_SIGNOFF_OUT).log 2>&1 || status=1; \
-	wait; \
-	grep -E "^(FAIL|OPEN|ERROR)|^ +fail|SIGNOFF" $(ECO_SIGNOFF_OUT).log; \
-	grep -E "^(own-checks|FIGURE|PASS|FAIL)|FAILED" $(ECO_SIGNOFF_OUT)_own.log; \
-	[ "$$(cat $(ECO_SIGNOFF_OUT)_own.status)" = 0 ] || status=1; \
-	if [ $$status -eq 0 ]; then echo "eco1-signoff: PASS"; else echo "eco1-signoff: FAIL (logs $(ECO_SIGNOFF_OUT).log, $(ECO_SIGNOFF_OUT)_own.log)"; fi; \
-	exit $$status
-
-# Worst setup and hold of the paths through the new logic, by mode and corner
-ECO_FLOP_PATTERNS = u_core.u_regs.remove_* u_core.u_lookup.remove_* u_core.u_lookup.install_remove* \
-  u_core.u_ingest.remove_clear*
-eco1-paths: $(ECO_FINAL)/ste_top.gds
+# Worst setup and hold of the paths through the new logic, by mode and
+# corner. ECO_FLOP_PATTERNS names the change's registers.
+ECO_FLOP_PATTERNS ?=
+eco-paths: $(ECO_FINAL)/ste_top.gds
 	@mkdir -p $(ECO_BUILD)/paths
 	@status=0; \
 	for entry in $(OWN_MODES); do \
@@ -103,7 +98,7 @@ eco1-paths: $(ECO_FINAL)/ste_top.gds
 	      LEF_FILES="$(OWN_LEFS)" ECO_PREFIX=$(ECO_VARIANT)_ ECO_FLOPS="$(ECO_FLOP_PATTERNS)" \
 	      openroad -no_init -exit scripts/eco_paths.tcl >$$log 2>&1 || status=1; \
 	    grep -E "^(FIGURE|eco_paths:|PASS|FAIL)" $$log; \
-	    grep -q "^PASS eco_paths" $$log || { status=1; echo "eco1-paths: $$mode $$corner did not pass (log $$log)"; }; \
+	    grep -q "^PASS eco_paths" $$log || { status=1; echo "eco-paths: $$mode $$corner did not pass (log $$log)"; }; \
 	  done; \
 	done; \
 	exit $$status

@@ -8,15 +8,14 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff clean-layout
 
-# Remove every built stage, from synthesis to the hand-off views, and the ECO
+# Remove every built stage, from synthesis to the hand-off views
 clean-layout:
 	rm -rf $(ECO_BUILD) $(STE_BUILD)/synth $(STE_BUILD)/place $(STE_BUILD)/floorplan $(STE_BUILD)/cts $(STE_BUILD)/grt \
 	  $(STE_BUILD)/route $(STE_BUILD)/fill $(STE_BUILD)/eco $(STE_BUILD)/final $(STE_BUILD)/views $(STE_BUILD)/orfs
 
-# Rebuild the 1.0 layout to GDS with its timing ECO and the views, run the
-# sign-off command and the own checks side by side to the end, then build the
-# identity remove ECO on that layout and sign it off the same way. Fail if any
-# of them failed.
+# Rebuild the layout to GDS with its timing ECO and the views, then run the
+# sign-off command and the own checks side by side to the end. Fail if either
+# failed.
 signoff: clean-layout
 	$(MAKE) --no-print-directory views
 	@mkdir -p $(dir $(SIGNOFF_OUT))
@@ -28,7 +27,5 @@ signoff: clean-layout
 	grep -E "^(FAIL|OPEN|ERROR)|^ +fail|SIGNOFF" $(SIGNOFF_OUT).log; \
 	grep -E "^(own-checks|FIGURE|PASS|FAIL)|FAILED" $(SIGNOFF_OUT)_own.log; \
 	[ "$$(cat $(SIGNOFF_OUT)_own.status)" = 0 ] || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: ste PASS"; else echo "signoff: ste FAIL (logs $(SIGNOFF_OUT).log, $(SIGNOFF_OUT)_own.log)"; fi; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
+	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL (logs $(SIGNOFF_OUT).log, $(SIGNOFF_OUT)_own.log)"; fi; \
 	exit $$status

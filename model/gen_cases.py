@@ -31,6 +31,8 @@ OP_MARK = 0x0C
 OP_CAPABILITY = 0x0D
 OP_MEASURE = 0x0E
 OP_SWEEP = 0x0F
+OP_GROUP = 0x10
+OP_GROUP_EXPECT = 0x11
 OP_END = 0xFF
 
 # Message flags
@@ -39,6 +41,7 @@ MSG_TIME_HEAD = 1 << 1
 MSG_HOLD = 1 << 2
 MSG_TIME_START = 1 << 3
 MSG_TIME_CHECK = 1 << 4
+MSG_GROUP = 1 << 7
 PAIR_SAME = 1
 PAIR_INSTALL_AFTER = 2
 PAIR_INSTALL_BEFORE = 3
@@ -46,14 +49,26 @@ PAIR_INSTALL_BEFORE = 3
 # Other flags
 ASYNC = 1 << 0
 INSTALL_PAIRED = 1 << 1
+INSTALL_GROUP = 1 << 2
 RING_WRITE = 1 << 0
 RING_ASYNC = 1 << 1
 RING_CHECK_DATA = 1 << 2
 RING_ALTERNATIVE = 1 << 3
 RING_VERDICT_COUNT = 1 << 4
 RING_ACCEPT_COUNT = 1 << 5
+RING_WINDOW = 1 << 6
+RING_STATUS_EITHER = 1 << 7
 RESET_EARLY = 1 << 0
 RESET_PROBE = 1 << 1
+RESET_PROBE_REMOVE = 1 << 2
+GROUP_SETTLED = 1 << 0
+GROUP_BEGIN = 0
+GROUP_END = 1
+
+# Where a group event must fall against the remove's window
+ANYWHERE = 0
+BEFORE_FIRST_FLIT = 1
+AFTER_RESPONSE = 2
 EXPECT_ALTERNATIVE = 1 << 0
 
 # Wait kinds
@@ -63,6 +78,8 @@ WAIT_DRAIN = 2
 WAIT_CONTEXT = 3
 WAIT_STREAM = 4
 WAIT_READY = 5
+WAIT_FIRST_FLIT = 6
+WAIT_RESPONSE = 7
 
 # Reset kinds
 RESET_CORE = 1
@@ -77,11 +94,23 @@ REG_VERDICTS = 0x0010
 REG_ACCEPTS = 0x0011
 REG_KEY_STAGE = 0x0100
 REG_KEY_COMMIT = 0x0120
+REG_REMOVE_ID_HIGH = 0x0130
+REG_REMOVE_ID_MID = 0x0131
+REG_REMOVE_ID_LOW = 0x0132
+REG_REMOVE = 0x0133
 STATUS_OK = 0
 STATUS_NOT_READY = 1
 STATUS_BAD_ADDRESS = 2
 
 MIN_RESET_PS = 40000
+
+# Cycles from the REMOVE's first flit to the lookups and installs of the
+# window cases, set from where the remove took effect in the runs
+WINDOW_STEP = 20
+WINDOW_INSTALL = (20, 30)
+OVERLAP_DELAYS = tuple(range(26, 44))
+RING_RESET_DELAYS = (0, 9, 17, 26, 43, 60, 68, 72)
+CORE_RESET_DELAYS = (0, 30, 45, 60)
 
 
 class Case:
@@ -96,6 +125,8 @@ class Case:
         self.pending_sets = set()
         self.expected = 0
         self.handshakes = 0
+        self.group = None
+        self.groups = 0
 
     # Each operation is one 128-bit header word (operation in bits 127:120,
     # flags 119:112, context 110:104, kind 103:96, field a 95:64, field b
@@ -140,11 +171,13 @@ class Case:
 
     # Stream
     def msg(self, context, kind, data, first=False, hold=False, time_start=False,
-            time_check=False, time_head=False, pair=0, repeat_to=None, either=None, note=""):
+            time_check=False, time_head=False, pair=0, repeat_to=None, either=None, window=0,
+            note=""):
         """One message; with repeat_to, data (whole lines) repeats up to that length.
 
         time_start starts the bench's clock at the message's last beat, or at its
-        first with time_head, and time_check checks the window at the first beat.
+        first with time_head, and time_check checks the window (300 cycles unless
+        given) at the first beat.
         either is a second verdict that the first verdict given may take instead.
         """
         data = bytes(data)
@@ -156,6 +189,8 @@ class Case:
             full = (data * (repeat_to // len(data) + 1))[:repeat_to]
         busy_before = self.engine.busy(context)
         verdicts = self.engine.message(context, kind, first, full)
+        if self.group is not None:
+            self.group["steps"].append(("message", context, kind, first, full))
         flags = (MSG_FIRST if first else 0) | (MSG_HOLD if hold else 0)
         flags |= (MSG_TIME_START if time_start else 0) | (MSG_TIME_CHECK if time_check else 0)
         flags |= MSG_TIME_HEAD if time_head else 0
@@ -165,7 +200,7 @@ class Case:
         for index, verdict in enumerate(verdicts):
             self._expect(verdict, either if index == 0 else None)
         lines = (len(data) + 15) // 16
-        self._header(OP_MSG, flags, context, kind, length, lines,
+        self._header(OP_MSG, flags, context, kind, length, lines | (window << 32),
                      note or "ctx %d %s %d%s" % (context, model.TYPE_NAMES[kind], length,
                                                   " first" if first else ""))
         self._data(data)
@@ -175,6 +210,8 @@ class Case:
     def settle(self, context):
         for verdict in self.engine.settle(context):
             self._expect(verdict)
+        if self.group is not None:
+            self.group["steps"].append(("settle", context))
 
     # Installs
     def install(self, identity, secret, asynchronous=False, paired=False, note=""):
@@ -182,6 +219,8 @@ class Case:
         flags = (ASYNC if asynchronous else 0) | (INSTALL_PAIRED if paired else 0)
         if not paired:
             self.engine.install(identity, secret)
+            if self.group is not None:
+                self.group["steps"].append(("install", identity, secret))
         if asynchronous:
             self.pending_sets.add(key)
         self._header(OP_INSTALL, flags, 0, 0, 0, identity, note or "install %016x" % identity)
@@ -245,16 +284,165 @@ class Case:
         self._header(OP_RING, flags, 0, 0, address, expected,
                      note or "read %04x" % address)
 
-    def ring_write(self, address, value, status=STATUS_OK, asynchronous=False, note=""):
+    def ring_write(self, address, value, status=STATUS_OK, asynchronous=False, either=False,
+                   window=False, note=""):
+        """A write; with either it may answer OK or NOT_READY."""
         flags = RING_WRITE | (RING_ASYNC if asynchronous else 0)
+        flags |= (RING_STATUS_EITHER if either else 0) | (RING_WINDOW if window else 0)
         self._header(OP_RING, flags, 0, 0, address | (value << 16), status,
                      note or "write %04x %04x" % (address, value))
+
+    # Identity removes over the ring
+    def write_remove_id(self, identity, status=STATUS_OK, asynchronous=False):
+        low = identity & ((1 << 40) - 1)
+        self.ring_write(REG_REMOVE_ID_HIGH, low >> 32, status, asynchronous)
+        self.ring_write(REG_REMOVE_ID_MID, (low >> 16) & 0xFFFF, status, asynchronous)
+        self.ring_write(REG_REMOVE_ID_LOW, low & 0xFFFF, status, asynchronous)
+
+    def remove(self, identity, write_id=True, asynchronous=False, status=STATUS_OK, either=False,
+               note=""):
+        """REMOVE after every message and install sent so far has been transferred.
+
+        The model applies a waited-for remove that answers OK at once.
+        """
+        self.wait(WAIT_STREAM, note="wait stream")
+        self.wait_installs()
+        if write_id:
+            self.write_remove_id(identity)
+        self.ring_write(REG_REMOVE, self.random.randrange(65536), status, asynchronous, either,
+                        note=note or "remove %010x" % (identity & ((1 << 40) - 1)))
+        if not asynchronous and status == STATUS_OK and not either:
+            self.engine.remove(identity)
 
     def raw(self, flits, expected, note=""):
         sent = (flits[0] << 32) | (flits[1] << 16) | flits[2]
         back = (expected[0] << 32) | (expected[1] << 16) | expected[2]
         self._header(OP_RAW, 0, 0, 0, 0, sent, note or "forward")
         self._word(back)
+
+    # Removes in flight against lookups and installs. Every position of the
+    # remove among the group's events is modelled, and the bench keeps the
+    # positions that the edges of the window and the verdicts allow.
+    def group_begin(self, settled=False, note=""):
+        """Start a group; settled allows only the remove before every event or none."""
+        assert self.group is None
+        self.group = {"engine": copy.deepcopy(self.engine), "steps": [], "events": [],
+                      "identity": None, "settled": settled, "line": len(self.lines),
+                      "note": note or "group %d begins" % (self.groups + 1)}
+        self.groups += 1
+        self._header(OP_GROUP, GROUP_SETTLED if settled else 0, 0, GROUP_BEGIN, 0, 0, "")
+
+    def group_remove(self, identity, write_id=True, either=False):
+        """The group's REMOVE, sent without waiting for its response."""
+        self.group["identity"] = identity
+        self.wait(WAIT_STREAM, note="wait stream")
+        self.wait_installs()
+        if write_id:
+            self.write_remove_id(identity)
+        self.ring_write(REG_REMOVE, self.random.randrange(65536), asynchronous=True, window=True,
+                        either=either,
+                        note="group remove %010x" % (identity & ((1 << 40) - 1)))
+
+    def _group_event(self, step, where):
+        index = len(self.group["events"])
+        assert index < 16
+        self.group["events"].append((step, where))
+        self.group["steps"].append(step)
+        return index
+
+    def group_lookup(self, context, identity, binder_secret, where=ANYWHERE, window=0,
+                     time_check=False):
+        """IDENTITY on an open transcript; its BINDER follows at the group's end."""
+        assert self.engine.contexts[context].state == model.OPEN
+        index = self._group_event(("lookup", context, identity, binder_secret), where)
+        self.engine.message(context, IDENTITY, False, id_bytes(identity))
+        flags = MSG_GROUP | MSG_HOLD | (MSG_TIME_CHECK if time_check else 0)
+        self._header(OP_MSG, flags, context, IDENTITY, 8,
+                     1 | (window << 32) | (index << 48) | (where << 56),
+                     "ctx %d IDENTITY, group event %d" % (context, index))
+        self._data(id_bytes(identity))
+
+    def group_install(self, identity, secret, where=ANYWHERE):
+        index = self._group_event(("install", identity, secret), where)
+        self.engine.install(identity, secret)
+        self._header(OP_INSTALL, INSTALL_GROUP, where, index, 0, identity,
+                     "install %016x, group event %d" % (identity, index))
+        self._data(secret)
+
+    def _replay(self, position):
+        engine = copy.deepcopy(self.group["engine"])
+        event = 0
+        for step in self.group["steps"] + [("end",)]:
+            if step[0] in ("lookup", "install", "end"):
+                if event == position:
+                    engine.remove(self.group["identity"])
+                event += 1
+            if step[0] == "message":
+                engine.message(*step[1:])
+            elif step[0] == "settle":
+                engine.settle(step[1])
+            elif step[0] == "install":
+                engine.install(step[1], step[2])
+            elif step[0] == "reset":
+                engine.core_reset()
+            elif step[0] == "lookup":
+                engine.message(step[1], IDENTITY, False, id_bytes(step[2]))
+        return engine
+
+    def group_end(self, normalize=(), note=""):
+        """BINDERs, the verdict of each lookup for every position, and the check.
+
+        Removes of the identities in normalize follow, after which every
+        position that the group's constraints allow must leave one table.
+        """
+        group = self.group
+        events = group["events"]
+        count = len(events)
+        lookups = [step for step, _ in events if step[0] == "lookup"]
+        engines = [self._replay(position) for position in range(count + 1)]
+        low, high = 0, count
+        for index, (step, where) in enumerate(events):
+            if where == BEFORE_FIRST_FLIT:
+                low = max(low, index + 1)
+            elif where == AFTER_RESPONSE:
+                high = min(high, index)
+        allowed = [0, count] if group["settled"] else list(range(low, high + 1))
+        self.group = None
+
+        # Give the bench the event count at the group's start
+        tail = self.lines[group["line"]:]
+        self.lines = self.lines[:group["line"]]
+        self._header(OP_GROUP, GROUP_SETTLED if group["settled"] else 0, 0, GROUP_BEGIN, count, 0,
+                     group["note"])
+        self.lines += tail[1:]
+        for index, (step, _) in enumerate(events):
+            if step[0] != "lookup":
+                continue
+            _, context, identity, binder_secret = step
+            binder = model.binder_for(binder_secret, engines[0].contexts[context].transcript)
+            words = []
+            for engine in engines:
+                engine.message(context, BINDER, False, binder)
+                verdict, = engine.settle(context)
+                words.append(verdict.word)
+            self._header(OP_MSG, MSG_HOLD, context, BINDER, 32, 2, "ctx %d BINDER" % context)
+            self._data(binder)
+            codes = sorted({model.CODE_NAMES[(word >> 8) & 0xF] for word in words})
+            self._header(OP_GROUP_EXPECT, 0, context, index, count + 1, 0,
+                         "ctx %d by position: %s" % (context, " or ".join(codes)))
+            for position in range(0, count + 1, 2):
+                pair = words[position:position + 2] + [0]
+                self._word((pair[0] << 64) | pair[1])
+            self.expected += 1
+        self._header(OP_GROUP, GROUP_SETTLED if group["settled"] else 0, 0, GROUP_END, count,
+                     len(lookups), note or "group %d ends" % self.groups)
+        for identity in normalize:
+            self.remove(identity)
+            for engine in engines:
+                engine.remove(identity)
+        tables = {repr(sorted(engines[position].table.entries().items())) for position in allowed}
+        assert len(tables) == 1, "group %d leaves the table open" % self.groups
+        self.engine = engines[allowed[0]]
 
     # Control
     def wait(self, kind, context=0, note=""):
@@ -277,14 +465,17 @@ class Case:
         label = text.encode()[:8]
         self._header(OP_MARK, 0, 0, 0, 0, int.from_bytes(label.ljust(8, b" "), "big"), text)
 
-    def reset(self, kind, length_ps=MIN_RESET_PS, early=False, probe=False):
+    def reset(self, kind, length_ps=MIN_RESET_PS, early=False, probe=False, probe_remove=False):
         flags = (RESET_EARLY if early else 0) | (RESET_PROBE if probe else 0)
+        flags |= RESET_PROBE_REMOVE if probe_remove else 0
         self._header(OP_RESET, flags, 0, kind, length_ps, 0,
                      "reset %s %d ps" % (["", "core", "ring", "both"][kind], length_ps))
         if kind & RESET_CORE:
             self.engine.core_reset()
             self.stage = [None] * 32
             self.pending_sets.clear()
+            if self.group is not None:
+                self.group["steps"].append(("reset",))
 
     def end(self):
         self._header(OP_END, note="end")
@@ -683,9 +874,208 @@ def gen_identity(case):
         identity, secret = base[index]
         late_hash(case, next_context(), length, IDENTITY, id_bytes(identity), secret)
     case.drain()
+
+    # Removes
+    remove_basic(case, next_context)
+    remove_windows(case, next_context)
+    remove_overlap(case, next_context)
+    remove_behind_lookup(case, next_context)
     case.ring_read(REG_VERDICTS, count=1)
     case.ring_read(REG_ACCEPTS, count=2)
     case.end()
+
+
+def fresh_set(case, bank):
+    """A set of the bank with no valid way."""
+    while True:
+        set_index = case.random.randrange(256)
+        if not any(way[0] for way in case.engine.table.ways.get((bank, set_index), [])):
+            return set_index
+
+
+def open_transcripts(case, contexts):
+    for ctx in contexts:
+        case.msg(ctx, TRANSCRIPT, case.rand_bytes(case.random.randrange(20, 120)), first=True)
+
+
+def remove_basic(case, next_context):
+    """Removes that the model decides alone, each waited for."""
+    rng = case.random
+
+    def lookup(identity, secret, note):
+        case.mark(note)
+        case.handshake(next_context(), IDENTITY, id_bytes(identity), secret)
+
+    case.mark("remove")
+    for bank in (0, 1):
+        set_index = fresh_set(case, bank)
+        entries = [(identity_with(rng, bank=bank, set_index=set_index), case.rand_bytes(32))
+                   for _ in range(3)]
+        for identity, secret in entries[:2]:
+            case.install(identity, secret)
+
+        # Remove the way of this bank's number, then refill it
+        gone, kept = entries[bank], entries[1 - bank]
+        case.remove(gone[0])
+        lookup(gone[0], gone[1], "rmway%d" % bank)
+        lookup(kept[0], kept[1], "keepway")
+        case.install(*entries[2])
+        lookup(entries[2][0], entries[2][1], "refill")
+        lookup(gone[0], gone[1], "stillgon")
+
+        # Identities one bit away, the other bank and an empty set change nothing
+        identity = kept[0]
+        for bit in (0, 3, 9, 24, 39):
+            case.remove(identity ^ (1 << bit), note="remove %d bit %d away" % (bank, bit))
+        case.remove(identity_with(rng, bank=bank, set_index=fresh_set(case, bank)), note="remove, empty set")
+        lookup(kept[0], kept[1], "nearmiss")
+        lookup(entries[2][0], entries[2][1], "nearmis2")
+
+    # The same set and tag in both banks: only the named bank loses it
+    set_index = fresh_set(case, 0)
+    while case.engine.table.lookup(identity_with(rng, bank=1, set_index=set_index))[0]:
+        set_index = fresh_set(case, 0)
+    twin = identity_with(rng, bank=0, set_index=set_index)
+    twin_secrets = [case.rand_bytes(32), case.rand_bytes(32)]
+    case.install(twin, twin_secrets[0])
+    case.remove(twin ^ 1, note="remove, tag in the other bank")
+    lookup(twin, twin_secrets[0], "otherbnk")
+    case.install(twin ^ 1, twin_secrets[1])
+    case.remove(twin)
+    lookup(twin, twin_secrets[0], "twin0")
+    lookup(twin ^ 1, twin_secrets[1], "twin1")
+
+    # Remove, install with a new secret, and REMOVE alone for the same identity
+    new_secret = case.rand_bytes(32)
+    case.install(twin, new_secret)
+    lookup(twin, new_secret, "newsec")
+    case.remove(twin, write_id=False, note="REMOVE alone, identity words kept")
+    lookup(twin, new_secret, "again")
+    case.drain()
+
+
+def remove_windows(case, next_context):
+    """Lookups and installs of the removed identity around and inside the window."""
+    rng = case.random
+
+    # Lookups only, spread over the window, the entry in way 1
+    case.mark("window")
+    set_index = fresh_set(case, 1)
+    other = identity_with(rng, bank=1, set_index=set_index)
+    target = identity_with(rng, bank=1, set_index=set_index)
+    secret = case.rand_bytes(32)
+    case.install(other, case.rand_bytes(32))
+    case.install(target, secret)
+    contexts = [next_context() for _ in range(6)]
+    open_transcripts(case, contexts)
+    case.write_remove_id(target)
+    case.group_begin()
+    case.group_lookup(contexts[0], target, secret, where=BEFORE_FIRST_FLIT)
+    case.group_remove(target, write_id=False)
+    case.wait(WAIT_FIRST_FLIT)
+    for ctx in contexts[1:5]:
+        case.delay(WINDOW_STEP)
+        case.group_lookup(ctx, target, secret)
+    case.wait(WAIT_RESPONSE)
+    case.group_lookup(contexts[5], target, secret, where=AFTER_RESPONSE)
+    case.group_end()
+
+    # Installs of the identity before, inside and after the window
+    case.mark("winins")
+    secrets = [case.rand_bytes(32) for _ in range(4)]
+    contexts = [next_context() for _ in range(6)]
+    open_transcripts(case, contexts)
+    case.write_remove_id(target)
+    case.group_begin()
+    case.group_install(target, secrets[1], where=BEFORE_FIRST_FLIT)
+    case.group_lookup(contexts[0], target, secrets[1], where=BEFORE_FIRST_FLIT)
+    case.group_remove(target, write_id=False)
+    case.wait(WAIT_FIRST_FLIT)
+    case.delay(WINDOW_INSTALL[0])
+    case.group_lookup(contexts[1], target, secrets[1])
+    case.delay(WINDOW_INSTALL[1])
+    case.group_install(target, secrets[2])
+    case.group_lookup(contexts[2], target, secrets[2])
+    case.wait(WAIT_RESPONSE)
+    case.group_lookup(contexts[3], target, secrets[2], where=AFTER_RESPONSE)
+    case.group_install(target, secrets[3], where=AFTER_RESPONSE)
+    case.group_lookup(contexts[4], target, secrets[3], where=AFTER_RESPONSE)
+    case.group_end()
+    case.drain()
+
+
+def remove_overlap(case, next_context):
+    """A remove and an install of another tag on one set, the install swept over the window.
+
+    Way 0 is removed while the install would take way 1, or way 1 is removed
+    while the install would evict way 0, and both must take effect.
+    """
+    rng = case.random
+    case.mark("overlap")
+    for trial, delay in enumerate(OVERLAP_DELAYS):
+        bank = trial & 1
+        set_index = fresh_set(case, bank)
+        old = identity_with(rng, bank=bank, set_index=set_index)
+        target = identity_with(rng, bank=bank, set_index=set_index)
+        incoming = identity_with(rng, bank=bank, set_index=set_index, bit40=0)
+        secrets = [case.rand_bytes(32) for _ in range(3)]
+        if trial % 4 < 2:
+            case.install(target, secrets[1])
+            present = [(target, secrets[1])]
+        else:
+            case.install(old, secrets[0])
+            case.install(target, secrets[1])
+            present = [(old, secrets[0]), (target, secrets[1])]
+        contexts = [next_context() for _ in range(len(present) + 1)]
+        open_transcripts(case, contexts)
+        case.write_remove_id(target)
+        case.group_begin(note="overlap trial %d, install %d cycles after the first flit" % (trial, delay))
+        case.group_remove(target, write_id=False)
+        case.wait(WAIT_FIRST_FLIT)
+        case.delay(delay)
+        case.group_install(incoming, secrets[2])
+        case.wait(WAIT_RESPONSE)
+        for ctx, (identity, secret) in zip(contexts, present + [(incoming, secrets[2])]):
+            case.group_lookup(ctx, identity, secret, where=AFTER_RESPONSE)
+        case.group_end(normalize=[identity for identity, _ in present] + [incoming])
+    case.drain()
+
+
+def remove_behind_lookup(case, next_context):
+    """Design review case E6: a lookup held in the block behind a ch_first that waits.
+
+    Context 5's ch_first waits for its ticket check, and the IDENTITY of
+    context 3 is the one beat taken behind it. The REMOVE follows that beat, so
+    the lookup comes before the remove and must hit.
+    """
+    rng = case.random
+    case.mark("behind")
+    key = case.new_key(12)
+    case.load_key(12, key)
+    for _ in range(2):
+        target = identity_with(rng)
+        secret = case.rand_bytes(32)
+        case.install(target, secret)
+        waiting, holder, after = next_context(), next_context(), next_context()
+        open_transcripts(case, [waiting, after])
+        case.write_remove_id(target)
+        psk = case.rand_bytes(32)
+        case.msg(holder, TRANSCRIPT, case.rand_bytes(200), first=True)
+        case.wait(WAIT_STREAM)
+        case.msg(holder, TICKET, case.ticket(key, psk, 96), hold=True, time_start=True)
+        case.group_begin()
+        case.msg(holder, TRANSCRIPT, case.rand_bytes(16), first=True, hold=True, time_check=True,
+                 window=40, note="ctx %d ch_first while its ticket check runs" % holder)
+        case.group_lookup(waiting, target, secret, where=BEFORE_FIRST_FLIT, window=60,
+                          time_check=True)
+        case.group_remove(target, write_id=False)
+        case.wait(WAIT_RESPONSE)
+        case.group_lookup(after, target, secret, where=AFTER_RESPONSE)
+        case.group_end()
+        case.msg(holder, TICKET, case.ticket(key, psk, 32))
+        case.msg(holder, BINDER, case.rand_bytes(32))
+        case.settle(holder)
+    case.drain()
 
 
 def gen_order(case):
@@ -1206,7 +1596,7 @@ def gen_ring(case):
 
     # Addresses that answer BAD_ADDRESS
     case.mark("badaddr")
-    for address in (0x0003, 0x000F, 0x0012, 0x0013, 0x00FF, 0x0121, 0x0122, 0x0130, 0x0201,
+    for address in (0x0003, 0x000F, 0x0012, 0x0013, 0x00FF, 0x0121, 0x0122, 0x0134, 0x0201,
                     0x1000, 0x5354, 0x8000, 0xFFFF):
         case.ring_read(address, status=STATUS_BAD_ADDRESS, data=0)
         case.ring_write(address, rng.randrange(65536), status=STATUS_BAD_ADDRESS)
@@ -1282,7 +1672,143 @@ def gen_ring(case):
         psk = case.rand_bytes(32)
         case.handshake(ctx + 10, TICKET, case.ticket(new_key, psk, 64), psk)
         case.drain()
+
+    ring_remove(case, keys)
     case.end()
+
+
+def ring_remove(case, keys):
+    """The remove's registers against key updates, resets of either clock, and the walk."""
+    rng = case.random
+    context = [60]
+
+    def next_context():
+        context[0] = (context[0] + 3) % 128
+        return context[0]
+
+    def lookup(identity, secret, note):
+        case.mark(note)
+        case.handshake(next_context(), IDENTITY, id_bytes(identity), secret)
+
+    def entry():
+        identity = identity_with(rng, bank=rng.randrange(2), set_index=fresh_set(case, 0))
+        secret = case.rand_bytes(32)
+        case.install(identity, secret)
+        return identity, secret
+
+    # The remove's registers read 0, and neither a read of REMOVE nor the
+    # identity words alone remove anything
+    case.mark("remregs")
+    kept = entry()
+    case.write_remove_id(kept[0])
+    for address in (REG_REMOVE_ID_HIGH, REG_REMOVE_ID_MID, REG_REMOVE_ID_LOW, REG_REMOVE):
+        case.ring_read(address, data=0)
+    lookup(*kept, "readrem")
+
+    # Remove words between KEY_STAGE writes and their KEY_COMMIT, all back to back
+    case.mark("remkey")
+    case.knobs(ch_gap=0, ins_gap=0, vd_low=0, ring_gap=1)
+    entries = [entry() for _ in range(3)]
+    key = case.new_key(33)
+    words = [int.from_bytes(key.material[2 * i:2 * i + 2], "big") for i in range(32)]
+    low = entries[0][0] & ((1 << 40) - 1)
+    remove_words = [(REG_REMOVE_ID_HIGH, low >> 32), (REG_REMOVE_ID_MID, (low >> 16) & 0xFFFF),
+                    (REG_REMOVE_ID_LOW, low & 0xFFFF)]
+    case.wait(WAIT_STREAM)
+    for index, word in enumerate(words):
+        case.ring_write(REG_KEY_STAGE + index, word, asynchronous=True)
+        if index % 11 == 5:
+            case.ring_write(*remove_words.pop(0), asynchronous=True)
+    case.ring_write(REG_REMOVE, rng.randrange(65536), asynchronous=True)
+    case.ring_write(REG_KEY_COMMIT, 0x0100 | 33, asynchronous=True)
+    case.wait(WAIT_RING)
+    case.stage = words[:]
+    case.engine.commit_key(33, key.material, True)
+    case.engine.remove(entries[0][0])
+
+    # KEY_COMMIT and REMOVE alternating, the second key staged first
+    second = case.new_key(34)
+    case.stage_key(second)
+    case.write_remove_id(entries[1][0])
+    for _ in range(2):
+        case.ring_write(REG_KEY_COMMIT, 0x0100 | 34, asynchronous=True)
+        case.ring_write(REG_REMOVE, rng.randrange(65536), asynchronous=True)
+    case.wait(WAIT_RING)
+    case.engine.commit_key(34, second.material, True)
+    case.engine.remove(entries[1][0])
+    for index in range(0, 32, 5):
+        case.ring_read(REG_KEY_STAGE + index, data=case.stage[index])
+    case.ring_read(REG_KEY_COMMIT, data=0x0100 | 34)
+    for identity, secret in entries:
+        lookup(identity, secret, "remkeyid")
+    for index, slot_key in enumerate((key, second)):
+        psk = case.rand_bytes(32)
+        case.handshake(next_context(), TICKET, case.ticket(slot_key, psk, 64), psk)
+    case.drain()
+
+    # Ring reset while a REMOVE is in flight: after the next core access the
+    # remove is done or dropped for good, and a second REMOVE is done
+    case.mark("remring")
+    for delay in RING_RESET_DELAYS:
+        target, secret = entry()
+        contexts = [next_context() for _ in range(3)]
+        open_transcripts(case, contexts)
+        case.write_remove_id(target)
+        case.group_begin(settled=True, note="ring reset %d cycles after the REMOVE's first flit" % delay)
+        case.group_remove(target, write_id=False)
+        case.wait(WAIT_FIRST_FLIT)
+        case.delay(delay)
+        case.reset(RESET_RING)
+        case.ring_read(REG_REMOVE_ID_LOW, data=0, note="first core access after the ring reset")
+        for ctx in contexts:
+            case.group_lookup(ctx, target, secret)
+            case.delay(60)
+        case.group_end(normalize=[target])
+        lookup(target, secret, "second")
+    case.drain()
+
+    # Core reset while a REMOVE is in flight, which answers OK or NOT_READY
+    case.mark("remcore")
+    for delay in CORE_RESET_DELAYS:
+        target, secret = entry()
+        case.write_remove_id(target)
+        case.group_begin(note="core reset %d cycles after the REMOVE's first flit" % delay)
+        case.group_remove(target, write_id=False, either=True)
+        case.wait(WAIT_FIRST_FLIT)
+        case.delay(delay)
+        case.reset(RESET_CORE)
+        case.group_end()
+        lookup(target, secret, "aftreset")
+        case.drain()
+
+    # REMOVE in the walk and in a long core reset, then a remove written whole
+    case.mark("remwalk")
+    case.reset(RESET_CORE, early=True)
+    ctx = next_context()
+    transcript = case.rand_bytes(40)
+    target = identity_with(rng)
+    secret = case.rand_bytes(32)
+    case.msg(ctx, TRANSCRIPT, transcript, first=True, note="beat at the first allowed cycle")
+    case.install(target, secret, asynchronous=True, note="install at the first allowed cycle")
+    case.ring_write(REG_REMOVE_ID_HIGH, 0, status=STATUS_NOT_READY, asynchronous=True,
+                    note="REMOVE_ID_HIGH in the walk")
+    case.ring_write(REG_REMOVE, 0, status=STATUS_NOT_READY, asynchronous=True, note="REMOVE in the walk")
+    case.wait(WAIT_READY)
+    case.wait(WAIT_RING)
+    case.lookup_ready(target)
+    case.msg(ctx, IDENTITY, id_bytes(target))
+    case.msg(ctx, BINDER, model.binder_for(secret, transcript))
+    case.settle(ctx)
+    case.drain()
+    target, secret = entry()
+    case.reset(RESET_CORE, length_ps=2000000, probe=True, probe_remove=True)
+    lookup(target, secret, "longrst")
+    target, secret = entry()
+    other = entry()
+    case.remove(target)
+    lookup(target, secret, "remwhole")
+    lookup(*other, "remother")
+    case.drain()
 
 
 def gen_resets(case):

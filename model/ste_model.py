@@ -211,6 +211,21 @@ class IdentityTable:
         ways[way] = [True, tag, secret]
         return way
 
+    def remove(self, identity):
+        """Clear the valid bit of the way holding the tag; return that way or None."""
+        ways = self._set(identity)
+        tag = identity_tag(identity)
+        for way in (0, 1):
+            if ways[way][0] and ways[way][1] == tag:
+                ways[way][0] = False
+                return way
+        return None
+
+    def entries(self):
+        """The valid ways only, which are all that later operations can see."""
+        return {(key, way): (entry[1], entry[2]) for key, ways in self.ways.items()
+                for way, entry in enumerate(ways) if entry[0]}
+
     def lookup(self, identity):
         """Return (hit, where, secret) with where = bank + 2 * way."""
         ways = self._set(identity)
@@ -264,6 +279,9 @@ class Engine:
 
     def install(self, identity, secret):
         return self.table.install(identity, secret)
+
+    def remove(self, identity):
+        return self.table.remove(identity & ((1 << 40) - 1))
 
     def busy(self, number):
         return self.contexts[number].state != FREE

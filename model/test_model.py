@@ -198,6 +198,24 @@ def test_table_install_order():
 
 
 # Handshake rules
+def test_table_remove():
+    table = model.IdentityTable()
+    first = 0x12_3456_7801
+    second = first ^ (0x55 << 20)
+    assert table.install(first, b"a" * 32) == 0
+    assert table.install(second, b"b" * 32) == 1
+    assert table.remove(first ^ 1) is None
+    assert table.remove(first ^ (1 << 9)) is None
+    assert table.remove(first) == 0
+    assert table.lookup(first)[0] is False
+    assert table.lookup(second) == (True, 3, b"b" * 32)
+    assert table.remove(first) is None
+    assert table.install(first ^ (1 << 40), b"c" * 32) == 0
+    assert table.lookup(first) == (True, 1, b"c" * 32)
+    assert table.remove(second) == 1
+    assert table.entries() == {((1, 0), 0): (model.identity_tag(first), b"c" * 32)}
+
+
 def test_handshake_rules():
     engine = model.Engine()
     psk = bytes(range(32))

@@ -101,6 +101,11 @@ module ste_core #(
   logic [5:0]    key_wr_slot;
   logic          key_wr_set_valid;
   logic [511:0]  key_wr_data;
+  logic          remove_valid;
+  logic [39:0]   remove_identity;
+  logic          remove_done;
+  logic          remove_pending;
+  logic          remove_clear;
   logic          hj_valid;
   logic          hj_ready;
   logic [255:0]  hj_key;
@@ -226,6 +231,8 @@ module ste_core #(
     .ins_valid        (ins_valid),
     .ins_ready        (ins_ready),
     .ins_data         (ins_data),
+    .remove_pending   (remove_pending),
+    .remove_clear     (remove_clear),
     .lk_ins_valid     (lk_ins_valid),
     .lk_ins_ready     (lk_ins_ready),
     .lk_ins_data      (lk_ins_data),
@@ -583,22 +590,27 @@ module ste_core #(
   // Identity lookup and register file
 
   ste_lookup u_lookup (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .ins_valid   (lk_ins_valid),
-    .ins_ready   (lk_ins_ready),
-    .ins_data    (lk_ins_data),
-    .lk_valid    (lk_valid),
-    .lk_ready    (lk_ready),
-    .lk_identity (lk_identity),
-    .lk_htag     (lk_htag),
-    .lr_valid    (lr_valid),
-    .lr_hit      (lr_hit),
-    .lr_where    (lr_where),
-    .lr_secret   (lr_secret),
-    .lr_htag     (lr_htag),
-    .init_done   (lookup_init_done)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .ins_valid       (lk_ins_valid),
+    .ins_ready       (lk_ins_ready),
+    .ins_data        (lk_ins_data),
+    .lk_valid        (lk_valid),
+    .lk_ready        (lk_ready),
+    .lk_identity     (lk_identity),
+    .lk_htag         (lk_htag),
+    .lr_valid        (lr_valid),
+    .lr_hit          (lr_hit),
+    .lr_where        (lr_where),
+    .lr_secret       (lr_secret),
+    .lr_htag         (lr_htag),
+    .remove_valid    (remove_valid),
+    .remove_identity (remove_identity),
+    .remove_done     (remove_done),
+    .remove_pending  (remove_pending),
+    .remove_clear    (remove_clear),
+    .init_done       (lookup_init_done)
   );
 
   ste_regs u_regs (
@@ -616,6 +628,9 @@ module ste_core #(
     .key_wr_slot      (key_wr_slot),
     .key_wr_set_valid (key_wr_set_valid),
     .key_wr_data      (key_wr_data),
+    .remove_valid     (remove_valid),
+    .remove_identity  (remove_identity),
+    .remove_done      (remove_done),
     .vd_fire          (vd_valid && vd_ready),
     .vd_accept        (vd_data[7])
   );

@@ -19,6 +19,8 @@ module ste_ingest (
   input  logic          ins_valid,
   output logic          ins_ready,
   input  logic [319:0]  ins_data,
+  input  logic          remove_pending,
+  output logic          remove_clear,
   output logic          lk_ins_valid,
   input  logic          lk_ins_ready,
   output logic [319:0]  lk_ins_data,
@@ -202,6 +204,8 @@ module ste_ingest (
   // ---------------------------------------------------------------------------
   // Install ordering. An IDENTITY beat that may start a lookup holds installs back from the cycle of
   // its transfer until the lookup has reached the table, so installs and lookups apply in port order.
+  // A remove waits in the same way for every lookup and install taken before it, and holds new
+  // installs back while it waits.
 
   logic       port_in_message;
   logic [1:0] candidates;
@@ -223,13 +227,15 @@ module ste_ingest (
       candidates <= 2'd0;
       install_held <= 1'b0;
       ins_ready <= 1'b0;
+      remove_clear <= 1'b0;
     end else begin
       if (push) begin
         port_in_message <= !ch_last;
       end
       candidates <= candidates_next;
       install_held <= install_held_next;
-      ins_ready <= core_ready && !install_held_next && candidates_next == 2'd0;
+      ins_ready <= core_ready && !install_held_next && candidates_next == 2'd0 && !remove_pending;
+      remove_clear <= !install_held_next && candidates_next == 2'd0;
     end
   end
 

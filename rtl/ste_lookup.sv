@@ -10,6 +10,11 @@ module ste_lookup (
   output logic         lk_ready,
   input  logic [63:0]  lk_identity,
   input  logic [8:0]   lk_htag,
+  input  logic         remove_valid,
+  input  logic [39:0]  remove_identity,
+  output logic         remove_done,
+  output logic         remove_pending,
+  input  logic         remove_clear,
   output logic         lr_valid,
   output logic         lr_hit,
   output logic [1:0]   lr_where,
@@ -35,6 +40,13 @@ module ste_lookup (
   logic [255:0]   install_secret;
   logic [63:0]    install_word;
   logic           install_way;
+  logic           install_remove;
+
+  logic           remove_request;
+  logic           remove_busy;
+  logic           remove_wait;
+  logic           remove_take;
+  logic           operation_transfer;
 
   logic           lookup_transfer;
   logic           lookup_pending;
@@ -72,8 +84,22 @@ module ste_lookup (
     end
   end
 
-  // Take one install at a time: read the set, choose the way, write
+  // Take the remove request beside the table, one cycle after the registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      remove_request <= 1'b0;
+    end else begin
+      remove_request <= remove_valid;
+    end
+  end
+
+  // Take one install or remove at a time: read the set, choose the way, write.
+  // A remove waits until the ingest holds no lookup or install taken before it.
   assign install_transfer = ins_valid && ins_ready;
+  assign remove_wait = remove_request && !remove_busy;
+  assign remove_take = remove_wait && remove_clear && init_done && !install_transfer
+                    && (install_state == INSTALL_IDLE || install_state == INSTALL_WRITE);
+  assign operation_transfer = install_transfer || remove_take;
   assign install_read = install_state == INSTALL_READ && !lookup_issue;
   assign install_write = install_state == INSTALL_WRITE;
 
@@ -81,7 +107,7 @@ module ste_lookup (
     install_state_next = install_state;
     case (install_state)
       INSTALL_IDLE: begin
-        if (install_transfer) install_state_next = INSTALL_READ;
+        if (operation_transfer) install_state_next = INSTALL_READ;
       end
       INSTALL_READ: begin
         if (install_read) install_state_next = INSTALL_DECIDE;
@@ -90,7 +116,7 @@ module ste_lookup (
         install_state_next = INSTALL_WRITE;
       end
       default: begin
-        install_state_next = install_transfer ? INSTALL_READ : INSTALL_IDLE;
+        install_state_next = operation_transfer ? INSTALL_READ : INSTALL_IDLE;
       end
     endcase
   end
@@ -106,16 +132,37 @@ module ste_lookup (
     end
   end
 
+  // Answer the remove after its tag word is written
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      install_remove <= 1'b0;
+      remove_busy <= 1'b0;
+      remove_pending <= 1'b0;
+      remove_done <= 1'b0;
+    end else begin
+      if (operation_transfer) begin
+        install_remove <= remove_take;
+      end
+      if (remove_take) begin
+        remove_busy <= 1'b1;
+      end else if (!remove_request) begin
+        remove_busy <= 1'b0;
+      end
+      remove_pending <= remove_wait && !remove_take;
+      remove_done <= install_write && install_remove;
+    end
+  end
+
   ste_clock_gate u_install_gate (
     .clk_in      (clk),
-    .enable      (install_transfer),
+    .enable      (operation_transfer),
     .reset       (rst),
     .test_enable (scan_en),
     .clk_out     (install_clk)
   );
 
   always_ff @(posedge install_clk) begin
-    install_identity <= ins_data[296:256];
+    install_identity <= remove_take ? {1'b0, remove_identity} : ins_data[296:256];
     install_secret <= ins_data[255:0];
   end
 
@@ -149,10 +196,18 @@ module ste_lookup (
   // the simulator reads as offset 0, so the way 1 tag was lost there.
   logic [63:0] install_word_next;
 
+  // A remove clears the valid bit of each matching way and keeps the rest
   for (genvar way = 0; way < 2; way++) begin : g_install_word
-    assign install_word_next[32 * way +: 32] = install_way_next == way
-                                             ? {1'b1, install_identity[39:9]}
-                                             : install_tags[32 * way +: 32];
+    always_comb begin
+      if (install_remove) begin
+        install_word_next[32 * way +: 32] = {install_tags[32 * way + 31] && !install_match[way],
+                                             install_tags[32 * way +: 31]};
+      end else if (install_way_next == way) begin
+        install_word_next[32 * way +: 32] = {1'b1, install_identity[39:9]};
+      end else begin
+        install_word_next[32 * way +: 32] = install_tags[32 * way +: 32];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -172,7 +227,7 @@ module ste_lookup (
     end else begin
       if (lookup_transfer) begin
         lookup_pending <= 1'b1;
-        lookup_behind <= install_transfer || install_state == INSTALL_READ || install_state == INSTALL_DECIDE;
+        lookup_behind <= operation_transfer || install_state == INSTALL_READ || install_state == INSTALL_DECIDE;
       end else begin
         if (lookup_issue) lookup_pending <= 1'b0;
         if (install_write) lookup_behind <= 1'b0;
@@ -245,7 +300,7 @@ module ste_lookup (
     for (genvar way = 0; way < 2; way++) begin : g_way
       logic data_write;
 
-      assign data_write = install_write && install_identity[0] == bank && install_way == way;
+      assign data_write = install_write && !install_remove && install_identity[0] == bank && install_way == way;
 
       for (genvar half = 0; half < 2; half++) begin : g_half
         ste_sram_256x128 u_data (

@@ -14,6 +14,9 @@ module ste_regs (
   output logic [5:0]   key_wr_slot,
   output logic         key_wr_set_valid,
   output logic [511:0] key_wr_data,
+  output logic         remove_valid,
+  output logic [39:0]  remove_identity,
+  input  logic         remove_done,
   input  logic         vd_fire,
   input  logic         vd_accept
 );
@@ -28,6 +31,8 @@ module ste_regs (
   logic        select_accepts;
   logic        select_stage;
   logic        select_commit;
+  logic        select_remove;
+  logic        select_remove_start;
   logic        known_address;
   logic [15:0] read_value;
 
@@ -36,7 +41,9 @@ module ste_regs (
   assign select_accepts = reg_addr == 16'h0011;
   assign select_stage = reg_addr[15:5] == 11'h008;
   assign select_commit = reg_addr == 16'h0120;
-  assign known_address = select_verdicts | select_accepts | select_stage | select_commit;
+  assign select_remove = reg_addr[15:2] == 14'h004c;
+  assign select_remove_start = reg_addr == 16'h0133;
+  assign known_address = select_verdicts | select_accepts | select_stage | select_commit | select_remove;
 
   // Count verdicts and accepts
   always_ff @(posedge clk) begin
@@ -77,6 +84,30 @@ module ste_regs (
     end
   end
 
+  // Hold the identity to remove, bits 39:32 at the lowest address
+  always_ff @(posedge clk) begin
+    if (reg_valid && reg_write && reg_addr == 16'h0130) begin
+      remove_identity[39:32] <= reg_wdata[7:0];
+    end
+    if (reg_valid && reg_write && reg_addr == 16'h0131) begin
+      remove_identity[31:16] <= reg_wdata;
+    end
+    if (reg_valid && reg_write && reg_addr == 16'h0132) begin
+      remove_identity[15:0] <= reg_wdata;
+    end
+  end
+
+  // Request the remove until the table has written the tag word
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      remove_valid <= 1'b0;
+    end else if (reg_valid && reg_write && select_remove_start) begin
+      remove_valid <= 1'b1;
+    end else if (remove_done) begin
+      remove_valid <= 1'b0;
+    end
+  end
+
   // Select read data
   always_comb begin
     read_value = 16'd0;
@@ -95,11 +126,14 @@ module ste_regs (
   end
 
   // Answer reads and plain writes at once, a commit once the slot is written
+  // and a remove once the tag word is written
   always_ff @(posedge clk) begin
     if (rst) begin
       reg_done <= 1'b0;
     end else begin
-      reg_done <= (reg_valid && !(reg_write && select_commit)) || (key_wr_valid && key_wr_ready);
+      reg_done <= (reg_valid && !(reg_write && (select_commit || select_remove_start)))
+               || (key_wr_valid && key_wr_ready)
+               || (remove_valid && remove_done);
     end
   end
 

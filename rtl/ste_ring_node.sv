@@ -114,7 +114,8 @@ module ste_ring_node #(
   assign core_register = request_address == 16'h0010
                       || request_address == 16'h0011
                       || request_address[15:5] == 11'h008
-                      || request_address == 16'h0120;
+                      || request_address == 16'h0120
+                      || request_address[15:2] == 14'h004c;
 
   always_comb begin
     case (request_address[1:0])

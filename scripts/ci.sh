@@ -36,8 +36,6 @@ run_step place      make place
 run_step equiv      make equiv
 run_step early      make early
 run_step floorplan  make flow-check
-run_step eco-src    make eco1-src
-run_step eco-signoff signoff run signoff/ste-eco1.toml --only lock,design,bench -j 8 --out build/ci/signoff_eco1
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps: ${failed_steps[*]}"

@@ -19,6 +19,8 @@ module ste_tb;
   localparam logic [7:0] OP_CAPABILITY = 8'h0D;
   localparam logic [7:0] OP_MEASURE    = 8'h0E;
   localparam logic [7:0] OP_SWEEP      = 8'h0F;
+  localparam logic [7:0] OP_GROUP      = 8'h10;
+  localparam logic [7:0] OP_GROUP_EXPECT = 8'h11;
   localparam logic [7:0] OP_END        = 8'hFF;
 
   localparam int MAX_WORDS = 16384;
@@ -27,6 +29,7 @@ module ste_tb;
   localparam int FOLLOW_WINDOW = 300;
   localparam int WALK_CYCLES = 260;
   localparam real MIN_RESET_NS = 40.0;
+  localparam int MAX_EVENTS = 16;
 
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CAPABILITY = 16'h0001;
@@ -34,6 +37,8 @@ module ste_tb;
   localparam logic [15:0] REG_VERDICTS = 16'h0010;
   localparam logic [15:0] REG_KEY_STAGE = 16'h0100;
   localparam logic [15:0] REG_KEY_COMMIT = 16'h0120;
+  localparam logic [15:0] REG_REMOVE_ID_LOW = 16'h0132;
+  localparam logic [15:0] REG_REMOVE = 16'h0133;
 
   // Ports
   logic clk;
@@ -100,6 +105,7 @@ module ste_tb;
 
   // Run settings
   string test_name;
+  string cases_dir;
   int seed = 0;
   real clk_period = 0.0;
   real ring_period = 0.0;
@@ -154,10 +160,12 @@ module ste_tb;
     clk = 1'b0;
     ring_clk = 1'b0;
     test_name = "workload";
+    cases_dir = "tests/cases";
     seed = 1;
     clk_period = 1.176;
     ring_period = 10.0;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
@@ -193,6 +201,46 @@ module ste_tb;
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
     ring_rise_time = $realtime;
+  end
+
+  // Times of the last clk edges, numbered as the transfers are
+  real edge_time [32];
+  int unsigned edge_number [32];
+
+  always @(posedge clk) begin
+    edge_time[(cycle + 1) % 32] = $realtime;
+    edge_number[(cycle + 1) % 32] = cycle + 1;
+  end
+
+  // Order group of a remove: its window, its events' transfer edges, and the
+  // positions of the remove among the events that the verdicts still allow
+  logic group_active = '0;
+  logic group_settled = '0;
+  logic group_failed = '0;
+  int group_number = 0;
+  int group_events = 0;
+  int group_lookups_seen = 0;
+  logic [31:0] group_allowed = '0;
+  int unsigned group_edge [MAX_EVENTS];
+  logic [MAX_EVENTS-1:0] group_edge_known = '0;
+  logic [MAX_EVENTS-1:0] group_where_checked = '0;
+  logic [1:0] group_where [MAX_EVENTS];
+  logic group_first_pending = '0;
+  logic group_first_known = '0;
+  logic group_response_known = '0;
+  real group_first_time = 0.0;
+  int unsigned group_low = 0;
+  int unsigned group_high = 0;
+  logic [63:0] group_table [$];
+
+  // First clk edge after the REMOVE's first flit is taken
+  always @(posedge clk) begin
+    if (group_first_pending && $realtime > group_first_time) begin
+      group_first_pending = 1'b0;
+      group_low = cycle + 1;
+      group_first_known = 1'b1;
+      group_evaluate();
+    end
   end
 
   // Move a ring reset release off the clock edges, where the synchronizer may take either value
@@ -327,6 +375,10 @@ module ste_tb;
     logic [63:0] alternative;
     logic [63:0] alternative_mask;
     logic has_alternative;
+    logic group_lookup;
+    logic [3:0] group_event;
+    logic [15:0] group_offset;
+    logic [4:0] group_positions;
     logic [31:0] line;
   } expect_t;
 
@@ -373,6 +425,10 @@ module ste_tb;
     end
     expected = expected_queue[context_number].pop_front();
     expected_pending--;
+    if (expected.group_lookup) begin
+      group_observe(expected, word);
+      return;
+    end
     matched = ((word ^ expected.word) & expected.mask) == 64'd0;
     if (!matched && expected.has_alternative) begin
       matched = ((word ^ expected.alternative) & expected.alternative_mask) == 64'd0;
@@ -457,11 +513,16 @@ module ste_tb;
     logic time_head;
     logic time_check;
     logic [1:0] pair;
+    logic group_event_valid;
+    logic [3:0] group_event;
+    logic [1:0] group_where;
+    logic [15:0] window;
     logic [31:0] line;
   } beat_t;
 
   beat_t beat_queue [$];
   logic [319:0] install_queue [$];
+  int install_event_queue [$];
   logic [319:0] paired_install = '0;
   logic paired_install_valid = '0;
   int ch_gap_percent = 0;
@@ -550,9 +611,12 @@ module ste_tb;
       end
     end
     if (beat.time_start && (beat.time_head ? beat.head : beat.last)) time_start_cycle = when;
-    if (beat.head && beat.time_check && when - time_start_cycle > FOLLOW_WINDOW) begin
+    if (beat.last && beat.group_event_valid) group_note_event(int'(beat.group_event), beat.group_where, when);
+    if (beat.head && beat.time_check
+        && when - time_start_cycle > (beat.window != 16'd0 ? int'(beat.window) : FOLLOW_WINDOW)) begin
       fail($sformatf("timing precondition (case line %0d): the message reached the block %0d cycles after the timed one, more than %0d, so the case no longer shows the order it was built for",
-                     beat.line, when - time_start_cycle, FOLLOW_WINDOW));
+                     beat.line, when - time_start_cycle,
+                     beat.window != 16'd0 ? int'(beat.window) : FOLLOW_WINDOW));
     end else if (beat.head && beat.time_check) begin
       $display("progress: case line %0d reached the block %0d cycles after the timed message", beat.line,
                when - time_start_cycle);
@@ -560,8 +624,9 @@ module ste_tb;
     last_ch_transfer = when;
   endtask
 
-  task automatic note_ins_transfer();
+  task automatic note_ins_transfer(int group_event = -1);
     installs_sent++;
+    if (group_event >= 0) group_note_event(group_event % 256, 2'(group_event / 256), cycle + 1);
     progress_cycle = cycle;
     if (first_install_due) begin
       first_install_due = 1'b0;
@@ -665,8 +730,9 @@ module ste_tb;
       if (ins_presenting) begin
         put_install(install_queue[0]);
         if (ready_ins) begin
-          note_ins_transfer();
+          note_ins_transfer(install_event_queue[0]);
           void'(install_queue.pop_front());
+          void'(install_event_queue.pop_front());
           ins_presenting = 1'b0;
         end
       end else begin
@@ -693,6 +759,8 @@ module ste_tb;
     logic [1:0] count;
     logic [47:0] raw_sent;
     logic [47:0] raw_back;
+    logic window;
+    logic either;
     logic [31:0] id;
     logic [31:0] line;
   } ring_request_t;
@@ -753,7 +821,10 @@ module ste_tb;
       fail($sformatf("ring response header %h for request %h (case line %0d)", ring_got[0],
                      ring_flits[0], ring_now.line));
     end
-    if (ring_got[0][13:8] !== {4'd0, ring_now.status}) begin
+    if (ring_now.either && (ring_got[0][13:8] === 6'd0 || ring_got[0][13:8] === 6'd1)) begin
+      $display("progress: %s of %h answered %s (case line %0d)", ring_now.write ? "write" : "read",
+               ring_now.address, ring_got[0][8] ? "NOT_READY" : "OK", ring_now.line);
+    end else if (ring_got[0][13:8] !== {4'd0, ring_now.status}) begin
       fail($sformatf("ring %s of %h: status %0d, expected %0d (case line %0d)",
                      ring_now.write ? "write" : "read", ring_now.address, ring_got[0][13:8],
                      ring_now.status, ring_now.line));
@@ -831,6 +902,7 @@ module ste_tb;
       end else if (ring_state == RING_IDLE) begin
         fail($sformatf("ring_out carries flit %h with no access outstanding", got_flit));
       end else if (ring_got_count < 3) begin
+        if (ring_got_count == 0 && ring_now.window && !ring_now.raw) group_note_response(ring_rise_time);
         ring_got[ring_got_count] = got_flit;
         ring_got_stamp[ring_got_count] = stamp;
         ring_got_count++;
@@ -867,6 +939,10 @@ module ste_tb;
 
     // Send the three flits on consecutive cycles
     if (ring_state == RING_SEND) begin
+      if (ring_index == 0 && ring_now.window) begin
+        group_first_time = $realtime + ring_period / 2.0;
+        group_first_pending = 1'b1;
+      end
       ring_in_valid = 1'b1;
       ring_in = ring_flits[ring_index];
       ring_sent_stamp[ring_index] = stamp + 1;
@@ -897,6 +973,181 @@ module ste_tb;
       ring_finish(1'b1);
     end
   end
+
+  // Remove order groups
+  function automatic void group_note_event(int index, logic [1:0] where, int unsigned edge_seen);
+    if (!group_active || index >= MAX_EVENTS) begin
+      fail($sformatf("bench: group event %0d outside an order group", index));
+      return;
+    end
+    group_edge[index] = edge_seen;
+    group_edge_known[index] = 1'b1;
+    group_where[index] = where;
+    group_evaluate();
+  endfunction
+
+  // Last clk edge before flit 0 of the REMOVE's response left
+  function automatic void group_note_response(real left);
+    group_high = 0;
+    for (int unsigned k = cycle + 1; k + 24 > cycle + 1 && k > 0; k--) begin
+      if (edge_number[k % 32] == k && edge_time[k % 32] < left) begin
+        group_high = k;
+        break;
+      end
+    end
+    if (group_high == 0) fail("bench: no clk edge recorded before the REMOVE's response");
+    group_response_known = 1'b1;
+    group_evaluate();
+  endfunction
+
+  // Positions p (events 0 to p-1 before the remove, the rest after) that the
+  // window's edges and the events' edges allow: edge(p-1) < C <= edge(p)
+  function automatic logic [31:0] group_time_mask();
+    logic [31:0] mask;
+    longint low;
+    longint high;
+    mask = '0;
+    for (int p = 0; p <= group_events; p++) begin
+      if (group_settled) begin
+        mask[p] = p == 0 || p == group_events;
+        continue;
+      end
+      low = group_first_known ? longint'(group_low) : 0;
+      high = group_response_known ? longint'(group_high) : 64'h7FFF_FFFF_FFFF_FFFF;
+      if (p > 0 && group_edge_known[p - 1] && longint'(group_edge[p - 1]) + 1 > low) begin
+        low = longint'(group_edge[p - 1]) + 1;
+      end
+      if (p < group_events && group_edge_known[p] && longint'(group_edge[p]) < high) begin
+        high = longint'(group_edge[p]);
+      end
+      mask[p] = low <= high;
+    end
+    return mask;
+  endfunction
+
+  function automatic string group_positions_text(logic [31:0] mask);
+    string text;
+    text = "";
+    for (int p = 0; p <= group_events; p++) begin
+      if (mask[p]) text = {text, text == "" ? "" : " ", $sformatf("%0d", p)};
+    end
+    return text == "" ? "none" : text;
+  endfunction
+
+  function automatic string group_edges_text();
+    string text;
+    text = group_first_known ? $sformatf("window C in edges %0d..", group_low) : "window from ?..";
+    text = {text, group_response_known ? $sformatf("%0d", group_high) : "?"};
+    for (int i = 0; i < group_events; i++) begin
+      if (group_edge_known[i]) text = {text, $sformatf(", event %0d at %0d", i, group_edge[i])};
+      else text = {text, $sformatf(", event %0d not sent", i)};
+    end
+    return text;
+  endfunction
+
+  function automatic void group_evaluate();
+    logic [31:0] time_mask;
+    if (!group_active || group_failed) return;
+
+    // Check the events that must fall outside the window
+    for (int i = 0; i < group_events; i++) begin
+      if (!group_edge_known[i] || group_where_checked[i] || group_settled) continue;
+      if (group_where[i] == 2'd1 && group_first_known) begin
+        group_where_checked[i] = 1'b1;
+        if (group_edge[i] >= group_low) begin
+          fail($sformatf("timing precondition (group %0d): event %0d at clk edge %0d is not before the REMOVE's first flit (edge %0d)",
+                         group_number, i, group_edge[i], group_low));
+        end
+      end else if (group_where[i] == 2'd2 && group_response_known) begin
+        group_where_checked[i] = 1'b1;
+        if (group_edge[i] <= group_high) begin
+          fail($sformatf("timing precondition (group %0d): event %0d at clk edge %0d is not after the REMOVE's response (edge %0d)",
+                         group_number, i, group_edge[i], group_high));
+        end
+      end
+    end
+
+    time_mask = group_time_mask();
+    if ((time_mask & group_allowed) == '0) begin
+      fail($sformatf("remove order (group %0d): no single edge C fits every result; the verdicts allow positions %s, the window allows %s (%s)",
+                     group_number, group_positions_text(group_allowed), group_positions_text(time_mask),
+                     group_edges_text()));
+      group_failed = 1'b1;
+    end
+  endfunction
+
+  function automatic void group_observe(expect_t expected, logic [63:0] word);
+    logic [31:0] match;
+    string seen;
+    int offset;
+    int positions;
+    offset = int'(expected.group_offset);
+    positions = int'(expected.group_positions);
+    match = '0;
+    for (int p = 0; p < positions; p++) begin
+      if (group_table[offset + p] == word) match[p] = 1'b1;
+    end
+    group_lookups_seen++;
+    if (!group_active) begin
+      fail($sformatf("bench: group verdict outside an order group (case line %0d)", expected.line));
+      return;
+    end
+    if (match == '0) begin
+      seen = "";
+      for (int p = 0; p < positions; p++) begin
+        seen = {seen, $sformatf("\n  position %0d: %s", p, verdict_text(group_table[offset + p]))};
+      end
+      fail($sformatf("remove order (group %0d, case line %0d): verdict fits no position of the remove\n  seen %s%s",
+                     group_number, expected.line, verdict_text(word), seen));
+      group_allowed = '0;
+      group_failed = 1'b1;
+      return;
+    end
+    group_allowed &= match;
+    group_evaluate();
+  endfunction
+
+  task automatic op_group(logic [127:0] header);
+    int lookups;
+    logic [31:0] mask;
+    int in_window;
+    if (header[103:96] == 8'd0) begin
+      group_active = 1'b1;
+      group_settled = header[112];
+      group_failed = 1'b0;
+      group_number++;
+      group_events = int'(header[95:64]);
+      group_lookups_seen = 0;
+      group_allowed = '0;
+      for (int p = 0; p <= group_events; p++) group_allowed[p] = 1'b1;
+      group_edge_known = '0;
+      group_where_checked = '0;
+      group_first_pending = 1'b0;
+      group_first_known = 1'b0;
+      group_response_known = 1'b0;
+      group_table.delete();
+      return;
+    end
+
+    // Wait for every event, the window and every verdict of the group
+    lookups = int'(header[31:0]);
+    while (group_lookups_seen < lookups || (group_edge_known & ((1 << group_events) - 1)) != (1 << group_events) - 1
+           || (!group_settled && !group_response_known)) begin
+      if (stop_requested) return;
+      @(negedge clk);
+    end
+    group_evaluate();
+    mask = group_time_mask() & group_allowed;
+    in_window = 0;
+    for (int i = 0; i < group_events; i++) begin
+      if (group_first_known && group_response_known && group_edge[i] >= group_low && group_edge[i] <= group_high) in_window++;
+    end
+    if (!group_failed) begin
+      $display("progress: group %0d: remove at position %s of %0d events, %0d events inside the window; %s",
+               group_number, group_positions_text(mask), group_events, in_window, group_edges_text());
+    end
+    group_active = 1'b0;
+  endtask
 
   // Watchdog
   always @(posedge clk) begin
@@ -972,7 +1223,8 @@ module ste_tb;
   endtask
 
   // Resets
-  task automatic do_reset(int kind, real length_ns, logic probe, logic early = 1'b0);
+  task automatic do_reset(int kind, real length_ns, logic probe, logic early = 1'b0,
+                         logic probe_remove = 1'b0);
     real start;
     if ((kind & 1) && (beat_queue.size() > 0 || install_queue.size() > 0 || ch_presenting)) begin
       fail("bench: stream traffic queued at a core reset");
@@ -1006,6 +1258,17 @@ module ste_tb;
       request.status = 2'd0;
       request.data = 16'h5354;
       ring_push(request);
+      if (probe_remove) begin
+        request = '0;
+        request.write = 1'b1;
+        request.status = 2'd1;
+        request.line = op_line;
+        request.address = REG_REMOVE_ID_LOW;
+        request.write_data = random16();
+        ring_push(request);
+        request.address = REG_REMOVE;
+        ring_push(request);
+      end
       request = '0;
       request.raw = 1'b1;
       request.raw_sent = {16'h845A, 16'hBEEF, 16'h0123};
@@ -1060,6 +1323,10 @@ module ste_tb;
       beat.time_head = flags[1];
       beat.time_check = flags[4];
       beat.pair = beat.last ? flags[6:5] : 2'd0;
+      beat.group_event_valid = flags[7];
+      beat.group_event = header[51:48];
+      beat.group_where = header[57:56];
+      beat.window = header[47:32];
       beat.line = index + 2;
       beat_queue.push_back(beat);
     end
@@ -1081,9 +1348,11 @@ module ste_tb;
       paired_install_valid = 1'b1;
     end else if (header[112]) begin
       install_queue.push_back(data);
+      install_event_queue.push_back(-1);
     end else begin
       wait_until_stream_idle();
       install_queue.push_back(data);
+      install_event_queue.push_back(header[114] ? int'(header[99:96]) + 256 * int'(header[105:104]) : -1);
       wait_until_installs_idle();
     end
     next_index = index + 3;
@@ -1141,6 +1410,8 @@ module ste_tb;
     request.has_alternative = flags[3];
     request.alternative = header[47:32];
     request.count = flags[4] ? 2'd1 : flags[5] ? 2'd2 : 2'd0;
+    request.window = flags[6];
+    request.either = flags[7];
     request.line = index + 2;
     ring_push(request);
     if (!flags[1]) wait_until_ring_idle();
@@ -1247,7 +1518,7 @@ module ste_tb;
     int next_index;
     logic [127:0] header;
     string path;
-    path = {"tests/cases/", test_name, ".hex"};
+    path = {cases_dir, "/", test_name, ".hex"};
     for (int i = 0; i < MAX_WORDS; i++) words[i] = {8'hEE, 120'd0};
     $readmemh(path, words);
     if (words[0][127:120] == 8'hEE) begin
@@ -1280,6 +1551,8 @@ module ste_tb;
             3: wait_until_context_free(int'(header[110:104]));
             4: wait_until_stream_idle();
             5: while (!core_ready_seen) @(negedge clk);
+            6: while (!group_first_known && !stop_requested) @(negedge clk);
+            7: while (!group_response_known && !stop_requested) @(negedge clk);
             default: fail("bench: unknown wait");
           endcase
         end
@@ -1297,7 +1570,7 @@ module ste_tb;
             @(negedge clk);
             #(0.007);
           end
-          do_reset(kind, length_ns, header[113], header[112]);
+          do_reset(kind, length_ns, header[113], header[112], header[114]);
           if (!header[112]) begin
             if (kind & 1) begin
               while (!core_ready_seen) @(negedge clk);
@@ -1334,6 +1607,24 @@ module ste_tb;
           measure_skip = int'(header[95:64]);
         end
         OP_SWEEP: op_sweep(index);
+        OP_GROUP: op_group(header);
+        OP_GROUP_EXPECT: begin
+          expect_t expected;
+          int positions;
+          positions = int'(header[95:64]);
+          expected = '0;
+          expected.group_lookup = 1'b1;
+          expected.group_event = header[99:96];
+          expected.group_offset = 16'(group_table.size());
+          expected.group_positions = 5'(positions);
+          expected.line = index + 2;
+          for (int p = 0; p < positions; p++) begin
+            group_table.push_back(p % 2 == 0 ? words[index + 1 + p / 2][127:64] : words[index + 1 + p / 2][63:0]);
+          end
+          expected_queue[header[110:104]].push_back(expected);
+          expected_pending++;
+          next_index = index + 1 + (positions + 1) / 2;
+        end
         OP_END: begin
           wait_until_drained();
           wait_until_ring_idle();
