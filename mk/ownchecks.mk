@@ -21,9 +21,10 @@ OWN_CELL_LEFS ?= $(foreach vt,L SL R,$(OWN_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_2201
   $(foreach sram,$(OWN_SRAMS),$(OWN_LEF_DIR)/$(sram).lef)
 OWN_TECH_LEF ?= $(OWN_LEF_DIR)/asap7_tech_1x_201209.lef
 OWN_LEFS ?= $(OWN_TECH_LEF) $(OWN_CELL_LEFS)
-OWN_CHECKS = own-clock own-vt-mix own-outline own-rules own-abstract own-record own-scan own-reset-x
+OWN_PIN_TABLE ?= tests/cases/abstract_pins_1_0.csv
+OWN_CHECKS = own-clock own-vt-mix own-outline own-rules own-abstract own-pins own-record own-scan own-reset-x
 OWN_FAULT_RUNS = own-fault-clock own-fault-clock-slew own-fault-vt-mix own-fault-outline \
-  own-fault-rules-reserved own-fault-rules-clock own-fault-rules-padding own-fault-abstract own-fault-record \
+  own-fault-rules-reserved own-fault-rules-clock own-fault-rules-padding own-fault-abstract own-fault-pins own-fault-record \
   own-fault-scan own-fault-reset-x
 
 .PHONY: own-checks own-faults $(OWN_CHECKS) $(OWN_FAULT_RUNS)
@@ -76,6 +77,10 @@ own-rules:
 own-abstract:
 	python3 scripts/abstract_check.py --lef $(OWN_ABSTRACT) --def $(OWN_DEF) --tech-lef $(OWN_TECH_LEF)
 
+# Outline, pins and pin order of the abstract against the release 1.0 table
+own-pins:
+	python3 scripts/pin_table.py --lef $(OWN_ABSTRACT) --check $(OWN_PIN_TABLE)
+
 own-record:
 	python3 scripts/record_two_cycles.py $(OWN_NETLIST) --lef $(OWN_CELL_LEFS)
 
@@ -93,7 +98,7 @@ define expect_failure
 	if ! grep -q "$(3)" $(OWN_FAULTS)/$(1).log; then \
 	  echo "fault $(1): MISSED, the check failed without '$(3)' (log $(OWN_FAULTS)/$(1).log)"; exit 1; \
 	fi; \
-	grep -E "^(clock_report|vt_mix|outline_check|rule_report|abstract_check|record_two_cycles|scan_chains|scan_shift|reset_x):" \
+	grep -E "^(clock_report|vt_mix|outline_check|rule_report|abstract_check|pin_table|record_two_cycles|scan_chains|scan_shift|reset_x):" \
 	  $(OWN_FAULTS)/$(1).log | grep -vi "reading\|writing\|building\|running" | head -4; \
 	echo "fault $(1): caught"
 endef
@@ -143,6 +148,12 @@ own-fault-abstract:
 	python3 tests/faults/abstract_bloat.py $(OWN_ABSTRACT) $(OWN_FAULTS)/abstract_bloat.lef
 	$(call expect_failure,abstract,python3 scripts/abstract_check.py --lef $(OWN_FAULTS)/abstract_bloat.lef \
 	  --def $(OWN_DEF) --tech-lef $(OWN_TECH_LEF),FAIL abstract_check)
+
+own-fault-pins:
+	@mkdir -p $(OWN_FAULTS)
+	python3 tests/faults/pin_moved.py $(OWN_ABSTRACT) $(OWN_FAULTS)/pin_moved.lef
+	$(call expect_failure,pins,python3 scripts/pin_table.py --lef $(OWN_FAULTS)/pin_moved.lef \
+	  --check $(OWN_PIN_TABLE),FAIL pin_table)
 
 own-fault-record:
 	@mkdir -p $(OWN_FAULTS)
