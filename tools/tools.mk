@@ -54,6 +54,21 @@ $(NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	@test -s $@ || { echo "synth: no netlist written"; exit 1; }
 	@cat $(SYNTH_DIR)/vt_mix.rpt
 
+# Cells by module, every module kept as a level and optimized across the levels
+UNITS_DIR = $(STE_BUILD)/units
+
+.PHONY: synth-units
+synth-units: $(UNITS_DIR)/cells_by_module.txt
+
+$(UNITS_DIR)/cells_by_module.txt: $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth_units.tcl tools/cells_by_module.py
+	@test -n "$(RTL_FILES)" || { echo "synth-units: no files listed in $(DESIGN_JSON)"; exit 1; }
+	mkdir -p $(UNITS_DIR)
+	rm -f $@ $(UNITS_DIR)/cells_by_module.rpt
+	$(GATESYN) tools/synth_units.tcl $(UNITS_DIR) $(FUNC_SDC) $(THREADS) $(RTL_FILES) 2>&1 | tee $(UNITS_DIR)/synth.log
+	@test -s $(UNITS_DIR)/cells_by_module.rpt || { echo "synth-units: no cell report written"; exit 1; }
+	python3 tools/cells_by_module.py $(UNITS_DIR)/cells_by_module.rpt $@
+	@cat $@
+
 place: $(PLACE_DIR)/ste_top.def
 
 # Each placement starts afresh, since the flow is told not to remake the
@@ -90,6 +105,8 @@ place-report: $(PLACE_DIR)/ste_top.def
 # final). The earlier stages' DEFs give each buffer's stage of origin.
 HOLD_STAGE ?= cts
 HOLD_REPORT_DIR = $(abspath $(STE_BUILD)/hold)
+# With HOLD_BUFFER_MAX set, the report fails above that many hold buffers
+HOLD_BUFFER_MAX ?=
 hold-report:
 	mkdir -p $(HOLD_REPORT_DIR)
 	rm -f $(HOLD_REPORT_DIR)/hold_$(HOLD_STAGE).* $(HOLD_REPORT_DIR)/hold_$(HOLD_STAGE)_*
@@ -111,3 +128,10 @@ hold-report:
 	done
 	@cat $(HOLD_REPORT_DIR)/hold_$(HOLD_STAGE)_func.txt $(HOLD_REPORT_DIR)/hold_$(HOLD_STAGE)_shift.txt \
 	  $(HOLD_REPORT_DIR)/hold_$(HOLD_STAGE).txt
+	@if [ -n "$(HOLD_BUFFER_MAX)" ]; then \
+	  count=$$(sed -n 's/^stage $(HOLD_STAGE): [0-9]* cells, \([0-9]*\) hold buffers.*/\1/p' $(HOLD_REPORT_DIR)/hold_$(HOLD_STAGE).txt); \
+	  [ -n "$$count" ] || { echo "FAIL hold-report: no hold buffer count in hold_$(HOLD_STAGE).txt"; exit 1; }; \
+	  echo "FIGURE hold_buffers $$count"; \
+	  if [ $$count -gt $(HOLD_BUFFER_MAX) ]; then echo "FAIL hold-report: $$count hold buffers, above $(HOLD_BUFFER_MAX)"; exit 1; fi; \
+	  echo "PASS hold-report: $$count hold buffers, at most $(HOLD_BUFFER_MAX)"; \
+	fi
