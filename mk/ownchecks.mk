@@ -15,6 +15,8 @@ OWN_FAULTS = $(OWN_OUT)/faults
 OWN_CLOCKS ?= clk ring_clk
 OWN_MODES ?= func:constraints/ste_func.sdc shift:constraints/ste_shift.sdc
 OWN_CORNERS ?= SS FF
+# release 1.2 target for the insertion delay, below the specification's 350 ps
+OWN_MAX_INSERTION_PS ?= 340
 OWN_SRAMS ?= fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64
 OWN_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 OWN_CELL_LEFS ?= $(foreach vt,L SL R,$(OWN_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -22,7 +24,7 @@ OWN_CELL_LEFS ?= $(foreach vt,L SL R,$(OWN_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_2201
 OWN_TECH_LEF ?= $(OWN_LEF_DIR)/asap7_tech_1x_201209.lef
 OWN_LEFS ?= $(OWN_TECH_LEF) $(OWN_CELL_LEFS)
 OWN_PIN_TABLE ?= tests/cases/abstract_pins_1_0.csv
-OWN_CHECKS = own-clock own-vt-mix own-outline own-rules own-abstract own-pins own-record own-scan own-reset-x
+OWN_CHECKS = own-clock own-vt-mix own-outline own-rules own-abstract own-pins own-record own-scan own-reset-x own-hold-buffers
 OWN_FAULT_RUNS = own-fault-clock own-fault-clock-slew own-fault-vt-mix own-fault-outline \
   own-fault-rules-reserved own-fault-rules-clock own-fault-rules-padding own-fault-abstract own-fault-pins own-fault-record \
   own-fault-scan own-fault-reset-x
@@ -50,7 +52,7 @@ own-clock:
 	    case $$corner in SS) spef=$(OWN_SPEF_SS);; FF) spef=$(OWN_SPEF_FF);; *) spef=$(OWN_SPEF);; esac; \
 	    log=$(OWN_OUT)/clock_$${mode}_$$corner.log; \
 	    CORNER=$$corner MODE=$$mode SDC_FILE=$$sdc LAYOUT_DEF=$(OWN_DEF) SPEF_FILE=$$spef \
-	      LEF_FILES="$(OWN_LEFS)" CLOCKS="$(OWN_CLOCKS)" \
+	      LEF_FILES="$(OWN_LEFS)" CLOCKS="$(OWN_CLOCKS)" MAX_INSERTION_PS=$(OWN_MAX_INSERTION_PS) \
 	      openroad -no_init -exit scripts/clock_report.tcl >$$log 2>&1 || status=1; \
 	    grep -E "^(FIGURE|clock_report:|PASS|FAIL)" $$log; \
 	    grep -q "^PASS clock_report" $$log || { status=1; echo "own-clock: $$mode $$corner did not pass (log $$log)"; }; \
@@ -76,6 +78,11 @@ own-rules:
 # supply shapes
 own-abstract:
 	python3 scripts/abstract_check.py --lef $(OWN_ABSTRACT) --def $(OWN_DEF) --tech-lef $(OWN_TECH_LEF)
+
+# Hold buffers of the final layout, against the release 1.2 target
+OWN_HOLD_BUFFER_MAX ?= 3500
+own-hold-buffers:
+	$(MAKE) --no-print-directory hold-report HOLD_STAGE=final HOLD_BUFFER_MAX=$(OWN_HOLD_BUFFER_MAX)
 
 # Outline, pins and pin order of the abstract against the release 1.0 table
 own-pins:

@@ -5,17 +5,30 @@ SIGNOFF_OUT ?= build/signoff/ste
 SIGNOFF_JOBS ?= 6
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
+IR_CONFIG = signoff/ste-ir.toml
+IR_OUT ?= build/signoff/ste-ir
 
-.PHONY: signoff clean-layout
+.PHONY: signoff clean-layout ir-all-active
 
 # Remove every built stage, from synthesis to the hand-off views
 clean-layout:
 	rm -rf $(ECO_BUILD) $(STE_BUILD)/synth $(STE_BUILD)/place $(STE_BUILD)/floorplan $(STE_BUILD)/cts $(STE_BUILD)/grt \
 	  $(STE_BUILD)/route $(STE_BUILD)/fill $(STE_BUILD)/eco $(STE_BUILD)/final $(STE_BUILD)/views $(STE_BUILD)/orfs
 
+# Power and IR drop with every SRAM active at the requirements' estimates.
+# The run is partial by design, so each of its two checks must say PASS.
+ir-all-active: $(FINAL_DIR)/ste_top.gds
+	@mkdir -p $(dir $(IR_OUT))
+	@echo "ir-all-active: signoff run $(IR_CONFIG) --only power,ir"
+	@signoff run $(IR_CONFIG) --only power,ir -j $(SIGNOFF_JOBS) --out $(IR_OUT) >$(IR_OUT).log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|ERROR) |figures|SIGNOFF" $(IR_OUT).log; \
+	grep -q "^PASS  power" $(IR_OUT).log && grep -q "^PASS  ir" $(IR_OUT).log && [ $$status -eq 0 ] || \
+	  { echo "ir-all-active: FAIL (log $(IR_OUT).log)"; exit 1; }; \
+	echo "ir-all-active: PASS"
+
 # Rebuild the layout to GDS with its timing ECO and the views, then run the
-# sign-off command and the own checks side by side to the end. Fail if either
-# failed.
+# sign-off command and the own checks side by side to the end, and then the IR
+# drop with every SRAM active. Fail if any of them failed.
 signoff: clean-layout
 	$(MAKE) --no-print-directory views
 	@mkdir -p $(dir $(SIGNOFF_OUT))
@@ -27,5 +40,6 @@ signoff: clean-layout
 	grep -E "^(FAIL|OPEN|ERROR)|^ +fail|SIGNOFF" $(SIGNOFF_OUT).log; \
 	grep -E "^(own-checks|FIGURE|PASS|FAIL)|FAILED" $(SIGNOFF_OUT)_own.log; \
 	[ "$$(cat $(SIGNOFF_OUT)_own.status)" = 0 ] || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL (logs $(SIGNOFF_OUT).log, $(SIGNOFF_OUT)_own.log)"; fi; \
+	$(MAKE) --no-print-directory ir-all-active || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL (logs $(SIGNOFF_OUT).log, $(SIGNOFF_OUT)_own.log, $(IR_OUT).log)"; fi; \
 	exit $$status

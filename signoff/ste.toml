@@ -65,6 +65,25 @@ scheme = "qualified"
 from = ["u_ring_cdc.held_*"]
 reason = "Access fields and response held stable by the sending side from before its request or acknowledge rises until the handshake ends, and loaded only behind the synchronized request or acknowledge."
 
+# release 1.2 targets of power and area recovery, against route-10's 69.5 mW,
+# 61,090 synthesized and 75,370 placed cells
+[[goal]]
+figure = "power_mw"
+max = 35
+
+[[goal]]
+figure = "synth_cells"
+max = 58000
+
+[[goal]]
+figure = "placed_cells"
+max = 72000
+
+# the release keeps 1.0's throughput, under the specification's 2,200
+[[goal]]
+figure = "engine_cycles_per_decision"
+max = 2100
+
 # faults of the project's own checks
 # Verdict bits that the interface specification fixes at 0
 [[allow]]
