@@ -1018,6 +1018,194 @@ that estimate, so it is not added again. If SRAM clocks are gated, the sign-off
 configuration adds the difference as macro power. These figures rest on
 abstract SRAM models and are estimates.
 
+Power and area recovery (release 1.2)
+-------------------------------------
+
+Release 1.2 rebuilds the block from RTL with the identity remove in it and
+keeps the outline, the pins and their order of release 1.0, so that it drops
+into the chip's eight places. It aims at the figures below, each measured
+against route-10, the release 1.0 layout. The savings are estimates derived
+from route-10's reports before any layout of 1.2 was run.
+
+.. list-table:: Release 1.2 targets
+   :header-rows: 1
+
+   * - figure
+     - route-10
+     - target
+   * - power at the bench workload (sign-off's default corner)
+     - 69.5 mW
+     - at most 35 mW
+   * - synthesized cells
+     - 61,090 (61,783 with the remove)
+     - at most 58,000
+   * - placed cells, spare cells included
+     - 75,370
+     - at most 72,000
+   * - scheduler cells, synthesized with every module as a level
+     - 8,552 (c61b7f2)
+     - at most 4,000
+   * - hold buffers
+     - 5,172
+     - at most 3,500
+   * - clock insertion at SS
+     - 348.3 ps
+     - at most 340 ps, skew within 80 ps
+   * - engine cycles per decision
+     - 2,100
+     - at most 2,100
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power report of route-10 (bench workload, typical corner) splits
+the 69.5 mW into 44.4 mW of macros, 11.7 mW of flops, 8.0 mW of combinational
+cells and 5.4 mW of clock tree. Read by instance, every SRAM clocked on every
+cycle takes 2.289 mW of internal power, which is the Liberty's 2.69 pJ for
+each rising edge at 850 MHz, plus 0.129 mW of leakage. The 16 SRAMs outside
+the ticket lane are never gated. The two key SRAMs sit behind the lane's gate
+and take slightly less. The 5,173 hold buffers draw only 0.2 mW, so their
+cost is area and cells, not power.
+
+.. list-table:: Power of route-10 by group (sign-off report, by instance)
+   :header-rows: 1
+
+   * - group
+     - instances
+     - power (mW)
+   * - ``fakeram_256x128`` (resumption data)
+     - 8
+     - 19.33
+   * - ``fakeram7_64x256`` (keys, midstates, block pool)
+     - 8
+     - 17.78
+   * - ``fakeram_256x64`` (resumption tags)
+     - 2
+     - 4.83
+   * - ``fakeram7_128x64`` (lengths)
+     - 1
+     - 2.42
+   * - flops
+     - 18,290
+     - 11.74
+   * - combinational cells
+     - 50,352
+     - 7.76
+   * - clock tree and clock gates
+     - 1,555
+     - 5.43
+   * - hold buffers
+     - 5,173
+     - 0.21
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper holds an ``ste_clock_gate`` between its clock input and the
+macro's clock pin. The gate's enable is the macro's own ``ce``, so the gate is
+open in exactly the cycles in which the macro is read or written. That covers
+the tag-clear walk after reset, installs, removes and key writes, because each
+of them raises ``ce``. The gate's test enable is ``scan_en``, as for the other
+gates. Its reset input is tied low: an SRAM holds no state that a reset must
+clear, and an open gate in reset would clock idle macros. The key SRAMs stay
+behind the ticket lane's gate, so that their gate sits in series with it.
+
+Because ``ce`` comes from the same registers and logic as before and the gate
+latches it while the clock is low, no enable has to come a cycle early. The
+enable must reach the gate's latch before the gate's clock rises, which is
+earlier than the SRAM pin's own clock by the gate's delay, so the enable
+loses that delay of setup against the ``ce`` pin. The clocking section gives
+the figures. The gate takes the place of the buffer that hung each SRAM clock
+one level above the register leaves in 1.0, so that insertion does not grow.
+It is sized and given a Vt like a tree level.
+
+With gated clocks a macro is charged 2.69 pJ only in the cycles in which its
+clock is enabled, and leakage and input-pin energy stay. The macro power at
+the workload is therefore about 2.45 mW of leakage for the 19 macros plus
+2.289 mW times each macro's share of enabled cycles. The verification plan
+gives the measured shares. At the workload's ticket resumptions the data and
+tag SRAMs are idle, and the pool, midstate, lengths and key SRAMs are enabled
+in a few percent of the cycles, so the macros should fall from 44.4 mW to
+about 4 mW. These figures rest on the abstract SRAM models and are estimates.
+
+The Liberty charge is above the requirements' figures of 2 mW for each active
+``fakeram_256x128`` or ``fakeram7_64x256`` and 1 mW for each other macro, so
+the workload's power needs no added macro power. The IR limit must still hold
+with every SRAM active. A configuration of its own (``signoff/ste-ir.toml``)
+runs the power and IR checks with every macro charged the requirements'
+figure on top of the cells' power.
+
+Scheduler
+~~~~~~~~~
+
+The scheduler's cells are counted by structure in the units section. The
+restructure keeps its function, its interface to the core, its ordering rules
+and the throughput, and aims at 4,000 cells.
+
+Hold
+~~~~
+
+At route-10, ``make hold-report`` found 5,172 hold buffers: 1,840 on SRAM
+inputs, 1,669 on port paths, 1,026 on scan links and 637 on functional
+paths. By cause, 2,184 of them served only the 8 ps margin that the flow's
+ECO kept over sign-off, 1,256 served the SRAMs' 50 ps input hold and 1,591
+the ports' minimum input delay of 0.
+
+The flow's margin stood because its timing read hold at FF 0.5 to 4.7 ps
+better than sign-off's. Release 1.2 finds the cause by comparing the two
+endpoint by endpoint on one layout, fixes it in the flow, and then sets the
+flow's margin from the difference that remains. That removes most of the 2,184
+margin buffers. The SRAM and port classes are taken from the tree's timing:
+the SRAM clock pins are clocked early enough to cover their input hold, and
+the registers that capture input ports are clocked at or before the mean
+arrival, within sign-off's window for registers on port paths. Together these
+should leave about 1,500 hold buffers.
+
+Clock tree
+~~~~~~~~~~
+
+The insertion delay falls from 348.3 ps to 340 ps or less with the ``clk``
+pin where it is. The levers are the trunk's wire widths and spacing on M6 and
+M7, the buffer sizes along the trunk and the number of levels. The clocking
+section gives the resulting figures and the skew budget.
+
+Spare cells
+~~~~~~~~~~~
+
+About 1% of the cells are spares, in groups on a grid over the rows, placed
+after global placement. A group holds NAND2, NOR2, INV, AOI22, OAI22, MUX2, a
+buffer and two scan flops. Gate inputs are tied and the gates are held
+against removal. The flops are clocked from the nearest leaf of the ungated
+``clk`` tree and are linked into that leaf's scan chain, so that the next
+functional change can be made on the metal layers alone.
+
+Expected result
+~~~~~~~~~~~~~~~
+
+.. list-table:: Expected figures of release 1.2 (estimates before layout)
+   :header-rows: 1
+
+   * - figure
+     - route-10
+     - change
+     - expected
+   * - power
+     - 69.5 mW
+     - macros 44.4 to about 4 mW
+     - about 29 mW
+   * - synthesized cells
+     - 61,783 with the remove
+     - scheduler about 4,500 fewer, 19 SRAM gates
+     - about 57,300
+   * - placed cells
+     - 75,632 with the remove (eco1-01)
+     - the same, about 3,600 fewer hold buffers, about 700 spare cells
+     - about 68,300
+   * - hold buffers
+     - 5,172
+     - margin, SRAM and port classes
+     - about 1,500
+
 Manufacturability rules
 -----------------------
 
