@@ -1012,11 +1012,14 @@ corridor allows for (see the floorplan section).
 
 The requirements estimate 2 mW for each active ``fakeram7_64x256`` and
 ``fakeram_256x128`` and 1 mW for each other macro, 35 mW with all 19 active.
-The kit's Liberty already charges every macro 1.345 pJ on each clock edge,
-2.29 mW while its clock runs at 850 MHz and 43.5 mW for all 19, which covers
-that estimate, so it is not added again. If SRAM clocks are gated, the sign-off
-configuration adds the difference as macro power. These figures rest on
-abstract SRAM models and are estimates.
+The kit's Liberty charges every macro 1.345 pJ on each rising and each falling
+clock edge, 2.69 pJ a cycle and 2.29 mW while its clock runs at 850 MHz. In
+release 1.0 the SRAM clocks ran in every cycle, 43.5 mW for all 19, which
+covered that estimate. From release 1.2 the SRAM clocks are gated, so the
+workload's power counts each macro only in its enabled cycles, and the IR
+drop is also checked with every macro active at the requirements' estimates
+(see the release 1.2 section below). These figures rest on abstract SRAM
+models and are estimates.
 
 Power and area recovery (release 1.2)
 -------------------------------------
@@ -1061,8 +1064,8 @@ Where the power goes
 Sign-off's power report of route-10 (bench workload, typical corner) splits
 the 69.5 mW into 44.4 mW of macros, 11.7 mW of flops, 8.0 mW of combinational
 cells and 5.4 mW of clock tree. Read by instance, every SRAM clocked on every
-cycle takes 2.289 mW of internal power, which is the Liberty's 2.69 pJ for
-each rising edge at 850 MHz, plus 0.129 mW of leakage. The 16 SRAMs outside
+cycle takes 2.289 mW of internal power, which is the Liberty's 2.69 pJ a
+cycle (1.345 pJ on each edge) at 850 MHz, plus 0.129 mW of leakage. The 16 SRAMs outside
 the ticket lane are never gated. The two key SRAMs sit behind the lane's gate
 and take slightly less. The 5,173 hold buffers draw only 0.2 mW, so their
 cost is area and cells, not power.
