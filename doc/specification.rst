@@ -363,6 +363,103 @@ Memories
      - 1 x ``fakeram7_128x64``
      - Per context the byte count and the links of its queued slots.
 
+SRAM accesses
+~~~~~~~~~~~~~
+
+Each SRAM's clock is gated by its own ``ce`` (see the release 1.2 section), so
+a macro is clocked exactly in the cycles in which it is read or written. The
+table gives the accesses of one operation, counted per macro. The walk follows
+the release of reset. A ticket resumption is one with outcome OK. Each
+operation is judged only on the SRAMs of its own unit: the walk on all 19, the
+key write and the ticket resumption on the two key SRAMs, and install, remove
+and lookup on the ten tag and data SRAMs. A dash marks a count that the
+operation does not fix. The lengths SRAM takes one read and one write for each
+sequencer event, and the hashing SRAMs' counts follow the transcript. While
+reset is asserted, the tag and lengths SRAMs also write word 0 in each cycle
+after the first, because the walk's address register is held at 0 by the
+reset, so a reset of N cycles adds N - 1 writes to each of them.
+
+.. list-table:: SRAM accesses of one operation
+   :header-rows: 1
+
+   * - macros
+     - walk
+     - install
+     - remove
+     - lookup
+     - key write
+     - ticket resumption
+   * - tag SRAM of the identity's bank
+     - 256 writes
+     - 1 read, 1 write
+     - 1 read, 1 write
+     - 1 read
+     - 0
+     - 0
+   * - tag SRAM of the other bank
+     - 256 writes
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - data SRAMs of the identity's bank, way written
+     - 0
+     - 1 write
+     - 0
+     - 1 read
+     - 0
+     - 0
+   * - data SRAMs of the identity's bank, other way
+     - 0
+     - 0
+     - 0
+     - 1 read
+     - 0
+     - 0
+   * - data SRAMs of the other bank
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ticket key SRAM A
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1 write
+     - 1 read
+   * - ticket key SRAM B
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1 write
+     - 1 read
+   * - lengths SRAM
+     - 128 writes
+     - 0
+     - 0
+     - -
+     - 0
+     - -
+   * - midstate SRAMs
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - -
+   * - partial-block SRAMs
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - -
+
 Block pool
 ~~~~~~~~~~
 

@@ -442,6 +442,7 @@ module ste_core #(
   ste_hctx_store u_store (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .sched_valid      (sched_pool_valid),
     .sched_write      (sched_pool_write),
     .sched_low        (sched_pool_low),
@@ -552,6 +553,7 @@ module ste_core #(
     .TAG_W (TAG_W)
   ) u_lane (
     .clk              (lane_clk),
+    .sram_clk         (clk),
     .rst              (rst),
     .scan_en          (scan_en),
     .tk_valid         (tk_valid),

@@ -2,6 +2,7 @@
 module ste_hctx_store (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
 
   // pool port of the scheduler, always served, writes the low half only
   input  logic          sched_valid,
@@ -108,21 +109,23 @@ module ste_hctx_store (
 
   for (genvar b = 0; b < 2; b++) begin : g_pool
     ste_sram_64x256 u_low (
-      .clk   (clk),
-      .ce    (pool_go && pool_low && pool_slot[6] == b[0]),
-      .we    (pool_write),
-      .addr  (pool_slot[5:0]),
-      .wdata (pool_wdata_low),
-      .rdata (low_rdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (pool_go && pool_low && pool_slot[6] == b[0]),
+      .we      (pool_write),
+      .addr    (pool_slot[5:0]),
+      .wdata   (pool_wdata_low),
+      .rdata   (low_rdata[b])
     );
 
     ste_sram_64x256 u_high (
-      .clk   (clk),
-      .ce    (pool_go && pool_high && pool_slot[6] == b[0]),
-      .we    (pool_write),
-      .addr  (pool_slot[5:0]),
-      .wdata (ing_wdata[255:0]),
-      .rdata (high_rdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (pool_go && pool_high && pool_slot[6] == b[0]),
+      .we      (pool_write),
+      .addr    (pool_slot[5:0]),
+      .wdata   (ing_wdata[255:0]),
+      .rdata   (high_rdata[b])
     );
   end
 
@@ -151,12 +154,13 @@ module ste_hctx_store (
 
   for (genvar b = 0; b < 2; b++) begin : g_midstate
     ste_sram_64x256 u_midstate (
-      .clk   (clk),
-      .ce    (mid_go && mid_addr[6] == b[0]),
-      .we    (mid_we),
-      .addr  (mid_addr[5:0]),
-      .wdata (mid_data),
-      .rdata (midstate_rdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (mid_go && mid_addr[6] == b[0]),
+      .we      (mid_we),
+      .addr    (mid_addr[5:0]),
+      .wdata   (mid_data),
+      .rdata   (midstate_rdata[b])
     );
   end
 
@@ -170,12 +174,13 @@ module ste_hctx_store (
 
   // Lengths SRAM
   ste_sram_128x64 u_lengths (
-    .clk   (clk),
-    .ce    (len_ce),
-    .we    (len_we),
-    .addr  (len_ctx),
-    .wdata (len_wdata),
-    .rdata (len_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (len_ce),
+    .we      (len_we),
+    .addr    (len_ctx),
+    .wdata   (len_wdata),
+    .rdata   (len_rdata)
   );
 
   // Free slots, one bit each

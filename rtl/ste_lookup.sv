@@ -286,12 +286,13 @@ module ste_lookup (
     end
 
     ste_sram_256x64 u_tags (
-      .clk   (clk),
-      .ce    (tag_ce),
-      .we    (tag_we),
-      .addr  (tag_addr),
-      .wdata (tag_wdata),
-      .rdata (tag_rdata[bank])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (tag_ce),
+      .we      (tag_we),
+      .addr    (tag_addr),
+      .wdata   (tag_wdata),
+      .rdata   (tag_rdata[bank])
     );
 
     assign data_read = lookup_issue && request_identity[0] == bank;
@@ -304,12 +305,13 @@ module ste_lookup (
 
       for (genvar half = 0; half < 2; half++) begin : g_half
         ste_sram_256x128 u_data (
-          .clk   (clk),
-          .ce    (data_read || data_write),
-          .we    (data_write),
-          .addr  (data_addr),
-          .wdata (install_secret[128 * half +: 128]),
-          .rdata (data_rdata[bank][way][half])
+          .clk     (clk),
+          .scan_en (scan_en),
+          .ce      (data_read || data_write),
+          .we      (data_write),
+          .addr    (data_addr),
+          .wdata   (install_secret[128 * half +: 128]),
+          .rdata   (data_rdata[bank][way][half])
         );
       end
     end

@@ -1,6 +1,7 @@
 // SRAM wrapper, 64 x 256
 module ste_sram_64x256 (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          ce,
   input  logic          we,
   input  logic [5:0]    addr,
@@ -8,8 +9,21 @@ module ste_sram_64x256 (
   output logic [255:0]  rdata
 );
 
+  logic macro_clk;
+
+  // Clock the macro only in the cycles in which it is accessed. The gate's
+  // reset input is tied low: the macro holds no reset state, and a gate held
+  // open through reset would clock every idle macro.
+  ste_clock_gate u_gate (
+    .clk_in      (clk),
+    .enable      (ce),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .clk_out     (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -3,6 +3,7 @@ module ste_ticket_lane #(
   parameter int TAG_W = 12
 ) (
   input  logic          clk,
+  input  logic          sram_clk,
   input  logic          rst,
   input  logic          scan_en,
   input  logic          tk_valid,
@@ -184,25 +185,32 @@ module ste_ticket_lane #(
   end
 
   // Key SRAMs, read and written as one slot
+  // Their gates take the core clock ahead of the lane gate, so that the SRAM
+  // clocks hang on the free tree like the other SRAMs' and not behind two
+  // gates. The lane gate is open whenever sram_ce is high, because a key
+  // write and a waiting buffer both raise busy, so the lane's registers see
+  // every access.
   assign sram_ce = key_write || read_issue;
   assign sram_addr = key_write ? key_wr_slot : slot[read_buf];
 
   ste_sram_64x256 u_key_sram_a (
-    .clk   (clk),
-    .ce    (sram_ce),
-    .we    (key_write),
-    .addr  (sram_addr),
-    .wdata (key_wr_data[511:256]),
-    .rdata (sram_a_rdata)
+    .clk     (sram_clk),
+    .scan_en (scan_en),
+    .ce      (sram_ce),
+    .we      (key_write),
+    .addr    (sram_addr),
+    .wdata   (key_wr_data[511:256]),
+    .rdata   (sram_a_rdata)
   );
 
   ste_sram_64x256 u_key_sram_b (
-    .clk   (clk),
-    .ce    (sram_ce),
-    .we    (key_write),
-    .addr  (sram_addr),
-    .wdata (key_wr_data[255:0]),
-    .rdata (sram_b_rdata)
+    .clk     (sram_clk),
+    .scan_en (scan_en),
+    .ce      (sram_ce),
+    .we      (key_write),
+    .addr    (sram_addr),
+    .wdata   (key_wr_data[255:0]),
+    .rdata   (sram_b_rdata)
   );
 
   // Compare the key name in the cycle after the read

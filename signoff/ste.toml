@@ -104,6 +104,20 @@ command = "python3 scripts/check_floorplan.py --def build/ste/place/ste_top.def 
 says = "faces its pins"
 needs = ["build/ste/place/ste_top.def", "build/ste/place/ste_top.v"]
 
+# SRAM clock gates: a data SRAM's gate stuck open, and a tag SRAM's gate
+# enabled a cycle after its ce
+[[fault]]
+name = "sram_gate_stuck"
+patch = "tests/sram_gates/gate_stuck.patch"
+command = "env SRAM_GATES_RUNS=identity:3 SRAM_GATES_TABLE= SRAM_GATES_OUT=build/sram_gates_fault bash tools/sram_gates.sh"
+says = "clock edge while ce is low"
+
+[[fault]]
+name = "sram_gate_late"
+patch = "tests/sram_gates/gate_late.patch"
+command = "env SRAM_GATES_RUNS=identity:3 SRAM_GATES_TABLE= SRAM_GATES_OUT=build/sram_gates_fault bash tools/sram_gates.sh"
+says = "ce high without a clock edge"
+
 # power
 # The chip feeds each supply on every one of its M9 straps at points 50 um
 # apart along the strap, the first 25 um from the south edge, as the

@@ -67,25 +67,25 @@ module ste_sram_tb;
   logic a_ce, a_we;
   logic [5:0] a_addr;
   logic [255:0] a_wdata, a_rdata;
-  ste_sram_64x256 u_64x256 (.clk(clk), .ce(a_ce), .we(a_we), .addr(a_addr), .wdata(a_wdata), .rdata(a_rdata));
+  ste_sram_64x256 u_64x256 (.clk(clk), .scan_en(1'b0), .ce(a_ce), .we(a_we), .addr(a_addr), .wdata(a_wdata), .rdata(a_rdata));
   ste_sram_checker #("64x256", 6, 256) u_check_64x256 (clk, a_ce, a_we, a_addr, a_wdata, a_rdata, reads[0], errors[0]);
 
   logic b_ce, b_we;
   logic [7:0] b_addr;
   logic [127:0] b_wdata, b_rdata;
-  ste_sram_256x128 u_256x128 (.clk(clk), .ce(b_ce), .we(b_we), .addr(b_addr), .wdata(b_wdata), .rdata(b_rdata));
+  ste_sram_256x128 u_256x128 (.clk(clk), .scan_en(1'b0), .ce(b_ce), .we(b_we), .addr(b_addr), .wdata(b_wdata), .rdata(b_rdata));
   ste_sram_checker #("256x128", 8, 128) u_check_256x128 (clk, b_ce, b_we, b_addr, b_wdata, b_rdata, reads[1], errors[1]);
 
   logic c_ce, c_we;
   logic [7:0] c_addr;
   logic [63:0] c_wdata, c_rdata;
-  ste_sram_256x64 u_256x64 (.clk(clk), .ce(c_ce), .we(c_we), .addr(c_addr), .wdata(c_wdata), .rdata(c_rdata));
+  ste_sram_256x64 u_256x64 (.clk(clk), .scan_en(1'b0), .ce(c_ce), .we(c_we), .addr(c_addr), .wdata(c_wdata), .rdata(c_rdata));
   ste_sram_checker #("256x64", 8, 64) u_check_256x64 (clk, c_ce, c_we, c_addr, c_wdata, c_rdata, reads[2], errors[2]);
 
   logic d_ce, d_we;
   logic [6:0] d_addr;
   logic [63:0] d_wdata, d_rdata;
-  ste_sram_128x64 u_128x64 (.clk(clk), .ce(d_ce), .we(d_we), .addr(d_addr), .wdata(d_wdata), .rdata(d_rdata));
+  ste_sram_128x64 u_128x64 (.clk(clk), .scan_en(1'b0), .ce(d_ce), .we(d_we), .addr(d_addr), .wdata(d_wdata), .rdata(d_rdata));
   ste_sram_checker #("128x64", 7, 64) u_check_128x64 (clk, d_ce, d_we, d_addr, d_wdata, d_rdata, reads[3], errors[3]);
 
   int total_reads;

@@ -51,6 +51,7 @@ module ste_ticket_lane_tb;
 
   ste_ticket_lane dut (
     .clk              (clk),
+    .sram_clk         (clk),
     .rst              (rst),
     .scan_en          (1'b0),
     .tk_valid         (tk_valid),
