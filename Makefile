@@ -22,4 +22,5 @@ help:
 -include tools/equiv.mk
 -include tools/layout.mk
 -include tools/eco.mk
+-include tools/sram_gates.mk
 -include mk/*.mk
