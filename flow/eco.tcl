@@ -2,18 +2,41 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
-source [file join [file dirname [info script]] rules.tcl]
+set ::eco_dir [file dirname [info script]]
+source [file join $::eco_dir rules.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Return the extracted slacks of both corners as a list of name value pairs
+# OpenROAD extracts the wires from a DEF, as sign-off does. The router's own
+# extraction gave 6% more wire capacitance and SRAM clock pins up to 6 ps
+# earlier, so that hold at FF read up to 10 ps better than sign-off's.
 proc routed_slacks {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set def $::env(OBJECTS_DIR)/eco.def
   set spef $::env(OBJECTS_DIR)/eco.spef
-  write_spef $spef
+  set cuts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      lappend cuts [$layer getName] [$layer getResistance]
+    }
+  }
+  file delete $spef
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef EXTRACT_CUTS=$cuts \
+    openroad -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+    [file join $::eco_dir extract.tcl] >$::env(LOG_DIR)/5_4_eco_extract.log 2>@1
   read_spef $spef
+
+  # Source the functional constraints again on the extracted wires, so that
+  # the port delays count from the register nearest the routed tree's mean
+  # clock arrival, as in sign-off. The pin chosen after the tree, which the
+  # written constraints keep, was clocked about 6 ps later at FF on route-10.
+  set ::clock_tree_built 1
+  source $::env(STE_FUNC_SDC)
+  unset_case_analysis [get_ports scan_en]
+  read_spef $spef
+
   set figures {}
   foreach corner {slow fast} {
     lappend figures setup_$corner [format %.1f [sta::worst_slack -max -corner $corner]]
