@@ -41,6 +41,10 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
 
+# Spare cell groups, about this share of the placed cells, are added after
+# global placement and ahead of the scan stitch
+export SPARE_CELL_SHARE ?= 0.01
+
 # Ports are buffered by the flow's own hook before global placement
 export DONT_BUFFER_PORTS = 1
 
@@ -52,10 +56,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 
-# The ECO's own extraction read hold at FF 0.5, 1.8 and 4.7 ps better than
-# sign-off's (route-05, route-06, and a trial with the ECO aiming at 2 ps that
-# failed sign-off at -2.5 ps on input ports), so the ECO aims 8 ps above zero.
-export ECO_HOLD_MARGIN = 8
+# The ECO times hold on OpenROAD's extraction with the port delays taken
+# afresh, and on route-10 it then read hold at FF at most 0.28 ps better than
+# sign-off at any endpoint (hold-02). The 2 ps also cover a register nearer
+# the mean at one corner than at both, which the port delays count from.
+export ECO_HOLD_MARGIN = 2
 
 # Keep setup repair off the clock tree. Its last step otherwise spends clock
 # skew on near misses, which took one gated branch to 381 ps of insertion.
@@ -77,7 +82,7 @@ export POST_SYNTH_TCL = $(FLOW_DIR)/post_synth.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/reserved_tracks.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/rules.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
