@@ -103,10 +103,6 @@ module ste_scheduler #(
   localparam logic [1:0] EV_BINDER = 2'd1;
   localparam logic [1:0] EV_TRANSCRIPT = 2'd2;
 
-  localparam logic [1:0] CHAIN_EMPTY = 2'd0;
-  localparam logic [1:0] CHAIN_READY = 2'd1;
-  localparam logic [1:0] CHAIN_BUSY = 2'd2;
-
   // Each job can owe the sequencer one event, so issue stops before the event queue could overflow.
   localparam int EVENT_DEPTH = 2 * ENGINES + 2;
   localparam int OWED_W = $clog2(EVENT_DEPTH + 1);
@@ -162,21 +158,17 @@ module ste_scheduler #(
   logic        candidate_done;
 
   // ---------------------------------------------------------------------------
-  // Chain table: per context the head block and state, per slot the link to the next block
+  // Chain table: per context the chain state and head block, per slot the link to the next block
 
+  logic [127:0]      idle;
+  logic [127:0]      ready_map;
   logic [127:0][6:0] head;
-  logic [1:0]   chain_state [128];
-  logic [127:0] closing;
-  logic [127:0] hmac_ready;
+  logic [127:0]      closing;
+  logic [127:0]      hmac_ready;
+  logic [127:0]      linked;
   logic [127:0][6:0] link;
-  logic [127:0] linked;
-  logic [127:0] ready_map;
 
-  for (genvar c = 0; c < 128; c++) begin : g_maps
-    assign ready_map[c] = chain_state[c] == CHAIN_READY;
-    assign chain_idle[c] = chain_state[c] == CHAIN_EMPTY;
-  end
-
+  assign chain_idle = idle;
   assign chain_closing = closing;
 
   // One chain operation a cycle: a result, then a pick, then an append. The result's link is read a
@@ -188,20 +180,15 @@ module ste_scheduler #(
   logic       result_done;
   logic       pick_op;
   logic       pick_grant;
-  logic [6:0] pick_ctx;
   logic       append_op;
   logic       append_empty;
   logic [6:0] next_head;
   logic       next_linked;
   logic       next_closing;
-  logic [127:0] head_write;
-  logic [6:0]   head_data;
-  logic [127:0] link_write;
 
   assign pick_grant = pick_op && !result_op;
   assign app_ready = !result_look && !result_op && !pick_op;
   assign append_op = app_valid && app_ready;
-  assign append_empty = chain_state[app_ctx] == CHAIN_EMPTY;
 
   always_ff @(posedge clk) begin
     if (result_look) begin
@@ -213,80 +200,96 @@ module ste_scheduler #(
 
   assign result_done = result_op && !next_linked && next_closing;
 
-  // Clock each head and link entry only when it is written, which saves a hold multiplexer per bit
-  assign head_data = result_op ? next_head : app_slot;
+  // Address both tables once for the chain operation of the cycle. An append is the only operation
+  // when neither a result nor a pick is under way, so the context read gives its chain state.
+  logic [6:0]   context_address;
+  logic [127:0] context_select;
+  logic         context_write;
+  logic         context_idle;
+  logic [6:0]   context_head;
+  logic [8:0]   context_data;
+  logic [6:0]   slot_address;
+  logic [127:0] slot_select;
+  logic         slot_write;
+  logic [7:0]   slot_data;
+  logic [127:0] table_select;
 
-  for (genvar c = 0; c < 128; c++) begin : g_entry
-    logic       head_clk;
-    logic       link_clk;
-    logic [6:0] head_entry;
-    logic [6:0] link_entry;
+  assign context_address = result_op ? result_ctx : pick_op ? candidate_ctx : app_ctx;
+  assign context_select = 128'(1) << context_address;
+  assign context_idle = idle[context_address];
+  assign context_head = head[context_address];
+  assign append_empty = context_idle;
+  assign context_write = result_op || pick_grant || (append_op && append_empty);
 
-    assign head_write[c] = (result_op && next_linked && result_ctx == 7'(c))
-                        || (append_op && append_empty && app_ctx == 7'(c));
-    assign link_write[c] = append_op && !append_empty && app_prev == 7'(c);
-
-    ste_clock_gate u_head_gate (
-      .clk_in      (clk),
-      .enable      (head_write[c]),
-      .reset       (rst),
-      .test_enable (scan_en),
-      .clk_out     (head_clk)
-    );
-
-    ste_clock_gate u_link_gate (
-      .clk_in      (clk),
-      .enable      (link_write[c]),
-      .reset       (rst),
-      .test_enable (scan_en),
-      .clk_out     (link_clk)
-    );
-
-    always_ff @(posedge head_clk) begin
-      head_entry <= head_data;
+  // Write the idle and ready bits with the head: after a result, at a pick, at an append to an empty chain
+  always_comb begin
+    if (rst) begin
+      context_data = {1'b1, 1'b0, 7'd0};
+    end else if (result_op) begin
+      context_data = {!next_linked, next_linked, next_head};
+    end else if (pick_op) begin
+      context_data = {1'b0, 1'b0, context_head};
+    end else begin
+      context_data = {1'b0, 1'b1, app_slot};
     end
-
-    always_ff @(posedge link_clk) begin
-      link_entry <= app_slot;
-    end
-
-    assign head[c] = head_entry;
-    assign link[c] = link_entry;
   end
+
+  // Set a slot's linked bit when a block is appended behind it, clear it when its result is written
+  assign slot_address = result_op ? result_slot : app_prev;
+  assign slot_select = 128'(1) << slot_address;
+  assign slot_write = result_op || (append_op && !append_empty);
+  assign slot_data = {append_op && !rst, app_slot};
+
+  assign table_select = 128'(1) << table_ctx;
+
+  // Clock each entry only when it is written, which saves a hold multiplexer per bit. The gates open
+  // in reset, which clears the chain states and linked bits.
+  for (genvar c = 0; c < 128; c++) begin : g_entry
+    logic       context_clk;
+    logic       slot_clk;
+    logic [8:0] context_entry;
+    logic [7:0] slot_entry;
+
+    ste_clock_gate u_context_gate (
+      .clk_in      (clk),
+      .enable      (context_write && context_select[c]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .clk_out     (context_clk)
+    );
+
+    ste_clock_gate u_slot_gate (
+      .clk_in      (clk),
+      .enable      (slot_write && slot_select[c]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .clk_out     (slot_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      context_entry <= context_data;
+    end
+
+    always_ff @(posedge slot_clk) begin
+      slot_entry <= slot_data;
+    end
+
+    assign {idle[c], ready_map[c], head[c]} = context_entry;
+    assign {linked[c], link[c]} = slot_entry;
+  end
+
+  // Closing from the append of the last block until the sequencer clears it, HMAC-ready from the
+  // sequencer's request until the scan picks it; a clear wins over a set in the same cycle
+  logic [127:0] hmac_picked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int c = 0; c < 128; c++) begin
-        chain_state[c] <= CHAIN_EMPTY;
-      end
-      linked <= '0;
       closing <= '0;
       hmac_ready <= '0;
     end else begin
-      if (result_op) begin
-        chain_state[result_ctx] <= next_linked ? CHAIN_READY : CHAIN_EMPTY;
-        linked[result_slot] <= 1'b0;
-      end else if (pick_grant) begin
-        chain_state[pick_ctx] <= CHAIN_BUSY;
-      end else if (append_op) begin
-        if (append_empty) begin
-          chain_state[app_ctx] <= CHAIN_READY;
-        end else begin
-          linked[app_prev] <= 1'b1;
-        end
-      end
-      if (append_op && app_last) begin
-        closing[app_ctx] <= 1'b1;
-      end
-      if (closing_clear) begin
-        closing[table_ctx] <= 1'b0;
-      end
-      if (hmac_set) begin
-        hmac_ready[table_ctx] <= 1'b1;
-      end
-      if (pick_hmac) begin
-        hmac_ready[scan_ctx] <= 1'b0;
-      end
+      closing <= (closing | ({128{append_op && app_last}} & context_select))
+               & ~({128{closing_clear}} & table_select);
+      hmac_ready <= (hmac_ready | ({128{hmac_set}} & table_select)) & ~hmac_picked;
     end
   end
 
@@ -327,6 +330,17 @@ module ste_scheduler #(
   assign pick_hmac = scan_enable && hmac_found;
   assign pick_ready = scan_enable && !hmac_found && ready_found;
   assign scan_ctx = {scan[6:4], hmac_found ? hmac_index : ready_index};
+
+  // Clear the picked context's HMAC-ready bit: the scan's group, then the lowest request in the window
+  logic [7:0]  group_select;
+  logic [15:0] hmac_first;
+
+  assign group_select = 8'(1) << scan[6:4];
+  assign hmac_first = hmac_window & ~(hmac_window - 16'd1);
+
+  for (genvar c = 0; c < 128; c++) begin : g_hmac_pick
+    assign hmac_picked[c] = pick_hmac && group_select[c / 16] && hmac_first[c % 16];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -382,7 +396,6 @@ module ste_scheduler #(
 
   assign engine_free = |job_ready;
   assign pick_op = issue_state == ISSUE_PICK;
-  assign pick_ctx = candidate_ctx;
   assign issue_mid_req = issue_state == ISSUE_MIDSTATE && engine_free;
   assign issue_pool_req = issue_state == ISSUE_KEY && engine_free;
   assign det_valid = issue_state == ISSUE_DETAIL;
@@ -445,8 +458,8 @@ module ste_scheduler #(
   end
 
   always_ff @(posedge clk) begin
-    if (issue_state == ISSUE_PICK) begin
-      issue_slot <= head[candidate_ctx];
+    if (pick_grant) begin
+      issue_slot <= context_head;
     end
     if (issue_state == ISSUE_DETAIL_WAIT) begin
       hmac_kind <= 3'(det_rsp_step) + 3'd1;
@@ -643,8 +656,8 @@ module ste_scheduler #(
   write_state_t            write_state;
   logic [ENGINES-1:0]      result_held;
   logic                    write_found;
-  logic [$clog2(ENGINES > 1 ? ENGINES : 2)-1:0] write_pick;
-  logic [$clog2(ENGINES > 1 ? ENGINES : 2)-1:0] write_engine;
+  logic [ENGINES-1:0]      write_pick;
+  logic [ENGINES-1:0]      write_engine;
   logic [255:0]            write_digest;
   logic [TAG_W-1:0]        write_tag;
   logic [2:0]              write_kind;
@@ -665,7 +678,7 @@ module ste_scheduler #(
         result_held[e] <= 1'b0;
       end else if (res_valid[e]) begin
         result_held[e] <= 1'b1;
-      end else if (write_release && write_engine == e) begin
+      end else if (write_release && write_engine[e]) begin
         result_held[e] <= 1'b0;
       end
     end
@@ -678,26 +691,16 @@ module ste_scheduler #(
     end
   end
 
-  always_comb begin
-    write_found = 1'b0;
-    write_pick = '0;
-    for (int e = ENGINES - 1; e >= 0; e--) begin
-      if (result_held[e]) begin
-        write_found = 1'b1;
-        write_pick = ($bits(write_pick))'(e);
-      end
-    end
-  end
+  // Take the lowest engine that holds a result, as a one-hot select
+  assign write_found = |result_held;
+  assign write_pick = result_held & ~(result_held - 1'b1);
 
-  // Select the written engine's result, and 0 for an engine number that no engine has
   always_comb begin
     write_digest = '0;
     write_tag = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (write_engine == ($bits(write_engine))'(e)) begin
-        write_digest = res_digest[e];
-        write_tag = res_tag[e];
-      end
+      write_digest |= {256{write_engine[e]}} & res_digest[e];
+      write_tag |= {TAG_W{write_engine[e]}} & res_tag[e];
     end
   end
   assign write_kind = tag_kind(write_tag);
