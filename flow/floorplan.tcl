@@ -155,7 +155,7 @@ foreach inst [$block getInsts] {
 }
 set stage2 {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(.*)\.out_(data|side)\\?\[\d+\\?\]} [$inst getName] -> prefix] && $prefix eq $record} {
+  if {[regexp {^(.*)\.stage2_(data|side)_n\\?\[\d+\\?\]} [$inst getName] -> prefix] && $prefix eq $record} {
     lappend stage2 $inst
   }
 }
