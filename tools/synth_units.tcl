@@ -52,7 +52,8 @@ if {[info exists ::env(UNITS_PARAMETERS)]} {
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# The effort of tools/synth.tcl, so that the total equals the flat synthesis
+synthesize -effort high
 report_results
 write_netlist $out_dir/$top.v
 report_cell_usage > $out_dir/cells_by_module.rpt
