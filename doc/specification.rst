@@ -146,72 +146,155 @@ Units
      - contents
      - cells planned (estimate)
      - cells synthesized (c61b7f2)
+     - cells synthesized (release 1.2)
    * - SHA-256 engine, ``SHA_ENGINES`` copies (3, within 3 to 6)
      - ``sha_engine``, ``sha_round``, ``sha_schedule``, ``sha_precompute``, ``sha_csa``, ``sha_round_constant``
      - one round a cycle, a 16-word schedule window, ``h + K + W`` and ``d + h + K + W`` added a cycle ahead, a second digest register so that a whole HMAC runs back to back on one engine
      - 6,000 each
      - 7,005 to 7,070 each, 21,083 for three
+     - 20,377 for three
    * - job scheduler
      - ``ste_scheduler``
-     - queues of compression, HMAC and finalization jobs, engine assignment, block fetch
-     - 2,000
+     - per-context chains of queued blocks, HMAC and finalization jobs, engine assignment, block fetch, write-back
+     - 2,000, corrected to 6,600 in release 1.2 (see below)
      - 8,552
+     - 6,615
    * - sequencer
      - ``ste_sequencer``, ``ste_verdict_queue``
      - 128-context state table, message checks, key-schedule steps, binder compare, verdict queue of 16
      - 5,000
      - 3,017 (1,107 and 1,910)
+     - 3,253 (1,083 and 2,170)
    * - ingest and hash-context store
      - ``ste_ingest``, ``ste_hctx_store``
      - two-beat input queue, block assembly in the shared block pool, SHA-256 padding, SRAM arbitration
      - 4,500
      - 6,763 (4,414 and 2,349)
+     - 6,715 (4,262 and 2,453)
    * - ticket lane
      - ``ste_ticket_lane``, ``ste_ticket_buffer``, ``ste_aes_inv_lane``, ``ste_aes_inv_key``, ``ste_aes_sbox_inv``, ``ste_aes_sbox``, ``ste_aes_gf_inv``
      - two 178-byte ticket buffers, key-slot check, AES-128 inverse cipher with its inverse key schedule and composite-field S-boxes
      - 8,500
      - 8,523
+     - 8,536
    * - identity lookup
      - ``ste_lookup``
-     - two banks of two ways, tag compare and way select in the SRAM read cycle, installs in order with lookups, tag-clear walk
+     - two banks of two ways, tag compare and way select in the SRAM read cycle, installs and removes in order with lookups, tag-clear walk
      - 2,500
      - 2,159
+     - 2,199
    * - ring slave
      - ``ste_ring_node``, ``ste_ring_cdc``, ``ste_regs``
      - flit parser with hop-count addressing, ID, CAPABILITY and STATUS, request and acknowledge crossing, core register file
      - 1,500
      - 2,210 (299, 260 and 1,651)
+     - 2,207 (302, 233 and 1,672)
    * - record-bus stages
      - ``ste_record_stages``
      - 2 x 536 flops, exactly two cycles west to east
      - 1,300
      - 1,608
+     - 1,072
    * - top and wrappers
      - ``ste_top``, ``ste_core``, ``ste_reset_sync``, ``ste_sync2``, ``ste_clock_gate``, ``ste_sram_*``
-     - port wiring, reset synchronizers, the engine and lane clock gates, SRAM wrappers
+     - port wiring, reset synchronizers, the engine, lane and SRAM clock gates, SRAM wrappers
      - (in the units)
      - 16
+     - 17 (the SRAM gates are counted in their units)
    * - between units
      -
      - logic that the synthesis optimized across unit borders, mostly inverters and and-or gates on the nets between units
      - (none)
      - 7,251
+     - 6,243
    * - total
      -
      -
      - 49,000 (four engines)
      - 61,182
+     - 57,234
 
 The planned figures are the estimates made before the RTL was written. The
-synthesized figures come from one synthesis of the whole design at commit
-c61b7f2, at the slow corner with the project's own synthesis settings, in
-which every module was kept as a level of its own while logic was still
-optimized across the levels. It gives exactly the 61,182 cells of the flat
-synthesis of place-03, and the cells that the optimization left between the
-units are counted in a row of their own. The counts are taken before the scan
-swap, and the SRAMs are not counted. The scheduler at more than four times its
-estimate, the engines at 17% above theirs and the cells between the units make
-up most of the difference.
+synthesized figures come from one synthesis of the whole design in which
+every module was kept as a level of its own while logic was still optimized
+across the levels (``make synth-units``). Its total equals the cell count of
+the flat synthesis, and the cells that the optimization left between the units
+are counted in a row of their own. The counts are taken before the scan swap,
+and the SRAMs are not counted. The release 1.2 column was measured at commit
+21392d2, which synthesizes at high effort. The same measurement of release 1.1
+(commit 61eeab0, default effort) gave 61,783 cells, 8,626 of them in the
+scheduler.
+
+Release 1.2 took 4,549 cells out of the synthesis. The scheduler's chain table
+was rebuilt (2,011 fewer), the record bus's second stage holds the complement
+so that no inverter sits between the stages or at the ports (1,072 fewer), and
+synthesis at high effort took about 1,000 more. The 19 SRAM clock gates add 19.
+
+.. list-table:: Scheduler cells by structure, synthesized alone with three engines
+   :header-rows: 1
+
+   * - structure
+     - release 1.1
+     - release 1.2
+   * - chain table: 2,448 flops (head 896, link 896, chain state 256, linked, closing and HMAC-ready 384), their write and read logic, 256 clock gates
+     - 6,730
+     - 5,337
+   * - write-back: 256-bit digest select, binder compare
+     - 1,228
+     - 1,231
+   * - block fetch, with the 512-bit block select
+     - 703
+     - 698
+   * - event queue
+     - 477
+     - 488
+   * - job issue, with the 256-bit key select
+     - 344
+     - 337
+   * - candidate scan
+     - 48
+     - 172
+   * - logic shared between structures
+     - 540
+     - 255
+   * - total alone
+     - 10,070
+     - 8,518
+
+The scheduler's size comes from its chain table. Each of the 128 contexts
+keeps the head of its chain of queued blocks, and each of the 128 pool slots
+the link to the next, in 1,792 flops with 256 clock gates and two 128-way
+reads of 7 bits. In release 1.1 the four 128-bit state vectors were each
+written at up to four addresses a cycle, with a decoder for each, which cost
+about three cells a bit. Release 1.2 gives each context one clock-gated entry
+(idle, ready, head) and each slot one (linked, link), each written through a
+single shared address a cycle, and one read serves both the append and the
+pick. The function itself needs more than the planned 2,000 cells, and more
+than the 4,000 that release 1.2 aimed at: the chain table's flops and reads
+alone come to about 4,000 cells in the design, and its state cannot move into
+an SRAM, because the pool and midstate SRAMs have no spare words and the
+lengths word has only four spare bits. The planned size is therefore
+corrected to 6,600 cells.
+
+Scheduler ordering rules
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler keeps these orders, and its unit bench checks each one with a
+scoreboard:
+
+* The blocks of one context are compressed one at a time in the order in which
+  they were appended, each starting from the chain value that the previous
+  block's result wrote.
+* A context's transcript-done event comes only after its last block is written
+  back.
+* Each HMAC request gives at most one job, after its detail response. The key
+  chain runs early secret, binder key, finished key and binder, and each step
+  takes the key that the step before it wrote.
+* Events reach the sequencer in write-back order, and none is lost.
+* Each engine's block responses come in the order of its requests.
+
+Nothing orders different contexts, or one context's transcript jobs against
+its HMAC jobs.
 
 ``SHA_ENGINES`` was set after the first trial placements to the value within 3
 to 6 that brings the placed count nearest 50,000. Four engines placed 78,180
