@@ -217,6 +217,7 @@ module sha_engine_tb;
   int worst_per_compression = 0;
   int last_response_cycle = -1;
   int isolated_cycles = 0;
+  int late_blocks = 0;
 
   typedef struct {
     int           due;
@@ -293,6 +294,7 @@ module sha_engine_tb;
           fail($sformatf("tag %0d: block %0d requested, expected %0d", tag, blk_req_index, next_index[tag]));
         end else begin
           response.due = cycle + $urandom_range(latency_high, latency_low);
+          if (blk_req_index != 0 && response.due - cycle > 66) late_blocks++;
           response.data = by_tag[tag].block[blk_req_index];
           responses.push_back(response);
           next_index[tag]++;
@@ -493,8 +495,26 @@ module sha_engine_tb;
     $display("sha_engine: %0d jobs taken while the previous one ran", accepted_while_busy);
     if (accepted_while_busy < 50) fail("jobs not taken while the engine was busy");
 
+    // Answer blocks after the compression ahead of them has ended, so that the
+    // engine must hold a, e and the chain until the block comes
+    $display("sha_engine: late blocks");
+    gap_low = 0;
+    gap_high = 20;
+    latency_low = 67;
+    latency_high = 160;
+    ready_percent = 100;
+    for (int i = 0; i < 16; i++) begin
+      job = random_job($sformatf("late-block-%0d", i));
+      job.blocks = 2 + i % 2;
+      job.expected = reference(job);
+      offers.push_back(job);
+    end
+    wait_idle();
+    $display("sha_engine: %0d blocks answered after the compression ahead of them", late_blocks);
+    if (late_blocks < 16) fail("too few late blocks");
+
     $display("sha_engine: %0d jobs, %0d results, %0d errors", accepted, results, errors);
-    if (accepted != results || accepted != 127) fail("job count mismatch");
+    if (accepted != results || accepted != 143) fail("job count mismatch");
     finish_run();
   end
 

@@ -126,6 +126,7 @@ module ste_ticket_lane_tb;
   int sent_count = 0;
   int taken_order_max = -1;
   bit outstanding [512];
+  int outcome_log [$];
 
   task automatic fail(string message);
     $display("ERROR at %0t: %s", $time, message);
@@ -237,6 +238,14 @@ module ste_ticket_lane_tb;
       tk_valid = 1'b0;
       tk_data = 'x;
     end
+  endtask
+
+  // Key writes held on the port, which stop every key read
+  task automatic hold_key_writes(int k);
+    key_wr_valid = 1'b1;
+    key_wr_slot = key_records[k][525:520];
+    key_wr_set_valid = key_records[k][512];
+    key_wr_data = key_records[k][511:0];
   endtask
 
   task automatic wait_outcomes();
@@ -386,6 +395,7 @@ module ste_ticket_lane_tb;
         end else begin
           t = expected_case[to_htag];
           outstanding[to_htag] = 0;
+          outcome_log.push_back(int'(to_htag));
           outcomes++;
           if (sent_order[to_htag] < taken_order_max) begin
             overtaken++;
@@ -429,6 +439,7 @@ module ste_ticket_lane_tb;
 
   initial begin
     int tag;
+    int last_read;
     tag = 1;
     $readmemh("tests/cases/ticket_lane_keys.hex", key_records);
     $readmemh("tests/cases/ticket_lane_tickets.hex", ticket_lines);
@@ -517,6 +528,47 @@ module ste_ticket_lane_tb;
     send_ticket(14, tag);
     tag++;
     wait_outcomes();
+
+    // Both buffers wait for their key read behind held key writes, and the
+    // writes end in cycles of both parities. The buffer read less recently
+    // must be read first, else one buffer can be overtaken twice.
+    $display("phase: key reads with both buffers waiting");
+    send_ticket(4, tag);
+    tag++;
+    wait_outcomes();
+    last_read = 0;
+    for (int round = 0; round < 4; round++) begin
+      int first_tag;
+      int first_buffer;
+      int release_cycle;
+      first_tag = tag;
+      outcome_log.delete();
+      @(posedge clk);
+      #0.1;
+      hold_key_writes(6);
+      send_ticket(4, tag);
+      tag++;
+      send_ticket(4, tag);
+      tag++;
+      repeat (8) @(posedge clk);
+      while (cycles % 2 != (round / 2) % 2) begin
+        @(posedge clk);
+      end
+      #0.1;
+      key_wr_valid = 1'b0;
+      release_cycle = cycles;
+      wait_outcomes();
+      if (outcome_log.size() != 2) begin
+        fail($sformatf("round %0d: %0d outcomes, expected 2", round, outcome_log.size()));
+      end else begin
+        first_buffer = outcome_log[0] - first_tag;
+        $display("round %0d: writes ended in cycle %0d, buffer %0d read first", round, release_cycle, first_buffer);
+        if (first_buffer == last_read) begin
+          fail($sformatf("round %0d: buffer %0d read first with both waiting, but it was also read last", round, first_buffer));
+        end
+        last_read = outcome_log[1] - first_tag;
+      end
+    end
 
     repeat (4) @(posedge clk);
     #0.1;
