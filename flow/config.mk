@@ -50,7 +50,7 @@ export DONT_BUFFER_PORTS = 1
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 # The constraints' 10 ps hold uncertainty is the specification's margin, so
 # hold repair aims at 0 and adds none of its own.
 export HOLD_SLACK_MARGIN = 0

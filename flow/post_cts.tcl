@@ -1,6 +1,7 @@
 # Clock tree completion
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set ::sram_buffers 0
 
 # Return the cells of the tree below a net: {leaf buffers} and {other buffers}
@@ -36,19 +37,188 @@ proc tree_below {net} {
   return [list $leaves $inner]
 }
 
-# Give each SRAM a clock buffer of its own beside a cell of the tree, whose
-# input net it shares. The tree's net then gets only a short stub, and the
-# SRAM buffer drives the long wire and the 25 fF clock pin on a net of its own.
-# The buffer starts beside the buffer that drives the SRAM's nearest leaf, one
-# level above the registers, and moves a level at a time, never back to a
-# level that it left, until the SRAM's clock arrives up to 40 ps before the
-# registers' mean arrival. The placement estimate gave routed SRAM clocks up
-# to 25 ps earlier than it, so the aim is 20 ps and the skew limit keeps room.
-set sram_buffer [[$block getDataBase] findMaster BUFx12_ASAP7_75t_SL]
-set dbu [$block getDbUnitsPerMicron]
-set sram_levels [dict create]
+# Return the buffer or inverter of the tree that drives a cell's input, or ""
+proc tree_driver {cell} {
+  set iterm [$cell findITerm A]
+  if {$iterm eq "NULL"} {
+    set iterm [$cell findITerm CLK]
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      return [$driver getInst]
+    }
+  }
+  return ""
+}
+
+proc distance {inst x y} {
+  set box [$inst getBBox]
+  expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}
+}
+
+# Return the tree cells from a leaf up to a clock gate or the root that lie
+# within reach of a point
+proc anchors_above {leaf x y reach} {
+  set anchors [list $leaf]
+  set cell $leaf
+  while {[set driver [tree_driver $cell]] ne "" && [distance $driver $x $y] <= $reach} {
+    lappend anchors $driver
+    set cell $driver
+  }
+  return $anchors
+}
+
+
+# Return the registers' mean arrival on clk, late at SS and early at FF
+proc register_mean_arrival {} {
+  set late 0.0
+  set early 0.0
+  set count 0
+  foreach pin [get_pins -quiet -of_objects [all_registers -clock clk -cells] -filter "is_register_clock == 1"] {
+    set max [get_property $pin arrival_max_rise]
+    set min [get_property $pin arrival_min_rise]
+    if {[string is double -strict $max] && abs($max) < 1e9 && [string is double -strict $min] && abs($min) < 1e9} {
+      set late [expr {$late + $max}]
+      set early [expr {$early + $min}]
+      incr count
+    }
+  }
+  return [list [expr {$late / $count}] [expr {$early / $count}]]
+}
+
+# Return how far the latest of some clock pins is clocked ahead of the mean,
+# late at SS and early at FF
+proc early_of {pins mean} {
+  set late -1e9
+  set early -1e9
+  foreach name $pins {
+    set pin [get_pins $name]
+    set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+    set early [expr {max($early, [get_property $pin arrival_min_rise])}]
+  }
+  list [expr {[lindex $mean 0] - $late}] [expr {[lindex $mean 1] - $early}]
+}
+
+# Give a tree net that carries hung cells a BUFx12 driver at least, since
+# their clock pins and stubs add to its load
+set ::strong_buffer [[$block getDataBase] findMaster BUFx12_ASAP7_75t_SL]
+proc strengthen_driver {cell} {
+  set driver [tree_driver $cell]
+  if {$driver ne "" && [regexp {^BUFx(4f|6f|8)_ASAP7_75t_SL$} [[$driver getMaster] getName]]} {
+    $driver swapMaster $::strong_buffer
+  }
+}
+
+# Hang an SRAM's cell on the input net of its anchor of the tree, beside it
+proc hang {entry} {
+  set cell [dict get $entry cell]
+  set anchor [lindex [dict get $entry anchors] [dict get $entry level]]
+  set iterm [$cell findITerm A]
+  if {$iterm eq "NULL"} {
+    set iterm [$cell findITerm CLK]
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect [[$anchor findITerm A] getNet]
+  $cell setLocation {*}[$anchor getLocation]
+  strengthen_driver $cell
+}
+
+# Move each hung cell a level at a time, never back to a level that it left,
+# until its pins arrive early enough at FF, where hold binds, and not too early
+# at SS, where skew binds. Keep the level tried that came nearest the aim at
+# FF within the bound at SS.
+proc settle {label} {
+  set early_at [dict create]
+  for {set round 0} {$round < 6} {incr round} {
+    dict for {name entry} $::hung {
+      hang $entry
+    }
+    estimate_parasitics -placement
+    set mean [register_mean_arrival]
+    set moved 0
+    dict for {name entry} $::hung {
+      dict with entry {
+        lassign [early_of $pins $mean] early_ss early_ff
+        dict set early_at $name $level [list $early_ss $early_ff]
+        set next $level
+        if {($early_ff < $low_ff || $early_ss < $low_ss) && $early_ss < $high_ss && $level < [llength $anchors] - 1} {
+          set next [expr {$level + 1}]
+        } elseif {$early_ss > $high_ss && $level > 0} {
+          set next [expr {$level - 1}]
+        }
+        if {$next != $level && $next ni $tried} {
+          set level $next
+          lappend tried $level
+          incr moved
+        }
+      }
+      dict set ::hung $name $entry
+    }
+    puts "post_cts: $label round $round, register mean arrival [format %.1f [lindex $mean 0]] ps at SS,\
+      [format %.1f [lindex $mean 1]] ps at FF, $moved cells moved"
+    if {!$moved} break
+  }
+  dict for {name entry} $::hung {
+    set best_error 1e9
+    dict for {level early} [dict get $early_at $name] {
+      lassign $early early_ss early_ff
+      set error [expr {abs($early_ff - [dict get $entry aim_ff])}]
+      if {$early_ss > [dict get $entry high_ss]} {
+        set error [expr {1e6 + $early_ss}]
+      }
+      if {$error < $best_error} {
+        dict set entry level $level
+        set best_error $error
+      }
+    }
+    dict set ::hung $name $entry
+    hang $entry
+  }
+  estimate_parasitics -placement
+  set mean [register_mean_arrival]
+  dict for {name entry} $::hung {
+    set anchor [lindex [dict get $entry anchors] [dict get $entry level]]
+    lassign [early_of [dict get $entry pins] $mean] early_ss early_ff
+    dict set ::hung $name early [list $early_ss $early_ff]
+    puts "post_cts: $name clocked [format %.1f $early_ss] ps early at SS and [format %.1f $early_ff] at FF,\
+      [dict get $entry level] levels above the leaf, beside [$anchor getName]"
+  }
+}
+
+# Give each SRAM a clock cell of its own beside a cell of the tree, whose
+# input net it shares: the SRAM's own clock gate where it has one, else a
+# buffer. The tree's net then gets only a short stub, and the SRAM's cell
+# drives the long wire and the 25 fF clock pin on a net of its own. The cell
+# starts beside the buffer that drives the SRAM's nearest leaf, one level above
+# the registers. It aims at the SRAM's clock 15 ps before the registers' mean
+# at FF, where the SRAMs' 50 ps input hold binds, and at most 35 ps before it
+# at SS. The SRAM's long clock wire makes it later at FF than at SS against
+# the registers, whose tree is mostly cells.
+set ::sram_buffer [[$block getDataBase] findMaster BUFx12_ASAP7_75t_SL]
+set sram_gate [[$block getDataBase] findMaster ICGx5_ASAP7_75t_SL]
+set ::hung [dict create]
+set repeaters [dict create]
+
+# Add a repeater beside an SRAM's clock pin, fed by the SRAM's own cell
+proc add_repeater {sram number} {
+  set block [ord::get_db_block]
+  set pin [[$sram findITerm clk] getBBox]
+  set net [[$sram findITerm clk] getNet]
+  set repeater [odb::dbInst_create $block $::sram_buffer "clkbuf_sram_${number}_near"]
+  set near_net [odb::dbNet_create $block "clknet_sram_${number}_near"]
+  $near_net setSigType CLOCK
+  [$sram findITerm clk] disconnect
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $near_net
+  [$sram findITerm clk] connect $near_net
+  $repeater setLocation [$pin xCenter] [$pin yCenter]
+  $repeater setPlacementStatus PLACED
+}
+
 foreach entry $::sram_clocks {
-  lassign $entry name net_name
+  lassign $entry name net_name gate_name
   set sram [$block findInst $name]
   set root [$block findNet $net_name]
   lassign [tree_below $root] leaves inner
@@ -56,150 +226,108 @@ foreach entry $::sram_clocks {
     error "post_cts: no leaf buffer below $net_name for $name"
   }
   set pin [[$sram findITerm clk] getBBox]
+  set x [$pin xCenter]
+  set y [$pin yCenter]
   set best ""
-  set best_distance -1
   foreach leaf $leaves {
-    set box [$leaf getBBox]
-    set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
-    if {$best_distance < 0 || $distance < $best_distance} {
+    if {$best eq "" || [distance $leaf $x $y] < [distance $best $x $y]} {
       set best $leaf
-      set best_distance $distance
     }
   }
 
-  # List the tree cells from the leaf up to a clock gate or the root, and no
+  # Take the tree cells from the leaf up to a clock gate or the root, and no
   # further than 50 um from the SRAM's clock pin. A longer SRAM clock wire was
   # estimated far slower than it routed, so that a buffer hung near the root
   # gave the SRAM its clock 150 ps early with a slew of 212 ps.
-  set anchors [list $best]
-  set cell $best
-  set reach 50
-  while {1} {
-    set driver ""
-    foreach iterm [[[$cell findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} break
-    set box [$driver getBBox]
-    set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+  set anchors [anchors_above $best $x $y [expr {50 * $dbu}]]
 
-    # An SRAM with no tree cell above its leaf within reach, such as the
-    # table's data SRAMs with no registers beside them, reaches up to 160 um
-    # and gets a second buffer beside its clock pin for the long wire. On
-    # their nearest leaf alone they were clocked up to 86 ps after the
-    # registers (route-09).
-    if {$distance > $reach * $dbu && [llength $anchors] == 1 && $reach == 50} {
-      set reach 160
+  # Size the SRAM's clock gate like a tree buffer. ICGx5 gives about 10 ps
+  # more delay than a BUFx12 into the SRAM's clock pin and loads the tree's
+  # net with 2.2 fF. The faster ICGx8DC loads it with 5.9 fF, which slowed
+  # the registers below shared nets, and found no legal place in detailed
+  # placement.
+  if {$gate_name ne ""} {
+    set cell [$block findInst $gate_name]
+    if {![$cell swapMaster $sram_gate]} {
+      error "post_cts: the clock gate $gate_name cannot take [$sram_gate getName]"
     }
-    if {$distance > $reach * $dbu} break
-    lappend anchors $driver
-    set cell $driver
-  }
-
-  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$::sram_buffers"]
-  set net [odb::dbNet_create $block "clknet_sram_$::sram_buffers"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $buffer setPlacementStatus PLACED
-  if {$reach > 50} {
-    set repeater [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$::sram_buffers\_near"]
-    set near_net [odb::dbNet_create $block "clknet_sram_$::sram_buffers\_near"]
-    $near_net setSigType CLOCK
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $near_net
-    [$sram findITerm clk] connect $near_net
-    $repeater setLocation [$pin xCenter] [$pin yCenter]
-    $repeater setPlacementStatus PLACED
+    set net [[$cell findITerm GCLK] getNet]
   } else {
+    set cell [odb::dbInst_create $block $::sram_buffer "clkbuf_sram_$::sram_buffers"]
+    set net [odb::dbNet_create $block "clknet_sram_$::sram_buffers"]
+    [$cell findITerm Y] connect $net
     [$sram findITerm clk] connect $net
   }
+  $net setSigType CLOCK
+  $cell setPlacementStatus PLACED
+
+  # An SRAM with no tree cell above its leaf within reach, such as the
+  # table's data SRAMs with no registers beside them, reaches up to 160 um
+  # and gets a repeater beside its clock pin for the long wire. On their
+  # nearest leaf alone they were clocked up to 86 ps after the registers
+  # (route-09).
+  if {[llength $anchors] == 1 && [tree_driver $best] ne ""} {
+    set anchors [anchors_above $best $x $y [expr {160 * $dbu}]]
+    add_repeater $sram $::sram_buffers
+    dict set repeaters $name 1
+  }
   set level [expr {min(1, [llength $anchors] - 1)}]
-  dict set sram_levels $name [list $buffer $anchors $level [list $level]]
+  dict set ::hung $name [dict create cell $cell anchors $anchors level $level tried [list $level] \
+    pins [list $name/clk] aim_ff 15 low_ff 10 low_ss 0 high_ss 35 leaf $best number $::sram_buffers]
   incr ::sram_buffers
 }
 
-# Hang a buffer on the input net of the anchor cell of its level
-proc hang_sram_buffer {buffer anchor} {
-  set iterm [$buffer findITerm A]
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
+set_propagated_clock [all_clocks]
+settle SRAM
+
+# Let an SRAM that is still clocked after the registers at SS reach up to
+# 220 um, with a repeater beside its clock pin, and settle again. Only these
+# go further, since every cell hung high in the tree slows the registers
+# below that net.
+set extended 0
+dict for {name entry} $::hung {
+  if {[lindex [dict get $entry early] 0] >= 0} continue
+  set sram [$block findInst $name]
+  set pin [[$sram findITerm clk] getBBox]
+  set anchors [anchors_above [dict get $entry leaf] [$pin xCenter] [$pin yCenter] [expr {220 * $dbu}]]
+  if {[llength $anchors] <= [llength [dict get $entry anchors]]} continue
+  if {![dict exists $repeaters $name]} {
+    add_repeater $sram [dict get $entry number]
+    dict set repeaters $name 1
   }
-  $iterm connect [[$anchor findITerm A] getNet]
-  $buffer setLocation {*}[$anchor getLocation]
+  dict set ::hung $name anchors $anchors
+  dict set ::hung $name tried [list [dict get $entry level]]
+  incr extended
+}
+if {$extended} {
+  puts "post_cts: $extended SRAMs still late reach further"
+  settle SRAM
 }
 
-# Return the mean late arrival of the clk register clock pins
-proc register_mean_arrival {} {
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -quiet -of_objects [all_registers -clock clk -cells] -filter "is_register_clock == 1"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
-      set sum [expr {$sum + $arrival}]
-      incr count
+# Slow the gate of an SRAM still clocked too early by a size at a time. A
+# level of the tree near the trunk can be worth 100 ps there.
+set slower_gates [lmap name {ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL} {[$block getDataBase] findMaster $name}]
+foreach master $slower_gates {
+  set resized 0
+  dict for {name entry} $::hung {
+    set cell [dict get $entry cell]
+    if {[lindex [dict get $entry early] 0] > [dict get $entry high_ss] && [string match ICG* [[$cell getMaster] getName]]} {
+      $cell swapMaster $master
+      incr resized
     }
   }
-  return [expr {$sum / $count}]
-}
-
-set_propagated_clock [all_clocks]
-
-set sram_early [dict create]
-for {set round 0} {$round < 6} {incr round} {
-  dict for {name entry} $sram_levels {
-    lassign $entry buffer anchors level
-    hang_sram_buffer $buffer [lindex $anchors $level]
-  }
+  if {!$resized} break
   estimate_parasitics -placement
   set mean [register_mean_arrival]
-  set moved 0
-  dict for {name entry} $sram_levels {
-    lassign $entry buffer anchors level tried
-    set early [expr {$mean - [get_property [get_pins $name/clk] arrival_max_rise]}]
-    dict set sram_early $name $level $early
-    set next $level
-    if {$early < 0 && $level < [llength $anchors] - 1} {
-      set next [expr {$level + 1}]
-    } elseif {$early > 40 && $level > 0} {
-      set next [expr {$level - 1}]
-    }
-    if {$next != $level && $next ni $tried} {
-      set level $next
-      lappend tried $level
-      incr moved
-    }
-    dict set sram_levels $name [list $buffer $anchors $level $tried]
+  dict for {name entry} $::hung {
+    dict set ::hung $name early [early_of [dict get $entry pins] $mean]
   }
-  puts "post_cts: round $round, register mean arrival [format %.1f $mean] ps, $moved SRAM buffers moved"
-  if {!$moved} break
+  puts "post_cts: $resized SRAM gates too early take [$master getName]"
 }
-
-# Keep each SRAM at the level tried that came nearest 20 ps early
-dict for {name entry} $sram_levels {
-  lassign $entry buffer anchors level tried
-  set best_level $level
-  set best_error 1e9
-  dict for {tried_level early} [dict get $sram_early $name] {
-    if {abs($early - 20) < $best_error} {
-      set best_level $tried_level
-      set best_error [expr {abs($early - 20)}]
-    }
-  }
-  dict set sram_levels $name [list $buffer $anchors $best_level $tried]
-}
-dict for {name entry} $sram_levels {
-  lassign $entry buffer anchors level
-  hang_sram_buffer $buffer [lindex $anchors $level]
-}
-estimate_parasitics -placement
-set mean [register_mean_arrival]
-dict for {name entry} $sram_levels {
-  lassign $entry buffer anchors level
-  set anchor [lindex $anchors $level]
-  set early [expr {$mean - [get_property [get_pins $name/clk] arrival_max_rise]}]
-  puts "post_cts: $name clocked [format %.1f $early] ps early, $level levels above the leaf, beside [$anchor getName]"
+dict for {name entry} $::hung {
+  lassign [dict get $entry early] early_ss early_ff
+  puts "post_cts: $name clocked [format %.1f $early_ss] ps early at SS and [format %.1f $early_ff] at FF,\
+    through [[[dict get $entry cell] getMaster] getName]"
 }
 global_connect
 
