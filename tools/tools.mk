@@ -25,9 +25,11 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_HOLD_ARGS = -hold_missed_only
 
 # The tree builder spends skew on timing unless bounded; 60 ps leaves room
-# under the 80 ps limit for routing.
+# under the 80 ps limit for routing. Without BUFx6f and BUFx4f the latest
+# registers, those on the ports at the die's edges, came 10 ps earlier in the
+# tree step's estimate from the same placement.
 FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 \
-  -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+  -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
