@@ -534,6 +534,111 @@ removed them (see the specification's note on the RTL freeze).
      - frozen RTL of c61b7f2, x as any value
      - equivalent, so the change alters no value that the frozen RTL defines
 
+Release 1.2
+-----------
+
+Release 1.2 changes the RTL in three places: every SRAM wrapper gates its
+macro's clock by the macro's own ``ce``, the scheduler's chain table is
+rebuilt, and the record bus's second stage holds the complement. The locked
+bench and its ten case files are those of release 1.1, and all twelve runs
+pass on the new RTL (700 cycles per decision, commit e8bde8b and later).
+
+SRAM gate check
+~~~~~~~~~~~~~~~
+
+The bench cannot see inside the block, so ``make sram-gates`` checks the gates
+on the RTL. It runs the bench's ``workload``, ``identity``, ``ring``,
+``ticket`` and ``resets`` runs under a top of its own
+(``tests/sram_gates/sram_gate_check.sv``), which reads each of the 19 macros'
+``clk``, ``ce_in`` and ``we_in`` pins. A run fails if, in any cycle, a macro's
+``ce`` is high without a rising edge at its clock pin, or its clock has an edge
+while ``ce`` is low, or an edge falls off the rising edge of ``clk``. It then
+finds every walk, install, remove, lookup, key write and ticket resumption
+that ran alone and compares its accesses with the specification's table of
+SRAM accesses. At 9761284 all five runs passed over about 421,000 cycles, and
+14 walks, 31 installs, 88 removes, 215 lookups, 36 key writes and 115 ticket
+resumptions matched the table. ``make sram-gates-faults`` plants two faults of
+the gate in copies of the wrappers, and the sign-off command's faults check
+plants the same two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - result
+   * - a data SRAM's gate enable tied high
+     - caught: ``clock edge while ce is low``
+   * - a tag SRAM's gate enabled one cycle after its ``ce``
+     - caught: ``ce high without a clock edge``, and an edge after the walk
+
+In the workload (91,282 cycles) the block-pool SRAMs were enabled in 1,724 to
+2,224 cycles each, the midstate SRAMs in 1,568 and 1,792, the lengths SRAM in
+4,001, the tag SRAMs in 289 (the walk and the reset writes), the key SRAMs in
+122, and the eight data SRAMs in none.
+
+With the gate enable taken from ``ce``, a macro's ``ce`` stuck at 1 (a
+survivor of the 1.1 draw) holds its gate open and reads the SRAM in every idle
+cycle. Nothing at the ports changes, because no output uses those reads, so
+the bench cannot catch it. The SRAM gate check fails on it, since every
+operation's access count then differs from the table, but the sign-off
+command's mutant count uses the bench alone, so such a mutant is not counted as
+caught.
+
+Scheduler
+~~~~~~~~~
+
+``tests/unit/ste_scheduler_tb.sv`` drives the scheduler with three engine
+models and checks every rule of the specification's section on the
+scheduler's ordering rules with a scoreboard: 417 handshakes with 2,642
+transcript jobs, 417 each of the early-secret, binder-key, finished-key and
+binder jobs (201 binders matching and 216 not), 100 ticket-lane jobs on both
+buffers, 56 of them three blocks long, and 43 cancelled details. It passes on
+the 1.2 scheduler and on the 1.1 scheduler in the same number of cycles, and it
+fails on a scheduler that leaves a context ready after its pick (``context 5:
+a second transcript job while one is in flight``). A side-by-side run of the
+1.1 and 1.2 schedulers inside the core, outside the committed tests, found no
+difference at any port in the twelve bench runs.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's coverage and mutant checks ran on the 1.2 RTL at
+commit 21392d2 (``signoff run signoff/ste.toml --only
+lock,design,bench,coverage,mutants``): all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - coverage
+     - passed: lines 99.89%, branches 98.81%, against 90% each
+   * - mutants over all modules
+     - 29 of 30 caught (96.7%), 26 more set aside by the rule for a RAM's idle pins
+   * - mutants in control logic
+     - 18 of 20 caught (90%)
+
+Each survivor got a better test or a reason:
+
+* ``read_last`` inverted in the ticket lane changes which of two waiting
+  ticket buffers reads its key first. The interface leaves the order of
+  outcomes free, so the bench cannot see it. ``ste_ticket_lane_tb`` now holds
+  key writes until both buffers wait and releases them in cycles of both
+  parities, and the buffer read less recently must be read first. The mutant
+  fails that phase with every seed tried.
+* ``go`` stuck at 1 in an engine loads ``a`` in every cycle outside the rounds,
+  which corrupts the chain value only when a block comes late. In the core the
+  scheduler answers within a few cycles. ``sha_engine_tb`` now answers 16
+  multi-block jobs with block latencies of 67 to 160 cycles, and the mutant
+  gives a wrong digest for all of them.
+* The ingest's ``gen`` loaded at the sequencer's commit response instead of
+  its start response changes ``tk_htag`` and ``lk_htag`` only while
+  ``tk_valid`` and ``lk_valid`` are low. Both loads read the same word, which
+  only a new handshake changes, and the ticket lane and the lookup take the
+  tags only at a transfer. A probe run of the twelve bench runs found the two
+  values equal in every cycle with either valid high. The mutant is
+  equivalent at the ports, and no test is written for it.
+
 Results after routing
 ---------------------
 
@@ -643,11 +748,12 @@ Known weaknesses of the bench
   20 seeds tried, but its trials reach that cycle through the cycle counts of the
   present RTL (3 of its 32 trials on the design), so a change of engine or
   scheduler timing can move them off it without any run failing.
-* The other survivors of the draw at 34bf467 were judged harmless by reading
-  the code, not by a proof or a test: the reload of ``issue_slot`` in the
-  scheduler, the order of ``read_last`` in the ticket lane, the clock of one
-  head gate of the scheduler, the enable of a lookup data SRAM stuck at 1, and
-  the timing of the ``gen`` load in the ingest.
+* Of the survivors of the draw at 34bf467, the reload of ``issue_slot`` and
+  the head gate belonged to the 1.1 scheduler, which release 1.2 replaced. The
+  order of ``read_last`` is now caught by the ticket lane's unit bench. The
+  enable of a lookup data SRAM stuck at 1 is caught only by the SRAM gate
+  check, and the ``gen`` load in the ingest is equivalent at the ports (see
+  the release 1.2 section).
 * The bench sees only the ports. It measures the timing that ``latehash``
   needs and fails the run if it does not hold, but the targets of
   ``abortjob``, ``vdfull`` and ``straddle`` rest on cycle counts of the
