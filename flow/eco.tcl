@@ -73,13 +73,16 @@ while {[repair_needed $figures] && $round < 3} {
   }
 
   # Repair slew, setup and hold on the extracted wires
+  # Hold repair takes the flow's arguments, which mend only the ends that
+  # miss the margin, as after the tree. Without them it also padded ends that
+  # met it narrowly: 2,044 buffers in the first 1.2 layout.
   remove_fillers
   global_route -start_incremental
   repair_design -verbose
   repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
   set_dont_use $delay_cells
   detailed_placement
   check_placement -verbose

@@ -372,6 +372,43 @@ source $::env(STE_FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# Give each input port a delay cell as its port buffer where hold at FF asks
+# for it. The ports' minimum input delay of 0 counts from the registers' mean
+# clock arrival, so a register clocked after the mean, together with the early
+# and late derates, leaves its capture short of hold. The port already has a
+# buffer, so a slower one costs no cell, where the hold repair would add one to
+# three. A port keeps the slowest cell that still leaves it 100 ps of setup.
+set port_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set port_setup_floor 100
+set db [$block getDataBase]
+set port_swaps [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![$buffer isDoNotTouch] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+  set output [get_pins [$buffer getName]/Y]
+  set chosen ""
+  $buffer setDoNotTouch 0
+  foreach cell $port_cells {
+    if {[get_property $output slack_min] >= 0} break
+    set previous [$buffer getMaster]
+    $buffer swapMaster [$db findMaster $cell]
+    if {[get_property $output slack_max] < $port_setup_floor} {
+      $buffer swapMaster $previous
+      break
+    }
+    set chosen $cell
+  }
+  $buffer setDoNotTouch 1
+  if {$chosen ne ""} {
+    dict incr port_swaps $chosen
+  }
+}
+puts "post_cts: input port buffers made delay cells: [expr {[dict size $port_swaps] ? $port_swaps : {none}}]"
+estimate_parasitics -placement
+
 # Repair hold with the kit's delay cells, which the don't-use list bars
 # everywhere else, so that setup repair never takes them. At FF one HB4xp67
 # gives about the delay of two BUFx4 for the area of one. Hold is repaired
