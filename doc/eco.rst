@@ -1,6 +1,17 @@
 Identity remove ECO
 ===================
 
+This document describes the ECO of release 1.1 as it was built at commit
+f96170d. Release 1.2 takes the remove into the RTL and the bench and rebuilds
+the block from RTL, so the patches and the ECO's sign-off configuration named
+below are no longer in the tree, and they stay buildable from that commit.
+The ECO's make steps remain for the next change as ``make eco-src``,
+``eco-synth``, ``eco-compare``, ``eco-layout``, ``eco-views`` and
+``eco-paths``. They take the change's patches from ``ECO_PATCHES``, the routed
+base from ``ECO_BASE_DIR`` (by default ``build/ste/final``) and the change's
+name from ``ECO_VARIANT``, where the 1.1 targets were named ``eco1-*`` and
+read fixed paths.
+
 Release 1.1 adds the remove command of the interface specification (section
 Identity lookup and install) to release 1.0 as a functional ECO on the routed
 1.0 database. The 1.0 RTL, constraints and flow are left as they are, so
