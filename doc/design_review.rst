@@ -224,37 +224,37 @@ reset and after the walk, and scan shift, showed no fault beyond Q8.
      - The bench cannot reach inside the design, an extra bench does not count at the release, and the locked bench cannot change, so a check of the SRAM gates has nowhere to sit. With the gate enable taken from ``ce``, a macro's ``ce`` stuck at 1 changes no access that the bench can see.
      - serious
      - An own check reads each macro's ``ce`` and clock pins in an RTL simulation of the bench's runs, with two planted faults. Mutants and coverage run at the release bars on the new RTL before layout, and a survivor that only the locked bench could catch is listed.
-     - ``make sram-gates``: PASS at 9761284. Faults ``sram_gate_stuck`` and ``sram_gate_late``: caught. Mutants and coverage: see the verification plan.
+     - ``make sram-gates``: PASS at 9761284. Faults ``sram_gate_stuck`` and ``sram_gate_late``: caught, also by sign-off's faults check on route-12. Mutants (29 of 30, 18 of 20 in control) and coverage passed at 21392d2 and on route-12.
    * - P2
      - The wrapper's ``ICGx2_ASAP7_75t_L`` takes about 91 ps at SS on an SRAM clock pin against about 45 ps for the ``BUFx12`` level it replaces, so the SRAM pins turn late, every SRAM input needs more hold delay and the tag compare loses setup.
      - serious
      - The gate sits at the SRAM pin and is sized and given a Vt like a tree level. The clocking section derives the early arrival and the enable's setup from its delays at SS and FF.
-     - Own clock check, hold report by class and sign-off slack at SS and FF (figures in the clocking section).
+     - Route-12: own clock check passed (insertion 327.6 ps, skew 76.9 ps at SS), 363 hold buffers on SRAM inputs against 1,840 in route-10, sign-off slack passed in both modes at SS and FF (setup +54.2 ps, hold +1.9 ps).
    * - P3
      - Spare flops clocked from the nearest leaf land on gated engine leaves or on ``ring_clk`` leaves, so that a change that uses one stops with its engine or makes an unlisted crossing.
      - serious
      - Spare flops take the nearest leaf of the ungated ``clk`` tree and join that leaf's scan chain. The integration notes list each group's leaf.
-     - Scan chain check, crossing check, and the integration notes' list.
+     - Route-12: ``scripts/spare_list.py`` passed (130 spare flops on 56 leaves of the ungated ``clk`` tree, each in a ``clk`` chain), own scan check passed (18,468 flops, none outside the 17 chains), sign-off crossings passed. The integration notes list every group.
    * - P4
      - The release run compares its figures with ``runs/signoff.csv``, which holds 1.0's 69.5 mW, so the record check fails at about 50% off.
      - serious
      - The 1.2 figures are recorded with ``--record`` in a run of their own and committed before the release run.
-     - Record check of the release run.
+     - Figures recorded on route-12 (commit ae5dfab); the release run's record check: see the README.
    * - Q1
      - With the gate inside the wrapper, the macro's clock net is the gate's output. The 1.0 tree scripts disconnect the macro pin from it and then find no leaf buffer below it, and stop for all 19 SRAMs. The flow's don't-use list bars every ICG, so the gate could not be resized.
      - serious
      - The tree step holds the gate's clock pin back from the tree builder and hangs the gate itself where the SRAM buffer went, and resizes it by swapping its master.
-     - Tree step's log (19 gates hung, each with its early arrival). Own clock check.
+     - Route-12's tree step: 19 SRAM clocks held back, all 19 behind a gate, each hung with its early arrival at SS and FF in the log. Own clock check passed.
    * - Q2
      - As named, the gate is 62 ps slower than the buffer at SS and 25 ps slower at FF. The table's far data SRAMs, 37 ps late at SS in route-09, would arrive about 99 ps late, and every SRAM input would lose 25 ps of hold at FF. Its output slew at 50 fF (292 ps at SS) passes the SRAMs' 227 ps limit. The key SRAMs' gates sit behind the lane gate and cannot hang higher.
      - serious
      - The gate is resized to an SLVT cell as fast as the buffer. The key SRAMs' gates take the clock ahead of the lane gate, which is open whenever their ``ce`` is high. The clocking section derives the early arrival at SS and FF and the skew budget.
-     - Tree step's early arrival per SRAM. Own clock check. ``make hold-report`` by class.
+     - Route-12: gates resized to ``ICGx5_ASAP7_75t_SL`` (30 to 45 ps at SS), own clock check passed with 76.9 ps of skew at SS, sign-off's clock slew check passed, SRAM-input hold buffers 363.
    * - Q3
      - The enable loses the gate's delay plus its setup less the SRAM pin's own setup: about 104 ps at SS for ``ICGx2_ASAP7_75t_L`` and 60 ps for ``ICGx8DC_ASAP7_75t_SL``, more for each level the gate hangs above the leaf. The plan gave no figure for the ``ce`` paths.
      - minor
      - The clocking section gives the figures. A ``ce`` path that misses takes its enable from a register.
-     - Sign-off's gating slack at SS in both modes.
+     - Route-12: sign-off slack passed in both modes and corners, gating checks included. Least enable slack at a gate +140 ps at SS (clock-01).
    * - Q4
      - The plan gave no access count for each operation. The tag and lengths SRAMs also write word 0 in each reset cycle after the first. With the enable a cycle late, an install loses both its tag read and write and a later lookup misses, while a late walk shows nothing at the ports.
      - serious
@@ -269,14 +269,14 @@ reset and after the walk, and scan shift, showed no fault beyond Q8.
      - The specification states no ordering rule of the scheduler, so a restructure that sends blocks k and k + 1 of one context to two engines at once, both reading the same midstate, would give a binder mismatch instead of ACCEPT, and its unit bench would have no rule to check.
      - serious
      - The specification states the scheduler's ordering rules, and the unit bench checks each one with a scoreboard.
-     - Scheduler unit bench. Bench runs.
+     - ``ste_scheduler_tb``: passed, and failed on a scheduler that leaves a context ready after its pick. All twelve bench runs passed at e8bde8b and later.
    * - Q7
      - The scheduler's saving rested on the 1.0 count of 8,552 cells, not on a measurement of 1.1.
      - minor
      - The 1.1 scheduler is measured with the same hierarchical synthesis and the saving derived from it.
-     - ``make synth-units``.
+     - ``make synth-units``: 8,626 cells in the 1.1 scheduler (61eeab0), 6,615 in 1.2 (21392d2); the specification gives the count by structure.
    * - Q8
      - In scan shift ``scan_en`` opens all 19 SRAM gates while the SRAMs' ``ce``, ``we``, address and data come from shifting flops, so keys, table and block pool are overwritten at random, as in 1.0.
      - minor
      - The integration notes state that after scan the keys and the table must be loaded again after a reset.
-     - Integration notes.
+     - Integration notes, section on scan.

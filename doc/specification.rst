@@ -945,6 +945,14 @@ in every cycle. The bench gave the same results, and the synthesized netlist of
 the changed RTL was proved equal to the frozen RTL wherever the frozen RTL
 defines a value. The equivalence check now runs with x free.
 
+The RTL of release 1.2 is frozen as commit 101904b left it, after its first full
+pass through routing and sign-off (runs route-11 and route-12, SIGNOFF PASS on
+route-12). The outline, the pins and their order stay those of release 1.0,
+and the own pin check holds the abstract to a table written from the 1.0
+abstract. With 57,234 cells instead of 61,090 the same outline is 49.9%
+utilized at the floorplan and 51.6% routed. From now on an RTL change of
+release 1.2 needs a reason from a report, a review finding or a failing test.
+
 .. list-table:: Area of the outline
    :header-rows: 1
 
@@ -1066,8 +1074,13 @@ route from the pin is to a corner of the east edge, 217.5 + 348 / 2 = 391.5 um.
 A route of 400 um takes 340 to 360 ps with LVT buffers and the 5% derate, and
 scaled to 391.5 um the same buffers give 333 to 352 ps, at the insertion limit
 of 350 ps. The tree is therefore built from SLVT buffers alone (which the 28%
-SLVT cap allows), and the flow offers the tree builder no other. Insertion
-delay and skew have not yet been measured in a recorded run.
+SLVT cap allows). From release 1.2 the tree builder is offered only
+``BUFx12`` and ``BUFx8``. The latest registers, those on the ports at the
+die's edges, then came about 10 ps earlier in the tree step's estimate, and
+the routed insertion delay is 327.6 ps at SS and 212.8 ps at FF (route-12,
+own clock check), against 348.3 and 222.3 ps in release 1.0. No wider trunk
+was tried: the kit's M6 and M7 widths allow 0.032 um or 0.16 um and more, and
+a 0.16 um trunk does not fit between the reserved tracks.
 
 .. list-table:: Skew budget (limit 80 ps)
    :header-rows: 1
@@ -1076,22 +1089,42 @@ delay and skew have not yet been measured in a recorded run.
      - ps
      - reason
    * - SRAM clock pins early
-     - 40
-     - The SRAM clock pins hang one buffer level above the register leaves.
+     - 35
+     - The SRAM clock gates hang above the register leaves, at most 35 ps early at SS.
    * - derate on the unshared path
      - 20
      - 5% early and late on about 200 ps below the branch at the die centre
    * - tree imbalance
      - 20
      - what the tree builder leaves between leaves of one level
+   * - routed SRAM clocks
+     - 5
+     - routed SRAM clock wires came up to 24 ps earlier than the tree step's estimate
 
-The SRAM clock pins are taken off the tree builder's macro tree and hung one
-buffer level above the register leaves, about 40 ps early. The registers that
-drive SRAM inputs then launch 40 ps after the SRAM captures, which covers the
-SRAMs' 50 ps input hold at FF (an estimate from the abstract SRAM model)
-together with their clock-to-output time, without delay cells. Setup into the
-SRAMs has ample slack, and the early read data help the tag compare that sits
-in the SRAM read cycle. Registers on port paths stay near the mean arrival.
+Each SRAM's clock gate is taken off the tree builder's tree and hung where
+release 1.0 hung the SRAM's clock buffer, one or more levels above the register
+leaves, beside the tree buffer whose input net it shares. The wrapper's
+``ICGx2_ASAP7_75t_L`` takes about 100 ps at SS into the SRAM's 25 fF clock
+pin, against 39 ps for a ``BUFx12``, so the tree step swaps it for
+``ICGx5_ASAP7_75t_SL``. Into the pin and its wire that takes 30 to 45 ps at SS
+and 16 to 22 ps at FF, about 5 ps more than a ``BUFx12`` at SS (clock-01, v3).
+The step picks each gate's level from both corners: at most 35 ps ahead of the
+registers' mean at SS, where skew binds, and 15 ps ahead at FF, where the
+SRAMs' 50 ps input hold binds. Because an SRAM clock ends in a long wire, whose
+delay falls less from SS to FF than a cell's, the routed pins arrive from
+11 ps late to 51 ps early at SS and from 24 ps late to 29 ps early at FF. The
+rest of the SRAMs' input hold is met by delay cells (363 in route-12). The
+routed skew over registers and SRAM pins is 76.9 ps at SS, within the 80 ps
+limit, and 53.9 ps at FF.
+
+The gate latches its enable at its own clock pin, one gate delay ahead of the
+SRAM's pin, and needs about 45 ps of setup at SS (25 ps at FF), where the
+SRAM's ``ce`` pin needs 13 ps. A ``ce`` path therefore has 37 to 85 ps less
+slack at the gate than at the pin. Every enable comes from the logic that
+drives ``ce``, not a cycle early, and the least slack at a gate was +140 ps at
+SS in clock-01. The tag SRAMs' read paths into the compare kept +172 and
++189 ps at SS. Registers on port paths stay near the mean arrival: in
+route-12 sign-off found them within 21.6 ps of it at every corner.
 ``ring_clk`` has its own small tree at the south edge.
 
 Power

@@ -186,3 +186,47 @@ given once the stage that produces them has run.
      - 75,632 (481 added, 219 removed, 0 moved)
      - 52.3% routed
      - `eco1-01-identity-remove.rst`
+   * - hold-02
+     - route-10's final database (release 1.0, rebuilt at f96170d)
+     - the flow's hold timing against sign-off's, endpoint by endpoint at FF; a trial ECO, not finished
+     - not read
+     - not read
+     - flow within 0.28 ps of sign-off at every endpoint
+     - not run
+     - not run
+     - 75,370
+     - 52.3% routed
+     - `hold-02-flow-and-signoff-hold.rst`
+   * - clock-01
+     - trials v1 to v3 while the 1.2 RTL was completed
+     - GDS; hold report and own clock check
+     - +46.9 (flow, func SS, v3)
+     - 0.0
+     - +4.0 (flow, FF, v3)
+     - not read
+     - not read
+     - 72,473 (v3)
+     - not read
+     - `clock-01-sram-gates-and-insertion.rst`
+   * - route-11
+     - e45ca89
+     - GDS and views; hold report and own clock check
+     - +63.9 (flow, func SS)
+     - 0.0
+     - +2.2 (flow, FF)
+     - 26 gcell edges over the adjusted capacity, none over the real
+     - 0 router
+     - 72,473 (4,155 hold buffers)
+     - not read
+     - `route-11-first-pass.rst`
+   * - route-12
+     - 6e2151c (release 1.2, recorded)
+     - GDS and views; whole sign-off with ``--record`` and own checks
+     - +54.2 (sign-off, func SS)
+     - 0.0
+     - +1.9 (sign-off, FF)
+     - 26 gcell edges over the adjusted capacity, none over the real
+     - 0 router, 0 deck markers beyond the stock classes
+     - 69,872 (1,515 hold buffers, 650 spare cells)
+     - 49.9% at the floorplan, 51.6% routed
+     - `route-12-port-delay-cells.rst`
