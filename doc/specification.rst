@@ -1422,6 +1422,39 @@ Expected result
      - margin, SRAM and port classes
      - about 1,500
 
+Route-12, the recorded layout of release 1.2, reached the figures below. The
+scheduler alone missed its aim, because its chain table needs more cells than
+the plan allowed (see the units section), and the record stage and the
+synthesis effort made up the difference in the synthesized cells. Input ports
+took a delay cell as their own buffer where the tree could not clock their
+registers early enough, which took the port class from 2,436 hold buffers in
+route-11 to 974.
+
+.. list-table:: Release 1.2 against its plan
+   :header-rows: 1
+
+   * - figure
+     - expected
+     - route-12
+   * - power
+     - about 29 mW
+     - 27.5 mW (macros 2.9 mW)
+   * - synthesized cells
+     - about 57,300
+     - 57,234
+   * - placed cells
+     - about 68,300
+     - 69,872
+   * - scheduler cells
+     - 4,000
+     - 6,615
+   * - hold buffers
+     - about 1,500
+     - 1,515
+   * - insertion at SS
+     - at most 340 ps
+     - 327.6 ps
+
 Manufacturability rules
 -----------------------
 
