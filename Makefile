@@ -16,6 +16,11 @@ help:
 	@echo "make final     final netlist, parasitics and GDS in build/ste/final"
 	@echo "make views     hand-off views: GDS, LEF, Liberty per corner, netlists, SPEF, SDC, rule report"
 	@echo "make port-timing  port timing of the slow view against the port budgets"
+	@echo "make sram-gates   SRAM clock-gate check on the RTL"
+	@echo "make synth-units  cells of each unit"
+	@echo "make hold-report HOLD_STAGE=final  hold buffers by class"
+	@echo "make own-checks   the project's own checks on the routed layout"
+	@echo "make ir-all-active  power and IR drop with every SRAM active"
 	@echo "make signoff   whole flow and sign-off from a clean checkout"
 
 -include tools/tools.mk

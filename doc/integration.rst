@@ -9,8 +9,10 @@ their behaviour are in the interface specification, and the figures below
 are what the chip must do around them.
 
 Figures taken from a layout name the run that made them. They come from run
-route-10, the release run of version 1.0 (see the README for its commit and
-verdict).
+route-12, the recorded layout of release 1.2, unless a figure names route-10,
+the release run of version 1.0 (see the README for the commits and verdicts).
+Release 1.2 keeps 1.0's outline, pins and pin order, so a chip built around
+1.0 takes 1.2 in the same places.
 
 Placement and pins
 ------------------
@@ -79,7 +81,7 @@ them, and the abstract leaves them open. M6 and M7 have a track pitch of
 0.064 um, with the first track 0.016 um from the block's south or west edge,
 and the fourth track of each group of four is the reserved one.
 
-.. list-table:: Reserved tracks (abstract of route-10)
+.. list-table:: Reserved tracks (abstract of route-12)
    :header-rows: 1
 
    * - layer
@@ -121,7 +123,7 @@ Clocks and resets
 35 ps of setup and 10 ps of hold uncertainty on both clocks, from the clock pins
 on. In scan shift both clocks run at 100 MHz.
 
-.. list-table:: Clock trees of route-10, functional mode
+.. list-table:: Clock trees of route-12, functional mode
    :header-rows: 1
 
    * - clock
@@ -131,31 +133,33 @@ on. In scan shift both clocks run at 100 MHz.
      - earliest sink (ps)
    * - ``clk``
      - SS
-     - 348.3
-     - 62.7
-     - 285.6
+     - 327.6
+     - 76.9
+     - 250.7
    * - ``clk``
      - FF
-     - 222.3
-     - 40.9
-     - 181.4
+     - 212.8
+     - 53.9
+     - 158.9
    * - ``ring_clk``
      - SS
-     - 84.3
-     - 2.2
-     - 82.1
+     - 82.7
+     - 2.1
+     - 80.6
    * - ``ring_clk``
      - FF
-     - 52.9
-     - 1.5
-     - 51.4
+     - 51.6
+     - 1.8
+     - 49.8
 
-The figures are those of the project's clock check on route-10, over the
-register and SRAM clock pins. The latest ``clk`` sinks are SRAMs of the
-resumption table, which hang on their own buffers. The sign-off command reads
-the mean arrival at the registers itself (295 ps at SS on route-08, whose tree
-was close to this one), and the port budgets below count from that mean, so
-balance the chip's registers on the block's ports to it.
+The figures are those of the project's clock check on route-12, over the
+register and SRAM clock pins. The earliest ``clk`` sinks are SRAM clock pins,
+which the block clocks ahead of its registers on purpose (see the
+specification's clocking section). The sign-off command reads the mean
+arrival at the registers itself (282.9 ps at SS on route-12), and the port
+budgets below count from that mean, so balance the chip's registers on the
+block's ports to it. Release 1.0's insertion was 348.3 ps at SS and 222.3 ps
+at FF (route-10).
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous active-low inputs. Each is
 synchronized inside the block, so you may drive them from any clock or none.
@@ -340,9 +344,16 @@ The block is held to a static IR drop of 3% of the supply on each rail,
 measured from these feed points. The drop of the chip's own grid down to the
 feed points adds to it, so it is the chip's share: whatever the chip's total
 budget leaves after 3% (2% of the supply for a total of 5%). The macro power
-used for the analysis is in the specification. The release run, route-10,
-measured 2.21% on VDD (at the lengths SRAM in the
-south-west) and 1.80% on VSS (at the record output buffers of stage 2).
+used for the analysis is in the specification.
+
+From release 1.2 the SRAM clocks are gated, and the block draws 27.5 mW at
+the bench workload (route-12, sign-off's typical corner), against 69.5 mW in
+release 1.0. The drop is therefore checked twice. At the workload route-12
+measured 1.47% on VDD and 1.50% on VSS, both at the record output buffers of
+stage 2. With every SRAM active at the requirements' estimates (2 mW for each
+``fakeram_256x128`` and ``fakeram7_64x256``, 1 mW for each other macro, on top
+of the cells' power at the workload, 62.5 mW in all; ``make ir-all-active``)
+it measured 1.62% on VDD and 1.57% on VSS, at the same buffers. Release 1.0 measured 2.21% on VDD and 1.80% on VSS (route-10).
 
 Scan
 ----
@@ -371,37 +382,41 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A chain whose
 ``scan_out`` is inverted delivers the complement of each bit that was shifted
 in, after as many shift cycles as the chain has flops.
 
-.. list-table:: Scan chains of route-10
+.. list-table:: Scan chains of route-12
    :header-rows: 1
 
    * - chains
      - clock
      - flops in each
      - ``scan_out``
-   * - 0, 1, 2, 4, 5, 7, 8, 10, 13, 14
+   * - 0, 1, 3, 7, 8, 10, 12
      - ``clk``
-     - 1,135
+     - 1,146
+     - true
+   * - 5, 14
+     - ``clk``
+     - 1,146
      - inverted
-   * - 11
+   * - 2, 4, 6, 9, 11, 13, 15
      - ``clk``
-     - 1,135
-     - true
-   * - 3, 6, 9, 12
-     - ``clk``
-     - 1,136
-     - true
-   * - 15
-     - ``clk``
-     - 1,136
+     - 1,147
      - inverted
    * - 16
      - ``ring_clk``
      - 125
      - true
 
-The 17 chains hold all 18,290 flops. ``scripts/scan_chains.py`` traced them in
-the routed netlist of route-10 and found them equal to the flow's list of
-chains (``scan_chains.txt`` beside the final layout).
+The 17 chains hold all 18,468 flops, the 130 spare flops among them.
+``scripts/scan_chains.py`` traced them in the routed netlist of route-12 and
+found them equal to the flow's list of chains (``scan_chains.txt`` beside the
+final layout), and the shift simulation passed through every chain.
+
+In scan shift ``scan_en`` opens all 19 SRAM clock gates, while the SRAMs'
+``ce``, ``we``, address and data come from flops that are shifting. The
+SRAMs' contents (ticket keys, identity table, block pool) are therefore
+overwritten at random, as in release 1.0, whose SRAM clocks ran in every
+cycle. After scan, reset the block and load the ticket keys and the identity
+table again.
 
 Spare cells
 -----------
@@ -786,9 +801,9 @@ writes those addresses sees the block of 1.0, except that ``ins_ready`` can
 fall for a few cycles while a remove waits.
 
 The 1.0 layout has no spare cells, so the ECO changes every layer, from the
-diffusion of the new cells to the routing layers. ``make eco1-views`` writes
-the views of the ECO layout into ``build/eco1/views``, with the same files as
-1.0.
+diffusion of the new cells to the routing layers. At commit f96170d,
+``make eco1-views`` writes the views of the ECO layout into
+``build/eco1/views``, with the same files as 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -807,3 +822,47 @@ the views of the ECO layout into ``build/eco1/views``, with the same files as
 Take the 1.1 abstract into the chip if the chip routes over the block on M6 or
 M7 outside the reserved tracks. The reserved tracks stay open, as the
 project's abstract check shows for the 1.1 layout.
+
+Release 1.2
+-----------
+
+Release 1.2 is rebuilt from RTL with the remove of release 1.1 in it. Its
+function at the ports is that of 1.1, and its outline, pins and pin order are
+those of 1.0: the own pin check holds every one of the 1,678 signal pin shapes
+of the abstract, in order, to a table written from the 1.0 abstract. What
+changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - against 1.0 and 1.1
+   * - power at the bench workload
+     - 27.5 mW against 69.5 mW (route-12 and route-10), mostly because the
+       SRAM clocks are gated. Size the chip's supply for the all-active case
+       in the section on power, not for the workload.
+   * - pins and outline
+     - equal to 1.0
+   * - abstract
+     - changed in its M6 and M7 obstructions, from 54,764 to 57,492
+       rectangles on M6 and from 23,846 to 25,286 on M7 (route-10 rebuilt at
+       f96170d against route-12), because the block is placed and routed anew.
+       The reserved tracks are open as before: 1,208 of 1,359 on M6 and 772 of
+       849 on M7 free end to end, the rest cut only by supply stacks.
+   * - timing views
+     - new; the port budgets are unchanged. 961 input ports now enter the
+       block through a delay cell (``HB1xp67`` to ``HB4xp67``) as their port
+       buffer, which the timing views include.
+   * - clock
+     - insertion 327.6 ps at SS and 212.8 ps at FF, against 348.3 and
+       222.3 ps
+   * - spare cells
+     - 650 in 65 groups (section on spare cells), so that the next
+       functional change can be made on the metal layers alone
+   * - scan
+     - 17 chains of 18,468 flops, the spare flops included; the SRAMs'
+       contents must be loaded again after scan
+
+Take the 1.2 abstract and timing views into the chip in place of 1.0's or
+1.1's.
+

@@ -132,7 +132,8 @@ Open
   run on it. An OpenROAD session with the FF libraries alone, the functional
   constraints and the ECO's last SPEF read +3.07 ps on it
   (``u_record.stage1_data[421]$_DFF_P_/SI``). The full flow with the change
-  has not been run.
+  ran later in route-12, where the ECO's last round read +2.1 ps at FF and
+  sign-off +1.9 ps, a difference of 0.2 ps.
 - 5,276 ends read 1 to 14 ps worse in the flow than at sign-off with the same
   SPEF and constraints. All have 16.9 ps or more at sign-off, and the cause
   was not looked for.
