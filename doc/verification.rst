@@ -654,6 +654,17 @@ supply stacks, scan shift through all 17 chains, and the four-state reset
 simulation. The runs before it, and what each one fixed, are in
 ``runs/runs.rst``.
 
+Route-12, the recorded layout of release 1.2, ran the whole sign-off with
+``--record`` and ended in ``SIGNOFF PASS ste: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, record``, with the gate-level runs of all
+twelve bench entries from four start states on both netlists, equivalence of
+the routed netlist with the synthesized one and with the RTL, the coverage and
+mutant checks and the faults check (the SRAM gates' two faults among them).
+Every own check passed beside it, and ``make own-faults`` saw each own check
+fail on its planted fault on that layout. Its record
+(``runs/route-12-port-delay-cells.rst``) gives the figures. The release run
+of 1.2 is recorded in the README.
+
 Gate-level reset runs
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -732,11 +743,10 @@ What has not run
 
 The following have no result, and nothing above stands in for them:
 
-* a whole sign-off run with ``--record``: the recorded figures come from a run
-  of the checks that give them (see the release record), and the release run
-  compared its own with them
-* the planted faults of the own checks on the routed layout (they ran on
-  stand-in layouts)
+* for release 1.0, a whole sign-off run with ``--record``: the recorded
+  figures came from a run of the checks that give them, and the release run
+  compared its own with them. Release 1.2 recorded its figures in a whole
+  sign-off run (route-12).
 
 Known weaknesses of the bench
 -----------------------------

@@ -136,9 +136,25 @@ adding buffers at 2 ps above the flow's hold, which equals sign-off's
 a skew of 40.9 ps at its registers, with the port registers within 21.6 ps of
 their mean.
 
+IR drop with every SRAM active
+------------------------------
+
+``make ir-all-active`` ran ``signoff/ste-ir.toml`` with ``--only power,ir`` on
+the same layout. It adds the requirements' estimate for an active macro to
+each of the 19 (35 mW in all) on top of the cells' power at the workload::
+
+  PASS  power        4 of 4 items passed, 732 s
+  PASS  ir           2 of 2 items passed, 1138 s
+  figures: power_mw=62.47
+  drop/VDD  1.615 % (at most 3), 11.3 mV at output1187 (126.036, 255.69)
+  drop/VSS  1.5673 % (at most 3), 11 mV at output1157 (127.062, 260.82)
+
+The worst drop stays at the record bus's output buffers, as at the workload,
+so the SRAMs' current adds only 0.1 points there.
+
 What went unchecked
 -------------------
 
-The planted faults of the own checks were not run on this layout. The
-abstract's M6 and M7 obstructions differ from 1.0's, as the integration notes
-say.
+``make own-faults`` ran on this layout, and each own check failed on its
+planted fault. The abstract's M6 and M7 obstructions differ from 1.0's, as
+the integration notes say.
