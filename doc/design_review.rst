@@ -239,7 +239,7 @@ reset and after the walk, and scan shift, showed no fault beyond Q8.
      - The release run compares its figures with ``runs/signoff.csv``, which holds 1.0's 69.5 mW, so the record check fails at about 50% off.
      - serious
      - The 1.2 figures are recorded with ``--record`` in a run of their own and committed before the release run.
-     - Figures recorded on route-12 (commit ae5dfab); the release run's record check: see the README.
+     - Figures recorded on route-12 (commit ae5dfab). The record check of the release run, route-13, passed with 18 of 18 items.
    * - Q1
      - With the gate inside the wrapper, the macro's clock net is the gate's output. The 1.0 tree scripts disconnect the macro pin from it and then find no leaf buffer below it, and stop for all 19 SRAMs. The flow's don't-use list bars every ICG, so the gate could not be resized.
      - serious

@@ -230,3 +230,14 @@ given once the stage that produces them has run.
      - 69,872 (1,515 hold buffers, 650 spare cells)
      - 49.9% at the floorplan, 51.6% routed
      - `route-12-port-delay-cells.rst`
+   * - route-13
+     - ae5dfab, clean clone (release 1.2)
+     - GDS, views; whole sign-off at the release bars, own checks and the IR drop with every SRAM active
+     - +54.2 (sign-off, func SS)
+     - 0.0
+     - +1.9 (sign-off, FF)
+     - 26 gcell edges over the adjusted capacity, none over the real
+     - 0 router, 0 deck markers beyond the stock classes
+     - 69,872, equal to route-12
+     - 49.9% at the floorplan, 51.6% routed
+     - `route-13-release.rst`
