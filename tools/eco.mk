@@ -22,18 +22,21 @@ $(ECO_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
 ECO_RESULTS = $(ORFS_WORK)/results/asap7/ste/$(ECO_VARIANT)
 ECO_LOGS = $(ORFS_WORK)/logs/asap7/ste/$(ECO_VARIANT)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+# highest layer that the change's wires may take
+ECO_TOP_LAYER ?= M5
 
 .PHONY: eco-layout
 eco-layout: $(ECO_FINAL)/ste_top.gds
 
-$(ECO_FINAL)/ste_top.gds: $(ECO_CONE_TCL) $(ECO_BASE_DIR)/ste_top.odb flow/eco_function.tcl flow/rules.tcl
+$(ECO_FINAL)/ste_top.gds: $(ECO_CONE_TCL) $(ECO_BASE_DIR)/ste_top.odb flow/eco_function.tcl flow/extract.tcl
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ORFS_WORK)/reports/asap7/ste/$(ECO_VARIANT) $(ORFS_WORK)/objects/asap7/ste/$(ECO_VARIANT) $(ECO_FINAL)
 	mkdir -p $(ECO_RESULTS) $(ECO_FINAL) $(ECO_LOGS) $(ORFS_WORK)/reports/asap7/ste/$(ECO_VARIANT) $(ORFS_WORK)/objects/asap7/ste/$(ECO_VARIANT)
 	cp $(ECO_BASE_DIR)/ste_top.odb $(ECO_RESULTS)/5_0_base.odb
 	cp $(ECO_BASE_DIR)/ste_top.sdc $(ECO_RESULTS)/5_0_base.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_function.tcl) RUN_LOG_NAME_STEM=5_eco_function \
 	  ECO_CONE_TCL=$(abspath $(ECO_CONE_TCL)) ECO_BASE_CHAINS=$(abspath $(ECO_BASE_DIR)/scan_chains.txt) \
-	  ECO_NAME=$(ECO_VARIANT) ECO_REPORT=$(abspath $(ECO_FINAL)/eco_report.txt) ECO_ROUTE_THREADS=$(ROUTE_THREADS)
+	  ECO_NAME=$(ECO_VARIANT) ECO_REPORT=$(abspath $(ECO_FINAL)/eco_report.txt) ECO_ROUTE_THREADS=$(ROUTE_THREADS) \
+	  ECO_TOP_LAYER=$(ECO_TOP_LAYER)
 	@grep -E "^eco:" $(ECO_LOGS)/5_eco_function.log | grep -v "^eco: u_" | tail -20
 	@test -s $(ECO_RESULTS)/5_route.odb -a -s $(ECO_RESULTS)/scan_chains.txt || \
 	  { echo "eco-layout: the layout step wrote no database (log $(ECO_LOGS)/5_eco_function.log)"; exit 1; }
