@@ -21,6 +21,8 @@ help:
 	@echo "make hold-report HOLD_STAGE=final  hold buffers by class"
 	@echo "make own-checks   the project's own checks on the routed layout"
 	@echo "make ir-all-active  power and IR drop with every SRAM active"
+	@echo "make gen-mutant-proof  equivalence proof of the ingest's gen mutant with the tags masked"
+	@echo "make eco2      release 1.3: the metal-only ECO on the 1.2 layout (eco-src to eco-views)"
 	@echo "make signoff   whole flow and sign-off from a clean checkout"
 
 -include tools/tools.mk
@@ -28,4 +30,5 @@ help:
 -include tools/layout.mk
 -include tools/eco.mk
 -include tools/sram_gates.mk
+-include tools/mutant_proof.mk
 -include mk/*.mk

@@ -9,11 +9,13 @@
 ifndef ECO_MK
 ECO_MK = 1
 
-ECO_VARIANT ?= eco
+# Release 1.3 is the change that these settings name by default
+ECO_VARIANT ?= eco2
 ECO_BUILD ?= build/$(ECO_VARIANT)
 ECO_SRC = $(ECO_BUILD)/src
 ECO_DESIGN = $(ECO_BUILD)/design.json
-ECO_PATCHES ?=
+ECO_PATCHES ?= eco/rtl.patch eco/tb.patch
+ECO_COMPARE_ARGS ?= --leave-out spare_
 ECO_BASE_DIR ?= $(FINAL_DIR)
 ECO_BASE_FILES = $(wildcard rtl/*.sv rtl/models/*.sv tb/* model/*.py tests/cases/*) design.json
 
@@ -62,7 +64,7 @@ $(ECO_CONE_TCL): $(ECO_NETLIST) $(ECO_BASE_DIR)/ste_top.v $(ECO_BASE_DIR)/ste_to
 	sed -n '/^NETS /,/^END NETS/p' $(ECO_BASE_DIR)/ste_top.def | sed -n 's/^ *- *\([^ ]*\).*/\1/p' | tr -d '\\' \
 	  >$(ECO_COMPARE_DIR)/layout_nets.txt
 	python3 scripts/eco_compare.py --old $(ECO_BASE_DIR)/ste_top.v --new $(ECO_NETLIST) --lib $(ECO_LIBS) \
-	  --layout-nets $(ECO_COMPARE_DIR)/layout_nets.txt --jobs $(ECO_COMPARE_JOBS) --ignore-ports scan_out \
+	  --layout-nets $(ECO_COMPARE_DIR)/layout_nets.txt --jobs $(ECO_COMPARE_JOBS) --ignore-ports scan_out $(ECO_COMPARE_ARGS) \
 	  --out $(ECO_COMPARE_DIR)/cone.json --report $(ECO_COMPARE_DIR)/report.txt --tcl $@.tmp
 	mv $@.tmp $@
 

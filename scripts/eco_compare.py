@@ -71,7 +71,7 @@ def base_function(master):
 
 # Netlist: ports, instances and the nets on their pins
 class Netlist:
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, leave_out=()):
         self.path = path
         self.inputs = []
         self.outputs = []
@@ -89,6 +89,8 @@ class Netlist:
             if master in ("module", "input", "output", "wire", "assign"):
                 continue
             name = name.lstrip("\\")
+            if leave_out and name.startswith(tuple(leave_out)):
+                continue
             pins = {}
             for pin, value in re.findall(r"\.(\w+)\((.*?)\)\s*(?:,|$)", connections, re.S):
                 value = value.strip()
@@ -113,6 +115,15 @@ class Netlist:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
+
+    def rename(self, name, new_name):
+        master, pins = self.instances.pop(name)
+        self.instances[new_name] = (master, pins)
+        for net, (driver, pin) in list(self.driver.items()):
+            if driver == name:
+                self.driver[net] = (new_name, pin)
+        for net, items in self.loads.items():
+            self.loads[net] = [(new_name if load == name else load, pin) for load, pin in items]
 
     @staticmethod
     def _bits(name, width):
@@ -537,6 +548,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--ignore-ports", nargs="*", default=[],
                         help="output ports left out, such as the scan outputs that the layout rewires")
+    parser.add_argument("--leave-out", nargs="*", default=[],
+                        help="name prefixes of base cells left out, such as the unused spare cells")
     parser.add_argument("--tcl", help="the same as Tcl lists, with the layout's names, for the layout step")
     parser.add_argument("--layout-nets", help="file of the net names that the layout holds; base nets named there may be reused")
     args = parser.parse_args()
@@ -545,7 +558,9 @@ def main():
     log("reading %d libraries" % len(args.lib))
     cells = read_liberty(args.lib)
     log("reading %s" % args.old)
-    old = Netlist(args.old, cells)
+    old = Netlist(args.old, cells, args.leave_out)
+    if args.leave_out:
+        log("base cells named %s left out" % " ".join(args.leave_out))
     log("reading %s" % args.new)
     new = Netlist(args.new, cells)
     unknown = sorted({master for netlist in (old, new) for master, _ in netlist.instances.values()
@@ -565,6 +580,25 @@ def main():
     new_registers = {name for name, (master, _) in new.instances.items() if is_sequential(master, cells)}
     added = sorted(new_registers - old_registers)
     removed = sorted(old_registers - new_registers)
+
+    # A register that synthesis only tagged another way, such as an enable
+    # flop that became a plain one, keeps its base's name
+    def base_name(name):
+        return name.split("$_")[0]
+    by_base = {}
+    for name in removed:
+        by_base.setdefault(base_name(name), []).append(name)
+    for name in list(added):
+        matches = by_base.get(base_name(name), [])
+        if len(matches) == 1:
+            new.rename(name, matches[0])
+            log("register %s taken as the base's %s" % (name, matches[0]))
+            added.remove(name)
+            removed.remove(matches[0])
+    new_points = endpoints(new, cells)
+    for point in [point for point in new_points if point.startswith("O:")]:
+        if any(point[2:].startswith(prefix) for prefix in args.ignore_ports):
+            del new_points[point]
     for name in added + removed:
         master = (new if name in new_registers else old).instances[name][0]
         if not master.startswith("DFF"):
