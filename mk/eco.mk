@@ -85,9 +85,10 @@ eco-own-checks: $(ECO_VIEWS)/contents.txt
 	  OWN_ABSTRACT=$(ECO_VIEWS)/ste_top.lef OWN_OUT=$(ECO_OWN_OUT) \
 	  RESET_X_FILES=$(abspath $(ECO_OWN_OUT)/reset_x_files.f) RESET_X_OUT=$(ECO_OWN_OUT)/reset_x
 
-# Worst setup and hold of the paths through the new logic, by mode and
-# corner. ECO_FLOP_PATTERNS names the change's registers.
-ECO_FLOP_PATTERNS ?=
+# Worst setup and hold of the paths through the pins that the change
+# rewired, by mode and corner, on the sign-off's parasitics of the ECO layout
+ECO_THROUGH ?= spare_6_5_buf/Y spare_5_1_buf/Y spare_1_1_mux/B1 spare_1_1_mux/Y _095876_/C
+ECO_SPEF_DIR ?= $(ECO_SIGNOFF_OUT)/parasitics
 eco-paths: $(ECO_FINAL)/ste_top.gds
 	@mkdir -p $(ECO_BUILD)/paths
 	@status=0; \
@@ -96,8 +97,8 @@ eco-paths: $(ECO_FINAL)/ste_top.gds
 	  sdc=$${entry#*:}; \
 	  for corner in SS FF; do \
 	    log=$(ECO_BUILD)/paths/paths_$${mode}_$$corner.log; \
-	    CORNER=$$corner MODE=$$mode SDC_FILE=$$sdc LAYOUT_DEF=$(ECO_FINAL)/ste_top.def SPEF_FILE=$(ECO_FINAL)/ste_top.spef \
-	      LEF_FILES="$(OWN_LEFS)" ECO_PREFIX=$(ECO_VARIANT)_ ECO_FLOPS="$(ECO_FLOP_PATTERNS)" \
+	    CORNER=$$corner MODE=$$mode SDC_FILE=$$sdc LAYOUT_DEF=$(ECO_FINAL)/ste_top.def SPEF_FILE=$(ECO_SPEF_DIR)/$$corner.spef \
+	      LEF_FILES="$(OWN_LEFS)" ECO_THROUGH="$(ECO_THROUGH)" \
 	      openroad -no_init -exit scripts/eco_paths.tcl >$$log 2>&1 || status=1; \
 	    grep -E "^(FIGURE|eco_paths:|PASS|FAIL)" $$log; \
 	    grep -q "^PASS eco_paths" $$log || { status=1; echo "eco-paths: $$mode $$corner did not pass (log $$log)"; }; \

@@ -24,10 +24,12 @@ OWN_CELL_LEFS ?= $(foreach vt,L SL R,$(OWN_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_2201
 OWN_TECH_LEF ?= $(OWN_LEF_DIR)/asap7_tech_1x_201209.lef
 OWN_LEFS ?= $(OWN_TECH_LEF) $(OWN_CELL_LEFS)
 OWN_PIN_TABLE ?= tests/cases/abstract_pins_1_0.csv
-OWN_CHECKS = own-clock own-vt-mix own-outline own-rules own-abstract own-pins own-record own-scan own-reset-x own-hold-buffers
+OWN_CHECKS = own-clock own-vt-mix own-outline own-rules own-abstract own-pins own-record own-scan own-reset-x own-hold-buffers \
+  own-spares own-reset-x-netlist
 OWN_FAULT_RUNS = own-fault-clock own-fault-clock-slew own-fault-vt-mix own-fault-outline \
   own-fault-rules-reserved own-fault-rules-clock own-fault-rules-padding own-fault-abstract own-fault-pins own-fault-record \
-  own-fault-scan own-fault-reset-x
+  own-fault-scan own-fault-reset-x own-fault-spares-open own-fault-spares-tie own-fault-spares-free \
+  own-fault-spares-clock own-fault-reset-x-netlist
 
 .PHONY: own-checks own-faults $(OWN_CHECKS) $(OWN_FAULT_RUNS)
 
@@ -94,6 +96,12 @@ own-record:
 own-scan:
 	LEF_FILES="$(OWN_CELL_LEFS)" bash scripts/scan_shift_sim.sh $(OWN_NETLIST) $(OWN_CHAIN_LIST)
 
+# Spare groups, with the cells that a change has used
+own-spares:
+	@mkdir -p $(OWN_OUT)
+	python3 scripts/spare_list.py --def $(OWN_DEF) --lef-dir $(OWN_LEF_DIR) \
+	  --listing $(OWN_OUT)/spare_list.txt --table $(OWN_OUT)/spare_table.rst
+
 # Plant each fault in a copy of the layout's files and see its check fail
 # expect_failure NAME COMMAND EXPECTED: the command must exit non-zero and
 # print the expected line.
@@ -105,7 +113,7 @@ define expect_failure
 	if ! grep -q "$(3)" $(OWN_FAULTS)/$(1).log; then \
 	  echo "fault $(1): MISSED, the check failed without '$(3)' (log $(OWN_FAULTS)/$(1).log)"; exit 1; \
 	fi; \
-	grep -E "^(clock_report|vt_mix|outline_check|rule_report|abstract_check|pin_table|record_two_cycles|scan_chains|scan_shift|reset_x):" \
+	grep -E "^(clock_report|vt_mix|outline_check|rule_report|abstract_check|pin_table|record_two_cycles|scan_chains|scan_shift|reset_x|spare_list):" \
 	  $(OWN_FAULTS)/$(1).log | grep -vi "reading\|writing\|building\|running" | head -4; \
 	echo "fault $(1): caught"
 endef
@@ -173,6 +181,18 @@ own-fault-scan:
 	python3 tests/faults/scan_enable_tied.py $(OWN_NETLIST) $(OWN_CHAIN_LIST) $(OWN_FAULTS)/scan_enable_tied.v
 	$(call expect_failure,scan,env SCAN_SHIFT_OUT=$(OWN_FAULTS)/scan_shift LEF_FILES="$(OWN_CELL_LEFS)" \
 	  bash scripts/scan_shift_sim.sh $(OWN_FAULTS)/scan_enable_tied.v $(OWN_CHAIN_LIST),SCAN SHIFT FAIL)
+
+# Each spare fault starts from the spares that the layout already uses
+OWN_SPARE_MISS_open = is open
+OWN_SPARE_MISS_tie = cannot change
+OWN_SPARE_MISS_free = with every input on the tie net
+OWN_SPARE_MISS_clock = is clocked from
+
+own-fault-spares-open own-fault-spares-tie own-fault-spares-free own-fault-spares-clock: own-fault-spares-%:
+	@mkdir -p $(OWN_FAULTS)
+	python3 tests/faults/spare_faults.py $(OWN_DEF) $(OWN_FAULTS)/spares_$*.def --fault $* --lef-dir $(OWN_LEF_DIR)
+	$(call expect_failure,spares_$*,python3 scripts/spare_list.py --def $(OWN_FAULTS)/spares_$*.def \
+	  --lef-dir $(OWN_LEF_DIR),$(OWN_SPARE_MISS_$*))
 
 # The four-state reset check runs in the simulator that tools/ names
 -include tools/ownchecks.mk

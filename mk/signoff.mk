@@ -5,10 +5,15 @@ SIGNOFF_OUT ?= build/signoff/ste
 SIGNOFF_JOBS ?= 6
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-IR_CONFIG = signoff/ste-ir.toml
+IR_CONFIG ?= signoff/ste-ir.toml
 IR_OUT ?= build/signoff/ste-ir
+IR_LAYOUT ?= $(FINAL_DIR)/ste_top.gds
 
-.PHONY: signoff clean-layout ir-all-active
+# release 1.3, the ECO on the 1.2 layout
+ECO_SIGNOFF_CONFIG ?= signoff/ste-eco2.toml
+ECO_SIGNOFF_OUT ?= build/signoff/ste-eco2
+
+.PHONY: signoff clean-layout ir-all-active eco-ir-all-active
 
 # Remove every built stage, from synthesis to the hand-off views
 clean-layout:
@@ -17,7 +22,7 @@ clean-layout:
 
 # Power and IR drop with every SRAM active at the requirements' estimates.
 # The run is partial by design, so each of its two checks must say PASS.
-ir-all-active: $(FINAL_DIR)/ste_top.gds
+ir-all-active: $(IR_LAYOUT)
 	@mkdir -p $(dir $(IR_OUT))
 	@echo "ir-all-active: signoff run $(IR_CONFIG) --only power,ir"
 	@signoff run $(IR_CONFIG) --only power,ir -j $(SIGNOFF_JOBS) --out $(IR_OUT) >$(IR_OUT).log 2>&1; \
@@ -26,20 +31,33 @@ ir-all-active: $(FINAL_DIR)/ste_top.gds
 	  { echo "ir-all-active: FAIL (log $(IR_OUT).log)"; exit 1; }; \
 	echo "ir-all-active: PASS"
 
-# Rebuild the layout to GDS with its timing ECO and the views, then run the
-# sign-off command and the own checks side by side to the end, and then the IR
-# drop with every SRAM active. Fail if any of them failed.
+eco-ir-all-active: $(ECO_FINAL)/ste_top.gds
+	$(MAKE) --no-print-directory ir-all-active IR_CONFIG=signoff/ste-eco2-ir.toml IR_OUT=build/signoff/ste-eco2-ir \
+	  IR_LAYOUT=$(ECO_FINAL)/ste_top.gds
+
+# Rebuild the 1.2 layout to GDS with its timing ECO and the views, then the
+# release 1.3 ECO on it with its views. Run the sign-off command on both
+# layouts side by side, each with its own checks beside it, and then the IR
+# drop of both with every SRAM active. Fail if any of them failed.
 signoff: clean-layout
 	$(MAKE) --no-print-directory views
-	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@echo "signoff: signoff run $(SIGNOFF_CONFIG), own checks beside it"
+	$(MAKE) --no-print-directory eco-views
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(ECO_SIGNOFF_OUT))
+	@echo "signoff: signoff run $(SIGNOFF_CONFIG) and $(ECO_SIGNOFF_CONFIG), own checks beside each"
 	@( $(MAKE) --no-print-directory own-checks >$(SIGNOFF_OUT)_own.log 2>&1; echo $$? >$(SIGNOFF_OUT)_own.status ) & \
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) >$(SIGNOFF_OUT).log 2>&1 || status=1; \
+	( $(MAKE) --no-print-directory eco-own-checks >$(ECO_SIGNOFF_OUT)_own.log 2>&1; echo $$? >$(ECO_SIGNOFF_OUT)_own.status ) & \
+	( signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) >$(SIGNOFF_OUT).log 2>&1; \
+	  echo $$? >$(SIGNOFF_OUT).status ) & \
+	( signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) >$(ECO_SIGNOFF_OUT).log 2>&1; \
+	  echo $$? >$(ECO_SIGNOFF_OUT).status ) & \
 	wait; \
-	grep -E "^(FAIL|OPEN|ERROR)|^ +fail|SIGNOFF" $(SIGNOFF_OUT).log; \
-	grep -E "^(own-checks|FIGURE|PASS|FAIL)|FAILED" $(SIGNOFF_OUT)_own.log; \
-	[ "$$(cat $(SIGNOFF_OUT)_own.status)" = 0 ] || status=1; \
+	status=0; \
+	for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT); do \
+	  grep -E "^(FAIL|OPEN|ERROR)|^ +fail|SIGNOFF" $$run.log; \
+	  grep -E "^(own-checks|FIGURE|PASS|FAIL)|FAILED" $${run}_own.log; \
+	  [ "$$(cat $$run.status)" = 0 ] && [ "$$(cat $${run}_own.status)" = 0 ] || status=1; \
+	done; \
 	$(MAKE) --no-print-directory ir-all-active || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL (logs $(SIGNOFF_OUT).log, $(SIGNOFF_OUT)_own.log, $(IR_OUT).log)"; fi; \
+	$(MAKE) --no-print-directory eco-ir-all-active || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL (logs in $(dir $(SIGNOFF_OUT)))"; fi; \
 	exit $$status

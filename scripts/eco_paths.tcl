@@ -1,4 +1,4 @@
-# Worst paths through the logic that the ECO added
+# Worst paths through the pins that an ECO rewired
 
 proc figure {name value} {
   puts "FIGURE $name $value"
@@ -36,24 +36,18 @@ if {[catch {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
 
-  # Find the new gates and ties by their prefix and the added flops by their
-  # names. Fillers share the prefix and carry no signal.
-  set gates [concat [get_cells $::env(ECO_PREFIX)g*] [get_cells -quiet $::env(ECO_PREFIX)tie*]]
-  set flops {}
-  foreach pattern $::env(ECO_FLOPS) {
-    set flops [concat $flops [get_cells $pattern]]
+  # Take the pins that the change rewired
+  set through [get_pins $::env(ECO_THROUGH)]
+  if {[llength $through] != [llength $::env(ECO_THROUGH)]} {
+    error "not every pin of ECO_THROUGH is in the layout"
   }
-  if {![llength $gates] || ![llength $flops]} {
-    error "no new gates or no added flops found"
-  }
-  puts "eco_paths: [llength $gates] new gates, [llength $flops] added flops"
-  set outputs [get_pins -of_objects $gates -filter "direction == output"]
+  puts "eco_paths: [llength $through] rewired pins"
 
-  # Take the worst of the paths through new gates, into and out of added flops
+  # Take the worst of the paths through each rewired pin
   foreach {kind flag} {setup max hold min} {
     set worst ""
     set worst_path ""
-    foreach selection [list [list -through $outputs] [list -to $flops] [list -from $flops]] {
+    foreach selection [lmap pin $through {list -through $pin}] {
       set paths [find_timing_paths -path_delay $flag {*}$selection -group_path_count 1]
       foreach path $paths {
         set slack [get_property $path slack]
@@ -64,9 +58,9 @@ if {[catch {
       }
     }
     if {$worst eq ""} {
-      error "no $kind path runs through the new logic"
+      error "no $kind path runs through the rewired pins"
     }
-    figure eco_new_${kind}_${mode}_${corner}_ps [format %.1f $worst]
+    figure eco_rewired_${kind}_${mode}_${corner}_ps [format %.1f $worst]
     report_checks -path_delay $flag {*}$worst_path -fields {slew cap fanout} -digits 1
   }
 } message]} {

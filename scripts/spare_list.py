@@ -16,8 +16,21 @@ GROUP_KINDS = {
 }
 CLK_CHAINS = 16
 
+# Gate functions for finding inputs that a used cell does not use
+LOGIC = {
+    "nand2": lambda v: not (v["A"] and v["B"]),
+    "nor2": lambda v: not (v["A"] or v["B"]),
+    "inv": lambda v: not v["A"],
+    "aoi22": lambda v: not ((v["A1"] and v["A2"]) or (v["B1"] and v["B2"])),
+    "oai22": lambda v: not ((v["A1"] or v["A2"]) and (v["B1"] or v["B2"])),
+    "mux": lambda v: (v["A1"] and v["A2"]) or (v["B1"] and v["B2"]),
+    "buf": lambda v: v["A"],
+}
+
 parser = argparse.ArgumentParser(description="List the spare cell groups with the clock leaf and scan chain of "
-                                 "each spare flop, and check that every flop is on the ungated clk tree and in a chain.")
+                                 "each spare flop and the cells that a change has used, and check that every flop is "
+                                 "on the ungated clk tree and in a chain, every free cell is tied off and every used "
+                                 "cell is connected.")
 parser.add_argument("--def", dest="def_path", required=True, help="DEF written after the clock tree")
 parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/asap7/lef"))
@@ -174,11 +187,101 @@ for name, (master, x, y) in components.items():
 if not groups:
     fail("no spare cells in the layout")
 
+# Note every group's tie net
+tie_nets = {net_of.get((cells["tielo"][0], "L")) for cells in groups.values() if "tielo" in cells} - {None}
+
+
+def loads(net):
+    return [terminal for terminal in nets.get(net, []) if terminal not in driver_of.get(net, [])]
+
+
+# Find the loads of a flop's output outside the scan path, looking through buffers
+def functional_loads(net, depth=0):
+    found = []
+    for inst, pin in loads(net):
+        if inst == "PIN":
+            if not pin.startswith("scan_out"):
+                found.append((inst, pin))
+            continue
+        if pin == "SI":
+            continue
+        master = components.get(inst, ("",))[0]
+        if (is_buffer(master) or is_inverter(master)) and depth < 64:
+            found += functional_loads(net_of.get((inst, "Y")), depth + 1)
+        else:
+            found.append((inst, pin))
+    return found
+
+
+# Find the signal inputs that cannot change the output while the tied inputs are low
+def idle_inputs(kind, signals, tied):
+    function = LOGIC.get(kind)
+    if function is None:
+        return []
+    idle = []
+    for pin in signals:
+        others = [other for other in signals if other != pin]
+        changes = False
+        for code in range(1 << len(others)):
+            values = {other: (code >> index) & 1 == 1 for index, other in enumerate(others)}
+            values.update({other: False for other in tied})
+            if function({**values, pin: False}) != function({**values, pin: True}):
+                changes = True
+                break
+        if not changes:
+            idle.append(pin)
+    return idle
+
+
+# Check a used cell: inputs connected, tied ones on its own tie net, output loaded
+def check_used(name, kind, tie, inputs, outputs):
+    signals = []
+    tied = []
+    for pin in inputs:
+        net = net_of.get((name, pin))
+        if net is None:
+            fail(f"{name}/{pin} is open")
+            signals.append(pin)
+        elif net == tie:
+            tied.append(pin)
+        elif net in tie_nets:
+            fail(f"{name}/{pin} is on {net}, the tie net of another group")
+            tied.append(pin)
+        else:
+            signals.append(pin)
+            if driver(net)[0] is None:
+                fail(f"{name}/{pin} is on {net}, which has no single driver")
+    for pin in outputs:
+        net = net_of.get((name, pin))
+        if net is None:
+            fail(f"{name}/{pin} drives no net, but the cell is used")
+            continue
+        if not loads(net):
+            fail(f"{name}/{pin} drives {net}, which has no load")
+        others = [f"{inst}/{other}" for inst, other in driver_of.get(net, []) if (inst, other) != (name, pin)]
+        if others:
+            fail(f"{name}/{pin} drives {net} together with {', '.join(others)}")
+    if kind.startswith("flop"):
+        if "D" in tied:
+            fail(f"{name} is used but its D is on a tie net")
+        return
+    if not signals:
+        driven = [net_of[(name, pin)] for pin in outputs if (name, pin) in net_of]
+        if driven:
+            fail(f"{name} drives {', '.join(driven)} with every input on the tie net")
+        return
+    for pin in idle_inputs(kind, signals, tied):
+        if net_of.get((name, pin)) is not None:
+            fail(f"{name}/{pin} is on {net_of[(name, pin)]}, but with the tied inputs low it cannot change "
+                 f"{'/'.join(outputs)}")
+
+
 # Check each group's cells, ties and flops
 lines = []
 rows = []
 flops = 0
 leaves = set()
+used = []
 for key in sorted(groups):
     cells = groups[key]
     group = f"spare_{key[0]}_{key[1]}"
@@ -190,17 +293,43 @@ for key in sorted(groups):
             fail(f"{name} is a {master}")
         if x is None:
             fail(f"{name} is not placed")
-    tie = net_of.get((cells["tielo"][0], "L")) if "tielo" in cells else None
-    for kind, (name, master, x, y) in cells.items():
-        for pin, (direction, use) in macros[master].pins.items():
-            if direction != "INPUT" or use in ("POWER", "GROUND") or pin in ("CLK", "SE", "SI"):
-                continue
-            if tie is None or net_of.get((name, pin)) != tie:
-                fail(f"{name}/{pin} is not tied to its group's tie cell")
-        if not kind.startswith("flop"):
-            output = [pin for pin, (direction, _) in macros[master].pins.items() if direction == "OUTPUT"]
-            if kind != "tielo" and any(net_of.get((name, pin)) for pin in output):
-                fail(f"{name} drives a net")
+    tie = None
+    if "tielo" in cells:
+        tie_cell = cells["tielo"][0]
+        tie = net_of.get((tie_cell, "L"))
+        if tie != f"{group}_tie":
+            fail(f"{tie_cell} drives {tie or 'no net'}, not {group}_tie")
+        elif driver(tie) != (tie_cell, "L"):
+            fail(f"{tie} is driven by more than {tie_cell}")
+
+    group_used = []
+    for kind in sorted(cells, key=lambda kind: list(GROUP_KINDS).index(kind) if kind in GROUP_KINDS else 99):
+        name, master = cells[kind][:2]
+        if kind == "tielo":
+            continue
+        if master not in macros:
+            fail(f"{name} is a {master}, which no LEF holds")
+            continue
+        pins = macros[master].pins
+        inputs = [pin for pin, (direction, use) in pins.items()
+                  if direction == "INPUT" and use not in ("POWER", "GROUND") and pin not in ("CLK", "SE", "SI")]
+        outputs = [pin for pin, (direction, _) in pins.items() if direction == "OUTPUT"]
+        if tie is None:
+            fail(f"{name} has no tie net to be tied to")
+            continue
+        off_tie = any(net_of.get((name, pin)) != tie for pin in inputs)
+        if kind.startswith("flop"):
+            is_used = off_tie or any(functional_loads(net_of.get((name, pin))) for pin in outputs)
+        else:
+            is_used = off_tie or any(net_of.get((name, pin)) for pin in outputs)
+        if not is_used:
+            continue
+        connections = " ".join(f"{pin}={net_of.get((name, pin)) or '(open)'}" for pin, (_, use) in pins.items()
+                               if use not in ("POWER", "GROUND"))
+        group_used.append((kind, connections))
+        used.append(name)
+        print(f"spare_list: used {name} {connections}", flush=True)
+        check_used(name, kind, tie, inputs, outputs)
 
     xs = [x for _, _, x, _ in cells.values() if x is not None]
     ys = [y for _, _, _, y in cells.values() if y is not None]
@@ -231,28 +360,36 @@ for key in sorted(groups):
     lines.append(f"{group:<14} {place[0]:8.3f} {place[1]:8.3f}  {kinds}")
     for kind, net, depth, chain in flop_text:
         lines.append(f"{'':14} {kind} leaf {net} ({depth} buffers from clk), chain {chain}")
-    rows.append((group, place, flop_text))
+    for kind, connections in group_used:
+        lines.append(f"{'':14} {kind} used {connections}")
+    rows.append((group, place, flop_text, group_used))
 
+cell_count = sum(len(cells) for cells in groups.values())
 print(f"FIGURE spare_groups {len(groups)}")
-print(f"FIGURE spare_cells {sum(len(cells) for cells in groups.values())}")
+print(f"FIGURE spare_cells {cell_count}")
+print(f"FIGURE spare_cells_used {len(used)}")
+print(f"FIGURE spare_cells_free {cell_count - len(used)}")
 print(f"FIGURE spare_flops {flops}")
 print(f"FIGURE spare_flop_leaves {len(leaves)}")
 
 if args.listing:
     with open(args.listing, "w") as handle:
         handle.write(f"# Spare cell groups in {args.def_path}\n")
-        handle.write("# group          x (um)   y (um)  cells, then each flop's clock leaf and scan chain\n")
+        handle.write("# group          x (um)   y (um)  cells, then each flop's clock leaf and scan chain, "
+                     "then each used cell's pins\n")
         handle.write("\n".join(lines) + "\n")
     print(f"spare_list: listing written to {args.listing}")
 
 if args.table:
     with open(args.table, "w") as handle:
         handle.write(".. list-table:: Spare cell groups\n   :header-rows: 1\n\n")
-        handle.write("   * - group\n     - lower left (um)\n     - flop0 leaf, chain\n     - flop1 leaf, chain\n")
-        for group, place, flop_text in rows:
+        handle.write("   * - group\n     - lower left (um)\n     - flop0 leaf, chain\n     - flop1 leaf, chain\n"
+                     "     - used\n")
+        for group, place, flop_text, group_used in rows:
             handle.write(f"   * - ``{group}``\n     - {place[0]:.3f}, {place[1]:.3f}\n")
             for _, net, _, chain in flop_text:
                 handle.write(f"     - ``{net}``, {chain}\n")
+            handle.write(("     - " + ", ".join(f"``{kind}``" for kind, _ in group_used)).rstrip() + "\n")
     print(f"spare_list: table written to {args.table}")
 
 print("FAIL spare_list" if failures else "PASS spare_list")
