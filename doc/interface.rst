@@ -302,11 +302,85 @@ put the identity back, and a lookup transferred before the first flit sees the
 table without the remove. You cannot tell C from the ports, but it is one edge
 for every lookup and install of that window.
 
-A remove is taken, as an install is, only while no lookup transferred at the
-ports is still on its way to the table. Its response can therefore wait for as
-long as lookups keep arriving or one is held, for example while the verdict
-queue is full, and no bound is given. The block may hold ``ins_ready`` low
-while a remove waits.
+A remove is taken once every lookup and install transferred before C has
+reached the table. While it waits, the block stops taking new messages and
+installs. Let A be the rising edge of ``clk`` at which the REMOVE write reaches
+the core. From the third edge after A, ``ch_ready`` is low at every message
+boundary and ``ins_ready`` is low. This holds messages of every type, because
+``ch_ready`` comes from a register and cannot see the type of the beat that it
+takes. The hold never stops a message whose first beat was taken, so that
+message is taken to its last beat as the other conditions on ``ch_ready``
+allow. ``ch_ready`` and ``ins_ready`` may be high again from the first edge
+after C, so the first message after the remove is transferred at the second
+edge after C at the earliest.
+
+A comes 40 ns plus three to five ``clk`` cycles after the ``ring_clk`` edge at
+which the block takes flit 0 of the REMOVE write (four ``ring_clk`` cycles to
+receive the packet and raise the crossing's request, two synchronizer flops
+and two registers). The response starts to cross back two ``clk`` edges after
+the edge that writes the tag word, and its flit 0 leaves on ``ring_out`` at
+the fourth or fifth ``ring_clk`` edge after that, or later while a packet is
+passing.
+
+The bound is given in terms of D, the longest time from an IDENTITY
+message's transfer at the ports to its lookup's transfer into the table,
+leaving out waits for a held install. The tag word is written at the latest
+at edge A + D + 11. Without an install at the ports from A on, the latest
+edge is A + D + 7. Each install taken up to the edge at which
+``ins_ready`` falls waits for the table in turn, and together they add at most
+4 cycles. D is made up of the terms below. All are derived from the RTL's
+states, and none was measured on the bench.
+
+.. list-table:: Terms of D and of the remove's bound
+   :header-rows: 1
+
+   * - term
+     - cycles
+   * - the IDENTITY message's own steps, from the input queue through the
+       sequencer, the padding of the final block, the key-chain slot and the
+       close to the lookup
+     - 12, 14 with a partly filled block, 17 when the padding takes two blocks
+   * - one message ahead of it in the input queue, which holds two beats
+     - that message's own steps, 17 for an IDENTITY message
+   * - each result that the sequencer takes before a request of the message
+       (engine event, HMAC job detail, ticket outcome or lookup result)
+     - 3, or 4 with a PSK write
+   * - each cycle in which ``vd_ready`` is low while the verdict queue holds 16
+       verdicts
+     - 1
+   * - a message held at the head of the input queue, for example a
+       TRANSCRIPT with ``ch_first`` whose context's key-chain HMAC still runs
+       (it retries every 16 cycles)
+     - the context's drain: up to 260 for the HMAC job (4 compressions of 65
+       cycles) after it has an engine, and 65 for each transcript block still
+       queued for the context, each waiting for a free engine
+   * - a TICKET message ahead that waits for a free ticket buffer
+     - up to one ticket check of the buffer that frees first
+
+At most eight sequencer results can come ahead of one request of the
+ingest: an event from each of the three engines, an HMAC job detail from each,
+the ticket outcome and the lookup result. This count is argued from the
+sequencer's inputs and is not model-checked. With no message held at the head of
+the queue and ``vd_ready`` high, D is therefore at most 66 cycles (17 for the
+message, 17 for the one ahead and 8 results of 4), and the tag word is written
+by edge A + 77.
+
+An IDENTITY message taken behind a held message keeps the remove waiting for
+the whole drain. With a key-chain HMAC in flight and one transcript block
+queued, D is at most 66 + 260 + 65 = 391 cycles. A transcript block queued for
+the context can wait for an engine behind other contexts' jobs, and the
+context can have up to 128 blocks queued. That work is finite, because no new
+message is taken while the remove waits, but no closed figure is given for
+it here.
+
+The ordering rule above is unchanged. Every lookup and install transferred
+before C comes before the remove, and every one transferred at or after C
+after it.
+
+Each remove costs the stream at most D + 6 cycles of ``ch_ready`` held low,
+from the third edge after A to the first edge after C. Without a remove
+``ch_ready`` is never held, so the workload keeps its 2,100 engine cycles per
+decision.
 
 An install and a remove that meet on one set in any overlap both take effect,
 whichever ways they touch. A remove of one way never clears an install into

@@ -635,6 +635,16 @@ The lookup works one SRAM access a cycle per bank.
    as to an install. Installs and removes pass through the machine one at a
    time, and each reads the tag word after the one before it has written it,
    so neither writes back a stale copy of the way that the other changed.
+#. From release 1.3 a waiting remove also stops the stream. The ingest loads
+   ``ch_ready`` low at the next message boundary while ``remove_pending`` is
+   high (``hold_for_remove``, from ``port_in_message_next``, which counts the
+   beat taken in the cycle). A message whose first beat was taken runs to its
+   last beat. ``ch_ready`` cannot see the type of the next beat, so every type
+   is held. No IDENTITY message is then taken behind the remove, the lookups
+   already taken drain, ``remove_clear`` rises and the remove is taken. In
+   release 1.2 a stream of IDENTITY messages close enough to keep
+   ``candidates`` above zero held a remove back without limit. The term is a
+   metal-only change on spare cells and is the only logic added.
 
 Remove request path
 ~~~~~~~~~~~~~~~~~~~
@@ -663,7 +673,8 @@ ordinary single-cycle path at 1.176 ns:
      - the remove's WRITE cycle, read by ``u_regs`` to end the access
    * - ``remove_pending``
      - ``u_lookup``
-     - a remove that waits, read by the ingest to hold ``ins_ready`` low
+     - a remove that waits, read by the ingest to hold ``ins_ready`` low and,
+       from release 1.3, ``ch_ready`` at a message boundary
    * - ``remove_clear``
      - ``u_ingest``
      - no lookup or install taken at the ports is still in the ingest
@@ -712,12 +723,17 @@ have not reached the table, up to two, the held install, ``ins_ready`` and
 machine and its ``ins_ready``, the lookup request register with its hold bit,
 the sense stage, ``remove_request``, the take, ``remove_busy``,
 ``remove_pending`` and ``remove_done``), the tag SRAM (one word with both
-ways), the two data SRAMs and ``remove_valid`` in the register slave. Each
-cycle may bring an install and an IDENTITY message at the ports and a REMOVE
-write at the register slave. In each cycle the oldest IDENTITY message in the
-ingest either sends its lookup to the table, waits or is dropped, so a lookup
-reaches the table after any delay or never. As in the ingest, a lookup waits
-while an install is held. The model checks the following:
+ways), the two data SRAMs and ``remove_valid`` in the register slave, and
+from release 1.3 the port's ``ch_ready``. Each cycle may bring an install
+and an IDENTITY message at the ports and a REMOVE write at the register
+slave. In each cycle the oldest IDENTITY message in the ingest sends its
+lookup to the table, waits or is dropped. Each lookup carries its age, and it must be
+offered to the table within ``LOOKUP_DELAY`` cycles of its transfer, which is
+the model's D (2). That is the interface specification's D, the time that the
+ingest's message states and the sequencer take, cut down to the smallest
+value at which a lookup can wait behind another. As in the ingest, a lookup
+waits while an install is held, and that wait is not counted in D. The model
+checks the following:
 
 * A lookup returns what a reference table gives at its port transfer. The
   reference applies each install and lookup in the cycle of its port transfer
@@ -735,24 +751,35 @@ while an install is held. The model checks the following:
   cycles after that transfer.
 * When ``remove_done`` is high, the tag word holds no valid way of the removed
   tag unless the reference holds it again.
-* A remove is taken at most 7 cycles after the first cycle S in which
-  ``remove_request`` is high and the ingest holds no lookup. The bound is
-  reached when installs are taken at the ports in S-1 and S+1 (``ins_ready``
-  sees ``remove_pending`` only two cycles after the remove starts to wait) and
-  a lookup held behind the install before them issues in S+1, which delays the
-  READ of the first by one cycle. The second enters the machine in S+4 and
-  writes in S+7, when the remove is taken.
+* The remove's WRITE cycle comes at most D + 10 cycles after the first cycle
+  in which ``remove_valid`` is high (``remove_age``, undefined while no remove
+  is outstanding). The bound is reached, and D + 9 fails, when installs taken
+  just before ``ch_ready`` and ``ins_ready`` fall, three edges after the
+  arrival, hold the last lookup and then the remove behind them. Without
+  installs the WRITE cycle comes D + 6 cycles after the arrival at the latest
+  (derived from the same registers).
 
-The bound starts only once the ingest holds no lookup. IDENTITY messages that
-follow each other so closely that ``candidates`` never falls to zero hold a
-remove back without limit, as they hold installs in release 1.0.
+Release 1.2's rule, which takes messages while a remove waits, is kept as
+``HOLD_FOR_REMOVE`` false and must fail the bound. In its shortest
+counterexample the REMOVE write reaches an idle, empty bank at edge 1, and
+IDENTITY messages are taken at edges 2, 4, 6, 8 and 10. Each lookup reaches
+the table two edges after its transfer, at the edge at which the next message
+is taken, so ``candidates`` is never zero at an edge and ``remove_clear``
+rises only at edge 12. The remove is taken in the cycle after it, and its age
+passes D + 10 at edge 14, before its WRITE cycle. Any stream that keeps one
+IDENTITY message in the ingest holds the remove in the same way for as long
+as it lasts.
 
-The bank model passes with 191,857 states and 3,142,296 rules fired in 152 s
-on four threads (``make model``), of which the search takes 24 s and the
-deadlock check the rest. Tags and secrets are scalarsets, so states that
-differ only by a renaming of either count once. Six secret values are enough,
-because each install takes a value that no register or SRAM word of the model
-holds at that time.
+The bank model of release 1.3 passes with 310,673 states and 3,793,044 rules
+fired in 237 s on four threads (``make model``), of which the search takes
+39 s and the deadlock check the rest. The lookups' ages make up most of the
+growth from release 1.2's 191,857 states. A version in which messages could
+run over several beats, with ``port_in_message`` and the boundary rule,
+reached 684,463 states, and its deadlock check came close to or ran past the
+five-minute limit, so it was cut back to messages of one beat. Tags and
+secrets are scalarsets, so states that differ only by a renaming of either
+count once. Six secret values are enough, because each install takes a value
+that no register or SRAM word of the model holds at that time.
 
 The design passes both models, and each hazard of the first plan, put back on
 its own, is caught. The verification plan lists the runs with their figures.
@@ -783,8 +810,8 @@ issues first can no longer be reached. The ingest passes a lookup to the table
 only while no install is held, and a remove is taken only while the ingest
 holds no lookup, so a lookup never transfers into the lookup unit in the cycle
 of an install or remove. The variant without ``install_transfer`` in the hold
-bit passes the bank model with the same 191,857 states, and it is no longer
-among the runs. The RTL keeps the term.
+bit passed release 1.2's bank model with the same 191,857 states, and it is
+no longer among the runs. The RTL keeps the term.
 
 Each hazard of the remove is caught on its own. Cycles are counted from the
 first cycle of the trace, and A, B and C are identities of one set. Cycle R
@@ -804,11 +831,11 @@ write reaches the register slave.
   install enters the machine in cycle 1 and reads the tag word in cycle 2. The
   remove is taken in cycle 2, reads the tag word in cycle 3, before the install
   writes A in cycle 4, and writes that stale word back in cycle 5, so A is lost.
-* No hold of ``ins_ready``. A REMOVE of A is written in cycle 0 (R is 2), and
-  installs are offered in cycles 1, 4 and 7. Each install enters the machine in
-  the WRITE cycle of the one before, and is held in the ingest during that
-  cycle, so ``remove_clear`` is low whenever the machine could take the remove.
-  The bound of 7 cycles is passed in cycle 9.
+* No hold of ``ins_ready``. A REMOVE write reaches the register slave at
+  edge 1, and installs are taken at edges 2, 5 and 8. Each install enters the
+  machine in the WRITE cycle of the one before, and is held in the ingest
+  during that cycle, so ``remove_clear`` is low whenever the machine could take
+  the remove. The remove's age passes D + 10 at edge 14.
 * Lookup not held behind a remove. A REMOVE of A is written in cycle 0 and
   taken in cycle 2, so it is in DECIDE in cycle 4. An IDENTITY message of A is
   taken at the ports in cycle 3, and its lookup reaches the table in cycle 4.
@@ -836,16 +863,16 @@ For the remove, the writer of the bank model had to decide the following:
   first beat. The interface orders its lookup at the last beat, but the count
   rises at the first, and no install or remove is taken while it is above zero,
   so both cycles give the same order.
-* Which IDENTITY message sends a lookup, and when, is left free. The
+* Which IDENTITY message sends a lookup, and when, is left free within D. The
   sequencer's response, ``lookup_outstanding`` and the verdict queue only
-  narrow that choice.
+  narrow that choice, and they are what the RTL's D is made of.
 * Installs and IDENTITY messages are offered only in cycles in which the ports
   take them, and ``core_ready`` stays high.
 * ``remove_clear`` is loaded from the ingest's next values, so in each cycle
   it shows the ingest as it is in that cycle. ``remove_pending`` is loaded in
-  the lookup unit and then read into ``ins_ready``, so the ports take installs
-  for two cycles after a remove starts to wait. The starvation bound includes
-  both.
+  the lookup unit and then read into ``ins_ready`` and ``ch_ready``, so the
+  ports take installs and new messages for two cycles after a remove starts
+  to wait. The bound includes both.
 * The register slave clears ``remove_valid`` in the cycle after
   ``remove_done``, and a new REMOVE write reaches it at the earliest one cycle
   later, because its response leaves first.
@@ -866,8 +893,13 @@ ring crossing and resets during a remove. It keeps no tag or data word of an
 invalid way, because no rule reads one, so it cannot see a remove write a
 secret into the way that it clears. Deadlock is checked in Rumur's form, which
 asks that a state with all work drained can be reached from every state, not
-that it is reached under a fair schedule. It therefore does not show the hold
-of a remove by a stream of IDENTITY messages described above.
+that it is reached under a fair schedule. The bound on the remove is
+therefore checked as an invariant on ``remove_age`` and not as liveness. The
+model checks the bound for D of 2 only. That the bound grows with D by exactly
+D rests on the lookup unit and the port, which the model follows cycle by
+cycle, being the same for any D. Every message in the model is one beat, so
+each cycle is a message boundary, and a message that runs on while the remove
+waits is left out.
 
 Throughput
 ----------

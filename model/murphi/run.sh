@@ -17,12 +17,13 @@ failures=0
 # Build a variant of a model with some constants flipped, then check it.
 # expect is "pass" or a pattern that the error report must match. Runs
 # that must fail use one thread, so that the search is breadth-first and
-# the counterexample is the same shortest one each time.
+# the counterexample is the same shortest one each time, unless
+# CHECK_THREADS is set for the call.
 check() {
     local name=$1 model=$2 expect=$3
     shift 3
     local jobs=$threads
-    [ "$expect" = pass ] || jobs=1
+    [ "$expect" = pass ] || jobs=${CHECK_THREADS:-1}
     local source=$work/$name.m
     cp "$here/$model.m" "$source"
     for setting in "$@"; do
@@ -96,11 +97,17 @@ check bank_no_hold ste_bank_pipeline "lookup hit differs|single-port" MUTANT_NO_
 check bank_remove_no_clear ste_bank_pipeline "lookup hit differs|idle bank holds" MUTANT_REMOVE_NO_CLEAR=true
 check bank_remove_beside ste_bank_pipeline "idle bank holds the reference tag word" \
     MUTANT_REMOVE_BESIDE=true
-check bank_remove_no_stall ste_bank_pipeline "remove not taken within" MUTANT_REMOVE_NO_STALL=true
+check bank_remove_no_stall ste_bank_pipeline "remove written within its bound" MUTANT_REMOVE_NO_STALL=true
 check bank_remove_no_hold ste_bank_pipeline "lookup hit differs|single-port" MUTANT_REMOVE_NO_HOLD=true
 check bank_remove_data ste_bank_pipeline "idle bank holds the reference data words" MUTANT_REMOVE_DATA=true
 check bank_remove_early_done ste_bank_pipeline "remove done before its tag word was written" \
     MUTANT_REMOVE_EARLY_DONE=true
+
+# release 1.2, whose ports keep taking IDENTITY messages while a remove waits.
+# Its counterexample lies deep, so the search runs on every thread and its
+# trace can differ from run to run.
+CHECK_THREADS=$threads check bank_release_1_2 ste_bank_pipeline "remove written within its bound" \
+    HOLD_FOR_REMOVE=false
 
 if [ $failures -ne 0 ]; then
     echo "MODEL FAIL: $failures run(s) failed"

@@ -5,7 +5,13 @@ const
   NDATA       : 6;
   MAXAGE      : 5;
   QMAX        : 2;
-  REMOVE_WAIT : 7;
+
+  -- steps from an IDENTITY message's transfer to its lookup's offer to the table
+  LOOKUP_DELAY : 2;
+  REMOVE_BOUND : LOOKUP_DELAY + 10;
+
+  -- false gives release 1.2, in which the ports keep taking messages while a remove waits
+  HOLD_FOR_REMOVE : true;
 
   -- each true puts in a hazard that run.sh expects to be caught
   MUTANT_NO_HOLD           : false;
@@ -21,7 +27,8 @@ type
   way_t   : 0..1;
   data_t  : scalarset(NDATA);
   age_t   : 0..MAXAGE;
-  wait_t  : 0..REMOVE_WAIT;
+  delay_t : 0..LOOKUP_DELAY-1;
+  bound_t : 0..REMOVE_BOUND+1;
   count_t : 0..QMAX;
   slot_index_t : 0..QMAX-1;
   state_t : enum { IDLE, READ, DECIDE, WRITE };
@@ -57,6 +64,7 @@ type
   candidate_t : record
     tag    : tag_t;
     expect : expect_t;
+    age    : delay_t;
   end;
 
   -- install taken at the port and held by the ingest
@@ -101,6 +109,7 @@ var
   reference       : set_t;
 
   -- ingest
+  ch_ready        : boolean;
   candidates      : count_t;
   queue           : array [slot_index_t] of candidate_t;
   held            : held_t;
@@ -122,7 +131,7 @@ var
   remove_valid    : boolean;
   remove_tag      : tag_t;
 
-  remove_wait     : wait_t;
+  remove_age      : bound_t;
 
 -- table rules
 
@@ -301,6 +310,7 @@ begin
   undefine tag_rdata;
   undefine data_rdata;
 
+  ch_ready := true;
   candidates := 0;
   undefine queue;
   clear_held();
@@ -322,18 +332,21 @@ begin
   remove_valid := false;
   undefine remove_tag;
 
-  undefine remove_wait;
+  undefine remove_age;
 end;
 
 -- One rule firing is one clk edge, and the rule's parameters are the inputs
 -- of the cycle. Every register takes its next value from the values that the
--- registers held during the cycle. An IDENTITY message stands for its first
--- beat at the ports, and its lookup later reaches the table or is dropped
--- when the head parameter says so. Installs and IDENTITY messages are offered
--- only when the ports can take them, and a remove request is the REMOVE write
--- reaching the register slave, which can only come once the response of the
--- one before has left. An idle input takes the tag of another input, so that
--- each cycle's inputs fire once and the tags stay symmetric.
+-- registers held during the cycle. An IDENTITY message is one beat at the
+-- ports, so every cycle is a message boundary. The oldest lookup in the
+-- ingest reaches the table, waits or is dropped when the head parameter says
+-- so, and it is offered to the table no later than LOOKUP_DELAY steps after
+-- its transfer, which stands for the ingest's message states and the
+-- sequencer. Installs and IDENTITY messages are offered only when the ports
+-- can take them, and a remove request is the REMOVE write reaching the
+-- register slave, which can only come once the response of the one before
+-- has left. An idle input takes the tag of another input, so that each
+-- cycle's inputs fire once and the tags stay symmetric.
 
 ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
         id_valid : boolean; id_tag : tag_t; head : head_t;
@@ -343,8 +356,9 @@ ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
     & (id_valid | id_tag = rm_tag)
     & (rm_valid | rm_tag = ins_tag)
     & (!ins_valid | ins_ready)
-    & (!id_valid | candidates < QMAX)
+    & (!id_valid | ch_ready & candidates < QMAX)
     & (candidates > 0 | head = STAY)
+    & (candidates = 0 | head != STAY | queue[0].age < LOOKUP_DELAY - 1)
     & !(rm_valid & remove_valid)
   ==>
   var install_accept     : boolean;
@@ -638,13 +652,13 @@ ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
       remove_done := install_write & old_install.remove | side_write;
     end;
 
-    -- count the cycles that a remove waits while the ingest holds no lookup
-    if remove_waiting & !remove_take & candidates = 0 then
-      assert isundefined(remove_wait) | remove_wait < REMOVE_WAIT
-        "remove not taken within its bound of cycles after the ingest emptied";
-      remove_wait := isundefined(remove_wait) ? 1 : remove_wait + 1;
-    else
-      undefine remove_wait;
+    -- count the cycles from the REMOVE write's arrival to its tag word's write
+    if rm_valid then
+      remove_age := 0;
+    elsif install_write & old_install.remove | side_write then
+      undefine remove_age;
+    elsif !isundefined(remove_age) then
+      remove_age := remove_age < REMOVE_BOUND + 1 ? remove_age + 1 : remove_age;
     end;
 
     -- reference table in port order: the remove at its take, then the port install, then the lookup
@@ -673,11 +687,20 @@ ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
       end;
       undefine queue[QMAX - 1];
     end;
+    for i : slot_index_t do
+      if i < candidates_next & !isundefined(queue[i].age) & queue[i].age < LOOKUP_DELAY - 1 then
+        queue[i].age := queue[i].age + 1;
+      end;
+    end;
     if id_valid then
       queue[candidates_next - 1].tag := id_tag;
       queue[candidates_next - 1].expect := find(reference, id_tag);
+      queue[candidates_next - 1].age := 0;
     end;
     candidates := candidates_next;
+
+    -- port takes no message while a remove waits
+    ch_ready := !(HOLD_FOR_REMOVE & old_remove_pending);
 
     -- held install slot
     if install_accept then
@@ -713,6 +736,9 @@ invariant "idle bank holds the reference data words"
       isundefined(data_sram[w]) = isundefined(reference[w].data)
       & (isundefined(data_sram[w]) | data_sram[w] = reference[w].data)
     end;
+
+invariant "remove written within its bound after the REMOVE write reaches the core"
+  isundefined(remove_age) | remove_age <= REMOVE_BOUND;
 
 invariant "a tag sits in one way only"
   !(tag_sram[0].valid & tag_sram[1].valid & tag_sram[0].tag = tag_sram[1].tag);
@@ -759,5 +785,8 @@ cover "install taken in the write cycle of a remove"
 cover "remove waits for an install"
   remove_request & !remove_busy & install.state != IDLE & !install.remove;
 
-cover "remove waits its longest"
-  !isundefined(remove_wait) & remove_wait = REMOVE_WAIT;
+cover "remove written at its bound"
+  !isundefined(remove_age) & remove_age = REMOVE_BOUND & install.state = WRITE & install.remove;
+
+cover "port holds messages while a remove waits"
+  !ch_ready & remove_pending & candidates > 0;
