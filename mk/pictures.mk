@@ -11,7 +11,7 @@ IR_SUPPLY ?= 0.7
 GRID_REPORT ?= $(STE_BUILD)/reports/grid_channels-$(PICTURE_RUN).txt
 IR_LIMIT_PCT ?= $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/ste.limits.toml)
 
-.PHONY: floorplan-picture ir-maps grid-channels
+.PHONY: floorplan-picture ir-maps grid-channels eco-picture
 
 # Floorplan with the SRAMs, their pin edges, the record stages and the cells by unit
 floorplan-picture:
@@ -32,3 +32,15 @@ grid-channels:
 	python3 scripts/grid_channels.py --def $(PICTURE_LAYOUT_DIR)/ste_top.def --tech-lef $(PICTURE_TECH_LEF) \
 	  --lef $(PICTURE_CELL_LEFS) $(PICTURE_SRAM_LEFS) >$(GRID_REPORT); \
 	  status=$$?; cat $(GRID_REPORT); exit $$status
+
+# Used spares and rerouted nets of a metal-only ECO against its routed base,
+# with the wire added and taken away by net and layer
+ECO_PICTURE_BASE_RUN ?= route-12
+ECO_PICTURE ?= $(ECO_BUILD)/eco_picture.png
+ECO_WIRE_REPORT ?= $(ECO_BUILD)/eco_wires.txt
+eco-picture:
+	@mkdir -p $(dir $(ECO_PICTURE)) $(dir $(ECO_WIRE_REPORT))
+	python3 scripts/eco_wires_picture.py --base $(ECO_BASE_DIR)/ste_top.def --def $(ECO_FINAL)/ste_top.def \
+	  --lef $(PICTURE_SRAM_LEFS) $(PICTURE_CELL_LEFS) \
+	  --title "ECO of release 1.3 on $(ECO_PICTURE_BASE_RUN): used spares and rerouted nets" \
+	  --out $(ECO_PICTURE) --report $(ECO_WIRE_REPORT)
