@@ -280,3 +280,80 @@ reset and after the walk, and scan shift, showed no fault beyond Q8.
      - minor
      - The integration notes state that after scan the keys and the table must be loaded again after a reset.
      - Integration notes, section on scan.
+
+Remove wait ECO (release 1.3)
+-----------------------------
+
+The change order of release 1.3 was reviewed before the patch, from the
+requirements, the order and the 1.2 sources, and rows M1 to M4 come from that
+review. The interface text and the ECO plan were then reviewed, from the
+requirements, the interface specification, the plan and the RTL patch alone,
+by working these cases through them: a remove that starts to wait in the
+cycle in which an IDENTITY message's first beat is taken and in the cycle
+after its last, a remove while ``vd_ready`` is low and the verdict queue is
+full, two agents writing REMOVE back to back, a core reset and a ring reset
+while a remove waits with the first ClientHello after each, a REMOVE as the
+first access after the walk, and setup and hold through every rewired pin.
+Rows N1 to N6 come from that review. The resets, the two agents and the first
+access after the walk showed no fault, and a probe found the hold free of
+deadlock, the ordering rule kept and the bound A + D + 7 met exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Freezing every signal layer that the new routes do not need fails, because destroying a touched net's wires takes its 1.2 segments too, on any layer. ``remove_pending`` itself runs to the ingest on M3 to M7.
+     - serious
+     - The layers of every touched net were read from the 1.2 database before the change, and only taps with 1.2 wires on M1 and M2 were used (the tie nets reach M4). The change routes on M2 to M5, and only the layers that neither the touched nets nor the new routes use are frozen.
+     - ECO sign-off's ``frozen`` check on eco2-01: ``layers`` V5, M6, V6, M7, V7, M8, V8 and M9 with 0 changes each, 10 nets rerouted against 15 allowed.
+   * - M2
+     - In the bank model a lookup reaches the table after any delay, so no bound can hold, and a 1.2 counterexample need not contain a stream.
+     - serious
+     - The model bounds a lookup's delay by D and checks the remove's age against D + 10, with the counter undefined while no remove waits. The interface states the bound in terms of D.
+     - ``make model``: the 1.3 rule passes (310,673 states), release 1.2's rule fails with an IDENTITY message taken at every second edge, and that trace is the bench case ``modelcex`` (fails on the 1.2 RTL, passes on 1.3).
+   * - M3
+     - An IDENTITY message taken behind a ``ch_first`` TRANSCRIPT that waits for its context's HMAC keeps ``remove_clear`` low for the whole drain, about 260 cycles in ``abortjob``, while verdicts keep leaving.
+     - serious
+     - The interface lists that drain among the terms of D, sized from the scheduler.
+     - Bench case ``rmfirst`` (``abort`` run): window 315 clk edges against its bound of 791.
+   * - M4
+     - ``ch_ready``'s D already takes ``four_free_next`` from ``vd_ready`` at the south edge, with route-12's port margin spent, so a spare gate in series there costs setup that cannot be repaired by resizing.
+     - medium
+     - The plan derives setup and hold at SS and FF for every path through a rewired pin and enters the new term on the AO331's C input, the leg with 277.7 ps of setup slack.
+     - ECO plan, timing table, on eco2-01's sign-off parasitics: ``ch_ready``'s D +107.2 ps setup at SS, +53.6 ps hold at FF; the B leg from ``vd_ready`` unchanged at +187.6 ps.
+   * - N1
+     - The text said that ``ch_ready`` is low at every message boundary from the third edge after A, but a transfer happens at an edge where ready is 1, and a probe took an IDENTITY message at A + 3 while the remove waited. The bench read the sentence the same wrong way and would judge such a message as after the remove.
+     - medium
+     - The text says that a message can still start at A + 3 and comes before the remove, and that none starts from A + 4 until the first edge after C. The bench's hold edge moves to A + 4.
+     - Interface text corrected. Bench patch: hold edge at arrival + 4 (edge 43 of the window); all twelve runs pass on the 1.3 RTL, and ``identity`` still fails on the 1.2 RTL. No case puts a lookup at exactly A + 3 with A at its latest, which the ports cannot place; listed in the verification plan.
+   * - N2
+     - D had no figure for a held ``ch_first`` that waits for its context's ticket check, and the bench's ``behind`` case (windows of 467 and 468 edges) had no bound.
+     - medium
+     - The interface gives the held ticket check's drain (546 cycles and 65 for each block still queued) and a TICKET's wait for a free buffer (529), derived from the ticket lane's, scheduler's and sequencer's states, and corrects the held key-chain HMAC's drain from 260 to 313 (write-back, the event's turn and the retry). An engine still busy adds up to 390 cycles. The bench's ``behind`` case gets a bound.
+     - ``behind`` (``identity`` run): windows of 468 edges against 1,024; with the drain terms taken out (bound 190) the case fails, as it must.
+   * - N3
+     - The text gave no count of the sequencer results that can come ahead of each request of the ingest, and the bench assumed eight. With ``vd_ready`` low and the event queue full, a request can wait behind eight events, a job detail, a ticket outcome and a lookup result, and the IDENTITY message and the one ahead make two requests each.
+     - medium
+     - The interface gives the most results ahead of one request, 23 (8 engine events, 12 job details, 2 ticket outcomes and a lookup result, 72 cycles), and four requests for the IDENTITY message and the one ahead, so D = 322 and the tag word is written by A + 329. The counts are read from the RTL, not model-checked.
+     - Bench bounds from the same constants (``model/ste_model.py``): window at most 413 edges, longest measured 111. No case fills the event queue with an IDENTITY behind it; listed in the verification plan.
+   * - N4
+     - The plan said that the new term is not on the ``vd_ready`` leg, but the tapped net ``_048486_`` has ``vd_ready``, the verdict queue's count and the core's ready in its fan-in, and the table had no ``vd_ready`` row.
+     - minor
+     - The plan names the C input as the verdict side's leg with 277.7 ps of slack and gives the ``vd_ready`` rows, through the C input and by every path.
+     - ECO plan, timing table: +212.9 ps setup at SS through the C input, +187.6 ps by every path.
+   * - N5
+     - The timing table gave hold at FF only, where hold is signed off at SS and FF.
+     - minor
+     - The table gives hold at SS and FF.
+     - ECO plan, timing table, eco2-01's sign-off parasitics.
+   * - N6
+     - The plan's figures did not match the layout step's report: 9 nets rerouted against 10, and hold at FF of −0.2 ps from the step's own extraction against sign-off's +2.1 ps.
+     - minor
+     - The plan gives both counts (the step counts the nets it touched, sign-off also the neighbour that the router ripped up) and shows that the step reads the same −0.2 ps at the same record-bus input on the unchanged 1.2 database.
+     - ECO plan, results and timing sections.

@@ -161,9 +161,10 @@ Timing through the rewired pins
 
 Before the layout step, each path through a rewired pin was derived from
 route-12's extracted timing (sign-off parasitics) with the cells' delays at
-SS and FF added. The setup figures are the worst slack at SS, the hold
-figures at FF. The measured column is the ECO layout's, from the layout
-step's extraction.
+SS and FF added. The measured figures are the ECO layout's, on the sign-off's
+parasitics of run eco2-01 (``make eco-paths`` and a report through each pin).
+Setup is at SS, hold at SS and FF. ``ch_valid``, ``ch_last`` and ``vd_ready``
+have 0 ps of input delay for hold.
 
 .. list-table::
    :header-rows: 1
@@ -171,40 +172,63 @@ step's extraction.
    * - path
      - route-12
      - expected
-     - measured
-   * - ``_048486_`` to ``ch_ready`` through the AO22's B inputs (old path)
-     - setup +277.7, hold +54.4
-     - setup about +240, hold about +65
-     - setup +204.1, hold +73.9
-   * - ``ch_valid`` and ``ch_last`` (0 ps input delay for hold) through
-       ``port_in_message``'s logic, ``spare_5_1_buf`` and the AO22 to
-       ``ch_ready``
-     - setup +299.9 and hold +44.5 to ``port_in_message``
-     - setup about +200, hold about +80
-     - setup +103.2, hold +123.2
+     - measured: setup SS, hold SS, hold FF
+   * - ``vd_ready`` through the verdict queue's count, ``_048486_`` and the
+       AO22's B inputs to ``ch_ready`` (the old path through the rewired C
+       input)
+     - setup +277.7, hold +120.9 (SS), +54.4 (FF) at the C input
+     - setup about +240, hold about +65 at FF
+     - +212.9, +225.3, +108.9
+   * - ``vd_ready`` to ``ch_ready`` by every path, the B legs of the AO331
+       (``four_free_next``) included
+     - setup +187.6, hold +53.4 at FF
+     - unchanged
+     - +187.6, +115.4, +53.6
+   * - ``ch_valid`` through ``port_in_message``'s logic, ``spare_5_1_buf``
+       and the AO22 to ``ch_ready``
+     - setup +299.9, hold +44.5 (FF) to ``port_in_message``
+     - setup about +200, hold about +80 at FF
+     - +107.2, +289.5, +151.7
+   * - ``ch_last`` on the same path
+     - 
+     - as ``ch_valid``
+     - +118.7, +300.2, +167.3
    * - ``remove_pending`` through ``spare_6_5_buf`` and the AO22 to
        ``ch_ready``
      - 
      - setup above +600, hold above +100
-     - setup +696.4, hold +149.1
-   * - ``ch_ready``'s D, every path (the worst runs through ``ch_valid`` and
-       ``beat_count``, 1.2)
-     - setup +139.5, hold +53.4
+     - +696.5, +269.7, +149.0
+   * - ``ch_ready``'s D, every path (1.2's worst through ``ch_valid`` and
+       ``beat_count``)
+     - setup +139.5, hold +53.4 at FF
      - setup above +100, hold above +50
-     - setup +103.2, hold +73.9
+     - +107.2, +115.4, +53.6
 
-The new term enters at the AO331's C input, which had 277.7 ps of setup
-slack, and not on the ``four_free_next`` leg that comes from ``vd_ready`` at
-the south edge. ``ch_ready``'s D lost 36.3 ps of setup, through the long
-``boundary`` wire, and kept more than 100 ps. No repair was needed, so no
-spare buffer beyond the two was used. The sign-off of the ECO layout reads
-setup +54.2 ps and hold +2.1 ps over the whole block, both as in 1.2.
+The C input of the AO331 is the verdict side's leg: its NAND2 takes the
+verdict queue's count, ``vd_ready`` and the core's ready, and the AO331's B
+inputs take ``four_free_next``. The new term therefore lies on a
+``vd_ready`` path, but on the leg that had 277.7 ps of setup slack, not on the
+B leg with 187.6 ps, which stays as it was. The AO22 costs that path 64.8 ps.
+The ``boundary`` wire costs ``ch_ready``'s D 32.3 ps of setup, and it keeps
+107.2 ps. No repair was needed, so no spare buffer beyond the two was used.
+Over the whole block the ECO layout's sign-off reads setup +54.2 ps and hold
++2.1 ps, against +54.2 ps and +1.9 ps for route-12.
+
+The layout step's own extraction reads hold at FF of −0.2 ps over the whole
+block, at the record bus's input ``rec_in_data[110]``, away from the change.
+The same step on the unchanged 1.2 database reads the same −0.2 ps at the same
+end, so it is a difference between that check and sign-off, which reads
++1.9 ps on 1.2 and +2.1 ps on the ECO layout, and not an effect of the change.
 
 Results
 -------
 
 ``make eco-layout`` wrote the ECO layout (run eco2-01). The comparison took 6
 minutes, the layout step 2.
+
+.. image:: ../runs/eco2-01.png
+   :width: 420
+   :alt: used spares and rerouted nets of run eco2-01
 
 .. list-table::
    :header-rows: 1
@@ -213,11 +237,13 @@ minutes, the layout step 2.
      - value
    * - cells added, removed, moved, resized
      - 0, 0, 0, 0
-   * - nets rerouted (sign-off's ``frozen``)
-     - 10: the nine touched nets and ``net6356``, which the detailed router
-       ripped up on M3 to M5
-   * - shapes taken away, added
-     - 80, 253, on M1 to M5 and V1 to V4
+   * - nets rerouted
+     - 9 touched by the layout step (its report), 10 in sign-off's
+       ``frozen`` check: the nine and ``net6356``, which the detailed router
+       ripped up and routed again on M3 to M5 beside them
+   * - wire added, taken away
+     - 399.8 um, 19.1 um, on M2 to M5 (``make eco-picture``); vias on V1
+       to V4
    * - router violations after the route
      - 0
 

@@ -474,6 +474,10 @@ mode each spare flop loads 0 at every edge. ``scripts/spare_list.py`` writes
 the table of the groups below from the final layout. It gives each group's
 lower-left corner and the leaf and chain of its flops, and it fails if a spare
 flop is clocked through a gate, is off a chain, or if a group has lost a cell.
+It also lists the spares that a change has used apart from the free ones. A
+used cell keeps its unused inputs on the group's tie net and drives a loaded
+net, and a used flop keeps its leaf and chain. The table below is written from
+the release 1.3 layout (run eco2-01), where three cells are used.
 
 .. list-table:: Spare cell groups
    :header-rows: 1
@@ -482,266 +486,332 @@ flop is clocked through a gate, is off a chain, or if a group has lost a cell.
      - lower left (um)
      - flop0 leaf, chain
      - flop1 leaf, chain
+     - used
    * - ``spare_0_0``
      - 15.714, 16.470
      - ``clknet_leaf_45_clk``, 1
      - ``clknet_leaf_45_clk``, 1
+     -
    * - ``spare_0_1``
      - 41.742, 16.470
      - ``clknet_leaf_45_clk``, 1
      - ``clknet_leaf_45_clk``, 1
+     -
    * - ``spare_0_2``
      - 67.932, 16.470
      - ``clknet_leaf_86_clk``, 5
      - ``clknet_leaf_86_clk``, 5
+     -
    * - ``spare_0_3``
      - 93.420, 16.470
      - ``clknet_leaf_92_clk``, 9
      - ``clknet_leaf_92_clk``, 9
+     -
    * - ``spare_0_4``
      - 98.550, 16.470
      - ``clknet_leaf_92_clk``, 9
      - ``clknet_leaf_93_clk``, 14
+     -
    * - ``spare_0_5``
      - 146.664, 16.470
      - ``clknet_leaf_156_clk``, 15
      - ``clknet_leaf_156_clk``, 15
+     -
    * - ``spare_0_6``
      - 172.314, 16.200
      - ``clknet_leaf_154_clk``, 15
      - ``clknet_leaf_155_clk``, 15
+     -
    * - ``spare_1_1``
      - 41.256, 42.390
      - ``clknet_leaf_66_clk``, 0
      - ``clknet_leaf_66_clk``, 0
+     - ``mux``
    * - ``spare_1_2``
      - 66.420, 42.660
      - ``clknet_leaf_60_clk``, 4
      - ``clknet_leaf_62_clk``, 5
+     -
    * - ``spare_1_3``
      - 93.150, 42.660
      - ``clknet_leaf_92_clk``, 9
      - ``clknet_leaf_92_clk``, 9
+     -
    * - ``spare_1_4``
      - 119.880, 42.660
      - ``clknet_leaf_93_clk``, 14
      - ``clknet_leaf_93_clk``, 14
+     -
    * - ``spare_1_5``
      - 146.448, 42.660
      - ``clknet_leaf_161_clk``, 15
      - ``clknet_leaf_161_clk``, 15
+     -
    * - ``spare_1_6``
      - 172.422, 42.660
      - ``clknet_leaf_167_clk``, 15
      - ``clknet_leaf_167_clk``, 15
+     -
    * - ``spare_2_1``
      - 41.256, 68.580
      - ``clknet_leaf_75_clk``, 0
      - ``clknet_leaf_78_clk``, 1
+     -
    * - ``spare_2_2``
      - 67.716, 68.850
      - ``clknet_leaf_103_clk``, 4
      - ``clknet_leaf_106_clk``, 5
+     -
    * - ``spare_2_3``
      - 94.608, 68.850
      - ``clknet_leaf_104_clk``, 7
      - ``clknet_leaf_104_clk``, 7
+     -
    * - ``spare_2_4``
      - 120.204, 68.850
      - ``clknet_leaf_144_clk``, 15
      - ``clknet_leaf_144_clk``, 15
+     -
    * - ``spare_2_5``
      - 147.042, 68.850
      - ``clknet_leaf_144_clk``, 15
      - ``clknet_leaf_144_clk``, 15
+     -
    * - ``spare_2_6``
      - 172.260, 68.850
      - ``clknet_leaf_146_clk``, 15
      - ``clknet_leaf_146_clk``, 15
+     -
    * - ``spare_3_1``
      - 41.256, 95.040
      - ``clknet_leaf_111_clk``, 1
      - ``clknet_leaf_111_clk``, 1
+     -
    * - ``spare_3_2``
      - 68.040, 95.040
      - ``clknet_leaf_110_clk``, 4
      - ``clknet_leaf_110_clk``, 4
+     -
    * - ``spare_3_3``
      - 93.420, 94.770
      - ``clknet_leaf_112_clk``, 7
      - ``clknet_leaf_113_clk``, 12
+     -
    * - ``spare_3_4``
      - 120.042, 95.040
      - ``clknet_leaf_113_clk``, 12
      - ``clknet_leaf_113_clk``, 12
+     -
    * - ``spare_3_5``
      - 146.718, 95.040
      - ``clknet_leaf_152_clk``, 15
      - ``clknet_leaf_152_clk``, 15
+     -
    * - ``spare_3_6``
      - 172.476, 95.040
      - ``clknet_leaf_152_clk``, 15
      - ``clknet_leaf_152_clk``, 15
+     -
    * - ``spare_3_7``
      - 199.098, 100.980
      - ``clknet_leaf_153_clk``, 15
      - ``clknet_leaf_153_clk``, 15
+     -
    * - ``spare_4_1``
      - 41.256, 121.230
      - ``clknet_leaf_115_clk``, 1
      - ``clknet_leaf_115_clk``, 1
+     -
    * - ``spare_4_2``
      - 67.824, 121.230
      - ``clknet_leaf_114_clk``, 5
      - ``clknet_leaf_114_clk``, 5
+     -
    * - ``spare_4_3``
      - 94.122, 120.960
      - ``clknet_leaf_112_clk``, 7
      - ``clknet_leaf_112_clk``, 7
+     -
    * - ``spare_4_4``
      - 120.150, 121.230
      - ``clknet_leaf_113_clk``, 12
      - ``clknet_leaf_220_clk``, 14
+     -
    * - ``spare_4_5``
      - 146.610, 121.230
      - ``clknet_leaf_280_clk``, 15
      - ``clknet_leaf_152_clk``, 15
+     -
    * - ``spare_4_6``
      - 172.638, 121.230
      - ``clknet_leaf_272_clk``, 15
      - ``clknet_leaf_272_clk``, 15
+     -
    * - ``spare_4_7``
      - 197.532, 121.230
      - ``clknet_leaf_272_clk``, 15
      - ``clknet_leaf_153_clk``, 15
+     -
    * - ``spare_5_1``
      - 40.662, 147.420
      - ``clknet_leaf_119_clk``, 0
      - ``clknet_leaf_119_clk``, 0
+     - ``buf``
    * - ``spare_5_2``
      - 68.094, 147.150
      - ``clknet_leaf_138_clk``, 3
      - ``clknet_leaf_114_clk``, 5
+     -
    * - ``spare_5_3``
      - 94.284, 146.880
      - ``clknet_leaf_217_clk``, 10
      - ``clknet_leaf_220_clk``, 14
+     -
    * - ``spare_5_4``
      - 120.042, 147.420
      - ``clknet_leaf_220_clk``, 14
      - ``clknet_leaf_220_clk``, 14
+     -
    * - ``spare_5_5``
      - 145.422, 147.150
      - ``clknet_leaf_220_clk``, 14
      - ``clknet_leaf_220_clk``, 14
+     -
    * - ``spare_5_6``
      - 176.850, 147.150
      - ``clknet_leaf_274_clk``, 15
      - ``clknet_leaf_274_clk``, 15
+     -
    * - ``spare_6_1``
      - 40.338, 173.070
      - ``clknet_leaf_121_clk``, 1
      - ``clknet_leaf_121_clk``, 1
+     -
    * - ``spare_6_2``
      - 66.312, 173.610
      - ``clknet_leaf_128_clk``, 4
      - ``clknet_leaf_128_clk``, 4
+     -
    * - ``spare_6_3``
      - 94.338, 173.610
      - ``clknet_leaf_217_clk``, 10
      - ``clknet_leaf_217_clk``, 10
+     -
    * - ``spare_6_4``
      - 120.204, 173.340
      - ``clknet_leaf_219_clk``, 14
      - ``clknet_leaf_219_clk``, 14
+     -
    * - ``spare_6_5``
      - 146.664, 171.450
      - ``clknet_leaf_222_clk``, 15
      - ``clknet_leaf_222_clk``, 15
+     - ``buf``
    * - ``spare_6_6``
      - 176.256, 171.450
      - ``clknet_leaf_278_clk``, 15
      - ``clknet_leaf_278_clk``, 15
+     -
    * - ``spare_7_1``
      - 41.256, 199.260
      - ``clknet_leaf_243_clk``, 1
      - ``clknet_leaf_243_clk``, 1
+     -
    * - ``spare_7_2``
      - 68.148, 199.260
      - ``clknet_leaf_244_clk``, 6
      - ``clknet_leaf_244_clk``, 6
+     -
    * - ``spare_7_3``
      - 93.042, 199.260
      - ``clknet_leaf_245_clk``, 8
      - ``clknet_leaf_245_clk``, 8
+     -
    * - ``spare_7_4``
      - 119.934, 198.450
      - ``clknet_leaf_218_clk``, 14
      - ``clknet_leaf_219_clk``, 14
+     -
    * - ``spare_8_1``
      - 41.256, 225.720
      - ``clknet_leaf_255_clk``, 1
      - ``clknet_leaf_255_clk``, 1
+     -
    * - ``spare_8_2``
      - 67.122, 225.720
      - ``clknet_leaf_244_clk``, 6
      - ``clknet_leaf_244_clk``, 6
+     -
    * - ``spare_8_3``
      - 93.150, 225.450
      - ``clknet_leaf_223_clk``, 9
      - ``clknet_leaf_223_clk``, 9
+     -
    * - ``spare_8_4``
      - 120.042, 225.720
      - ``clknet_leaf_218_clk``, 14
      - ``clknet_leaf_218_clk``, 14
+     -
    * - ``spare_9_2``
      - 67.878, 251.640
      - ``clknet_leaf_267_clk``, 2
      - ``clknet_leaf_203_clk``, 6
+     -
    * - ``spare_9_3``
      - 91.368, 251.910
      - ``clknet_leaf_203_clk``, 6
      - ``clknet_leaf_235_clk``, 11
+     -
    * - ``spare_10_2``
      - 67.986, 278.100
      - ``clknet_leaf_203_clk``, 6
      - ``clknet_leaf_203_clk``, 6
+     -
    * - ``spare_10_3``
      - 93.420, 277.830
      - ``clknet_leaf_189_clk``, 12
      - ``clknet_leaf_189_clk``, 12
+     -
    * - ``spare_11_1``
      - 41.148, 304.020
      - ``clknet_leaf_174_clk``, 1
      - ``clknet_leaf_174_clk``, 1
+     -
    * - ``spare_11_2``
      - 67.932, 304.290
      - ``clknet_leaf_181_clk``, 4
      - ``clknet_leaf_181_clk``, 4
+     -
    * - ``spare_11_3``
      - 93.258, 304.290
      - ``clknet_leaf_182_clk``, 9
      - ``clknet_leaf_182_clk``, 9
+     -
    * - ``spare_11_4``
      - 120.096, 304.290
      - ``clknet_leaf_193_clk``, 13
      - ``clknet_leaf_194_clk``, 14
+     -
    * - ``spare_12_1``
      - 41.256, 330.210
      - ``clknet_leaf_172_clk``, 2
      - ``clknet_leaf_172_clk``, 2
+     -
    * - ``spare_12_2``
      - 68.202, 330.480
      - ``clknet_leaf_171_clk``, 6
      - ``clknet_leaf_171_clk``, 6
+     -
    * - ``spare_12_3``
      - 93.420, 330.480
      - ``clknet_leaf_182_clk``, 9
      - ``clknet_leaf_182_clk``, 9
+     -
    * - ``spare_12_4``
      - 120.258, 329.400
      - ``clknet_leaf_194_clk``, 14
      - ``clknet_leaf_194_clk``, 14
+     -
 
 Hand-off
 --------
@@ -866,3 +936,47 @@ changes for the chip:
 Take the 1.2 abstract and timing views into the chip in place of 1.0's or
 1.1's.
 
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one metal-only change: while a remove waits,
+``ch_ready`` falls at the next message boundary, so that the remove's response
+comes within the bound that the interface specification gives (section
+Identity lookup and install). The cells, their places and every base layer
+are those of 1.2, and only wires and vias on M1 to M5 changed (run eco2-01).
+Take the 1.3 views in place of 1.2's where the chip needs the bound. What
+changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - against 1.2
+   * - ClientHello stream
+     - each remove can hold ``ch_ready`` low for at most D + 6 cycles
+       (interface specification). Without removes nothing changes.
+   * - pins, outline and abstract
+     - the abstract (``ste_top.lef``) is equal to 1.2's byte for byte: the
+       change's wires lie on M1 to M5, which the abstract obstructs over the
+       whole block, and M6 to M8 are unchanged
+   * - timing views
+     - written again. ``ch_last`` now reaches ``ch_ready``'s register
+       through the new term, so its setup arc grows by up to 195 ps at SS
+       and 114 ps at FF. The port budgets are unchanged and met: 103.2 ps of
+       setup slack at ``ch_ready``'s register at SS. Arcs of 116 pins in the
+       slow view and 111 in the fast view differ, most of them by a few
+       femtofarads or picoseconds.
+   * - GDS, netlists, SPEF
+     - written again. The netlists differ from 1.2's in the three spare
+       cells' connections and the AO331's C input. The constraints and the
+       rule report are equal to 1.2's.
+   * - spare cells
+     - 647 free. ``spare_6_5_buf``, ``spare_5_1_buf`` and ``spare_1_1_mux``
+       are used; the rest of their groups, the spare flops among them, are
+       free, and the chains are those of 1.2.
+   * - power, IR, clock and scan
+     - as in 1.2 (the ECO's sign-off and own checks, run eco2-01)
+
+``make eco-views`` writes the 1.3 views to ``build/eco2/views``, as
+``make views`` writes 1.2's.

@@ -305,14 +305,15 @@ for every lookup and install of that window.
 A remove is taken once every lookup and install transferred before C has
 reached the table. While it waits, the block stops taking new messages and
 installs. Let A be the rising edge of ``clk`` at which the REMOVE write reaches
-the core. From the third edge after A, ``ch_ready`` is low at every message
-boundary and ``ins_ready`` is low. This holds messages of every type, because
-``ch_ready`` comes from a register and cannot see the type of the beat that it
-takes. The hold never stops a message whose first beat was taken, so that
-message is taken to its last beat as the other conditions on ``ch_ready``
-allow. ``ch_ready`` and ``ins_ready`` may be high again from the first edge
-after C, so the first message after the remove is transferred at the second
-edge after C at the earliest.
+the core. A message can still start, and an install can still be transferred,
+at the third edge after A, and it comes before the remove. From the fourth edge
+after A up to and including the first edge after C, ``ch_ready`` is low at every
+edge at which a message would start, and ``ins_ready`` is low. This holds
+messages of every type, because ``ch_ready`` comes from a register and cannot
+see the type of the beat that it takes. The hold never stops a message whose
+first beat was taken, so that message is taken to its last beat as the other
+conditions on ``ch_ready`` allow. The first message or install after the
+remove is transferred at the second edge after C at the earliest.
 
 A comes 40 ns plus three to five ``clk`` cycles after the ``ring_clk`` edge at
 which the block takes flit 0 of the REMOVE write (four ``ring_clk`` cycles to
@@ -326,10 +327,10 @@ The bound is given in terms of D, the longest time from an IDENTITY
 message's transfer at the ports to its lookup's transfer into the table,
 leaving out waits for a held install. The tag word is written at the latest
 at edge A + D + 11. Without an install at the ports from A on, the latest
-edge is A + D + 7. Each install taken up to the edge at which
-``ins_ready`` falls waits for the table in turn, and together they add at most
-4 cycles. D is made up of the terms below. All are derived from the RTL's
-states, and none was measured on the bench.
+edge is A + D + 7. Each install transferred up to edge A + 3 waits for the
+table in turn, and together they add at most 4 cycles. D is made up of the
+terms below. All are derived from the RTL's states, and none was measured on
+the bench.
 
 .. list-table:: Terms of D and of the remove's bound
    :header-rows: 1
@@ -342,32 +343,65 @@ states, and none was measured on the bench.
      - 12, 14 with a partly filled block, 17 when the padding takes two blocks
    * - one message ahead of it in the input queue, which holds two beats
      - that message's own steps, 17 for an IDENTITY message
-   * - each result that the sequencer takes before a request of the message
-       (engine event, HMAC job detail, ticket outcome or lookup result)
-     - 3, or 4 with a PSK write
+   * - each result that the sequencer takes before one of the four requests
+       of the message and the one ahead (engine event, HMAC job detail, ticket
+       outcome or lookup result)
+     - 3, or 4 with a PSK write, so at most 72 for each request
    * - each cycle in which ``vd_ready`` is low while the verdict queue holds 16
        verdicts
      - 1
    * - a message held at the head of the input queue, for example a
        TRANSCRIPT with ``ch_first`` whose context's key-chain HMAC still runs
        (it retries every 16 cycles)
-     - the context's drain: up to 260 for the HMAC job (4 compressions of 65
-       cycles) after it has an engine, and 65 for each transcript block still
+     - the context's drain: up to 313 for the HMAC job after it has an
+       engine (260 for 4 compressions of 65 cycles, 12 for its write-back
+       behind two other engines' results, 24 for its event behind up to seven
+       others and 17 for the retry), and 65 for each transcript block still
        queued for the context, each waiting for a free engine
+   * - a message held at the head of the input queue because its context's
+       ticket check still runs, for example a TRANSCRIPT with ``ch_first``
+       right after the context's TICKET
+     - up to 546 after the check's HMAC job has an engine: 45 for the other
+       ticket buffer's AES ahead in the lane, 5 for the key read and the job's
+       issue, 390 for the HMAC (6 compressions of 65 cycles), 14 for the MAC's
+       write-back behind two other engines' results, 75 for the outcome's turn
+       in the sequencer and 17 for the retry, and 65 for each transcript block
+       still queued for the context
    * - a TICKET message ahead that waits for a free ticket buffer
-     - up to one ticket check of the buffer that frees first
+     - up to 529 for the check of the buffer that frees first (the row above
+       without the retry) after its HMAC job has an engine
 
-At most eight sequencer results can come ahead of one request of the
-ingest: an event from each of the three engines, an HMAC job detail from each,
-the ticket outcome and the lookup result. This count is argued from the
-sequencer's inputs and is not model-checked. With no message held at the head of
-the queue and ``vd_ready`` high, D is therefore at most 66 cycles (17 for the
-message, 17 for the one ahead and 8 results of 4), and the tag word is written
-by edge A + 77.
+The ingest makes two requests to the sequencer for each message: START at its
+first beat and one commit (the CLOSE of an IDENTITY or TICKET, the end of a
+TRANSCRIPT or the BINDER). A TICKET that breaks the format makes a third. The
+sequencer takes engine events first, then an HMAC job detail, a ticket outcome,
+a lookup result and the ingest last, and it does not start while the verdict
+queue is full. Ahead of one request it can take at most:
+
+* 8 engine events, because the scheduler issues a job only while its queued
+  events and the jobs that still owe one number fewer than 8
+* 2 ticket outcomes, one for each ticket buffer
+* 1 lookup result, because the ingest has at most one lookup outstanding
+* 12 HMAC job details, because a new detail is raised at the earliest two
+  cycles after the sequencer has answered the last one, so another result
+  always comes between two details.
+
+These 23 results take 72 cycles (3 for each event and detail, 4 for each ticket
+outcome and lookup result with its PSK write). The count assumes that a PSK
+write finds the key-chain store free and that a job issued while the request
+waits gives no event within those 72 cycles (a compression takes 65 cycles and
+the write-back 4 more). It is argued from the RTL's states and is not
+model-checked. With no message held at the head of the queue and ``vd_ready``
+high, D is therefore at most 322 cycles (17 for the message, 17 for the one
+ahead and 4 requests of 72), and the tag word is written by edge A + 329.
 
 An IDENTITY message taken behind a held message keeps the remove waiting for
 the whole drain. With a key-chain HMAC in flight and one transcript block
-queued, D is at most 66 + 260 + 65 = 391 cycles. A transcript block queued for
+queued, D is at most 322 + 313 + 65 = 700 cycles. With a ticket check in flight
+and one transcript block queued, D is at most 322 + 546 + 65 = 933 cycles. Both
+figures assume that the HMAC job finds an engine that takes it at once. A job
+offered to an engine that is still busy waits for that engine's current job,
+up to 390 cycles behind another ticket's HMAC. A transcript block queued for
 the context can wait for an engine behind other contexts' jobs, and the
 context can have up to 128 blocks queued. That work is finite, because no new
 message is taken while the remove waits, but no closed figure is given for
@@ -378,7 +412,7 @@ before C comes before the remove, and every one transferred at or after C
 after it.
 
 Each remove costs the stream at most D + 6 cycles of ``ch_ready`` held low,
-from the third edge after A to the first edge after C. Without a remove
+from the fourth edge after A to the first edge after C. Without a remove
 ``ch_ready`` is never held, so the workload keeps its 2,100 engine cycles per
 decision.
 

@@ -639,6 +639,281 @@ Each survivor got a better test or a reason:
   values equal in every cycle with either valid high. The mutant is
   equivalent at the ports, and no test is written for it.
 
+Release 1.3
+-----------
+
+Release 1.3 bounds a remove's wait behind lookups, as a metal-only ECO on the
+1.2 layout (Remove wait ECO). The locked bench stays as it is in ``tb/``, and
+the ECO's sign-off (``signoff/ste-eco2.toml``) runs the patched bench on the
+patched copy of the sources.
+
+Remove bound (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 a waiting remove holds the ClientHello stream at the next
+message boundary, so its response comes within a bound (interface
+specification, section Identity lookup and install). The bench patch
+(``eco/tb.patch``) checks that bound and the hold at the ports, and
+``make eco-bench`` runs it with the RTL patch on a copy of the sources. The
+twelve runs of ``design.json`` stay as they are, and the new cases join the
+``identity``, ``backpressure``, ``resets`` and ``abort`` runs. The generator in
+the patch writes every case file, so ``make cases-check`` holds inside the
+copy.
+
+How the bound is checked
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bench measures each REMOVE write that answers OK. Its window runs from the
+first clk edge after the ``ring_clk`` edge that takes flit 0 of the write to
+the last clk edge before flit 0 of the response leaves, counted in clk edges
+with both ends included. An idle remove has a window of 76 or 77 edges.
+
+The interface gives the bound from edge A, where the write reaches the core,
+to the write of the tag word. The reference model (``model/ste_model.py``)
+turns it into a bound on the window as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the window
+     - clk edges
+     - from the interface
+   * - first edge of the window to A
+     - at most 39
+     - 40 ns plus at most five clk cycles after flit 0 is taken
+   * - A to the tag word's write
+     - D + 7, or D + 11 with an install in the window
+     - the latest edge of the tag write
+   * - tag write to the last edge before the response
+     - at most 45
+     - two clk edges, then at most five ``ring_clk`` cycles
+   * - each cycle of ``vd_ready`` low in the window
+     - 1
+     - the term for a full verdict queue, counted for every low cycle
+
+D is the sum of the interface's terms for the case: 17 cycles for the
+IDENTITY message's own steps, 17 for one message ahead of it, and 72 for the
+results that the sequencer can take ahead of each of the four requests of the
+two messages (8 engine events and 12 HMAC job details of 3 cycles, 2 ticket
+outcomes and a lookup result of 4). This gives D = 322 and a window of at most
+413 edges. Behind a ``ch_first`` TRANSCRIPT that waits for its context's
+key-chain HMAC, D adds 313 cycles for the HMAC's drain and 65 for one queued
+transcript block, so D = 700 and the window is at most 791 edges. Behind a
+``ch_first`` that waits for its context's ticket check, D adds 546 for the
+check's drain and 65 for one block, so D = 933 and the window is at most 1,024
+edges. The figures are constants of the reference model, named after the
+interface's terms. Every REMOVE that the generator sends with status OK
+carries its bound in the case file, the 1.1 cases included. The bench fails
+the run as soon as a window passes its bound by two ``ring_clk`` periods and
+checks the exact figure when the response is seen.
+
+The order groups check the hold as well. The REMOVE reaches the core at the
+latest 39 edges into its window (edge A). A message or install can still be
+transferred at A + 3 and comes before the remove, so from edge 43 of the
+window on ``ch_ready`` is low at every message boundary and ``ins_ready`` is
+low until the first edge after C.
+An event of the group taken from that edge on must therefore come after the
+remove, at least two edges after C, and a verdict that puts it before the
+remove fails the run as a remove order error.
+
+Each run prints the longest window of each case as ``FIGURE
+remove_window_max_cycles_<case>`` and the longest of the run as ``FIGURE
+remove_window_max_cycles``.
+
+Cases
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it must show
+   * - ``identity``
+     - ``stream``: 96 IDENTITY messages offered back to back on open
+       contexts, every eighth a lookup of the removed identity, and the
+       REMOVE written 40 cycles into the stream
+     - the window within 413 edges, and one edge C for the twelve lookups of
+       the identity with the hold applied
+   * - ``identity``
+     - ``modelcex``: the bank pipeline model's counterexample of the 1.2 rule,
+       120 IDENTITY messages offered from the REMOVE's first flit on, so that
+       a new lookup is taken before the one ahead of it reaches the table
+     - the same as ``stream``, for 15 lookups of the identity
+   * - ``identity``
+     - ``boundary``: a lookup, a message of several beats right behind it and
+       two more lookups, sent 10 to 41 cycles after the first flit in steps
+       of one cycle, the message a TRANSCRIPT of four beats or an IDENTITY of
+       three beats (64 trials)
+     - every beat of the message taken, the window within 413 edges, and one
+       edge C for the three lookups with the hold applied
+   * - ``identity``
+     - ``agents``: two agents' REMOVEs back to back while 24 lookups of other
+       identities arrive, then two agents' REMOVE_ID words interleaved so
+       that the words written last make a third live identity
+     - back to back, both identities removed and each window within 413
+       edges; interleaved, only the identity of the words written last
+       removed, as the interface states
+   * - ``abort``
+     - ``rmfirst``: context 9's ``ch_first`` TRANSCRIPT waits at the head of
+       the block for its key-chain HMAC, 150 and 300 cycles after the lookup,
+       with an IDENTITY of the removed identity taken behind it
+     - the window within 791 edges, the lookup behind the ``ch_first``
+       before the remove and one after the response after it
+   * - ``backpressure``
+     - ``rmvdhold``: ``vd_ready`` held low for 4,000 cycles while eight
+       handshakes' verdicts come from the engines, eight PROTOCOL verdicts
+       and a stream of 24 IDENTITY messages fill the queue, with the REMOVE
+       150 cycles into the stream and again 2,000 cycles in, once the queue
+       is full and the stream has stopped
+     - the window within its bound with the ``vd_ready`` term, and one edge C
+       for the lookups of the identity with the hold applied
+   * - ``identity``
+     - ``behind``: context 5's ``ch_first`` TRANSCRIPT waits for the ticket
+       check of its 162-byte TICKET, with context 3's IDENTITY taken behind
+       it and the REMOVE after that beat (two rounds)
+     - the window within 1,024 edges, and the lookup behind the ``ch_first``
+       before the remove
+   * - ``resets``
+     - ``rmreset``: a REMOVE waiting behind a held ``ch_first`` is met by a
+       core reset and, in a second round, by a ring reset. A beat waits for
+       the first cycle after each reset. After the core reset the first ring
+       access after the walk is a REMOVE, while lookups arrive.
+     - OK or NOT_READY for the REMOVE at the core reset, the waiting beat
+       and install taken at edge 261, the REMOVE after the walk within its
+       bound; after the ring reset, the beat taken within 790 cycles of the
+       lookup ahead of the REMOVE and the identity removed after a second
+       REMOVE
+
+Results
+^^^^^^^
+
+Seeds are those of ``design.json``. The 1.3 column is ``make eco-bench
+ECO_VARIANT=tbfix``, and the 1.2 column is the same bench patch on the 1.2 RTL
+(``make eco-bench ECO_VARIANT=tbfix12 ECO_PATCHES=eco/tb.patch``).
+
+.. list-table:: Longest window of each case, clk edges
+   :header-rows: 1
+
+   * - case
+     - bound
+     - release 1.3
+     - release 1.2
+   * - ``stream``
+     - 413
+     - 102
+     - 18,121, failed
+   * - ``modelcex``
+     - 413
+     - 93
+     - 5,791, failed
+   * - ``boundary``
+     - 413
+     - 111
+     - 111
+   * - ``agents``
+     - 413
+     - 102
+     - 102
+   * - ``behind``
+     - 1,024
+     - 468
+     - 468
+   * - ``rmfirst``
+     - 791
+     - 315 (162 at 300 cycles)
+     - 315
+   * - ``rmvdhold`` (seed 6, 16)
+     - 413 plus ``vd_ready`` low
+     - 110, 102
+     - 340, 331, failed on order
+   * - ``rmreset`` (seed 8, 18)
+     - 413
+     - 94, 93
+     - 119, 119
+   * - the 1.1 cases
+     - 413
+     - 76 or 77
+     - 76 or 77
+
+All twelve runs passed on the 1.3 RTL in 27.4 s of simulation. The
+``identity`` run grows to 222,144 cycles and 4.6 s. On the 1.2 RTL three runs
+fail (27.1 s in all). In ``identity`` the ``stream`` and ``modelcex``
+responses pass their bound of 413 edges, and their lookups taken from edge 43
+of the window on came before the remove. In both ``backpressure`` runs the
+third lookup of the first ``rmvdhold`` group was taken after edge 43 and still
+came before the remove. With the ticket drain and the request waits left out
+of the model (a bound of 190 edges for ``behind``), the ``identity`` run fails
+on both ``behind`` windows, so that check is seen to fail.
+
+What the bench does not see
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Where ``ch_ready`` falls for the remove cannot be told at the ports from a
+  stall of the block's two-beat input queue, which also happens inside a
+  message. The bench checks that every message is taken to its last beat and
+  applies the hold to the order groups. A simulation with a probe on the
+  ingest, which is not part of the bench, showed that in the ``boundary``
+  sweep at seed 3 the remove found a lookup still on its way in 44 of the 64
+  trials. In 33 of them a message was part-way through its beats, in 3 a
+  message's first beat was taken in the cycle in which the remove arrived,
+  and in 5 a last beat was taken in the cycle before. Every such message was
+  taken to its last beat.
+* In ``rmvdhold`` the stream stopped before the engines' verdicts filled the
+  queue, so no lookup was held behind a full queue and the ``vd_ready`` term
+  of the bound was not reached. The second REMOVE of the case found the
+  block empty and took 77 edges.
+* The count of 23 results ahead of each request is argued from the RTL and
+  is not model-checked, and no case fills the event queue with an IDENTITY
+  behind it. The longest windows stay far inside the bounds (102 against 413,
+  468 against 1,024), so the bench does not show how tight the figures are.
+* No case places a lookup at exactly A + 3 with A at its latest arrival, so
+  the hold edge of 43 is checked only where the groups' events happen to fall.
+* ``behind`` has every engine free when its check is issued, so the engine
+  wait that the interface leaves out is not reached.
+
+Protocol model
+~~~~~~~~~~~~~~
+
+The bank pipeline model bounds a lookup's delay by D and checks the remove's
+age against D + 10 as an invariant (specification, section on the protocol
+models). ``make model`` runs release 1.3's rule, which passes, and release
+1.2's rule as ``bank_release_1_2``, which must fail and does, on a trace in
+which a new IDENTITY message is taken at every second edge. That trace is the
+``modelcex`` case above.
+
+Gen mutant
+~~~~~~~~~~
+
+The equivalence checker proves the ingest's ``gen`` mutant equal to the RTL
+from a core reset at the ingest's ports, with ``lk_htag`` and ``tk_htag``
+masked by their valids and the sequencer held to its contract with the ingest
+(one answer for each request, and a commit answered with the generation of
+the message's start). The masking is sound because the lookup and the ticket
+lane take the tags only at a transfer. The contract holds because only a start
+that opens a handshake writes a new generation, which was read in the RTL and
+is not proved. An attempt with the real sequencer in the proof had no answer
+within 600 s, twice. ``make gen-mutant-proof`` reruns the proof (EQUIVALENT in
+95 s), and ``make gen-mutant-proof-fault`` must find the difference in a
+mutant that flips ``lk_htag`` while ``lk_valid`` is high (found in 36 s).
+
+Checks of the ECO layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make own-spares`` splits the spare cells into free and used ones. It
+  passed on the 1.2 layout with 0 used and 650 free, and on the ECO layout
+  with 3 used (``spare_6_5_buf``, ``spare_5_1_buf``, ``spare_1_1_mux``) and
+  647 free. Four planted faults (an open input, an unused input moved onto a
+  signal, a free spare driving a load and a spare flop clocked from a tie net)
+  each made it fail.
+* ``make own-reset-x-netlist`` runs the four-state reset bench on a routed
+  netlist with the kit's cell models and no timing. It passed on the 1.2 and
+  the ECO netlists (seeds 1 to 3). Its planted fault drives the ECO's
+  ``remove_pending`` net from a spare flop that holds its own value, and
+  ``ch_ready`` is then unknown from cycle 261 after the release.
+* ``make eco-paths`` gives the worst setup and hold of the paths through the
+  rewired pins on the sign-off's parasitics, by mode and corner.
+
 Results after routing
 ---------------------
 
@@ -763,7 +1038,8 @@ Known weaknesses of the bench
   order of ``read_last`` is now caught by the ticket lane's unit bench. The
   enable of a lookup data SRAM stuck at 1 is caught only by the SRAM gate
   check, and the ``gen`` load in the ingest is equivalent at the ports (see
-  the release 1.2 section).
+  the release 1.2 section), proved in release 1.3 under the sequencer's
+  contract with the ingest, which rests on reading the RTL.
 * The bench sees only the ports. It measures the timing that ``latehash``
   needs and fails the run if it does not hold, but the targets of
   ``abortjob``, ``vdfull`` and ``straddle`` rest on cycle counts of the
@@ -794,12 +1070,12 @@ Known weaknesses of the bench
   not seen at the ports.
 * Lookups sent 6 or 12 cycles apart held the remove until the last of eight
   had passed (6 cycles apart, C came more than 110 clk edges after the first
-  flit, against 39 with no lookups). The interface allows this, as for an install, and gives no
-  bound, so the ``window`` group spaces its lookups 20 cycles apart.
-* Removes from two agents (review row E10) are not tested. After a ring reset
-  in a REMOVE, lookups before the next core access are not checked. The bank
-  pipeline's protocol model does not yet take removes, so no counterexample of
-  it is a case.
+  flit, against 39 with no lookups). The 1.2 interface allowed this, so the
+  ``window`` group spaces its lookups 20 cycles apart. Release 1.3 bounds the
+  wait, and its ``stream`` case checks the bound.
+* Removes from two agents (review row E10) were not tested in 1.1 and 1.2.
+  The release 1.3 bench adds the ``agents`` case. After a ring reset in a
+  REMOVE, lookups before the next core access are not checked.
 * A TICKET that reaches the block while both ticket buffers wait for their
   HMAC stops the stream, as the ticket lane's interface allows. A first form
   of the ticket ``latehash`` case, with three ticket handshakes ahead of it,

@@ -32,13 +32,13 @@ ir-all-active: $(IR_LAYOUT)
 	echo "ir-all-active: PASS"
 
 eco-ir-all-active: $(ECO_FINAL)/ste_top.gds
-	$(MAKE) --no-print-directory ir-all-active IR_CONFIG=signoff/ste-eco2-ir.toml IR_OUT=build/signoff/ste-eco2-ir \
+	$(MAKE) --no-print-directory ir-all-active IR_CONFIG=signoff/ste-eco2-ir.toml IR_OUT=$(ECO_SIGNOFF_OUT)-ir \
 	  IR_LAYOUT=$(ECO_FINAL)/ste_top.gds
 
 # Rebuild the 1.2 layout to GDS with its timing ECO and the views, then the
 # release 1.3 ECO on it with its views. Run the sign-off command on both
 # layouts side by side, each with its own checks beside it, and then the IR
-# drop of both with every SRAM active. Fail if any of them failed.
+# drops of both with every SRAM active, side by side. Fail if any failed.
 signoff: clean-layout
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory eco-views
@@ -57,7 +57,11 @@ signoff: clean-layout
 	  grep -E "^(own-checks|FIGURE|PASS|FAIL)|FAILED" $${run}_own.log; \
 	  [ "$$(cat $$run.status)" = 0 ] && [ "$$(cat $${run}_own.status)" = 0 ] || status=1; \
 	done; \
-	$(MAKE) --no-print-directory ir-all-active || status=1; \
-	$(MAKE) --no-print-directory eco-ir-all-active || status=1; \
+	( $(MAKE) --no-print-directory ir-all-active >$(IR_OUT)_make.log 2>&1; echo $$? >$(IR_OUT).status ) & \
+	( $(MAKE) --no-print-directory eco-ir-all-active >$(ECO_SIGNOFF_OUT)-ir_make.log 2>&1; \
+	  echo $$? >$(ECO_SIGNOFF_OUT)-ir.status ) & \
+	wait; \
+	cat $(IR_OUT)_make.log $(ECO_SIGNOFF_OUT)-ir_make.log; \
+	[ "$$(cat $(IR_OUT).status)" = 0 ] && [ "$$(cat $(ECO_SIGNOFF_OUT)-ir.status)" = 0 ] || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL (logs in $(dir $(SIGNOFF_OUT)))"; fi; \
 	exit $$status
