@@ -241,3 +241,14 @@ given once the stage that produces them has run.
      - 69,872, equal to route-12
      - 49.9% at the floorplan, 51.6% routed
      - `route-13-release.rst`
+   * - eco2-01
+     - 62856ef (release 1.3, recorded)
+     - metal-only ECO on route-12, GDS and views; whole sign-off of ``ste-eco2`` with ``--record``, own checks and the IR drop with every SRAM active
+     - +54.2 (sign-off, func SS)
+     - 0.0
+     - +2.1 (sign-off, FF)
+     - not run (incremental route of 9 nets)
+     - 0 router
+     - 69,872, equal to route-12 (3 spare cells used)
+     - 49.9% at the floorplan, 51.6% routed
+     - `eco2-01-remove-wait.rst`
