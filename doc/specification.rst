@@ -1487,6 +1487,40 @@ route-11 to 974.
      - at most 340 ps
      - 327.6 ps
 
+Remove wait bound (release 1.3)
+-------------------------------
+
+Release 1.3 adds one term to ``ch_ready``'s next state in the ingest, so that
+a waiting remove closes the ClientHello port at the next message boundary
+(rule 7 of the identity table above, and the interface specification,
+section Identity lookup and install, for the bound). The term is built on the
+routed 1.2 database from three of its spare cells, as a metal-only ECO, and
+the RTL change stands as a patch applied to a copy. The 1.2 RTL, flow and
+layout stay as they are, and the ECO plan (Remove wait ECO) gives the
+mapping, the layers and the timing through every rewired pin.
+
+.. list-table:: Release 1.3 targets and results (run eco2-01)
+   :header-rows: 1
+
+   * - figure
+     - target
+     - result
+   * - cells added, removed, moved, resized
+     - 0
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - at most 15 (9 touched, 6 for the router's neighbours)
+     - 10
+   * - layers changed
+     - none of V5 to M9
+     - M1 to M5 and V1 to V4 only
+   * - remove window on a stream of IDENTITY messages
+     - within the interface's bound, 413 clk edges
+     - 102
+   * - engine cycles per decision at the workload
+     - 2,100, as 1.2
+     - 2,100
+
 Manufacturability rules
 -----------------------
 

@@ -940,6 +940,16 @@ fail on its planted fault on that layout. Its record
 (``runs/route-12-port-delay-cells.rst``) gives the figures. The release run
 of 1.2 is recorded in the README.
 
+Eco2-01, the recorded layout of release 1.3, ran the whole sign-off of
+``ste-eco2`` with ``--record`` and ended in ``SIGNOFF PASS ste-eco2: 30
+passed; not applicable: antenna, rebuilt, levels, record``, with the patched
+bench's gate-level runs on the ECO's routed netlist, equivalence of that
+netlist with the patched synthesis and with the patched RTL, coverage (lines
+99.89%, branches 98.81%) and mutants (29 of 30, 18 of 20 in control) on the
+patched RTL, and the ``frozen`` check against route-12. Every own check passed
+on the ECO layout (``make eco-own-checks``). Its record
+(``runs/eco2-01-remove-wait.rst``) gives the figures.
+
 Gate-level reset runs
 ~~~~~~~~~~~~~~~~~~~~~
 
