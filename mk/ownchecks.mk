@@ -82,9 +82,14 @@ own-abstract:
 	python3 scripts/abstract_check.py --lef $(OWN_ABSTRACT) --def $(OWN_DEF) --tech-lef $(OWN_TECH_LEF)
 
 # Hold buffers of the final layout, against the release 1.2 target
+# The report reads the 1.2 flow's final stage, also in the ECO's checks,
+# where sign-off's frozen check holds the cells equal to 1.2's. Each suite
+# keeps its scratch files under its own OWN_OUT, since make signoff runs the
+# two side by side.
 OWN_HOLD_BUFFER_MAX ?= 3500
 own-hold-buffers:
-	$(MAKE) --no-print-directory hold-report HOLD_STAGE=final HOLD_BUFFER_MAX=$(OWN_HOLD_BUFFER_MAX)
+	$(MAKE) --no-print-directory hold-report HOLD_STAGE=final HOLD_BUFFER_MAX=$(OWN_HOLD_BUFFER_MAX) \
+	  HOLD_REPORT_DIR=$(abspath $(OWN_OUT))/hold
 
 # Outline, pins and pin order of the abstract against the release 1.0 table
 own-pins:
@@ -94,7 +99,8 @@ own-record:
 	python3 scripts/record_two_cycles.py $(OWN_NETLIST) --lef $(OWN_CELL_LEFS)
 
 own-scan:
-	LEF_FILES="$(OWN_CELL_LEFS)" bash scripts/scan_shift_sim.sh $(OWN_NETLIST) $(OWN_CHAIN_LIST)
+	LEF_FILES="$(OWN_CELL_LEFS)" SCAN_SHIFT_OUT=$(OWN_OUT)/scan_shift \
+	  bash scripts/scan_shift_sim.sh $(OWN_NETLIST) $(OWN_CHAIN_LIST)
 
 # Spare groups, with the cells that a change has used
 own-spares:
