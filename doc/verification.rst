@@ -950,6 +950,14 @@ patched RTL, and the ``frozen`` check against route-12. Every own check passed
 on the ECO layout (``make eco-own-checks``). Its record
 (``runs/eco2-01-remove-wait.rst``) gives the figures.
 
+The release run of 1.3, eco2-02, rebuilt both layouts from a clean clone of
+00bde46 and gave ``SIGNOFF PASS ste: 30 passed`` and ``SIGNOFF PASS
+ste-eco2: 31 passed`` at the release bars, with both record checks and both
+IR runs with every SRAM active passing. The ECO's scan shift simulation failed
+to build in that run, because the two suites of own checks shared its scratch
+folder, and both suites passed when run again side by side on the same
+layouts after the fix (``runs/eco2-02-release.rst``).
+
 Gate-level reset runs
 ~~~~~~~~~~~~~~~~~~~~~
 

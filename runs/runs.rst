@@ -252,3 +252,14 @@ given once the stage that produces them has run.
      - 69,872, equal to route-12 (3 spare cells used)
      - 49.9% at the floorplan, 51.6% routed
      - `eco2-01-remove-wait.rst`
+   * - eco2-02
+     - 00bde46, clean clone (release 1.3); own checks again at b28d774
+     - 1.2 and the ECO rebuilt, GDS, views; both sign-offs at the release bars side by side, own checks, both IR drops with every SRAM active
+     - +54.2 (sign-off, func SS, both)
+     - 0.0
+     - +1.9 (1.2), +2.1 (ECO) (sign-off, FF)
+     - as route-12 and eco2-01
+     - 0 router, 0 deck markers beyond the stock classes
+     - 69,872, both layouts equal to route-12 and eco2-01
+     - 49.9% at the floorplan, 51.6% routed
+     - `eco2-02-release.rst`
