@@ -22,7 +22,7 @@ help:
 	@echo "make own-checks   the project's own checks on the routed layout"
 	@echo "make ir-all-active  power and IR drop with every SRAM active"
 	@echo "make gen-mutant-proof  equivalence proof of the ingest's gen mutant with the tags masked"
-	@echo "make eco2      release 1.3: the metal-only ECO on the 1.2 layout (eco-src to eco-views)"
+	@echo "make eco-views release 1.3: the metal-only ECO on the 1.2 layout and its views (eco-src to eco-views)"
 	@echo "make signoff   whole flow and sign-off from a clean checkout"
 
 -include tools/tools.mk
