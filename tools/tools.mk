@@ -3,11 +3,30 @@
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
-THREADS ?= 4
+# Release 1.4's layout (grade-03) was built with eight threads, and the
+# placer's and router's results depend on the count.
+THREADS ?= 8
 DESIGN_JSON ?= design.json
-STE_BUILD ?= build/ste
 
-SYNTH_DIR = $(STE_BUILD)/synth
+# Layout to build: ste, the release 1.4 block, or ste-compact, the same
+# netlist in the derivative's outline. Each has its own build folder and flow
+# settings, and the derivative reads the block's synthesized netlist.
+LAYOUT ?= ste
+ifeq ($(filter $(LAYOUT),ste ste-compact),)
+$(error LAYOUT must be ste or ste-compact, not $(LAYOUT))
+endif
+STE_BUILD ?= build/$(LAYOUT)
+FLOW_CONFIG_ste = flow/config.mk
+FLOW_CONFIG_ste-compact = flow/compact/config.mk
+FLOW_CONFIG = $(FLOW_CONFIG_$(LAYOUT))
+SYNTH_DIR_ste = $(STE_BUILD)/synth
+SYNTH_DIR_ste-compact = build/ste/synth
+# sign-off configurations that judge the layout
+LAYOUT_CONFIGS_ste = ste-952mhz ste
+LAYOUT_CONFIGS_ste-compact = ste-compact
+LAYOUT_CONFIGS = $(LAYOUT_CONFIGS_$(LAYOUT))
+
+SYNTH_DIR = $(SYNTH_DIR_$(LAYOUT))
 PLACE_DIR = $(STE_BUILD)/place
 ORFS_WORK = $(abspath $(STE_BUILD)/orfs)
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/ste/base
@@ -32,7 +51,7 @@ FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 \
   -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(FLOW_CTS_ARGS)' HOLD_REPAIR_ARGS='$(FLOW_HOLD_ARGS)' \
@@ -43,6 +62,9 @@ LATE_FLOW_FILES = flow/cts.tcl flow/post_cts.tcl flow/fastroute.tcl flow/pre_glo
   flow/eco_function.tcl \
   flow/final_report.tcl flow/picture.tcl flow/report_place.tcl
 FLOW_FILES = flow/config.mk $(filter-out $(LATE_FLOW_FILES),$(wildcard flow/*.tcl)) $(wildcard constraints/*.sdc)
+ifeq ($(LAYOUT),ste-compact)
+FLOW_FILES += flow/compact/config.mk $(wildcard flow/compact/*.tcl)
+endif
 
 .PHONY: synth place early flow-check place-picture place-report hold-report
 
@@ -87,14 +109,18 @@ $(PLACE_DIR)/ste_top.def: $(NETLIST) $(FLOW_FILES) tools/tools.mk
 	  $(LAYPNR) -exit -no_splash tools/write_place.tcl 2>&1 | tee $(PLACE_DIR)/write.log
 	@test -s $@ -a -s $(PLACE_DIR)/ste_top.v || { echo "place: no DEF or netlist written"; exit 1; }
 
-# The placement is built for the 952 MHz grade and serves both
+# Release 1.4's placement is built for the 952 MHz grade and serves both
+# grades. Each configuration runs to its end before the target fails.
 early: $(PLACE_DIR)/ste_top.def
-	signoff run signoff/ste-952mhz.toml --early $(PLACE_DIR)/ste_top.def --out $(STE_BUILD)/early/ste-952mhz
-	signoff run signoff/ste.toml --early $(PLACE_DIR)/ste_top.def --out $(STE_BUILD)/early/ste
+	@status=0; \
+	for config in $(LAYOUT_CONFIGS); do \
+	  signoff run signoff/$$config.toml --early $(PLACE_DIR)/ste_top.def --out $(STE_BUILD)/early/$$config || status=1; \
+	done; \
+	exit $$status
 
 flow-check: $(PLACE_DIR)/ste_top.def
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/ste_top.def \
-	  --netlist $(PLACE_DIR)/ste_top.v --config flow/config.mk
+	  --netlist $(PLACE_DIR)/ste_top.v $(FLOORPLAN_CHECK_ARGS)
 
 place-picture: $(PLACE_DIR)/ste_top.def
 	PICTURE_DEF=$(PLACE_DIR)/ste_top.def PICTURE_PNG=$(PLACE_DIR)/ste_top.png QT_QPA_PLATFORM=offscreen \
