@@ -1,13 +1,7 @@
-# Swellfish-STE sign-off settings of both speed grades
+# Swellfish-STE design facts, shared by every layout and grade
 
 design = "design.json"
 patience = 2
-
-# The one layout that both grades judge
-[files]
-synth = "build/ste/synth/ste_top.v"
-def = "build/ste/final/ste_top.def"
-gds = "build/ste/final/ste_top.gds"
 
 # SRAMs, with the project's own models, since two of the kit's ship none and
 # the other two OR their writes
@@ -83,14 +77,7 @@ what = "unread_input"
 names = ["ins_data[297]", "ins_data[298]", "ins_data[299]", "ins_data[300]", "ins_data[301]", "ins_data[302]", "ins_data[303]", "ins_data[304]", "ins_data[305]", "ins_data[306]", "ins_data[307]", "ins_data[308]", "ins_data[309]", "ins_data[310]", "ins_data[311]", "ins_data[312]", "ins_data[313]", "ins_data[314]", "ins_data[315]", "ins_data[316]", "ins_data[317]", "ins_data[318]", "ins_data[319]"]
 reason = "identity bits 63:41 of an install are not compared or stored: bank, set and tag come from bits 39:0 and the replacement way from bit 40"
 
-# faults of the project's own checks
-[[fault]]
-name = "sram_turned_away"
-build = "python3 tests/faults/flip_macro.py build/ste/place/ste_top.def build/ste/place/ste_top.def"
-command = "python3 scripts/check_floorplan.py --def build/ste/place/ste_top.def --netlist build/ste/place/ste_top.v --config flow/config.mk"
-says = "faces its pins"
-needs = ["build/ste/place/ste_top.def", "build/ste/place/ste_top.v"]
-
+# faults of the project's own checks on the RTL
 # SRAM clock gates: a data SRAM's gate stuck open, and a tag SRAM's gate
 # enabled a cycle after its ce
 [[fault]]
@@ -104,52 +91,3 @@ name = "sram_gate_late"
 patch = "tests/sram_gates/gate_late.patch"
 command = "env SRAM_GATES_RUNS=identity:3 SRAM_GATES_TABLE= SRAM_GATES_OUT=build/sram_gates_fault bash tools/sram_gates.sh"
 says = "ce high without a clock edge"
-
-# power
-# The chip feeds each supply on every one of its M9 straps at points 50 um
-# apart along the strap, the first 25 um from the south edge, as the
-# integration notes state. The points below are written by
-# scripts/power_sources.py from the placed layout.
-[power]
-sources.VDD = [
-  ["M9", 17.16, 25], ["M9", 37.16, 25], ["M9", 57.16, 25], ["M9", 77.16, 25],
-  ["M9", 97.16, 25], ["M9", 117.16, 25], ["M9", 137.16, 25], ["M9", 157.16, 25],
-  ["M9", 177.16, 25], ["M9", 197.16, 25], ["M9", 17.16, 75], ["M9", 37.16, 75],
-  ["M9", 57.16, 75], ["M9", 77.16, 75], ["M9", 97.16, 75], ["M9", 117.16, 75],
-  ["M9", 137.16, 75], ["M9", 157.16, 75], ["M9", 177.16, 75], ["M9", 197.16, 75],
-  ["M9", 17.16, 125], ["M9", 37.16, 125], ["M9", 57.16, 125], ["M9", 77.16, 125],
-  ["M9", 97.16, 125], ["M9", 117.16, 125], ["M9", 137.16, 125], ["M9", 157.16, 125],
-  ["M9", 177.16, 125], ["M9", 197.16, 125], ["M9", 17.16, 175], ["M9", 37.16, 175],
-  ["M9", 57.16, 175], ["M9", 77.16, 175], ["M9", 97.16, 175], ["M9", 117.16, 175],
-  ["M9", 137.16, 175], ["M9", 157.16, 175], ["M9", 177.16, 175], ["M9", 197.16, 175],
-  ["M9", 17.16, 225], ["M9", 37.16, 225], ["M9", 57.16, 225], ["M9", 77.16, 225],
-  ["M9", 97.16, 225], ["M9", 117.16, 225], ["M9", 137.16, 225], ["M9", 157.16, 225],
-  ["M9", 177.16, 225], ["M9", 197.16, 225], ["M9", 17.16, 275], ["M9", 37.16, 275],
-  ["M9", 57.16, 275], ["M9", 77.16, 275], ["M9", 97.16, 275], ["M9", 117.16, 275],
-  ["M9", 137.16, 275], ["M9", 157.16, 275], ["M9", 177.16, 275], ["M9", 197.16, 275],
-  ["M9", 17.16, 325], ["M9", 37.16, 325], ["M9", 57.16, 325], ["M9", 77.16, 325],
-  ["M9", 97.16, 325], ["M9", 117.16, 325], ["M9", 137.16, 325], ["M9", 157.16, 325],
-  ["M9", 177.16, 325], ["M9", 197.16, 325],
-]
-sources.VSS = [
-  ["M9", 7.16, 25], ["M9", 27.16, 25], ["M9", 47.16, 25], ["M9", 67.16, 25],
-  ["M9", 87.16, 25], ["M9", 107.16, 25], ["M9", 127.16, 25], ["M9", 147.16, 25],
-  ["M9", 167.16, 25], ["M9", 187.16, 25], ["M9", 207.16, 25], ["M9", 7.16, 75],
-  ["M9", 27.16, 75], ["M9", 47.16, 75], ["M9", 67.16, 75], ["M9", 87.16, 75],
-  ["M9", 107.16, 75], ["M9", 127.16, 75], ["M9", 147.16, 75], ["M9", 167.16, 75],
-  ["M9", 187.16, 75], ["M9", 207.16, 75], ["M9", 7.16, 125], ["M9", 27.16, 125],
-  ["M9", 47.16, 125], ["M9", 67.16, 125], ["M9", 87.16, 125], ["M9", 107.16, 125],
-  ["M9", 127.16, 125], ["M9", 147.16, 125], ["M9", 167.16, 125], ["M9", 187.16, 125],
-  ["M9", 207.16, 125], ["M9", 7.16, 175], ["M9", 27.16, 175], ["M9", 47.16, 175],
-  ["M9", 67.16, 175], ["M9", 87.16, 175], ["M9", 107.16, 175], ["M9", 127.16, 175],
-  ["M9", 147.16, 175], ["M9", 167.16, 175], ["M9", 187.16, 175], ["M9", 207.16, 175],
-  ["M9", 7.16, 225], ["M9", 27.16, 225], ["M9", 47.16, 225], ["M9", 67.16, 225],
-  ["M9", 87.16, 225], ["M9", 107.16, 225], ["M9", 127.16, 225], ["M9", 147.16, 225],
-  ["M9", 167.16, 225], ["M9", 187.16, 225], ["M9", 207.16, 225], ["M9", 7.16, 275],
-  ["M9", 27.16, 275], ["M9", 47.16, 275], ["M9", 67.16, 275], ["M9", 87.16, 275],
-  ["M9", 107.16, 275], ["M9", 127.16, 275], ["M9", 147.16, 275], ["M9", 167.16, 275],
-  ["M9", 187.16, 275], ["M9", 207.16, 275], ["M9", 7.16, 325], ["M9", 27.16, 325],
-  ["M9", 47.16, 325], ["M9", 67.16, 325], ["M9", 87.16, 325], ["M9", 107.16, 325],
-  ["M9", 127.16, 325], ["M9", 147.16, 325], ["M9", 167.16, 325], ["M9", 187.16, 325],
-  ["M9", 207.16, 325],
-]

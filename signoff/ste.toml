@@ -1,6 +1,6 @@
-# Swellfish-STE sign-off, 850 MHz grade
+# Swellfish-STE sign-off of the release 1.4 layout, 850 MHz grade
 
-include = ["signoff/ste.limits.toml", "signoff/ste-common.toml"]
+include = ["signoff/ste.limits.toml", "signoff/ste-common.toml", "signoff/ste-layout.toml"]
 
 # modes
 [[mode]]
