@@ -1,21 +1,31 @@
 # Own sign-off checks
 
-OWN_LAYOUT_DIR ?= build/ste/final
+# Files of the layout, as make builds them
+OWN_LAYOUT_DIR ?= $(STE_BUILD)/final
 OWN_DEF ?= $(OWN_LAYOUT_DIR)/ste_top.def
-OWN_FLOORPLAN_DEF ?= build/ste/floorplan/ste_top.def
+OWN_FLOORPLAN_DEF ?= $(STE_BUILD)/floorplan/ste_top.def
+OWN_PLACED_DEF ?= $(STE_BUILD)/place/ste_top.def
+OWN_PLACED_NETLIST ?= $(STE_BUILD)/place/ste_top.v
 OWN_NETLIST ?= $(OWN_LAYOUT_DIR)/ste_top.v
 OWN_SPEF ?= $(OWN_LAYOUT_DIR)/ste_top.spef
 OWN_SPEF_SS ?= $(OWN_SPEF)
 OWN_SPEF_FF ?= $(OWN_SPEF)
-OWN_CHAIN_LIST ?= build/ste/orfs/results/asap7/ste/base/scan_chains.txt
-OWN_ABSTRACT ?= build/ste/views/ste_top.lef
-OWN_CORE_AREA ?= $(shell sed -n 's/^export CORE_AREA *= *//p' flow/config.mk)
-OWN_OUT ?= build/own_checks
+OWN_CHAIN_LIST ?= $(STE_BUILD)/orfs/results/asap7/ste/base/scan_chains.txt
+OWN_ABSTRACT ?= $(STE_BUILD)/views/ste_top.lef
+OWN_CORE_AREA ?= $(shell sed -n 's/^export CORE_AREA *= *//p' $(FLOW_SETTINGS_$(LAYOUT)) | tail -n 1)
+
+# Release 1.4's results stay where earlier releases wrote them
+OWN_OUT_ste = build/own_checks
+OWN_OUT_ste-compact = $(STE_BUILD)/own_checks
+OWN_OUT ?= $(OWN_OUT_$(LAYOUT))
 OWN_FAULTS = $(OWN_OUT)/faults
 OWN_CLOCKS ?= clk ring_clk
+
 # Functional constraints of each speed grade, the grade that the layout is
 # built at first. The checks that read them run once a grade.
-OWN_GRADES ?= 952mhz:constraints/ste_func_952mhz.sdc 850mhz:constraints/ste_func.sdc
+OWN_GRADES_ste = 952mhz:constraints/ste_func_952mhz.sdc 850mhz:constraints/ste_func.sdc
+OWN_GRADES_ste-compact = 952mhz:constraints/ste_func_952mhz.sdc
+OWN_GRADES ?= $(OWN_GRADES_$(LAYOUT))
 OWN_FUNC_SDC ?= $(word 2,$(subst :, ,$(firstword $(OWN_GRADES))))
 OWN_MODES ?= $(addprefix func_,$(OWN_GRADES)) shift:constraints/ste_shift.sdc
 OWN_CORNERS ?= SS FF
@@ -27,15 +37,51 @@ OWN_CELL_LEFS ?= $(foreach vt,L SL R,$(OWN_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_2201
   $(foreach sram,$(OWN_SRAMS),$(OWN_LEF_DIR)/$(sram).lef)
 OWN_TECH_LEF ?= $(OWN_LEF_DIR)/asap7_tech_1x_201209.lef
 OWN_LEFS ?= $(OWN_TECH_LEF) $(OWN_CELL_LEFS)
-OWN_PIN_TABLE ?= tests/cases/abstract_pins_1_0.csv
-OWN_CHECKS = own-clock own-vt-mix own-outline own-rules own-abstract own-pins own-record own-scan own-reset-x own-hold-buffers \
-  own-spares own-reset-x-netlist bench-952mhz
-OWN_FAULT_RUNS = own-fault-clock own-fault-clock-slew own-fault-vt-mix own-fault-outline \
+
+# Outline and utilization at the floorplan
+# The chip's floorplan fixes the compact die at 200 x 320 um, since its area
+# goal alone would pass a 160 x 400 um die. That outline replaces the 52%
+# starting utilization: release 1.4's 36,575 um2 of cells and SRAMs at the
+# floorplan fill 59.2% of the compact's 61,750 um2 core. Release 1.4 keeps the
+# script's 52% and 3 points.
+OWN_DIE_SIZE_ste-compact = 200 320
+OWN_DIE_SIZE ?= $(OWN_DIE_SIZE_$(LAYOUT))
+OWN_START_UTILIZATION_PCT_ste-compact = 59.2
+OWN_START_UTILIZATION_PCT ?= $(OWN_START_UTILIZATION_PCT_$(LAYOUT))
+OWN_UTILIZATION_TOLERANCE_PCT_ste-compact = 3
+OWN_UTILIZATION_TOLERANCE_PCT ?= $(OWN_UTILIZATION_TOLERANCE_PCT_$(LAYOUT))
+OWN_OUTLINE_ARGS = $(strip $(if $(OWN_CORE_AREA),--core $(OWN_CORE_AREA)) \
+  $(if $(OWN_DIE_SIZE),--die-size $(OWN_DIE_SIZE)) \
+  $(if $(OWN_START_UTILIZATION_PCT),--start-utilization-pct $(OWN_START_UTILIZATION_PCT)) \
+  $(if $(OWN_UTILIZATION_TOLERANCE_PCT),--utilization-tolerance-pct $(OWN_UTILIZATION_TOLERANCE_PCT)))
+
+# Pin tables: the shapes of the layout's own table, and for the compact the
+# names, edges and order of release 1.0's
+OWN_PIN_TABLE_ste = tests/cases/abstract_pins_1_0.csv
+OWN_PIN_TABLE_ste-compact = tests/cases/abstract_pins_compact.csv
+OWN_PIN_TABLE ?= $(OWN_PIN_TABLE_$(LAYOUT))
+OWN_PIN_EDGE_TABLE_ste-compact = tests/cases/abstract_pins_1_0.csv
+OWN_PIN_EDGE_TABLE ?= $(OWN_PIN_EDGE_TABLE_$(LAYOUT))
+OWN_PIN_ARGS = --check $(OWN_PIN_TABLE)$(if $(OWN_PIN_EDGE_TABLE), --check-edges $(OWN_PIN_EDGE_TABLE))
+
+# The reset check of the RTL, which both layouts share, runs with release
+# 1.4's checks
+OWN_CHECKS_ste = own-clock own-vt-mix own-outline own-rules own-abstract own-pins own-record own-scan own-reset-x \
+  own-hold-buffers own-spares own-reset-x-netlist bench-952mhz
+OWN_CHECKS_ste-compact = own-clock own-vt-mix own-floorplan own-outline own-rules own-abstract own-pins own-record \
+  own-scan own-hold-buffers own-spares own-reset-x-netlist bench-952mhz
+OWN_CHECKS = $(OWN_CHECKS_$(LAYOUT))
+OWN_FAULT_RUNS_ste = own-fault-clock own-fault-clock-slew own-fault-vt-mix own-fault-outline \
   own-fault-rules-reserved own-fault-rules-clock own-fault-rules-padding own-fault-abstract own-fault-pins own-fault-record \
   own-fault-scan own-fault-reset-x own-fault-spares-open own-fault-spares-tie own-fault-spares-free \
-  own-fault-spares-clock own-fault-reset-x-netlist
+  own-fault-spares-clock own-fault-reset-x-netlist own-fault-floorplan-macro own-fault-layout-sums
+OWN_FAULT_RUNS_ste-compact = own-fault-clock own-fault-clock-slew own-fault-vt-mix own-fault-outline own-fault-outline-size \
+  own-fault-floorplan-macro own-fault-rules-reserved own-fault-rules-clock own-fault-rules-padding own-fault-abstract \
+  own-fault-pins own-fault-pin-edge own-fault-record own-fault-scan own-fault-spares-open own-fault-spares-tie \
+  own-fault-spares-free own-fault-spares-clock own-fault-reset-x-netlist
+OWN_FAULT_RUNS = $(OWN_FAULT_RUNS_$(LAYOUT))
 
-.PHONY: own-checks own-faults $(OWN_CHECKS) $(OWN_FAULT_RUNS)
+.PHONY: own-checks own-faults $(sort $(foreach layout,ste ste-compact,$(OWN_CHECKS_$(layout)) $(OWN_FAULT_RUNS_$(layout))))
 
 # Run every check to the end and fail if any failed
 own-checks:
@@ -69,9 +115,13 @@ own-clock:
 own-vt-mix:
 	python3 scripts/vt_mix.py $(OWN_NETLIST)
 
+# The placement's floorplan check, without remaking the placement
+own-floorplan:
+	python3 scripts/check_floorplan.py --def $(OWN_PLACED_DEF) --netlist $(OWN_PLACED_NETLIST) $(FLOORPLAN_CHECK_ARGS)
+
 own-outline:
 	python3 scripts/outline_check.py --def $(OWN_DEF) --floorplan-def $(OWN_FLOORPLAN_DEF) --lef $(OWN_LEFS) \
-	  $(if $(OWN_CORE_AREA),--core $(OWN_CORE_AREA))
+	  $(OWN_OUTLINE_ARGS)
 
 own-rules:
 	@mkdir -p $(OWN_OUT)
@@ -102,9 +152,9 @@ own-hold-buffers:
 	done; \
 	exit $$status
 
-# Outline, pins and pin order of the abstract against the release 1.0 table
+# Outline, pins and pin order of the abstract against the layout's table
 own-pins:
-	python3 scripts/pin_table.py --lef $(OWN_ABSTRACT) --check $(OWN_PIN_TABLE)
+	python3 scripts/pin_table.py --lef $(OWN_ABSTRACT) $(OWN_PIN_ARGS)
 
 own-record:
 	python3 scripts/record_two_cycles.py $(OWN_NETLIST) --lef $(OWN_CELL_LEFS)
@@ -130,7 +180,7 @@ define expect_failure
 	if ! grep -q "$(3)" $(OWN_FAULTS)/$(1).log; then \
 	  echo "fault $(1): MISSED, the check failed without '$(3)' (log $(OWN_FAULTS)/$(1).log)"; exit 1; \
 	fi; \
-	grep -E "^(clock_report|vt_mix|outline_check|rule_report|abstract_check|pin_table|record_two_cycles|scan_chains|scan_shift|reset_x|spare_list):" \
+	grep -E "^(clock_report|vt_mix|outline_check|check_floorplan|rule_report|abstract_check|pin_table|layout_sums|record_two_cycles|scan_chains|scan_shift|reset_x|spare_list):" \
 	  $(OWN_FAULTS)/$(1).log | grep -vi "reading\|writing\|building\|running" | head -4; \
 	echo "fault $(1): caught"
 endef
@@ -166,7 +216,28 @@ own-fault-outline:
 	@mkdir -p $(OWN_FAULTS)
 	python3 tests/faults/outline_turned.py $(OWN_DEF) $(OWN_FAULTS)/outline_turned.def
 	$(call expect_failure,outline,python3 scripts/outline_check.py --def $(OWN_FAULTS)/outline_turned.def \
-	  --floorplan-def $(OWN_FLOORPLAN_DEF) --lef $(OWN_LEFS) $(if $(OWN_CORE_AREA),--core $(OWN_CORE_AREA)),long side)
+	  --floorplan-def $(OWN_FLOORPLAN_DEF) --lef $(OWN_LEFS) $(OWN_OUTLINE_ARGS),long side)
+
+# A die of the compact's area in the wrong shape must fail on its size
+own-fault-outline-size:
+	@mkdir -p $(OWN_FAULTS)
+	python3 tests/faults/outline_resized.py $(OWN_DEF) $(OWN_FAULTS)/outline_resized.def 160 400
+	$(call expect_failure,outline_size,python3 scripts/outline_check.py --def $(OWN_FAULTS)/outline_resized.def \
+	  --floorplan-def $(OWN_FLOORPLAN_DEF) --lef $(OWN_LEFS) $(OWN_OUTLINE_ARGS),not the chip's)
+
+own-fault-floorplan-macro:
+	@mkdir -p $(OWN_FAULTS)
+	python3 tests/faults/macro_moved.py $(OWN_PLACED_DEF) $(OWN_FAULTS)/macro_moved.def 20
+	$(call expect_failure,floorplan_macro,python3 scripts/check_floorplan.py --def $(OWN_FAULTS)/macro_moved.def \
+	  --netlist $(OWN_PLACED_NETLIST) $(FLOORPLAN_CHECK_ARGS),within the keep-out)
+
+# One byte changed in a copy of release 1.4's placed DEF must fail its sum
+OWN_FAULT_SUMS_ROOT = $(OWN_FAULTS)/layout_sums
+own-fault-layout-sums:
+	@mkdir -p $(OWN_FAULTS)
+	python3 tests/faults/byte_changed.py $(LAYOUT_SUMS) placed_def $(OWN_FAULT_SUMS_ROOT)
+	$(call expect_failure,layout_sums,python3 scripts/layout_sums.py $(LAYOUT_SUMS) --only placed_def \
+	  --root $(OWN_FAULT_SUMS_ROOT),FAIL layout_sums)
 
 own-fault-rules-reserved own-fault-rules-clock own-fault-rules-padding: own-fault-rules-%:
 	@mkdir -p $(OWN_FAULTS)
@@ -186,6 +257,13 @@ own-fault-pins:
 	python3 tests/faults/pin_moved.py $(OWN_ABSTRACT) $(OWN_FAULTS)/pin_moved.lef
 	$(call expect_failure,pins,python3 scripts/pin_table.py --lef $(OWN_FAULTS)/pin_moved.lef \
 	  --check $(OWN_PIN_TABLE),FAIL pin_table)
+
+# A pin taken to the opposite edge must fail the names, edges and order
+own-fault-pin-edge:
+	@mkdir -p $(OWN_FAULTS)
+	python3 tests/faults/pin_other_edge.py $(OWN_ABSTRACT) $(OWN_FAULTS)/pin_other_edge.lef
+	$(call expect_failure,pin_edge,python3 scripts/pin_table.py --lef $(OWN_FAULTS)/pin_other_edge.lef \
+	  --check-edges $(OWN_PIN_EDGE_TABLE),pin_edges_differing 1)
 
 own-fault-record:
 	@mkdir -p $(OWN_FAULTS)

@@ -7,8 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
-# Utilization starts at 52% in the floorplan. Port buffers and placement
-# repairs may add up to four points before the clock tree.
+# Release 1.4's band: utilization starts at 52% in the floorplan, and port
+# buffers and placement repairs may add up to four points before the clock tree.
 UTILIZATION_RANGE = (51.0, 56.0)
 ASPECT_RATIO = 1.6
 ASPECT_TOLERANCE = 0.005
@@ -46,13 +46,24 @@ def note(text):
     print(f"check_floorplan: {text}")
 
 
-def read_settings(path):
+# Read the exported settings, later files overriding earlier ones
+# Only export lines are read. The include and := lines set the flow's paths,
+# and the files are given in the order that make reads them.
+def read_settings(paths):
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if found:
-                settings[found.group(1)] = found.group(2)
+    for path in paths:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                if not re.match(r"\s*export\s", line) or ":=" in line:
+                    continue
+                found = re.match(r"\s*export\s+(\w+)\s*(\??=)\s*(.*?)\s*$", line)
+                if found is None or found.group(3).endswith("\\"):
+                    miss(f"{path} line {number} is not understood: {line.strip()}")
+                    continue
+                key, operator, value = found.groups()
+                if operator == "?=" and key in settings:
+                    continue
+                settings[key] = value
     return settings
 
 
@@ -138,7 +149,7 @@ def cell_box(component, sizes, dbu):
     return (x, y, x + round(width * dbu), y + round(height * dbu))
 
 
-def check_outline(design, settings, sizes):
+def check_outline(design, settings, sizes, utilization_range):
     dbu = design["dbu"]
     x0, y0, x1, y1 = design["die"]
     width = (x1 - x0) / dbu
@@ -171,9 +182,9 @@ def check_outline(design, settings, sizes):
     if unplaced:
         miss(f"{unplaced} instances are not placed")
     utilization = 100.0 * used / core_area
-    low, high = UTILIZATION_RANGE
+    low, high = utilization_range
     if not low <= utilization <= high:
-        miss(f"utilization {utilization:.1f}% lies outside {low:.0f} to {high:.0f}%")
+        miss(f"utilization {utilization:.1f}% lies outside {low:g} to {high:g}%")
     note(f"utilization {utilization:.1f}% of a {core_area:.0f} um2 core")
 
 
@@ -391,25 +402,29 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True, help="flow settings, later files overriding earlier ones")
+    parser.add_argument("--utilization", nargs=2, type=float, default=UTILIZATION_RANGE, metavar=("LOW", "HIGH"),
+                        help="band of the placed cells and SRAMs over the core, in percent")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     args = parser.parse_args()
 
-    for path in (args.def_path, args.netlist, args.config, args.lef_dir):
+    for path in [args.def_path, args.netlist, args.lef_dir] + args.config:
         if not os.path.exists(path):
             print(f"check_floorplan: MISS {path} does not exist")
             return 1
     settings = read_settings(args.config)
     for key in ("DIE_AREA", "CORE_AREA", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "RECORD_CORRIDOR"):
         if key not in settings:
-            print(f"check_floorplan: MISS {key} is not set in {args.config}")
-            return 1
+            miss(f"{key} is not set in {' '.join(args.config)}")
+    if misses:
+        print(f"check_floorplan: FAIL, {len(misses)} misses")
+        return 1
     sizes = read_lef_sizes(args.lef_dir)
     blocks = {name for name in sizes if name.startswith("fakeram")}
     note(f"reading {args.def_path}")
     design = read_def(args.def_path)
-    check_outline(design, settings, sizes)
+    check_outline(design, settings, sizes, args.utilization)
     check_macros(design, settings, sizes, blocks)
     check_pins(design, settings)
     check_layers(design, settings)

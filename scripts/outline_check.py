@@ -12,6 +12,8 @@ parser.add_argument("--floorplan-def", required=True, help="layout as floorplann
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--core", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
                     help="core area in um, as the flow sets it; else the floorplan's rows")
+parser.add_argument("--die-size", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                    help="die size in um that the chip fixes; else only its aspect is judged")
 parser.add_argument("--aspect", type=float, default=1.6, help="height over width")
 parser.add_argument("--aspect-tolerance-pct", type=float, default=2.0)
 parser.add_argument("--start-utilization-pct", type=float, default=52.0)
@@ -123,6 +125,10 @@ if aspect_error > args.aspect_tolerance_pct:
                     f"over {args.aspect_tolerance_pct}%")
 if final.die != floorplan.die:
     failures.append("the final die differs from the floorplan's")
+if args.die_size:
+    width, height = args.die_size
+    if [round(width * units), round(height * units)] != [final.die[2] - final.die[0], final.die[3] - final.die[1]]:
+        failures.append(f"die {die_width:.3f} x {die_height:.3f} um, not the chip's {width:g} x {height:g} um")
 
 # Judge the starting utilization
 if abs(start_utilization - args.start_utilization_pct) > args.utilization_tolerance_pct:
