@@ -2,21 +2,37 @@
 
 SIGNOFF_DIR ?= build/signoff
 # the sign-off folder that make ir-maps reads
-SIGNOFF_OUT ?= $(SIGNOFF_DIR)/ste-952mhz
+SIGNOFF_OUT ?= $(SIGNOFF_DIR)/$(firstword $(LAYOUT_CONFIGS))
 SIGNOFF_JOBS ?= 6
 # --release applies the release bars, --record writes the run's figures to
-# runs/signoff.csv; both sign-offs take them
+# runs/signoff.csv. SIGNOFF_FLAGS goes to every sign-off unless a
+# configuration has its own, such as SIGNOFF_FLAGS_ste-compact=.
 SIGNOFF_FLAGS ?=
-IR_CONFIG ?= signoff/ste-952mhz-ir.toml
+SIGNOFF_CONFIGS = ste-952mhz ste ste-compact
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval SIGNOFF_FLAGS_$(config) ?= $$(SIGNOFF_FLAGS)))
+IR_CONFIG_ste = signoff/ste-952mhz-ir.toml
+IR_CONFIG_ste-compact = signoff/ste-compact-ir.toml
+IR_CONFIG ?= $(IR_CONFIG_$(LAYOUT))
 IR_OUT ?= $(SIGNOFF_DIR)/$(basename $(notdir $(IR_CONFIG)))
 IR_LAYOUT ?= $(FINAL_DIR)/ste_top.gds
+# release 1.4's files whose sums must stay those of grade-03
+LAYOUT_SUMS = tests/cases/ste_layout_sums.txt
+LAYOUT_SUMS_FINAL = placed_def final_def final_netlist abstract
 
-.PHONY: signoff clean-layout ir-all-active
+.PHONY: signoff clean-layout ir-all-active layout-sums layout-sums-final
 
 # Remove every built stage, from synthesis to the hand-off views
 clean-layout:
 	rm -rf $(STE_BUILD)/synth $(STE_BUILD)/place $(STE_BUILD)/floorplan $(STE_BUILD)/cts $(STE_BUILD)/grt \
 	  $(STE_BUILD)/route $(STE_BUILD)/fill $(STE_BUILD)/eco $(STE_BUILD)/final $(STE_BUILD)/views $(STE_BUILD)/orfs
+
+# Compare release 1.4's placed DEF, or with layout-sums-final its final files
+# and abstract too, with the sums of grade-03
+layout-sums:
+	python3 scripts/layout_sums.py $(LAYOUT_SUMS) --only placed_def
+
+layout-sums-final:
+	python3 scripts/layout_sums.py $(LAYOUT_SUMS) --only $(LAYOUT_SUMS_FINAL)
 
 # Power and IR drop with every SRAM active at the requirements' estimates.
 # The run is partial by design, so each of its two checks must say PASS.
@@ -37,63 +53,94 @@ SIGNOFF_DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 # measure FILE,STEP[,LOG]: the sampler's command line, ahead of the command
 measure = $(if $(SIGNOFF_DRY_RUN),,python3 scripts/memory_peak.py run --out $(SIGNOFF_MEMORY)/$(1).txt \
   --step="$(2)" $(if $(3),--log $(3)) --)
-# The steps after the first run only on a built layout
-after_views = $(if $(SIGNOFF_DRY_RUN),,grep -qx "status 0" $(SIGNOFF_MEMORY)/1.txt &&)
+# built PART: the steps after the layouts run only on a layout that was built
+built = $(if $(SIGNOFF_DRY_RUN),,grep -qx "status 0" $(SIGNOFF_MEMORY)/$(1).txt &&)
 # Parts whose status decides, as FILE:NAME with _ for a space
-SIGNOFF_PARTS = 1:layout_and_views 2a_ste-952mhz:sign-off_ste-952mhz 2b_own_checks:own_checks \
-  3a_ste:sign-off_ste 4a_ste-952mhz-ir:IR_ste-952mhz-ir 4b_ste-ir:IR_ste-ir
+SIGNOFF_PARTS = 1a_ste:layout_and_views_ste 1b_ste-compact:layout_and_views_ste-compact \
+  1c_sums:sums_of_the_1.4_layout \
+  2a_ste-952mhz:sign-off_ste-952mhz 2b_own_ste:own_checks_ste 3_ste:sign-off_ste \
+  4a_ste-compact:sign-off_ste-compact 4b_own_ste-compact:own_checks_ste-compact \
+  5a_ste-952mhz-ir:IR_ste-952mhz-ir 5b_ste-ir:IR_ste-ir 5c_ste-compact-ir:IR_ste-compact-ir
+SIGNOFF_LOGS = $(foreach config,$(SIGNOFF_CONFIGS),$(config).log) own_checks_ste.log own_checks_ste-compact.log \
+  $(foreach run,ste-952mhz-ir ste-ir ste-compact-ir,$(run).log $(run)_make.log)
 
-.PHONY: signoff-part-run-ste signoff-part-run-ste-952mhz signoff-part-own-checks \
-  signoff-part-ir-ste-952mhz-ir signoff-part-ir-ste-ir
+SIGNOFF_PART_RUNS = $(addprefix signoff-part-run-,$(SIGNOFF_CONFIGS))
+SIGNOFF_PART_LAYOUTS = signoff-part-layout-ste signoff-part-layout-ste-compact
+SIGNOFF_PART_OWN = signoff-part-own-ste signoff-part-own-ste-compact
+SIGNOFF_PART_IR = signoff-part-ir-ste-952mhz-ir signoff-part-ir-ste-ir signoff-part-ir-ste-compact-ir
+.PHONY: $(SIGNOFF_PART_RUNS) $(SIGNOFF_PART_LAYOUTS) $(SIGNOFF_PART_OWN) $(SIGNOFF_PART_IR)
+
+signoff-part-layout-ste: PART = 1a
+signoff-part-layout-ste-compact: PART = 1b
+$(SIGNOFF_PART_LAYOUTS): signoff-part-layout-%:
+	@$(call measure,$(PART)_$*,- layout and views $*,$(SIGNOFF_DIR)/layout_$*.log) \
+	  $(MAKE) --no-print-directory views LAYOUT=$*
 
 signoff-part-run-ste-952mhz: PART = 2a
-signoff-part-run-ste: PART = 3a
-signoff-part-run-ste signoff-part-run-ste-952mhz: signoff-part-run-%:
+signoff-part-run-ste: PART = 3
+signoff-part-run-ste-compact: PART = 4a
+$(SIGNOFF_PART_RUNS): signoff-part-run-%:
 	@$(call measure,$(PART)_$*,- sign-off $*,$(SIGNOFF_DIR)/$*.log) \
-	  signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$*
+	  signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_$*) --out $(SIGNOFF_DIR)/$*
 
-signoff-part-own-checks:
-	@$(call measure,2b_own_checks,- own checks of both grades,$(SIGNOFF_DIR)/own_checks.log) \
-	  $(MAKE) --no-print-directory own-checks
+signoff-part-own-ste: PART = 2b
+signoff-part-own-ste-compact: PART = 4b
+$(SIGNOFF_PART_OWN): signoff-part-own-%:
+	@$(call measure,$(PART)_own_$*,- own checks $*,$(SIGNOFF_DIR)/own_checks_$*.log) \
+	  $(MAKE) --no-print-directory own-checks LAYOUT=$*
 
-# The layout is built by then. IR_LAYOUT is left empty, so that neither of two
-# IR runs side by side can start to rebuild it.
-signoff-part-ir-ste-952mhz-ir: PART = 4a
-signoff-part-ir-ste-ir: PART = 4b
-signoff-part-ir-ste-952mhz-ir signoff-part-ir-ste-ir: signoff-part-ir-%:
+# The layouts are built by then. IR_LAYOUT is left empty, so that none of the
+# IR runs side by side can start to rebuild one.
+signoff-part-ir-ste-952mhz-ir: PART = 5a
+signoff-part-ir-ste-ir: PART = 5b
+signoff-part-ir-ste-compact-ir: PART = 5c
+$(SIGNOFF_PART_IR): signoff-part-ir-%:
 	@$(call measure,$(PART)_$*,- IR $*,$(SIGNOFF_DIR)/$*_make.log) \
 	  $(MAKE) --no-print-directory ir-all-active IR_CONFIG=signoff/$*.toml IR_OUT=$(SIGNOFF_DIR)/$* IR_LAYOUT=
 
-# Rebuild the layout and its views, and sign the layout off at the 952 MHz
-# grade with the own checks of both grades beside it, then at the 850 MHz
-# grade, and then run the IR drops of both grades with every SRAM active side
-# by side. Two sign-offs beside two own-check suites took 44 GiB, and the
-# kernel stopped one, so no two sign-offs run together. A part beside another
-# runs to its end when the other fails. Fail if any part failed, and name it.
-# A sign-off that exits 0 without SIGNOFF PASS, such as SIGNOFF OPEN or
-# PARTIAL, fails the target too.
-signoff: clean-layout
+# Synthesize, rebuild both layouts and their views side by side from the one
+# netlist, and hold release 1.4's
+# files to the sums of grade-03. Then sign release 1.4 off at the 952 MHz
+# grade beside its own checks, at the 850 MHz grade alone, and the derivative
+# beside its own checks, one sign-off at a time: two side by side took 44 GiB
+# with their own checks, and the kernel stopped one. Then
+# run the three IR drops with every SRAM active side by side. A part beside
+# another runs to its end when the other fails. Fail if any part failed, and
+# name it. A sign-off must say SIGNOFF PASS, except that the derivative may
+# say SIGNOFF OPEN while the pending list holds a row for it.
+signoff:
+	@$(MAKE) --no-print-directory clean-layout LAYOUT=ste
+	@$(MAKE) --no-print-directory clean-layout LAYOUT=ste-compact
 	@rm -rf $(SIGNOFF_MEMORY) && mkdir -p $(SIGNOFF_MEMORY)
-	@rm -f $(addprefix $(SIGNOFF_DIR)/,ste-952mhz.log ste.log own_checks.log ste-952mhz-ir.log ste-952mhz-ir_make.log \
-	  ste-ir.log ste-ir_make.log)
+	@rm -f $(addprefix $(SIGNOFF_DIR)/,$(SIGNOFF_LOGS))
 
-	@-$(call measure,1,layout and views) $(MAKE) --no-print-directory views
+	@-$(call measure,1,synthesis and both layouts and views) sh -c '$(MAKE) --no-print-directory synth && \
+	  $(MAKE) --no-print-directory -j 2 signoff-part-layout-ste signoff-part-layout-ste-compact'
+	@-$(call built,1a_ste) $(call measure,1c_sums,- sums of the 1.4 layout,$(SIGNOFF_DIR)/layout_sums.log) \
+	  $(MAKE) --no-print-directory layout-sums-final
 
-	@-$(after_views) $(call measure,2,sign-off ste-952mhz and own checks) \
-	  $(MAKE) --no-print-directory -j 2 signoff-part-run-ste-952mhz signoff-part-own-checks
+	@-$(call built,1a_ste) $(call measure,2,sign-off ste-952mhz and own checks ste) \
+	  $(MAKE) --no-print-directory -j 2 signoff-part-run-ste-952mhz signoff-part-own-ste
 
-	@-$(after_views) $(call measure,3,sign-off ste) $(MAKE) --no-print-directory signoff-part-run-ste
+	@-$(call built,1a_ste) $(MAKE) --no-print-directory signoff-part-run-ste
 
-	@-$(after_views) $(call measure,4,IR drops side by side) \
-	  $(MAKE) --no-print-directory -j 2 signoff-part-ir-ste-952mhz-ir signoff-part-ir-ste-ir
+	@-$(call built,1b_ste-compact) $(call measure,4,sign-off ste-compact and own checks ste-compact) \
+	  $(MAKE) --no-print-directory -j 2 signoff-part-run-ste-compact signoff-part-own-ste-compact
+
+	@-$(call built,1a_ste) $(MAKE) --no-print-directory -j 2 signoff-part-ir-ste-952mhz-ir signoff-part-ir-ste-ir & \
+	$(call built,1b_ste-compact) $(MAKE) --no-print-directory signoff-part-ir-ste-compact-ir; \
+	wait
 
 	@echo
-	@for run in ste-952mhz ste; do \
+	@for run in $(SIGNOFF_CONFIGS); do \
 	  test -f $(SIGNOFF_DIR)/$$run.log && grep -E "^(FAIL|OPEN|ERROR)|^ +fail|SIGNOFF" $(SIGNOFF_DIR)/$$run.log; \
 	done; \
-	test -f $(SIGNOFF_DIR)/own_checks.log && \
-	  grep -E "^(own-checks|own-hold-buffers|FIGURE|PASS|FAIL)|FAILED" $(SIGNOFF_DIR)/own_checks.log; \
-	for run in ste-952mhz-ir ste-ir; do \
+	for layout in ste ste-compact; do \
+	  test -f $(SIGNOFF_DIR)/own_checks_$$layout.log && \
+	    grep -E "^(own-checks|own-hold-buffers|FIGURE|PASS|FAIL)|FAILED" $(SIGNOFF_DIR)/own_checks_$$layout.log; \
+	done; \
+	grep -E "^(PASS|FAIL) layout_sums|differs" $(SIGNOFF_DIR)/layout_sums.log; \
+	for run in ste-952mhz-ir ste-ir ste-compact-ir; do \
 	  test -f $(SIGNOFF_DIR)/$${run}_make.log && grep -E "figures|SIGNOFF|^ir-all-active" $(SIGNOFF_DIR)/$${run}_make.log; \
 	done; true
 
@@ -109,9 +156,13 @@ signoff: clean-layout
 	    *) failed="$$failed, $$name (exit $$status)";; \
 	  esac; \
 	done; \
-	for run in ste-952mhz ste; do \
-	  grep -q "^SIGNOFF PASS $$run:" $(SIGNOFF_DIR)/$$run.log 2>/dev/null || \
-	    failed="$$failed, sign-off $$run (no SIGNOFF PASS line)"; \
+	for run in $(SIGNOFF_CONFIGS); do \
+	  grep -q "^SIGNOFF PASS $$run:" $(SIGNOFF_DIR)/$$run.log 2>/dev/null && continue; \
+	  if [ $$run = ste-compact ] && grep -q "^SIGNOFF OPEN $$run:" $(SIGNOFF_DIR)/$$run.log 2>/dev/null && \
+	    grep -q "^ste-compact:" tb/pending; then \
+	    echo "signoff: $$run is open, with its rows in tb/pending"; continue; \
+	  fi; \
+	  failed="$$failed, sign-off $$run (no SIGNOFF PASS line)"; \
 	done; \
 	if [ -z "$$failed" ]; then \
 	  echo "signoff: PASS (logs in $(SIGNOFF_DIR))"; \

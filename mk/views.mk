@@ -1,10 +1,13 @@
 # Hand-off views taken from the routed layout
 
-# The functional constraints of both speed grades go with the views. One
-# Liberty view a corner serves both: the timing model is written with the port
-# delays, loads and derates set aside, so its arcs do not depend on the period
-# or the port budgets.
-VIEW_SDC_FILES = constraints/ste_func_952mhz.sdc constraints/ste_func.sdc constraints/ste_shift.sdc
+# The functional constraints of each grade that judges the layout go with the
+# views: both grades' for release 1.4, the 952 MHz grade's for the derivative.
+# One Liberty view a corner serves both grades: the timing model is written
+# with the port delays, loads and derates set aside, so its arcs do not depend
+# on the period or the port budgets.
+VIEW_SDC_FILES_ste = constraints/ste_func_952mhz.sdc constraints/ste_func.sdc constraints/ste_shift.sdc
+VIEW_SDC_FILES_ste-compact = constraints/ste_func_952mhz.sdc constraints/ste_shift.sdc
+VIEW_SDC_FILES = $(VIEW_SDC_FILES_$(LAYOUT))
 VIEW_FILES = ste_top.gds ste_top.v ste_top_pg.v ste_top.lef ste_top_slow.lib ste_top_fast.lib \
   ste_top_slow.spef ste_top_fast.spef $(notdir $(VIEW_SDC_FILES)) ste_top_rules.txt
 ROUTER_DRC_REPORTS ?=
@@ -47,7 +50,9 @@ view-files:
 # Print the worst setup and clock-to-output time of each interface in the slow
 # timing view beside the port budgets, as the table of the integration notes,
 # once for each grade's budgets and period
-VIEW_GRADES ?= 952:signoff/ste-952mhz.limits.toml 850:signoff/ste.limits.toml
+VIEW_GRADES_ste = 952:signoff/ste-952mhz.limits.toml 850:signoff/ste.limits.toml
+VIEW_GRADES_ste-compact = 952:signoff/ste-compact.limits.toml
+VIEW_GRADES ?= $(VIEW_GRADES_$(LAYOUT))
 .PHONY: port-timing
 port-timing:
 	@status=0; \
