@@ -444,3 +444,102 @@ still four cycles, and the SLVT leakage at about 0.26 mW.
      - minor
      - Corrected: three engines, the counters' −0.4 ps from a re-timing of the 1.2 layout, the adder's 576.9 ps and the rows' sum, 45 cycles a ticket.
      - Specification, Speed grade at 952 MHz.
+
+Compact derivative (release 1.5)
+--------------------------------
+
+The change order of release 1.5 was reviewed before it was issued, from the
+requirements, a first version of the order, the derivative's locked limits and
+the 1.4 project with its run records. Rows C1 to C5 come from that review, and
+the order answers them. The plan in the specification (Compact derivative) was
+then reviewed before the derivative's first placement, from the requirements,
+the order, the plan, the 1.4 floorplan, pin, grid and spare scripts, the
+sign-off files, grade-03's DEFs and the derivative's first floorplan, by
+working these cases through it: the SRAM stacks of each column against the
+core with keep-outs, the row grid and the gaps; the centre column's density
+with the padding; the record corridor and its three hops at 1.050 ns against
+the 0.527 ns port budget; the pins of each edge against the free tracks; the
+clock's longest route and the SRAM clock pins; the 1.4 block rebuilt byte for
+byte with the shared scripts and sign-off files changed; the IR drop from the
+new feed points; and ``make signoff`` with three sign-offs on 15 cores and
+48 GiB. Rows K1 to K8 come from that review. It found no fault in the SRAM
+stacks (306.5 um of 315.63 in the west column), the corridor (668 clear M6
+tracks for 536 nets, against 666 in 1.4, and hops of 46.4, 54.5 and 99.1 um),
+the pins (every group fits its free tracks), the clock (farthest sink 338 um
+from ``clk``, against 369.5 um in 1.4) or the memory of ``make signoff``
+(about 35 GiB at most).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - ``make signoff`` passed one set of flags to every sign-off and wanted SIGNOFF PASS from each, so with a derivative row open it fails at ``--release``, and without ``--release`` release 1.4 is not judged at the release bars. Recording on the first passing layout fails the release run's record check after any later layout change.
+     - serious
+     - The derivative is recorded on the layout that will be released, after its last change. ``make signoff`` takes flags per configuration (``SIGNOFF_FLAGS_ste-compact``), wants SIGNOFF PASS from ``ste-952mhz`` and ``ste``, and takes SIGNOFF OPEN from ``ste-compact`` only while ``tb/pending`` holds a row for it.
+     - ``mk/signoff.mk``; not run yet as a whole.
+   * - C2
+     - No sum of grade-03's files was kept, ``make signoff`` deletes the build first, and a shared script changed for the derivative could move 1.4 by the 30 to 45 ps seen between builds.
+     - serious
+     - ``tests/cases/ste_layout_sums.txt`` (written by ``scripts/layout_sums.py``) holds the sums of the synthesized netlist, placed DEF, final DEF, final netlist and abstract. CI compares the placed DEF and ``make signoff`` the final files and the abstract. Shared scripts gain only settings whose defaults give 1.4's layout.
+     - A rebuild after the floorplan procedures were shared gave grade-03's placed DEF, final DEF and final netlist. ``make own-fault-layout-sums``: a changed byte is caught.
+   * - C3
+     - The 1.4 feed points run from y 25 to 325 um, so on a 320 um die the north 43 um of each strap would be fed from one end and the points at y 325 lie outside the die.
+     - serious
+     - The next part's feed points, every M9 strap at y 10 to 310 um every 50 um, are written by ``scripts/power_sources.py --first 10 --pitch 50``, which fails on a point outside the die.
+     - IR drop of the derivative's sign-off and of ``make ir-all-active LAYOUT=ste-compact``; not run yet.
+   * - C4
+     - The derivative is about 59% utilized at the floorplan and 61% routed, and the 1.4 floorplan check (51 to 56%) and outline check (52 ± 3 points) fail it. The area goal alone would pass a 160 x 400 um die.
+     - serious
+     - The chip's outline replaces the 52% for the derivative. The floorplan and outline checks take their utilization band as a setting, and the derivative's outline check holds the die to exactly 200 x 320 um.
+     - ``make own-fault-outline-size``: a 160 x 400 um die is caught. ``make own-fault-floorplan-macro``: an SRAM moved 20 um is caught.
+   * - C5
+     - ``signoff/ste-common.toml`` held 1.4's files, feed points and a planted fault on its placement, and the grade's mode, workload and power goal sat under ``ste-952mhz``'s name, so a derivative that included them stopped on a duplicate key or judged 1.4's layout under its own name.
+     - serious
+     - The design's facts (``ste-common.toml``), the 952 MHz grade's settings (``ste-952mhz-grade.toml``) and each layout's files (``ste-layout.toml``, ``ste-compact-layout.toml``) are separate included files.
+     - ``signoff validate`` of every configuration; both 1.4 sign-offs at ``--release`` with their record checks on the grade-03 layout.
+   * - K1
+     - The plan counted padding only on cells with five or more pins, but global placement pads every cell. With the engines, lane, ingest and lookup at 9,705 um2 padded, the centre column would be 120% full at the density target of 0.62.
+     - serious
+     - The plan budgets the padding as the placer applies it, unit by unit, and sends about 1,600 um2 south of the table, the lane's key schedule first.
+     - Attempt A's placement by unit and region, and its congestion at global route.
+   * - K2
+     - Attempt B turned the lengths SRAM to face north, which needs R90 or R270. Its pins are all on one edge, the floorplan check allows only R0 and MY, and its M4 supply rails would run beside the M5 straps without a crossing.
+     - serious
+     - Every SRAM stays R0 or MY. The later attempts are derived from attempt A's evidence.
+     - Floorplan check of each attempt.
+   * - K3
+     - Attempt C (key SRAMs against the tags) frees 244 um2 and closes a 208 um2 channel, so it is attempt A again.
+     - serious
+     - Dropped. Each later attempt gets an area table from its floorplan DEF before it is placed.
+     - Run records of the attempts.
+   * - K4
+     - The plan's core of 195.68 x 315.68 um is off the site and row grid and put the bank-0 data SRAMs 16 nm outside it. Its extents (rows under the store, the key-to-tag channel) were not those of the script, and the logic it moved from under the store did not exist.
+     - minor
+     - The plan gives the flow's core (195.642 x 315.63 um) and the extents of the first floorplan.
+     - Floorplan check of attempt A.
+   * - K5
+     - ``scripts/power_sources.py`` had the first point fixed at 25 um, so it could not write the derivative's feed points.
+     - minor
+     - The first point and the pitch are settings, with 1.4's values as defaults, which write 1.4's list byte for byte.
+     - 1.4's list written again and compared; a first point outside the die fails.
+   * - K6
+     - The derivative shares the clock, routing and ECO hooks, and a change there leaves 1.4's placed DEF, the only file CI compares, unchanged. The abstract's sum was not compared.
+     - minor
+     - ``make layout-sums-final`` compares the final DEF, final netlist and abstract, and runs in ``make signoff`` and before any landing that changes a shared script after placement or the views.
+     - 1.4 rebuilt through the views after the hooks and views were shared.
+   * - K7
+     - The sums hold only for the thread counts that built grade-03, and nothing said so.
+     - minor
+     - Eight threads are the defaults, and the specification and README say that the sums hold for them.
+     - One 1.4 placement at four threads.
+   * - K8
+     - The plan's order of steps took about 261 minutes, against the order's 3 to 4 hours, and did not say so.
+     - minor
+     - The layouts build side by side, the 850 MHz sign-off runs alone and the derivative's own checks run beside its sign-off: about 238 minutes from grade-04's step times.
+     - Time and memory table of the release run.

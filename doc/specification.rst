@@ -1920,6 +1920,261 @@ The RTL of release 1.4 is frozen after its first full pass through routing
 and sign-off at 1.050 ns. A later RTL change needs a reason from a report, a
 review finding or a failing test.
 
+Compact derivative (release 1.5)
+--------------------------------
+
+``ste-compact`` is the block of release 1.4 in a die of 200 x 320 um
+(64,000 um2) for a part whose handshake clusters stand closer together. It has
+the same RTL, the same synthesized netlist (built at 1.050 ns), the same port
+names on the same edges in the same order, and the limits of the 952 MHz
+grade with a die area of at most 64,000 um2. Only the layout differs: the
+floorplan, the macro and pin placement, the power grid's feed points, the
+clock tree, the spare grid and the closure. The release 1.4 block stays in the
+tree for the current parts and builds unchanged.
+
+You select the derivative with ``LAYOUT=ste-compact`` on make's command line.
+It builds in ``build/ste-compact`` from the netlist in ``build/ste/synth``,
+with the flow settings of ``flow/compact/config.mk``, which reads the
+block's settings and replaces the outline, the floorplan script, the record
+corridor and the grid settings. Its sign-off configuration is
+``signoff/ste-compact.toml``.
+
+The chip's outline replaces the requirements' starting utilization of 52% for
+this derivative. Each design's floorplan and outline checks take their
+utilization band as a setting, and the derivative's outline check holds the
+die to exactly 200 x 320 um, because the area goal alone would let a
+160 x 400 um die pass.
+
+Outline and area
+~~~~~~~~~~~~~~~~
+
+The core starts 2.16 um inside the south and west edges, as in release 1.4,
+and holds 3,623 sites and 1,169 rows, so it is 195.642 x 315.63 um
+(61,750 um2). The cell areas are those of the 1.4 layout (grade-03, own
+outline check), and the rows those of each floorplan's DEF.
+
+.. list-table:: Area of the compact outline
+   :header-rows: 1
+
+   * - item
+     - release 1.4 (grade-03)
+     - ``ste-compact``
+   * - die
+     - 217.5 x 348 um, 75,690 um2
+     - 200 x 320 um, 64,000 um2
+   * - core
+     - 213.138 x 343.44 um, 73,200 um2
+     - 195.642 x 315.63 um, 61,750 um2
+   * - 19 SRAMs (kit abstracts)
+     - 25,450 um2
+     - 25,450 um2
+   * - standard cells at the floorplan, routed
+     - 11,125 um2, 12,340 um2
+     - the same
+   * - cells and SRAMs over the core, floorplan and routed
+     - 50.0%, 51.6%
+     - 59.2%, 61.2%
+   * - rows left by the SRAMs and their 2 um keep-outs
+     - 44,200 um2
+     - 32,800 um2 (attempt A)
+   * - routed standard cells over those rows, without and with a site of padding each side of every cell
+     - 28%, 33%
+     - 38%, 44%
+
+Floorplan
+~~~~~~~~~
+
+The first floorplan (attempt A) is the 1.4 field placed from the new core's
+edges by the same rules: the hash-context store down the west edge, the
+resumption table in the north-east corner and the key SRAMs in the south-east
+corner, every SRAM R0 or MY with its pins towards the logic that uses it. The
+data flow has not changed, so the SRAMs keep their neighbours. What the
+smaller core changes is the room between them.
+
+.. list-table:: Regions of attempt A at the 195.68 x 315.68 um core
+   :header-rows: 1
+
+   * - region
+     - contents
+     - extent (um)
+   * - west column
+     - hash-context store: four partial-block SRAMs, two midstate SRAMs and the lengths SRAM, MY, pins east
+     - x 2.2 to 35.4, y 11.1 to 317.6 (306.5 high with its gaps)
+   * - north-east
+     - resumption table: two banks of two face-to-face pairs with their 9 um channels, and the tag SRAMs under the way-1 columns
+     - x 111.9 to 197.8, y 106.1 to 317.6 (85.9 x 211.4)
+   * - south-east
+     - ticket keys, R0, pins west
+     - x 164.5 to 197.8, y 2.2 to 96.2 (33.3 x 94.1)
+   * - centre column
+     - engines, ingest and lookup, beside the table
+     - x 37.4 to 109.9 between the keep-outs (72.5 wide), y 104.1 to 317.6
+   * - south field
+     - scheduler, sequencer, verdicts, register node, the lane's key schedule and what the centre column cannot hold
+     - x 37.4 to 162.5 between the keep-outs (125.1 wide), y 2.2 to 104.1
+
+Release 1.4 placed almost nothing under the store (10 cells and one spare
+group in 36.7 um of rows), so nothing has to move from there, and 6.9 um of
+rows remain. Between the key SRAMs and the tag SRAMs 9.9 um remain, 5.9 um
+between the keep-outs. No interface reaches the east edge there, since the
+record outputs leave in the corridor further north, so that channel carries
+only the wires to the key SRAMs' pins from the north, and the key SRAMs face
+west into the south field.
+
+Global placement pads every cell by one site on each side (0.029 um2 a
+cell), and detailed placement keeps that padding for the cells with five or
+more signal pins. Counted that way from grade-03's placement, each cell in the
+unit of the register that it drives, the engines take 5,331 um2, the lane
+2,566 um2, the ingest 1,173 um2 and the lookup 635 um2. At the placer's
+density target of 0.62 these four need 15,650 um2 of rows, while the centre
+column beside the table has 13,020 um2 once the two record stage regions are
+taken out. About 1,600 um2 of padded cells therefore go south of the table.
+The lane's key schedule, which reads the key SRAMs and of which grade-03
+already placed 40% beside them, is the natural part to go. The south field
+has 13,000 um2 of rows, and its own units (about 3,700 um2 padded) with that
+share fill 66% of it at 0.62. The whole design fills 44% of its rows with
+padding. Attempt A is judged on its placed DEF by unit and region and on the
+global route's congestion in the centre column.
+
+If attempt A misses, attempts B and C are derived from its congestion map and
+worst paths, and each gets an area table from its floorplan DEF before it is
+placed. Two fields that look like candidates gain almost nothing. The key
+SRAMs stacked up against the tag SRAMs free 244 um2 at the south-east corner
+and close the 208 um2 channel. The lengths SRAM cannot face north, since every
+signal pin of ``fakeram7_128x64`` is on one edge and a turned SRAM's M4 supply
+rails would run beside the M5 straps without a crossing. Every SRAM therefore
+stays R0 or MY.
+
+Each attempt is judged at placement and global route: detailed routing starts
+only with no overflow and placed setup at SS within about 2% of the period
+(21 ps).
+
+Record bus
+~~~~~~~~~~
+
+The corridor keeps its height of 64 um (at least 51 um are needed, as in the
+floorplan section) and its distance from the north edge, so it runs from
+y 200 to 264 um. The pins of both edges stand in that band, on M6, as in
+release 1.4. Stage 1's region starts just east of the store's keep-out
+(x 37.4 to 55.4) and stage 2's region ends just west of the table's keep-out
+(x 92.0 to 110.0). Measured to the middle of each region, the three hops are
+46 um, 55 um and 99 um, against 46, 72 and 99 um in release 1.4. The longest
+hop, from stage 2 over the table to the east edge, is unchanged, and the
+middle one is 17 um shorter, so each hop's wire delay is at most that of
+release 1.4, where the record paths met the 0.527 ns port budgets at
+1.050 ns. The stage registers stay in their regions at about the clock's mean
+arrival, which the own clock check prints for each port class.
+
+Pins
+~~~~
+
+The pins are placed by the block's own pin script with the rule of release
+1.0, which takes its spans from the core edges and the SRAM sizes: on each
+edge the pins of a group are spread evenly over the free tracks of their
+layer, in the group's order, and never on a reserved M6 or M7 track. On the
+shorter north and south edges the same spans are 17.5 um shorter where they
+lie east of the store, and on the west and east edges the corridor moves with
+the north edge. ``clk`` stays at the middle of the west edge.
+
+.. list-table:: Pins of the compact outline
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - span (um)
+     - tracks in the span
+   * - north, ``ch_*`` and ``ins_*`` on M5
+     - 467
+     - x 37.4 to 110.0
+     - 1,510 at 48 nm
+   * - south, ``vd_*``, ring and resets on M5
+     - 103
+     - x 37.4 to 162.6
+     - 2,600
+   * - south, scan on M7
+     - 35
+     - x 37.4 to 162.6
+     - 1,470 free of 1,960 at 64 nm
+   * - west, ``rec_in_*`` on M6
+     - 536
+     - y 200 to 264
+     - 750 free of 1,000
+   * - west, ``clk`` on M6
+     - 1
+     - y 159.5 to 160.5
+     - 12 free
+   * - east, ``rec_out_*`` on M6
+     - 536
+     - y 200 to 264
+     - 750 free of 1,000
+
+``scripts/pin_table.py`` writes the derivative's table
+(``tests/cases/abstract_pins_compact.csv``) from its first abstract, and
+says so in its header. The own pin check then compares the abstract's
+names, edges and order with the release 1.0 table, and the positions with the
+derivative's table.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the straps, widths and pitches of release 1.4. The next part
+feeds each supply on every M9 strap at points 50 um apart, from y 10 to
+310 um, so every point of a strap lies within 25 um of a feed, as in 1.4.
+The power is that of the 1.4 block (30.5 mW at the workload, 69.7 mW with
+every SRAM active), on 15.4% less area, and the rows are 1.37 times as full
+as in release 1.4. The drop of the grid's own parts scales with the current
+that each strap collects, so the 1.4 drops of 1.67% at the workload and
+1.83% with every SRAM active become about 2.0% and 2.2% where the average
+density rises by 1.18, and up to 2.3% and 2.5% where the rows fill by 1.37.
+That is below 3%. The record stage regions, the densest logic and the worst
+points in release 1.2, keep their size and content, so their local current is
+unchanged.
+
+Clock
+~~~~~
+
+The ``clk`` pin stays at the middle of the west edge (y 160 um). The longest
+route runs to a corner of the east edge, 200 + 320 / 2 = 360 um against
+391.5 um in release 1.4. Release 1.4's tree took 333.3 ps at SS and 222.5 ps
+at FF. Scaled with the route, that is 306 ps and 205 ps, and since the leaf
+levels do not shrink with the outline, about 310 to 320 ps at SS and 205 to
+215 ps at FF are expected. The tree keeps its SLVT buffers and its two sizes. The skew
+is expected as in release 1.4 (67.0 ps at SS, 53.8 ps at FF), since its shares
+(SRAM pins early, derate, imbalance) do not depend on the outline. The SRAMs
+keep their places relative to the core edges and their clock gates are hung by
+the same rule, at most 35 ps ahead of the registers' mean at SS and about
+15 ps at FF.
+
+Hold
+~~~~
+
+Release 1.4 has 1,974 hold buffers: 650 at SRAM inputs, 1,188 at ports, 126
+in scan paths and 10 in functional paths. Port hold depends on each port
+register's clock arrival and the port delays, not on the outline, so about
+1,200 are expected. SRAM hold follows the SRAM clock arrivals, planned as in
+1.4, so about 650. Scan paths between neighbouring flops get shorter wires at
+the higher density, so up to twice the 126. The expected total is about
+1,900 to 2,100, which ``make hold-report`` gives by class.
+
+Sign-off and release run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` synthesizes once and builds both layouts side by side at
+eight threads each. It then runs the three sign-offs one after the other: the
+952 MHz grade of release 1.4 beside that layout's own checks, the 850 MHz
+grade alone, and the derivative beside its own checks, and last the three IR
+runs with every SRAM active side by side. A sign-off took 29 GiB with its own
+checks in grade-04 and three IR runs take about 18 GiB, so the peak stays
+under 40 GiB on a machine of 48 GiB. From grade-04's step times the run takes
+about 12 + 75.5 + 55.2 + 75.5 + 20 = 238 minutes.
+
+The release 1.4 layout must equal grade-03 byte for byte. ``make layout-sums``
+compares its placed DEF, and ``make layout-sums-final`` its final DEF, final
+netlist and abstract too, with the sums in ``tests/cases/ste_layout_sums.txt``.
+The sums hold for eight threads in placement and routing (``THREADS`` and
+``ROUTE_THREADS``, the defaults), since the placer's and router's results
+depend on the count.
+
 Manufacturability rules
 -----------------------
 
