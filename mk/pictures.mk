@@ -11,7 +11,7 @@ IR_SUPPLY ?= 0.7
 GRID_REPORT ?= $(STE_BUILD)/reports/grid_channels-$(PICTURE_RUN).txt
 IR_LIMIT_PCT ?= $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/ste.limits.toml)
 
-.PHONY: floorplan-picture ir-maps grid-channels eco-picture
+.PHONY: floorplan-picture ir-maps grid-channels eco-picture congestion-map
 
 # Floorplan with the SRAMs, their pin edges, the record stages and the cells by unit
 floorplan-picture:
@@ -19,6 +19,14 @@ floorplan-picture:
 	  --netlist $(PICTURE_LAYOUT_DIR)/ste_top.v \
 	  --lef $(PICTURE_TECH_LEF) $(PICTURE_CELL_LEFS) $(PICTURE_SRAM_LEFS) \
 	  --title "ste_top, $(PICTURE_RUN)" --out $(PICTURE_OUT)/floorplan-$(PICTURE_RUN).png
+
+# Gcells that global routing left over their adjusted capacity, on the SRAMs
+# and the record corridor
+congestion-map:
+	python3 scripts/congestion_map.py --def $(STE_BUILD)/grt/ste_top.def --lef $(PICTURE_SRAM_LEFS) \
+	  --report $(ORFS_REPORTS)/congestion.rpt \
+	  --corridor $(shell sed -n 's/^export RECORD_CORRIDOR *= *//p' $(FLOW_SETTINGS_$(LAYOUT)) | tail -1) \
+	  --title "$(PICTURE_RUN), global route" --out $(PICTURE_OUT)/congestion-$(PICTURE_RUN).png
 
 # Static IR drop of each rail, from a sign-off output folder and the layout it read
 ir-maps:
