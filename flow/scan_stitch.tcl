@@ -63,6 +63,27 @@ proc clock_of {inst} {
   return [$driver getName]
 }
 
+# Tell whether a driver is the output of a buffer or delay cell
+proc is_buffer {driver} {
+  return [expr {$driver ne "NULL" && [$driver getTypeName] eq "dbITerm"
+                && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]}]
+}
+
+# Count the loads of a net: input pins and output ports
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
 # Return the net on an output pin, made if the pin is open
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -377,18 +398,20 @@ dict for {chain order} $orders {
 
   # Take the scan output, or the port buffer in front of it, off its tie cell,
   # or off the flop that ended the chain before
+  # Walk back only through buffers that drive nothing else. A slew buffer that
+  # placement put on the old end's output can also drive that flop's
+  # functional loads, and moving its input would hand them to the new end.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set load $bterm
   set old_net [$bterm getNet]
   set driver [driver_of $old_net]
-  while {$driver ne "NULL" && [$driver getTypeName] eq "dbITerm"
-         && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+  while {[is_buffer $driver] && [sink_count $old_net] == 1} {
     set load [[$driver getInst] findITerm A]
     set old_net [$load getNet]
     set driver [driver_of $old_net]
   }
-  if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm"
-      || ![regexp {^(TIE|SDFH)} [[[$driver getInst] getMaster] getName]]} {
+  if {![is_buffer $driver] && ($driver eq "NULL" || [$driver getTypeName] ne "dbITerm"
+      || ![regexp {^(TIE|SDFH)} [[[$driver getInst] getMaster] getName]])} {
     error "scan_stitch: scan_out\[$chain\] is neither tied off nor the end of a chain"
   }
   $load disconnect
