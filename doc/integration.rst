@@ -12,7 +12,8 @@ Figures taken from a layout name the run that made them. They come from run
 route-12, the recorded layout of release 1.2, unless a figure names route-10,
 the release run of version 1.0 (see the README for the commits and verdicts).
 The section Release 1.4 at the end gives what changed with the 1.4 layout
-(run grade-03) and its two speed grades.
+(run grade-03) and its two speed grades, and the section Release 1.5 gives
+the compact derivative for the next part.
 Release 1.2 keeps 1.0's outline, pins and pin order, so a chip built around
 1.0 takes 1.2 in the same places.
 
@@ -1093,4 +1094,156 @@ unless a row names another run. What changes for the chip:
      - 776
 
 ``make port-timing`` prints this table for both grades from the slow view,
+with the same conventions as the table in the section on port timing.
+
+Release 1.5: the compact derivative
+-----------------------------------
+
+``ste-compact`` is the release 1.4 block laid out again for the next part,
+whose handshake clusters give the engine 200 x 320 um. It has the same
+netlist, function, ports and port budgets as the 952 MHz grade of release 1.4,
+and it runs at that grade only (``ste_func_952mhz.sdc`` and
+``ste_shift.sdc``). The release 1.4 block stays unchanged for the current
+parts. Figures are those of run compact-02, the derivative's recorded layout,
+unless a row names another run. You build its views with ``make views
+LAYOUT=ste-compact`` into ``build/ste-compact/views``.
+
+.. list-table:: What differs from the release 1.4 block
+   :header-rows: 1
+
+   * - item
+     - ``ste-compact``
+   * - outline
+     - 200 x 320 um (64,000 um2), 1.6:1 with the long side north to south.
+       The core starts 2.16 um inside the south and west edges.
+   * - pins
+     - the same ports on the same edges in the same order and layers, placed
+       by the same rule along the shorter edges;
+       ``tests/cases/abstract_pins_compact.csv`` gives every position (table
+       below)
+   * - SRAMs
+     - the same field placed from the smaller core: the store down the west
+       edge, the resumption table in the north-east corner, the key SRAMs in
+       the south-east corner
+   * - power pins and feed points
+     - the same M8 and M9 mesh: M9 straps 1.6 um wide, VSS at x 7.16 um and
+       VDD at x 17.16 um, each net every 20 um to x 187.16 (VSS) and
+       197.16 um (VDD). Feed each supply on every M9 strap at points 50 um
+       apart from y 10 to 310 um, so that every point of a strap lies within
+       25 um of a feed.
+   * - clock
+     - insertion 325.3 ps at SS and 212.8 ps at FF, skew 63.6 ps and 42.8 ps
+       (own clock check), against 333.3 ps and 222.5 ps in release 1.4
+   * - power at the bench workload, TT
+     - 30.5 mW at 952 MHz, as release 1.4
+   * - static IR drop
+     - at the workload 1.27% on VDD and 1.84% on VSS, from the feed points
+       above; with every SRAM active, see the README
+   * - spare cells
+     - 680 in 68 groups on a 22.5 um grid (8 columns by 14 rows), all free,
+       built and listed as in the section Spare cells
+       (``build/ste-compact/own_checks/spare_table.rst`` after ``make
+       own-checks LAYOUT=ste-compact``)
+   * - scan
+     - 17 chains as before, of the derivative's flops
+
+.. list-table:: Pins of the compact outline
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - position (um)
+   * - north
+     - ``ch_*``
+     - M5
+     - x 37.5 to 59.7
+   * - north
+     - ``ins_*``
+     - M5
+     - x 60.8 to 110.8
+   * - south
+     - ``vd_*``
+     - M5
+     - x 37.9 to 95.5
+   * - south
+     - ``rst_n``, ``ring_rst_n``, ``ring_clk``, ``ring_in*``, ``ring_out*``
+     - M5
+     - x 104.8 to 161.8
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - M7
+     - x 39.2 to 160.8
+   * - west
+     - ``rec_in_data``, ``rec_in_side``
+     - M6
+     - y 200 to 264
+   * - west
+     - ``clk``
+     - M6
+     - y 160
+   * - east
+     - ``rec_out_data``, ``rec_out_side``
+     - M6
+     - y 200 to 264
+
+.. list-table:: Port timing of the slow view at 952 MHz, run compact-02
+   :header-rows: 1
+
+   * - interface
+     - worst port
+     - arc
+     - in the view (ps)
+     - budget (ps)
+     - left to the chip (ps)
+   * - ``ch_*``
+     - ``ch_valid``
+     - setup
+     - 165
+     - 473
+     - 561
+   * - ``ch_*``
+     - ``ch_ready``
+     - clock to output
+     - 509
+     - 473
+     - 726
+   * - ``ins_*``
+     - ``ins_valid``
+     - setup
+     - 118
+     - 420
+     - 608
+   * - ``ins_*``
+     - ``ins_ready``
+     - clock to output
+     - 577
+     - 420
+     - 658
+   * - ``vd_*``
+     - ``vd_ready``
+     - setup
+     - 195
+     - 420
+     - 530
+   * - ``vd_*``
+     - ``vd_data[36]``
+     - clock to output
+     - 428
+     - 420
+     - 808
+   * - ``rec_*``
+     - ``rec_in_data[450]``
+     - setup
+     - −44
+     - 527
+     - 769
+   * - ``rec_*``
+     - ``rec_out_data[486]``
+     - clock to output
+     - 462
+     - 527
+     - 774
+
+``make port-timing LAYOUT=ste-compact`` prints this table from the slow view,
 with the same conventions as the table in the section on port timing.

@@ -1172,3 +1172,43 @@ Known weaknesses of the bench
   of the ticket ``latehash`` case, with three ticket handshakes ahead of it,
   missed its 300-cycle window by 82 cycles for this reason, so the case now
   keeps the engines busy with open transcripts instead.
+
+Release 1.5
+-----------
+
+Release 1.5 adds ``ste-compact``, the 1.4 netlist in a 200 x 320 um outline.
+The RTL, the bench and the cases are those of release 1.4, so the function
+checks of the sign-off run once on the shared RTL and again in each
+configuration's whole run. What is new is checked on the layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it shows
+   * - ``make layout-sums``, ``make layout-sums-final``
+     - release 1.4's placed DEF, and its final DEF, final netlist and abstract,
+       equal grade-03's (``tests/cases/ste_layout_sums.txt``). CI runs the
+       first, ``make signoff`` the second. A copy of the placed DEF with one
+       byte changed fails it (``make own-fault-layout-sums``).
+   * - own floorplan and outline checks, per layout
+     - the derivative's die is exactly 200 x 320 um and its utilization lies in
+       its own band; a 160 x 400 um die (``make own-fault-outline-size``) and
+       an SRAM moved 20 um (``make own-fault-floorplan-macro``) fail them
+   * - own pin check against two tables
+     - names, edges and order against the 1.0 table, positions against the
+       derivative's table; a pin moved to another edge fails the first
+       (``make own-fault-pin-edge``)
+   * - four-state reset on the routed netlist
+     - on the derivative's first layout (compact-01) it found ``vd_valid``
+       unknown from 133 cycles after reset. The scan stitch had moved a slew
+       buffer that also drove four functional loads of the chain's old end,
+       so the netlist no longer matched the RTL. The stitch was fixed
+       (``runs/compact-01-attempt-a.rst``), and the check passed on compact-02.
+       Release 1.4 rebuilt with the fix equals grade-03, where it passed.
+
+The equivalence proved in CI is that of the placed netlist, which is taken
+before the scan stitch, the tree and the ECO. Only the sign-off's equivalence
+of the final netlist and the four-state reset run of the routed netlist see
+a netlist change made after placement, and ``make signoff`` runs both on
+both layouts.

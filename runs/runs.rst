@@ -307,3 +307,25 @@ given once the stage that produces them has run.
      - 69,700, layout equal to grade-03
      - 48% at the floorplan, 52% routed
      - `grade-04-release.rst`
+   * - compact-01
+     - 9585b47, ``LAYOUT=ste-compact``
+     - GDS, views; sign-off slack and electrical, own checks (four-state reset failed)
+     - +63.7 at 1.050 ns (sign-off, func SS)
+     - 0.0
+     - +1.5 (sign-off, TT)
+     - 55 gcell edges over the adjusted capacity, all with free tracks
+     - 0 after detailed routing
+     - 70,446
+     - 59% at the floorplan, 61% placed
+     - `compact-01-attempt-a.rst`
+   * - compact-02
+     - 28ad037, ``LAYOUT=ste-compact``
+     - GDS, views; whole sign-off of ``ste-compact`` with ``--record``, own checks
+     - +68.2 at 1.050 ns (sign-off, func SS)
+     - 0.0
+     - +1.2 (sign-off)
+     - as compact-01
+     - sign-off drc and lvs passed
+     - 69,955, SLVT 6.73%
+     - 59.2% at the floorplan, 61.2% routed
+     - `compact-02-record.rst`

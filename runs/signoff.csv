@@ -71,3 +71,39 @@ ste-952mhz,setup_slack_ns,0.083783
 ste-952mhz,synth_cells,57624
 ste-952mhz,timed_endpoints,82460
 ste-952mhz,wire_length_um,1.2863e+06
+ste-compact,bench_cycles_per_decision,700
+ste-compact,bench_remove_window_max_cycles,468
+ste-compact,bench_remove_window_max_cycles_agents,102
+ste-compact,bench_remove_window_max_cycles_behind,468
+ste-compact,bench_remove_window_max_cycles_boundary,111
+ste-compact,bench_remove_window_max_cycles_longrst,77
+ste-compact,bench_remove_window_max_cycles_modelcex,93
+ste-compact,bench_remove_window_max_cycles_nearmis2,76
+ste-compact,bench_remove_window_max_cycles_newsec,77
+ste-compact,bench_remove_window_max_cycles_otherbnk,77
+ste-compact,bench_remove_window_max_cycles_overlap,77
+ste-compact,bench_remove_window_max_cycles_remove,76
+ste-compact,bench_remove_window_max_cycles_remring,76
+ste-compact,bench_remove_window_max_cycles_rmfirst,315
+ste-compact,bench_remove_window_max_cycles_rmreset,94
+ste-compact,bench_remove_window_max_cycles_rmvdhold,110
+ste-compact,bench_remove_window_max_cycles_second,77
+ste-compact,bench_remove_window_max_cycles_stillgon,77
+ste-compact,bench_remove_window_max_cycles_stream,102
+ste-compact,bench_remove_window_max_cycles_window,76
+ste-compact,bench_remove_window_max_cycles_winins,77
+ste-compact,bench_sha_engines,3
+ste-compact,cell_area_um2,12345
+ste-compact,core_area_um2,61750.5
+ste-compact,die_area_um2,64000
+ste-compact,engine_cycles_per_decision,2100
+ste-compact,excepted_endpoints,224
+ste-compact,exceptions,14
+ste-compact,hold_slack_ns,0.001171
+ste-compact,max_delays_ns,3.339
+ste-compact,period_ns,1.05
+ste-compact,power_mw,30.5385
+ste-compact,setup_slack_ns,0.068248
+ste-compact,synth_cells,57624
+ste-compact,timed_endpoints,82472
+ste-compact,wire_length_um,1.26325e+06
