@@ -2175,6 +2175,45 @@ The sums hold for eight threads in placement and routing (``THREADS`` and
 ``ROUTE_THREADS``, the defaults), since the placer's and router's results
 depend on the count.
 
+Result
+~~~~~~
+
+Attempt A met every target, so it is the derivative's layout and no other
+field was placed. After the tree's repair and global route its setup at SS was
++33.3 ps with 55 gcell edges over the adjusted capacity, all with free
+tracks, and detailed routing ended clean (run compact-01). The recorded
+layout, compact-02, gives +68.2 ps of setup at 1.050 ns and hold of +2.3 ps at
+SS, +1.2 ps at TT and +1.8 ps at FF. Against the plan's estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - planned
+     - compact-02
+   * - cells and SRAMs over the core, floorplan and routed
+     - 59.2%, 61.2%
+     - 59.2%, 61.2%
+   * - clock insertion at SS and FF
+     - 310 to 320 ps, 205 to 215 ps
+     - 325.3 ps, 212.8 ps
+   * - clock skew at SS and FF
+     - as 1.4 (67.0 ps, 53.8 ps)
+     - 63.6 ps, 42.8 ps
+   * - IR drop at the workload
+     - about 2.0%, up to 2.3%
+     - 1.27% on VDD, 1.84% on VSS
+   * - hold buffers (SRAM, port, scan, functional)
+     - about 650, 1,200, up to 250, few; 1,900 to 2,100 in all
+     - 677, 1,005, 175, 9; 1,866 in all
+
+The insertion came out above the estimate because the tree's levels near the
+leaves do not shrink with the outline, which the estimate allowed for only in
+part. The IR drop came out below the estimate, which scaled the whole drop
+with the density and so bounds it from above. The worst VSS point lies where
+it lay in release 1.2, at the east edge of the stage-2 region, where the
+record output buffers crowd (``runs/ir-VSS-compact-02.png``).
+
 Manufacturability rules
 -----------------------
 

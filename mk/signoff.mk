@@ -72,9 +72,11 @@ SIGNOFF_PART_IR = signoff-part-ir-ste-952mhz-ir signoff-part-ir-ste-ir signoff-p
 
 signoff-part-layout-ste: PART = 1a
 signoff-part-layout-ste-compact: PART = 1b
+# The flow's own make file is not safe in parallel, so each layout runs its
+# stages one at a time, with the job slots of the make around it set aside.
 $(SIGNOFF_PART_LAYOUTS): signoff-part-layout-%:
 	@$(call measure,$(PART)_$*,- layout and views $*,$(SIGNOFF_DIR)/layout_$*.log) \
-	  $(MAKE) --no-print-directory views LAYOUT=$*
+	  $(MAKE) --no-print-directory -j 1 views LAYOUT=$*
 
 signoff-part-run-ste-952mhz: PART = 2a
 signoff-part-run-ste: PART = 3
