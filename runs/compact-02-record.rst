@@ -72,5 +72,16 @@ Hold buffers fell at the ports (the port registers sit closer to the mean
 arrival) and rose in scan paths at the higher density, as planned. The worst
 VSS drop lies at the east edge of the stage-2 region (109.6, 230.6 um), where
 the record output buffers crowd, as in release 1.2; the maps are
-``runs/ir-VDD-compact-02.png`` and ``runs/ir-VSS-compact-02.png``. The IR drop
-with every SRAM active was not run here; the release run gives it.
+``runs/ir-VDD-compact-02.png`` and ``runs/ir-VSS-compact-02.png``. With every
+SRAM active at the 952 MHz estimates (``make ir-all-active
+LAYOUT=ste-compact``) the block drew 69.7 mW and dropped 1.34% on VDD and
+2.01% on VSS, against 1.83% for release 1.4.
+
+The worst setup endpoints at SS are the AES lane's S-box outputs
+(``u_aes.substituted[5]`` at +68.2 ps, ``[6]`` at +68.4 ps, ``[61]`` at
++75.1 ps), the class that rests on the layout's repair in release 1.4 too,
+whose worst endpoint had +83.8 ps. The sign-off report's five worst ``clk``
+endpoints are all S-box outputs.
+
+``make own-faults LAYOUT=ste-compact`` planted every fault of the own checks
+in copies of compact-02's files, and each check failed on its fault.
