@@ -1138,7 +1138,8 @@ LAYOUT=ste-compact`` into ``build/ste-compact/views``.
      - 30.5 mW at 952 MHz, as release 1.4
    * - static IR drop
      - at the workload 1.27% on VDD and 1.84% on VSS, from the feed points
-       above; with every SRAM active, see the README
+       above; with every SRAM active at the 952 MHz estimates 1.34% and 2.01%
+       at 69.7 mW. Size the chip's supply for 69.7 mW, as for release 1.4.
    * - spare cells
      - 680 in 68 groups on a 22.5 um grid (8 columns by 14 rows), all free,
        built and listed as in the section Spare cells
