@@ -482,32 +482,32 @@ from ``clk``, against 369.5 um in 1.4) or the memory of ``make signoff``
      - ``make signoff`` passed one set of flags to every sign-off and wanted SIGNOFF PASS from each, so with a derivative row open it fails at ``--release``, and without ``--release`` release 1.4 is not judged at the release bars. Recording on the first passing layout fails the release run's record check after any later layout change.
      - serious
      - The derivative is recorded on the layout that will be released, after its last change. ``make signoff`` takes flags per configuration (``SIGNOFF_FLAGS_ste-compact``), wants SIGNOFF PASS from ``ste-952mhz`` and ``ste``, and takes SIGNOFF OPEN from ``ste-compact`` only while ``tb/pending`` holds a row for it.
-     - ``mk/signoff.mk``; not run yet as a whole.
+     - ``mk/signoff.mk``; release run compact-03 (SIGNOFF PASS on ``ste-952mhz``, ``ste`` and ``ste-compact`` at ``--release``, ``signoff: PASS``; the OPEN path was not needed and has not run).
    * - C2
      - No sum of grade-03's files was kept, ``make signoff`` deletes the build first, and a shared script changed for the derivative could move 1.4 by the 30 to 45 ps seen between builds.
      - serious
      - ``tests/cases/ste_layout_sums.txt`` (written by ``scripts/layout_sums.py``) holds the sums of the synthesized netlist, placed DEF, final DEF, final netlist and abstract. CI compares the placed DEF and ``make signoff`` the final files and the abstract. Shared scripts gain only settings whose defaults give 1.4's layout.
-     - A rebuild after the floorplan procedures were shared gave grade-03's placed DEF, final DEF and final netlist. ``make own-fault-layout-sums``: a changed byte is caught.
+     - A rebuild after the floorplan procedures were shared gave grade-03's placed DEF, final DEF and final netlist. ``make own-fault-layout-sums``: a changed byte is caught. CI's sum step passed at eb82dd9, and in release run compact-03 ``make layout-sums-final`` found the placed DEF, final DEF, final netlist and abstract equal.
    * - C3
      - The 1.4 feed points run from y 25 to 325 um, so on a 320 um die the north 43 um of each strap would be fed from one end and the points at y 325 lie outside the die.
      - serious
      - The next part's feed points, every M9 strap at y 10 to 310 um every 50 um, are written by ``scripts/power_sources.py --first 10 --pitch 50``, which fails on a point outside the die.
-     - IR drop of the derivative's sign-off and of ``make ir-all-active LAYOUT=ste-compact``; not run yet.
+     - Compact-02: IR drop 1.27% (VDD) and 1.84% (VSS) at the workload in the recorded sign-off, 1.34% and 2.01% with every SRAM active. ``power_sources.py`` stops on a first point outside the die.
    * - C4
      - The derivative is about 59% utilized at the floorplan and 61% routed, and the 1.4 floorplan check (51 to 56%) and outline check (52 ± 3 points) fail it. The area goal alone would pass a 160 x 400 um die.
      - serious
      - The chip's outline replaces the 52% for the derivative. The floorplan and outline checks take their utilization band as a setting, and the derivative's outline check holds the die to exactly 200 x 320 um.
-     - ``make own-fault-outline-size``: a 160 x 400 um die is caught. ``make own-fault-floorplan-macro``: an SRAM moved 20 um is caught.
+     - ``make own-fault-outline-size``: a 160 x 400 um die is caught. ``make own-fault-floorplan-macro``: an SRAM moved 20 um is caught. Both run in ``make own-faults LAYOUT=ste-compact`` on compact-02, where every fault was caught, and the floorplan and outline checks pass on compact-02.
    * - C5
      - ``signoff/ste-common.toml`` held 1.4's files, feed points and a planted fault on its placement, and the grade's mode, workload and power goal sat under ``ste-952mhz``'s name, so a derivative that included them stopped on a duplicate key or judged 1.4's layout under its own name.
      - serious
      - The design's facts (``ste-common.toml``), the 952 MHz grade's settings (``ste-952mhz-grade.toml``) and each layout's files (``ste-layout.toml``, ``ste-compact-layout.toml``) are separate included files.
-     - ``signoff validate`` of every configuration; both 1.4 sign-offs at ``--release`` with their record checks on the grade-03 layout.
+     - ``signoff validate`` of every configuration. ``ste-952mhz`` on grade-03's layout with the split files at ``--release``: SIGNOFF PASS, 30 passed, record 38 of 38, setup +83.8 ps, hold +2.1 ps and power 30.5 mW as recorded. In release run compact-03 both ``ste-952mhz`` and ``ste`` gave SIGNOFF PASS, 30 passed, at ``--release`` with record 38 of 38.
    * - K1
      - The plan counted padding only on cells with five or more pins, but global placement pads every cell. With the engines, lane, ingest and lookup at 9,705 um2 padded, the centre column would be 120% full at the density target of 0.62.
      - serious
      - The plan budgets the padding as the placer applies it, unit by unit, and sends about 1,600 um2 south of the table, the lane's key schedule first.
-     - Attempt A's placement by unit and region, and its congestion at global route.
+     - Compact-01: the engines filled the centre column and ran on into the south field, the key schedule stood by the key SRAMs (``runs/floorplan-compact-01.png``), and global route left 55 gcell edges over the adjusted capacity, all with free tracks, at the corridor's crossing of the store as in 1.4 (``runs/congestion-compact-01.png``).
    * - K2
      - Attempt B turned the lengths SRAM to face north, which needs R90 or R270. Its pins are all on one edge, the floorplan check allows only R0 and MY, and its M4 supply rails would run beside the M5 straps without a crossing.
      - serious
@@ -522,24 +522,24 @@ from ``clk``, against 369.5 um in 1.4) or the memory of ``make signoff``
      - The plan's core of 195.68 x 315.68 um is off the site and row grid and put the bank-0 data SRAMs 16 nm outside it. Its extents (rows under the store, the key-to-tag channel) were not those of the script, and the logic it moved from under the store did not exist.
      - minor
      - The plan gives the flow's core (195.642 x 315.63 um) and the extents of the first floorplan.
-     - Floorplan check of attempt A.
+     - Floorplan check of compact-01 and compact-02.
    * - K5
      - ``scripts/power_sources.py`` had the first point fixed at 25 um, so it could not write the derivative's feed points.
      - minor
      - The first point and the pitch are settings, with 1.4's values as defaults, which write 1.4's list byte for byte.
-     - 1.4's list written again and compared; a first point outside the die fails.
+     - ``make feed-points`` wrote 1.4's list byte for byte as it stands in ``signoff/ste-layout.toml`` and the derivative's list in ``signoff/ste-compact-layout.toml``; a first point outside the die fails.
    * - K6
      - The derivative shares the clock, routing and ECO hooks, and a change there leaves 1.4's placed DEF, the only file CI compares, unchanged. The abstract's sum was not compared.
      - minor
      - ``make layout-sums-final`` compares the final DEF, final netlist and abstract, and runs in ``make signoff`` and before any landing that changes a shared script after placement or the views.
-     - 1.4 rebuilt through the views after the hooks and views were shared.
+     - Release 1.4 rebuilt through the views after the floorplan procedures, the views and the scan stitch changed: placed DEF, final DEF, final netlist and abstract equal to grade-03.
    * - K7
      - The sums hold only for the thread counts that built grade-03, and nothing said so.
      - minor
      - Eight threads are the defaults, and the specification and README say that the sums hold for them.
-     - One 1.4 placement at four threads.
+     - One 1.4 placement at four threads gave grade-03's placed DEF (sum 4c6d60c0), so placement does not depend on the count; routing was not tried at four.
    * - K8
      - The plan's order of steps took about 261 minutes, against the order's 3 to 4 hours, and did not say so.
      - minor
      - The layouts build side by side, the 850 MHz sign-off runs alone and the derivative's own checks run beside its sign-off: about 238 minutes from grade-04's step times.
-     - Time and memory table of the release run.
+     - Time and memory table of release run compact-03: 1 hour 56.5 minutes, peak 32.3 GiB.

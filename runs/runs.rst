@@ -329,3 +329,14 @@ given once the stage that produces them has run.
      - 69,955, SLVT 6.73%
      - 59.2% at the floorplan, 61.2% routed
      - `compact-02-record.rst`
+   * - compact-03
+     - 0f7483a, clean clone (release 1.5)
+     - both layouts rebuilt to GDS and views; the three sign-offs at the release bars in turn, own checks of both layouts, the three IR drops with every SRAM active
+     - +83.8 and +199.5 (1.4), +68.2 (ste-compact), at their periods
+     - 0.0
+     - +2.1 (1.4), +1.2 (ste-compact)
+     - as grade-03 and compact-02
+     - sign-off drc and lvs passed
+     - layouts equal to grade-03 and compact-02
+     - as grade-03 and compact-02
+     - `compact-03-release.rst`
