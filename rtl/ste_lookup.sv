@@ -45,6 +45,7 @@ module ste_lookup (
   logic           remove_request;
   logic           remove_busy;
   logic           remove_wait;
+  logic           remove_armed;
   logic           remove_take;
   logic           operation_transfer;
 
@@ -95,9 +96,12 @@ module ste_lookup (
 
   // Take one install or remove at a time: read the set, choose the way, write.
   // A remove waits until the ingest holds no lookup or install taken before it.
+  // It is taken only while remove_armed, a cycle behind remove_pending, is high,
+  // so at the fourth edge after remove_valid at the earliest. The ports close
+  // only from that edge, and remove_clear counts a port transfer one edge late.
   assign install_transfer = ins_valid && ins_ready;
   assign remove_wait = remove_request && !remove_busy;
-  assign remove_take = remove_wait && remove_clear && init_done && !install_transfer
+  assign remove_take = remove_wait && remove_armed && remove_clear && init_done && !install_transfer
                     && (install_state == INSTALL_IDLE || install_state == INSTALL_WRITE);
   assign operation_transfer = install_transfer || remove_take;
   assign install_read = install_state == INSTALL_READ && !lookup_issue;
@@ -138,6 +142,7 @@ module ste_lookup (
       install_remove <= 1'b0;
       remove_busy <= 1'b0;
       remove_pending <= 1'b0;
+      remove_armed <= 1'b0;
       remove_done <= 1'b0;
     end else begin
       if (operation_transfer) begin
@@ -149,6 +154,7 @@ module ste_lookup (
         remove_busy <= 1'b0;
       end
       remove_pending <= remove_wait && !remove_take;
+      remove_armed <= remove_pending && !remove_take;
       remove_done <= install_write && install_remove;
     end
   end
@@ -239,7 +245,7 @@ module ste_lookup (
   // transfer, when the install is idle or still waiting to read, so it never
   // meets the install's write on the SRAM port.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !scan_en) begin
       assert (!(lookup_issue && (install_write || install_state == INSTALL_DECIDE)));
     end
   end

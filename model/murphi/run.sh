@@ -102,6 +102,8 @@ check bank_remove_no_hold ste_bank_pipeline "lookup hit differs|single-port" MUT
 check bank_remove_data ste_bank_pipeline "idle bank holds the reference data words" MUTANT_REMOVE_DATA=true
 check bank_remove_early_done ste_bank_pipeline "remove done before its tag word was written" \
     MUTANT_REMOVE_EARLY_DONE=true
+check bank_remove_early_take ste_bank_pipeline "remove taken before the fourth edge" \
+    MUTANT_REMOVE_EARLY_TAKE=true
 
 # release 1.2, whose ports keep taking IDENTITY messages while a remove waits.
 # Its counterexample lies deep, so the search runs on every thread and its

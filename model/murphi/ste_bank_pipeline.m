@@ -21,6 +21,7 @@ const
   MUTANT_REMOVE_NO_HOLD    : false;
   MUTANT_REMOVE_DATA       : false;
   MUTANT_REMOVE_EARLY_DONE : false;
+  MUTANT_REMOVE_EARLY_TAKE : false;
 
 type
   tag_t   : scalarset(NTAG);
@@ -125,6 +126,7 @@ var
   remove_request  : boolean;
   remove_busy     : boolean;
   remove_pending  : boolean;
+  remove_armed    : boolean;
   remove_done     : boolean;
 
   -- register slave
@@ -327,6 +329,7 @@ begin
   remove_request := false;
   remove_busy := false;
   remove_pending := false;
+  remove_armed := false;
   remove_done := false;
 
   remove_valid := false;
@@ -420,15 +423,22 @@ ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
     candidate_out := lk_transfer | head = DROP;
     candidates_next := candidates + (id_valid ? 1 : 0) - (candidate_out ? 1 : 0);
 
-    -- take a waiting remove when the ingest is clear and the machine is free
+    -- take an armed remove when the ingest is clear and the machine is free
     remove_waiting := remove_request & !remove_busy;
     if MUTANT_REMOVE_BESIDE then
-      remove_take := remove_waiting & remove_clear & old_side.state = IDLE;
+      remove_take := remove_waiting & remove_armed & remove_clear & old_side.state = IDLE;
       op_transfer := install_transfer;
     else
-      remove_take := remove_waiting & (remove_clear | MUTANT_REMOVE_NO_CLEAR) & !install_transfer
+      remove_take := remove_waiting & (remove_armed | MUTANT_REMOVE_EARLY_TAKE)
+                   & (remove_clear | MUTANT_REMOVE_NO_CLEAR) & !install_transfer
                    & (old_install.state = IDLE | old_install.state = WRITE);
       op_transfer := install_transfer | remove_take;
+    end;
+
+    -- a message or install taken at the third edge after the arrival comes before the remove
+    if remove_take then
+      assert !isundefined(remove_age) "remove taken without a REMOVE write";
+      assert remove_age >= 3 "remove taken before the fourth edge after the REMOVE write reaches the core";
     end;
 
     -- SRAM accesses of the cycle
@@ -631,7 +641,7 @@ ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
     -- lookup unit's ins_ready as in release 1.0
     table_ins_ready := install.state = IDLE | install.state = WRITE;
 
-    -- remove request path: register slave, request flop, busy, pending, done
+    -- remove request path: register slave, request flop, busy, pending, armed, done
     if rm_valid then
       remove_valid := true;
       remove_tag := rm_tag;
@@ -646,6 +656,7 @@ ruleset ins_valid : boolean; ins_tag : tag_t; ins_bit40 : way_t;
       remove_busy := false;
     end;
     remove_pending := remove_waiting & !remove_take;
+    remove_armed := old_remove_pending & !remove_take;
     if MUTANT_REMOVE_EARLY_DONE then
       remove_done := old_install.state = DECIDE & old_install.remove;
     else
