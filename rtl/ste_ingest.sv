@@ -2,6 +2,7 @@
 module ste_ingest (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
   input  logic          core_ready,
 
   // ClientHello stream
@@ -158,14 +159,18 @@ module ste_ingest (
   assign have_beat = beat_count != 2'd0;
   assign beat_count_next = beat_count + {1'b0, push} - {1'b0, pop};
 
-  // Hold new messages at a message boundary while a remove waits, so that the
-  // lookups taken before it drain and it is taken
+  // Hold new messages at a message boundary while a remove waits, or while an
+  // install waits only for lookups, so that the lookups taken before it drain
+  // and it is taken
   logic port_in_message;
   logic port_in_message_next;
+  logic install_behind_lookups;
   logic hold_for_remove;
+  logic hold_for_install;
 
   assign port_in_message_next = push ? !ch_last : port_in_message;
   assign hold_for_remove = remove_pending && !port_in_message_next;
+  assign hold_for_install = install_behind_lookups && !port_in_message_next;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -192,7 +197,8 @@ module ste_ingest (
         beat_read <= !beat_read;
       end
       beat_count <= beat_count_next;
-      ch_ready <= core_ready && beat_count_next != 2'd2 && four_free_next && !hold_for_remove;
+      ch_ready <= core_ready && beat_count_next != 2'd2 && four_free_next
+               && !hold_for_remove && !hold_for_install;
     end
   end
 
@@ -214,7 +220,9 @@ module ste_ingest (
   // Install ordering. An IDENTITY beat that may start a lookup holds installs back from the cycle of
   // its transfer until the lookup has reached the table, so installs and lookups apply in port order.
   // A remove waits in the same way for every lookup and install taken before it, and holds new
-  // installs back while it waits.
+  // installs back while it waits. An install that is offered and waits for nothing but these lookups
+  // is flagged a cycle later in install_behind_lookups, a register, which holds the stream. The flag
+  // is kept off ins_valid's path to ch_ready, whose D input already waits for four_free_next.
 
   logic [1:0] candidates;
   logic [1:0] candidates_next;
@@ -234,6 +242,7 @@ module ste_ingest (
       port_in_message <= 1'b0;
       candidates <= 2'd0;
       install_held <= 1'b0;
+      install_behind_lookups <= 1'b0;
       ins_ready <= 1'b0;
       remove_clear <= 1'b0;
     end else begin
@@ -242,6 +251,8 @@ module ste_ingest (
       end
       candidates <= candidates_next;
       install_held <= install_held_next;
+      install_behind_lookups <= ins_valid && core_ready && !install_held_next && candidates_next != 2'd0
+                             && !remove_pending;
       ins_ready <= core_ready && !install_held_next && candidates_next == 2'd0 && !remove_pending;
       remove_clear <= !install_held_next && candidates_next == 2'd0;
     end
@@ -389,7 +400,7 @@ module ste_ingest (
   assign write_granted = write_block && pool_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst && state == FINISH) begin
+    if (!rst && !scan_en && state == FINISH) begin
       assert (length_partial == (length[5:0] != 6'd0))
         else $error("ingest: length_partial disagrees with length");
     end
