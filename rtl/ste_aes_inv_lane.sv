@@ -228,7 +228,7 @@ module ste_aes_inv_lane (
   // The look-ahead takes the start's byte from key_in and the rest from the
   // round key, so the key must load with the start and hold while the lane runs
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !scan_en) begin
       assert (!(start && !key_load) && !(busy && key_load))
         else $error("aes lane: start without key_load, or key_load while busy");
     end

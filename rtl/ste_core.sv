@@ -218,6 +218,7 @@ module ste_core #(
   ste_ingest u_ingest (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .core_ready       (core_ready),
     .ch_valid         (ch_valid),
     .ch_ready         (ch_ready),

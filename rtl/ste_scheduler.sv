@@ -521,7 +521,7 @@ module ste_scheduler #(
   assign owed_up = offered && issue_state != ISSUE_LANE;
 
   always_ff @(posedge clk) begin
-    if (!rst && (issue_state == ISSUE_MIDSTATE_DATA || issue_state == ISSUE_KEY_DATA)) begin
+    if (!rst && !scan_en && (issue_state == ISSUE_MIDSTATE_DATA || issue_state == ISSUE_KEY_DATA)) begin
       assert (offered) else $error("scheduler: a job read for a free engine found none");
     end
   end
@@ -684,7 +684,7 @@ module ste_scheduler #(
     end
 
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (!rst && !scan_en) begin
         assert (!(res_valid[e] && result_held[e]))
           else $error("scheduler: engine %0d gave a result before the last one was written back", e);
       end

@@ -321,9 +321,11 @@ module ste_ticket_lane #(
   assign mac_ok = &mac_match[hr_buf];
 
   // The early compare holds only while hr_mac stays the same from the cycle
-  // before hr_valid, so check the registered result against a fresh compare
+  // before hr_valid, so check the registered result against a fresh compare.
+  // Skip the check while scan_en is high, because scan shift opens the
+  // engines' result gates and hr_mac can then change in that cycle.
   always_ff @(posedge clk) begin
-    if (!rst && hr_valid) begin
+    if (!rst && !scan_en && hr_valid) begin
       assert (mac_ok == (hr_mac == contents[hr_buf][255:0]))
         else $error("ticket lane: hr_mac changed between the early compare and hr_valid");
     end

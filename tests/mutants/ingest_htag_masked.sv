@@ -114,6 +114,7 @@ module ingest_htag_masked (
   ste_ingest u_ingest (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (1'b0),
     .core_ready       (core_ready),
     .ch_valid         (ch_valid),
     .ch_ready         (ch_ready),
