@@ -67,18 +67,19 @@ OWN_PIN_ARGS = --check $(OWN_PIN_TABLE)$(if $(OWN_PIN_EDGE_TABLE), --check-edges
 # The reset check of the RTL, which both layouts share, runs with release
 # 1.4's checks
 OWN_CHECKS_ste = own-clock own-vt-mix own-outline own-rules own-abstract own-pins own-record own-scan own-reset-x \
-  own-hold-buffers own-spares own-reset-x-netlist bench-952mhz
+  own-hold-buffers own-spares own-reset-x-netlist own-reset-release bench-952mhz
 OWN_CHECKS_ste-compact = own-clock own-vt-mix own-floorplan own-outline own-rules own-abstract own-pins own-record \
-  own-scan own-hold-buffers own-spares own-reset-x-netlist bench-952mhz
+  own-scan own-hold-buffers own-spares own-reset-x-netlist own-reset-release bench-952mhz
 OWN_CHECKS = $(OWN_CHECKS_$(LAYOUT))
 OWN_FAULT_RUNS_ste = own-fault-clock own-fault-clock-slew own-fault-vt-mix own-fault-outline \
   own-fault-rules-reserved own-fault-rules-clock own-fault-rules-padding own-fault-abstract own-fault-pins own-fault-record \
   own-fault-scan own-fault-reset-x own-fault-spares-open own-fault-spares-tie own-fault-spares-free \
-  own-fault-spares-clock own-fault-reset-x-netlist own-fault-floorplan-macro own-fault-layout-sums
+  own-fault-spares-clock own-fault-reset-x-netlist own-fault-floorplan-macro own-fault-layout-sums \
+  own-fault-reset-release
 OWN_FAULT_RUNS_ste-compact = own-fault-clock own-fault-clock-slew own-fault-vt-mix own-fault-outline own-fault-outline-size \
   own-fault-floorplan-macro own-fault-rules-reserved own-fault-rules-clock own-fault-rules-padding own-fault-abstract \
   own-fault-pins own-fault-pin-edge own-fault-record own-fault-scan own-fault-spares-open own-fault-spares-tie \
-  own-fault-spares-free own-fault-spares-clock own-fault-reset-x-netlist
+  own-fault-spares-free own-fault-spares-clock own-fault-reset-x-netlist own-fault-reset-release
 OWN_FAULT_RUNS = $(OWN_FAULT_RUNS_$(LAYOUT))
 
 .PHONY: own-checks own-faults $(sort $(foreach layout,ste ste-compact,$(OWN_CHECKS_$(layout)) $(OWN_FAULT_RUNS_$(layout))))
@@ -169,6 +170,25 @@ own-spares:
 	python3 scripts/spare_list.py --def $(OWN_DEF) --lef-dir $(OWN_LEF_DIR) \
 	  --listing $(OWN_OUT)/spare_list.txt --table $(OWN_OUT)/spare_table.rst
 
+# Release margin of each reset pin at its synchronizer's first flop, once a
+# grade and corner
+own-reset-release:
+	@mkdir -p $(OWN_OUT)
+	@status=0; \
+	for entry in $(OWN_GRADES); do \
+	  grade=$${entry%%:*}; \
+	  sdc=$${entry#*:}; \
+	  for corner in $(OWN_CORNERS); do \
+	    case $$corner in SS) spef=$(OWN_SPEF_SS);; FF) spef=$(OWN_SPEF_FF);; *) spef=$(OWN_SPEF);; esac; \
+	    log=$(OWN_OUT)/reset_release_$${grade}_$$corner.log; \
+	    CORNER=$$corner GRADE=$$grade SDC_FILE=$$sdc NETLIST=$(OWN_NETLIST) SPEF_FILE=$$spef LEF_FILES="$(OWN_LEFS)" \
+	      openroad -no_init -exit scripts/reset_release.tcl >$$log 2>&1 || status=1; \
+	    grep -E "^(reset_release:|PASS|FAIL)" $$log; \
+	    grep -q "^PASS reset_release" $$log || { status=1; echo "own-reset-release: $$grade $$corner did not pass (log $$log)"; }; \
+	  done; \
+	done; \
+	exit $$status
+
 # Plant each fault in a copy of the layout's files and see its check fail
 # expect_failure NAME COMMAND EXPECTED: the command must exit non-zero and
 # print the expected line.
@@ -180,7 +200,7 @@ define expect_failure
 	if ! grep -q "$(3)" $(OWN_FAULTS)/$(1).log; then \
 	  echo "fault $(1): MISSED, the check failed without '$(3)' (log $(OWN_FAULTS)/$(1).log)"; exit 1; \
 	fi; \
-	grep -E "^(clock_report|vt_mix|outline_check|check_floorplan|rule_report|abstract_check|pin_table|layout_sums|record_two_cycles|scan_chains|scan_shift|reset_x|spare_list):" \
+	grep -E "^(clock_report|vt_mix|outline_check|check_floorplan|rule_report|abstract_check|pin_table|layout_sums|record_two_cycles|scan_chains|scan_shift|reset_x|spare_list|reset_release):" \
 	  $(OWN_FAULTS)/$(1).log | grep -vi "reading\|writing\|building\|running" | head -4; \
 	echo "fault $(1): caught"
 endef
@@ -276,6 +296,15 @@ own-fault-scan:
 	python3 tests/faults/scan_enable_tied.py $(OWN_NETLIST) $(OWN_CHAIN_LIST) $(OWN_FAULTS)/scan_enable_tied.v
 	$(call expect_failure,scan,env SCAN_SHIFT_OUT=$(OWN_FAULTS)/scan_shift LEF_FILES="$(OWN_CELL_LEFS)" \
 	  bash scripts/scan_shift_sim.sh $(OWN_FAULTS)/scan_enable_tied.v $(OWN_CHAIN_LIST),SCAN SHIFT FAIL)
+
+# An Elmore delay of 400 ps added to the rst_n net, which the constraints'
+# half period still passes, must fail the release margin
+own-fault-reset-release:
+	@mkdir -p $(OWN_FAULTS)
+	python3 tests/faults/reset_path_slow.py $(OWN_SPEF_SS) $(OWN_FAULTS)/reset_path_slow.spef
+	$(call expect_failure,reset_release,env CORNER=SS GRADE=$(firstword $(subst :, ,$(firstword $(OWN_GRADES)))) \
+	  SDC_FILE=$(OWN_FUNC_SDC) NETLIST=$(OWN_NETLIST) SPEF_FILE=$(OWN_FAULTS)/reset_path_slow.spef \
+	  LEF_FILES="$(OWN_LEFS)" openroad -no_init -exit scripts/reset_release.tcl,rst_n margin)
 
 # Each spare fault starts from the spares that the layout already uses
 OWN_SPARE_MISS_open = is open
