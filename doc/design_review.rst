@@ -316,7 +316,7 @@ deadlock, the ordering rule kept and the bound A + D + 7 met exactly.
      - In the bank model a lookup reaches the table after any delay, so no bound can hold, and a 1.2 counterexample need not contain a stream.
      - serious
      - The model bounds a lookup's delay by D and checks the remove's age against D + 10, with the counter undefined while no remove waits. The interface states the bound in terms of D.
-     - ``make model``: the 1.3 rule passes (310,673 states), release 1.2's rule fails with an IDENTITY message taken at every second edge, and that trace is the bench case ``modelcex`` (fails on the 1.2 RTL, passes on 1.3).
+     - ``make model`` at 39336af: the 1.3 rule passes (275,206 states), release 1.2's rule fails with an IDENTITY message taken at every second edge, and that trace is the bench case ``modelcex`` (fails on the 1.2 RTL, passes on 1.3).
    * - M3
      - An IDENTITY message taken behind a ``ch_first`` TRANSCRIPT that waits for its context's HMAC keeps ``remove_clear`` low for the whole drain, about 260 cycles in ``abortjob``, while verdicts keep leaving.
      - serious
@@ -398,7 +398,7 @@ still four cycles, and the SLVT leakage at about 0.26 mW.
      - The locked remove cases count ``clk`` edges at 1.176 ns. At 1.050 ns the 40 ns crossing and the response's five ``ring_clk`` cycles take more edges, so correct RTL can fail the order groups, and a bench kept at 1.176 ns never runs the grade's clock.
      - serious
      - The locked bench runs at 1.176 ns in both configurations. An own test runs all twelve runs at 1.050 ns on a case set that the model writes for that period, and the interface states the crossing terms at both periods.
-     - ``make bench-952mhz``: the model writes the locked cases again at 1.176 ns byte for byte, 12 runs pass at 1.050 ns, and the locked ``identity`` case fails at 1.050 ns on four remove order errors, as it must.
+     - ``make bench-952mhz``: the model writes the locked cases again at 1.176 ns byte for byte, 12 runs pass at 1.050 ns, and the locked ``identity`` case fails at 1.050 ns on eight remove order errors, as it must.
    * - G3
      - Both configurations read ``design.json``, whose ``clk`` is 1.176 ns, and the sign-off runs the power workload at that period. The grade's power check wants the workload at its constraints' period, and its power and IR figures would rest on 850 MHz activity.
      - serious

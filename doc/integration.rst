@@ -165,12 +165,20 @@ block's ports to it. Release 1.0's insertion was 348.3 ps at SS and 222.3 ps
 at FF (route-10).
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous active-low inputs. Each is
-synchronized inside the block, so you may drive them from any clock or none.
-Their minimum low times, the rule for their release and the first transfer
-after each release are in the section Resets of the interface specification. ``ring_rst_n`` must be the
-reset of the whole ring, shared by every node on it, because a ring reset
-drops the flits in flight. A core reset of one copy leaves its ring node
-forwarding, so the rest of the ring keeps working.
+synchronized inside the block, so you may drive them from any clock or none,
+but the first transfer after a release then falls on one of two edges. To
+fix that edge, release ``rst_n`` from a flop on the falling edge of ``clk``
+and ``ring_rst_n`` from one on the falling edge of ``ring_clk``. The chip's
+path from that flop to the block's pin may take the whole low phase, 525 ps
+at 952 MHz, 588 ps at 850 MHz and 5 ns on ``ring_clk``. Time it in the chip
+as a half-cycle path that must reach the pin before the next rising edge
+reaches the block's clock pin. The path inside the block takes none of that
+phase, because it ends within the clock's insertion delay. Their minimum low
+times, the rule for their release and the first transfer after each release
+are in the section Resets of the interface specification. ``ring_rst_n``
+must be the reset of the whole ring, shared by every node on it, because a
+ring reset drops the flits in flight. A core reset of one copy leaves its
+ring node forwarding, so the rest of the ring keeps working.
 
 Port timing
 -----------

@@ -4,7 +4,9 @@ Swellfish-STE interface
 This document specifies what is seen at the ports and registers of ``ste_top``.
 You can verify the block from it alone. Times are in cycles of the clock that
 owns the port. A transfer on a valid/ready interface happens at a rising clock
-edge where both valid and ready are 1.
+edge where both valid and ready are 1. On every valid/ready port, valid stays
+high and its data unchanged until the transfer, except that a core reset drops
+a waiting verdict.
 
 Ports
 -----
@@ -81,7 +83,8 @@ Ports
      - in
      - 320
      - ``clk``
-     - identity in bits 319:256, secret in bits 255:0
+     - identity in bits 319:256, secret in bits 255:0, byte 0 of the secret in
+       bits 255:248
    * - ``vd_valid``, ``vd_ready``
      - out, in
      - 1, 1
@@ -139,6 +142,7 @@ A message is the run of beats up to and including a beat with ``ch_last``.
 ``ch_ctx``, ``ch_type`` and ``ch_first`` are read on the first beat of a
 message and ignored on its other beats. The beats of one message are
 contiguous on the stream, and messages of different contexts may interleave.
+``ch_valid`` may be low between the beats of a message.
 
 .. list-table:: Message types
    :header-rows: 1
@@ -201,7 +205,8 @@ which the context is free again.
      - verdict PROTOCOL
    * - handshake, binder received
      - any message without ``ch_first``
-     - verdict PROTOCOL
+     - verdict PROTOCOL or, if the handshake has reached its own verdict
+       first, the message is dropped; exactly one of the two verdicts is given
    * - new handshake
      - first message not TRANSCRIPT
      - verdict PROTOCOL
@@ -209,8 +214,10 @@ which the context is free again.
 A length error ends the handshake at the message's last beat: an IDENTITY
 other than 8 bytes or a BINDER other than 32 bytes gives PROTOCOL, a TICKET
 that breaks the format gives TICKET_FORMAT, and a transcript over 65,535 bytes
-gives PROTOCOL. A handshake that has ended for any reason leaves its context
-free, so the rest of its messages are dropped until the next ``ch_first``.
+gives PROTOCOL. A message of the wrong type ends the handshake at its first
+beat, and the rest of its beats are dropped. A handshake that has ended for any
+reason leaves its context free, so the rest of its messages are dropped until
+the next ``ch_first``.
 
 A failed key, MAC or lookup check does not end the handshake. Its verdict
 (TICKET_KEY, TICKET_MAC or IDENTITY_MISS) is given once the BINDER has been
@@ -221,7 +228,15 @@ Work that was started for a handshake that ends early (a compression, an HMAC
 job, a ticket check or a lookup) still runs to completion, and its result is
 discarded. The handshake's block slots stay allocated until the last such
 result returns. A message with ``ch_first`` ends the open handshake of its
-context with ABORTED without waiting for that work. If the context still has
+context with ABORTED without waiting for that work. With ``vd_ready`` high,
+the verdict queue not full, no message held at the head of the input queue and
+no wait for a free pool slot, the ABORTED is on ``vd_valid`` at most 249
+cycles after the transfer of the ``ch_first`` beat. This figure is derived
+from the terms of D (section Identity lookup and install), not measured: 17
+cycles and two requests of 72 for an IDENTITY message ahead, 72 for the
+results that the sequencer takes ahead of the START request, 4 from the
+transfer to the verdict's register, and 12 for the verdicts already in the
+queue. If the context still has
 work in flight, the message then waits inside the block until the work has
 returned, and only then opens the new handshake. The stream stops
 (``ch_ready`` low) once the block's input queue of two beats is full, so at
@@ -282,6 +297,29 @@ an install applies at its ``ins_valid`` and ``ins_ready`` transfer, and a
 lookup at the transfer of the IDENTITY message's last beat. An install and a
 lookup in the same cycle are applied install first. Two installs to one set
 apply in transfer order.
+
+An install therefore waits until every lookup transferred before it has
+reached the table, and the block holds the stream so that this wait ends. Let
+E be the first edge at which ``ins_valid`` is high after the reset's walk
+(STATUS bit 0 set) while no earlier install is still on its way to the table
+and no remove waits. A message can still start at E and at the first edge
+after E, and its lookup comes before the install. From the second edge after
+E up to and including the edge at which the install is transferred, ``ch_ready`` is low at every
+edge at which a message would start, as for a remove. The install is
+transferred by edge E + D + 2, where D is the longest time from an IDENTITY
+message's transfer to its lookup's transfer into the table, given below with
+the remove. With no message held at the head of the input queue, no wait for
+a free pool slot or the key-chain store, and ``vd_ready`` high, D is at most
+322 cycles, so the install is transferred by edge E + 324. The stream loses at
+most D + 1 edges. These bounds are derived
+from the RTL's states, because the block counts at most two such lookups and
+each leaves the count within D. On the unit bench ``ste_install_wait_tb``, with
+one-beat IDENTITY messages arriving back to back on contexts without a
+handshake, the install was transferred 10 edges after E and ``ch_ready`` was
+held at 5 edges. The first message after the install can be transferred at the
+next edge. An install that waits only because the block is not ready, an
+earlier install is on its way to the table or a remove waits does not hold the
+stream, and without such an install ``ch_ready`` is never held.
 
 A remove takes an identity out of the table. You write the identity's bits
 39:0 to REMOVE_ID_HIGH, REMOVE_ID_MID and REMOVE_ID_LOW over the register ring
@@ -350,7 +388,8 @@ uses.
        remove, A + 3 with A at its latest
      - 42
      - 46
-   * - bound with D = 322, 700 and 933
+   * - bound with D = 322, 700 and 933, while no message waits for a free
+       pool slot
      - 413, 791 and 1,024
      - 422, 800 and 1,033
 
@@ -360,8 +399,8 @@ leaving out waits for a held install. The tag word is written at the latest
 at edge A + D + 11. Without an install at the ports from A on, the latest
 edge is A + D + 7. Each install transferred up to edge A + 3 waits for the
 table in turn, and together they add at most 4 cycles. D is made up of the
-terms below. All are derived from the RTL's states, and none was measured on
-the bench.
+terms below. Every figure in the table is derived from the RTL's states, and
+none was measured on the bench.
 
 .. list-table:: Terms of D and of the remove's bound
    :header-rows: 1
@@ -381,6 +420,10 @@ the bench.
    * - each cycle in which ``vd_ready`` is low while the verdict queue holds 16
        verdicts
      - 1
+   * - a wait of the IDENTITY message or the one ahead for a free pool slot
+       (the final block, the second padding block, the key-chain slot or a
+       transcript block), or of a PSK write for the key-chain store
+     - no closed figure
    * - a message held at the head of the input queue, for example a
        TRANSCRIPT with ``ch_first`` whose context's key-chain HMAC still runs
        (it retries every 16 cycles)
@@ -422,8 +465,9 @@ outcome and lookup result with its PSK write). The count assumes that a PSK
 write finds the key-chain store free and that a job issued while the request
 waits gives no event within those 72 cycles (a compression takes 65 cycles and
 the write-back 4 more). It is argued from the RTL's states and is not
-model-checked. With no message held at the head of the queue and ``vd_ready``
-high, D is therefore at most 322 cycles (17 for the message, 17 for the one
+model-checked. With no message held at the head of the queue, no wait for a
+free pool slot or the key-chain store, and ``vd_ready`` high, D is therefore
+at most 322 cycles (17 for the message, 17 for the one
 ahead and 4 requests of 72), and the tag word is written by edge A + 329.
 
 An IDENTITY message taken behind a held message keeps the remove waiting for
@@ -437,6 +481,19 @@ the context can wait for an engine behind other contexts' jobs, and the
 context can have up to 128 blocks queued. That work is finite, because no new
 message is taken while the remove waits, but no closed figure is given for
 it here.
+
+Under ordinary traffic the pool can be empty when the IDENTITY message or the
+one ahead needs a slot, because complete blocks of every context wait in the
+pool for an engine. The message then waits until the engines free a slot. That
+wait is finite, but no closed figure is given for it either, so the remove has
+no closed bound under such traffic. The unit bench ``ste_remove_load_tb`` runs
+ticket and identity handshakes with transcripts of 1 to 200 bytes on 40
+contexts with three engines and ``vd_ready`` high, and writes REMOVE right
+after an IDENTITY message is transferred. In four runs with different seeds the
+tag word was written by edge A + 1,202, which gives 1,286 edges from edge 0 to
+flit 0 at 1.176 ns and 1,295 at 1.050 ns. Up to 1,184 of those cycles were
+waits for a free pool slot. The removes with no such wait took at most
+A + 46, within A + 329.
 
 The ordering rule above is unchanged. Every lookup and install transferred
 before C comes before the remove, and every one transferred at or after C
@@ -625,7 +682,8 @@ Status 0 is OK, 1 NOT_READY (the core is in reset or clearing its tables),
      - KEY_COMMIT
      - read, write
      - core
-     - bits 5:0 slot, bit 8 valid
+     - bits 5:0 slot, bit 8 valid. A read returns the slot and valid bit last
+       written, the other bits 0.
    * - 0x0130
      - REMOVE_ID_HIGH
      - write, reads 0
@@ -649,10 +707,13 @@ Status 0 is OK, 1 NOT_READY (the core is in reset or clearing its tables),
 
 The key material is, from bit 511 down, the key name (128 bits), the last
 round key of the AES-128 key schedule (128 bits) and the HMAC key (256 bits).
-A write to KEY_COMMIT writes the staged material into the slot and sets its
-valid bit to bit 8. The response of that write leaves after the slot is
+Each field has its byte 0 in its top bits. The last round key is w[40] to
+w[43] of the FIPS 197 key expansion, w[40] in bits 383:352. A write to
+KEY_COMMIT writes the staged material into the slot and sets its valid bit to
+bit 8. The response of that write leaves after the slot is
 written. Registers of the core domain answer NOT_READY while the core is in
-reset or clearing its tables. Another address answers BAD_ADDRESS.
+reset or clearing its tables. Another address answers BAD_ADDRESS. A write to
+a read-only register answers OK and changes nothing.
 
 A write to REMOVE starts the remove of the identity that REMOVE_ID_HIGH,
 REMOVE_ID_MID and REMOVE_ID_LOW hold, and its response leaves after the tag
@@ -678,8 +739,9 @@ write all three words and REMOVE again after a ring reset.
 
 A ticket reads its key slot once, after its last beat and before its verdict.
 A commit whose response has returned before the TICKET message's first beat is
-sent is seen by that ticket. A commit that starts after the ticket's verdict
-is not. Between the two, the ticket sees the whole old or the whole new slot.
+transferred is seen by that ticket. A commit whose flit 0 is taken after the
+ticket's verdict has been transferred is not. Between the two, the ticket sees
+the whole old or the whole new slot.
 
 Record bus
 ----------
@@ -700,7 +762,9 @@ synchronizer, the clock gates' latch cycle and the ring side's view of the
 reset. After it rises, the engine clears the 256 tag words of each bank. Open
 handshakes, queued verdicts, key slots' valid bits and the resumption table
 are lost. The ring keeps forwarding, and accesses to core registers answer
-NOT_READY.
+NOT_READY. A core reset clears VERDICTS, ACCEPTS and KEY_COMMIT. KEY_STAGE
+keeps its words. A core-register access in flight when a core reset starts
+answers OK or NOT_READY, and a write may or may not take effect.
 
 The cycles after a release are counted in rising edges of ``clk``. Edge 1 is
 the first rising edge at which the synchronizer's first flop samples ``rst_n``
@@ -708,17 +772,29 @@ high. ``ch_ready`` and ``ins_ready`` stay low through the reset and the walk
 and are first high after edge 260, so a beat or an install held valid through
 the reset is transferred at edge 261. STATUS bit 0 follows.
 
-Release ``rst_n`` while ``clk`` is low, for example from a flop clocked on the
-falling edge of ``clk``. Edge 1 is then the next rising edge of ``clk``. A
-release while ``clk`` is high may be sampled at the rising edge just before
-it, because the clock reaches the first flop later than the reset does, or at
-the next one. Edge 1 is then either of the two, and you cannot tell which from
-the pins.
+Release ``rst_n`` while ``clk`` is low at the block's pins, for example from a
+flop clocked on the falling edge of ``clk``. Edge 1 is then the next rising
+edge of ``clk``, because the path from ``rst_n`` to the synchronizer's first
+flop, with that flop's setup time, is at least 130 ps shorter than the
+clock's insertion delay to the flop at SS and at FF (reset release check,
+``make own-reset-release``, run mend-01). The rising edge before the release
+cannot take it, because the clock's insertion delay (at most 340 ps,
+``make own-clock``) is well short of the low phase. A release while ``clk``
+is high may be sampled at the rising edge just before it, because the clock
+reaches the first flop later than the reset does, or at the next one. Edge 1
+is then either of the two, and you cannot tell which from the pins.
 
 ``ring_rst_n`` resets the ring node and its half of the crossing. It must be
 held low for at least four ``ring_clk`` cycles. Flits in flight are dropped.
-The first flit is taken at the third ``ring_clk`` rising edge after
-``ring_rst_n`` rises. A core access in flight when the ring reset starts is
+Release ``ring_rst_n`` while ``ring_clk`` is low at the block's pins, for
+example from a flop clocked on the falling edge of ``ring_clk``. The first
+flit is then taken at the third ``ring_clk`` rising edge after the release.
+The path from ``ring_rst_n`` to the first flop of its synchronizer, with that
+flop's setup time, is at least 10 ps shorter than the ring clock's insertion
+delay to the flop at SS and at FF (``make own-reset-release``, run mend-01). A
+release while ``ring_clk`` is high may be sampled at the rising edge just
+before it, and the first flit is then taken at the second or the third rising
+edge after the release. A core access in flight when the ring reset starts is
 completed or dropped by the core, with no effect on later accesses. The core
 keeps running.
 

@@ -126,7 +126,7 @@ two-flop synchronizer in three ring edges at most.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - 2 synchronizer edges, 1 edge of pin alignment, 1 edge for the reset to act
-     - first flit at the third ``ring_clk`` rising edge after the release
+     - first flit at the third ``ring_clk`` rising edge after a release while ``ring_clk`` is low, and at the second or the third after any other release (see the interface specification, Resets)
 
 A reset of one domain alone leaves the other running. While the core is in
 reset or walking its tags, ``ch_ready`` and ``ins_ready`` stay low, the ring
@@ -597,9 +597,11 @@ ABORTED. Work in flight runs on and is dropped as rule 4 says, and the new
 handshake opens when it has returned. A failed key, MAC or lookup check does not
 end the handshake. Its verdict is given once the BINDER has been taken, so
 every handshake without its BINDER ends only through the stream, and the
-verdict code of a handshake is decided by stream order except when a
-``ch_first`` meets a handshake whose BINDER is already in (it then gets either
-its own verdict or ABORTED).
+verdict code of a handshake is decided by stream order except when a message
+meets a handshake whose BINDER is already in. With a ``ch_first`` the
+handshake then gets either its own verdict or ABORTED. With a message without
+``ch_first`` it gets either its own verdict, and the message is dropped, or
+PROTOCOL.
 
 Identity table
 ~~~~~~~~~~~~~~
@@ -625,12 +627,16 @@ The lookup works one SRAM access a cycle per bank.
    the ports is the order at the table.
 #. A remove (release 1.1) goes through the install machine as an operation of
    its own. It is taken in a cycle in which the machine is idle or in WRITE, no
-   install transfers and the ingest holds no lookup or install taken at the
-   ports before that cycle (``remove_clear``, a register of the ingest). From
-   the third cycle of a remove's wait the ingest holds ``ins_ready`` low
-   (``remove_pending``, a register of the lookup unit), so installs cannot
-   starve it. Installs taken at the ports in those first two cycles come
-   before the remove, as its order edge requires. The take cycle
+   install transfers, the ingest holds no lookup or install taken at the
+   ports before that cycle (``remove_clear``, a register of the ingest) and
+   ``remove_armed`` is high. From the third cycle of a remove's wait the
+   ingest holds ``ins_ready`` low (``remove_pending``, a register of the
+   lookup unit), so installs cannot starve it. ``remove_armed`` follows
+   ``remove_pending`` a cycle later, so the remove is taken in the third
+   cycle of its wait at the earliest, when ``remove_clear`` counts every
+   transfer of the first two. Messages and installs taken at the ports in
+   those first two cycles therefore come before the remove, as its order
+   edge requires. The take cycle
    is the edge C of the interface specification. The remove reads the tag word
    (READ), clears the valid bit of each way whose valid tag matches (DECIDE)
    and writes the tag word and no data word (WRITE). Rules 3 and 4 apply to it
@@ -677,6 +683,10 @@ ordinary single-cycle path (1.176 ns, or 1.050 ns in the faster grade):
      - ``u_lookup``
      - a remove that waits, read by the ingest to hold ``ins_ready`` low and,
        from release 1.3, ``ch_ready`` at a message boundary
+   * - ``remove_armed``
+     - ``u_lookup``
+     - ``remove_pending``, one cycle later, and cleared at the take, which
+       requires it
    * - ``remove_clear``
      - ``u_ingest``
      - no lookup or install taken at the ports is still in the ingest
@@ -724,9 +734,9 @@ have not reached the table, up to two, the held install, ``ins_ready`` and
 ``remove_clear``), the lookup unit as rules 1 to 6 give it (the install
 machine and its ``ins_ready``, the lookup request register with its hold bit,
 the sense stage, ``remove_request``, the take, ``remove_busy``,
-``remove_pending`` and ``remove_done``), the tag SRAM (one word with both
-ways), the two data SRAMs and ``remove_valid`` in the register slave, and
-from release 1.3 the port's ``ch_ready``. Each cycle may bring an install
+``remove_pending``, ``remove_armed`` and ``remove_done``), the tag SRAM (one
+word with both ways), the two data SRAMs and ``remove_valid`` in the register
+slave, and from release 1.3 the port's ``ch_ready``. Each cycle may bring an install
 and an IDENTITY message at the ports and a REMOVE write at the register
 slave. In each cycle the oldest IDENTITY message in the ingest sends its
 lookup to the table, waits or is dropped. Each lookup carries its age, and it must be
@@ -742,6 +752,11 @@ checks the following:
   and a remove in its take cycle C, in the order remove, install, lookup. So
   a lookup or install taken at the ports before C comes before the remove, and
   one taken at or after C comes after it.
+* A remove is taken no earlier than the fourth edge after ``remove_valid``
+  rises, so every message and install taken at the ports up to the third edge
+  comes before it, as the interface's order edge requires. The reference
+  orders by C alone and would accept an earlier take, so the take edge is
+  checked on its own.
 * An idle bank (install machine idle and no install held) holds the reference
   tag word and data words. So no install or remove is lost, two operations on
   one set keep their order, a remove clears exactly the matching valid way and
@@ -762,19 +777,22 @@ checks the following:
   (derived from the same registers).
 
 Release 1.2's rule, which takes messages while a remove waits, is kept as
-``HOLD_FOR_REMOVE`` false and must fail the bound. In its shortest
-counterexample the REMOVE write reaches an idle, empty bank at edge 1, and
-IDENTITY messages are taken at edges 2, 4, 6, 8 and 10. Each lookup reaches
-the table two edges after its transfer, at the edge at which the next message
-is taken, so ``candidates`` is never zero at an edge and ``remove_clear``
-rises only at edge 12. The remove is taken in the cycle after it, and its age
-passes D + 10 at edge 14, before its WRITE cycle. Any stream that keeps one
-IDENTITY message in the ingest holds the remove in the same way for as long
-as it lasts.
+``HOLD_FOR_REMOVE`` false and must fail the bound. That search runs on every
+thread, so its trace can differ between runs. In the trace of ``make model``
+at 39336af, the REMOVE write and an IDENTITY message reach an idle, empty
+bank at edge 1, and IDENTITY messages are taken at edges 4, 6, 8 and 10. The
+first lookup reaches the table at edge 3, before the remove can be taken.
+Each later lookup reaches the table two edges after its transfer, at the edge
+at which the next message is taken, so ``candidates`` is not zero at any edge
+from 4 to 11 and ``remove_clear`` rises only at edge 12. The remove is taken
+in the cycle after it, and its age passes D + 10 at edge 14, before its WRITE
+cycle. Messages taken at edges 2, 4, 6, 8 and 10 hold the remove in the same
+way, and any stream that keeps one IDENTITY message in the ingest holds it
+for as long as the stream lasts.
 
-The bank model of release 1.3 passes with 310,673 states and 3,793,044 rules
-fired in 237 s on four threads (``make model``), of which the search takes
-39 s and the deadlock check the rest. The lookups' ages make up most of the
+The bank model passes with 275,206 states and 3,284,430 rules fired in 218 s
+on four threads (``make model`` at 39336af), of which the search takes about
+36 s and the deadlock check the rest. The lookups' ages make up most of the
 growth from release 1.2's 191,857 states. A version in which messages could
 run over several beats, with ``port_in_message`` and the boundary rule,
 reached 684,463 states, and its deadlock check came close to or ran past the
@@ -820,39 +838,50 @@ first cycle of the trace, and A, B and C are identities of one set. Cycle R
 is the first in which ``remove_request`` is high, two cycles after the REMOVE
 write reaches the register slave.
 
-* Remove not waiting for ``remove_clear``. An install of A is taken at the
-  ports in cycle 0 and is in WRITE in cycle 4. A REMOVE of A is written in
-  cycle 2 (R is 4), and an IDENTITY message of A is taken at the ports in
-  cycle 3. The remove is taken in cycle 4 while the lookup is still in the
-  ingest, and writes the tag word in cycle 7. The lookup reaches the table in
-  cycle 7, issues in cycle 8 and misses, though it was taken at the ports
+* Remove not waiting for ``remove_clear``. An install of A and a REMOVE of A
+  come in cycle 0 (R is 2), and the install is in WRITE in cycle 4. An
+  IDENTITY message of A is taken at the ports in cycle 3. The remove is taken
+  in cycle 4 while the lookup is still in the ingest, and writes the tag word
+  in cycle 7. The lookup reaches the table in cycle 5, is held behind the
+  remove, issues in cycle 8 and misses, though it was taken at the ports
   before C and must hit.
 * Remove beside the install. The remove has a machine of its own, waits only
-  for ``remove_clear`` and takes the tag SRAM only in free cycles. An install
-  of A and a REMOVE of B, which is not in the table, come in cycle 0. The
-  install enters the machine in cycle 1 and reads the tag word in cycle 2. The
-  remove is taken in cycle 2, reads the tag word in cycle 3, before the install
-  writes A in cycle 4, and writes that stale word back in cycle 5, so A is lost.
+  for ``remove_armed`` and ``remove_clear`` and takes the tag SRAM only in free
+  cycles. A REMOVE of B, which is not in the table, is written in cycle 0, and
+  an install of A is taken at the ports in cycle 2. The install enters the
+  machine in cycle 3 and reads the tag word in cycle 4. The remove is taken in
+  cycle 4, reads the tag word in cycle 5, before the install writes A in
+  cycle 6, and writes that stale word back in cycle 7, so A is lost.
 * No hold of ``ins_ready``. A REMOVE write reaches the register slave at
-  edge 1, and installs are taken at edges 2, 5 and 8. Each install enters the
+  edge 1, and installs are taken at edges 4, 7 and 10. Each install enters the
   machine in the WRITE cycle of the one before, and is held in the ingest
   during that cycle, so ``remove_clear`` is low whenever the machine could take
   the remove. The remove's age passes D + 10 at edge 14.
-* Lookup not held behind a remove. A REMOVE of A is written in cycle 0 and
-  taken in cycle 2, so it is in DECIDE in cycle 4. An IDENTITY message of A is
-  taken at the ports in cycle 3, and its lookup reaches the table in cycle 4.
-  It issues in cycle 5, the remove's WRITE cycle, and meets the write on the
-  tag SRAM.
+* Lookup not held behind a remove. An install of A and a REMOVE of A come in
+  cycle 0, and an IDENTITY message of A is taken at the ports in cycle 2. The
+  remove is taken in cycle 4, the install's WRITE cycle. The lookup, held
+  behind the install, issues in cycle 5, so the remove reads the tag word in
+  cycle 6 and is in DECIDE in cycle 7. A second IDENTITY message of A is taken
+  in cycle 6, when the ports open again, and its lookup reaches the table in
+  cycle 7. It issues in cycle 8, the remove's WRITE cycle, and meets the write
+  on the tag SRAM.
 * Remove writes data. A is installed in cycle 0 into way 0 and B in cycle 3
-  into way 1. A REMOVE of C, which is not in the table, is written in cycle 5
+  into way 1. A REMOVE of C, which is not in the table, is written in cycle 3
   and taken in cycle 7. It chooses way 0 by the install rule (bit 40 loads as
   0) and in cycle 10 writes the secret register, which still holds the secret
   of B, over the secret of A. A later lookup of A returns the secret of B.
 * Done in DECIDE. An install of A is taken in cycle 0, and a REMOVE of A is
-  written in cycle 2 and taken in cycle 4, the install's WRITE cycle.
+  written in the same cycle and taken in cycle 4, the install's WRITE cycle.
   ``remove_done`` is registered in the remove's DECIDE cycle, so it is high in
   cycle 7 while the tag word still holds A. The ring crossing delays the
   response by far more than this cycle, so the ports would not show it.
+* Remove taken early. The take does not wait for ``remove_armed``. A REMOVE
+  write reaches an idle, empty bank in cycle 0 (R is 2), and the remove is
+  taken in cycle 2, at the second edge after ``remove_valid`` rises. No other
+  request is needed, because the take edge fails its check. A message or
+  install taken at the ports in cycle 2 or 3 would reach the table after the
+  remove, though the interface orders it before, and ``remove_pending`` would
+  never close the ports.
 
 The writer of the models had to decide what the first plan left open. Those decisions
 are the sequencer rules above: a failed check waits for the BINDER, a
@@ -1522,6 +1551,12 @@ mapping, the layers and the timing through every rewired pin.
    * - engine cycles per decision at the workload
      - 2,100, as 1.2
      - 2,100
+
+The 413 edges hold only while no message waits for a free pool slot. Under
+ticket and identity traffic the remove has no closed bound, and the unit bench
+``ste_remove_load_tb`` measured up to 1,286 edges on the release 1.4 RTL, whose
+function is that of release 1.3 (interface specification, section Identity
+lookup and install).
 
 Speed grade at 952 MHz (release 1.4)
 ------------------------------------

@@ -314,6 +314,51 @@ A bench passes when its last line is ``BENCH PASS``.
    * - ``ste_sram_tb``
      - SRAM wrappers and their models: random accesses against a reference array
      - passed
+   * - ``ste_scan_assert_tb``
+     - the core in scan shift. The smoke case with two ticket handshakes is
+       started and ``scan_en`` is raised for 200 to 500 cycles with the clock
+       at 10 ns, from one to four cycles ahead of each ticket's ``hr_valid``,
+       around each AES start and at 20 points spread over the case, half of
+       them with the inputs driven at random. The core is then reset and must
+       give the case's verdicts again. No assertion may fire, and at least one
+       shift must change ``hr_mac`` between the lane's early compare and
+       ``hr_valid``
+     - passed at db5404c (34 trials, 24 such changes). The lane's MAC assertion
+       without its ``scan_en`` guard fires in it
+   * - ``ste_remove_order_tb``
+     - the core: a REMOVE written while an IDENTITY message of the removed
+       identity is transferred at A + 2 (its handshake must get ACCEPT), and
+       again while an install of that identity with a new secret is transferred
+       at A + 3 (a later handshake must get IDENTITY_MISS). It checks that C is
+       the fourth edge after A or later, that ``ins_ready`` and, at a message
+       boundary, ``ch_ready`` are low from A + 4 through C + 1, and that no
+       message or install after the remove is transferred before C + 2
+     - passed at db5404c (C at A + 17 and A + 7, 15 and 5 edges held). A lookup
+       unit that takes the remove at A + 2 fails it with IDENTITY_MISS and
+       ACCEPT
+   * - ``ste_install_wait_tb``
+     - the core behind the reset synchronizer: an install offered 2,000 cycles
+       into a stream of one-beat IDENTITY messages, with and without
+       ``ch_first``, must be transferred within D + 2 edges (324). It also checks
+       that ``ch_ready`` and ``ins_ready`` are first high at edge 261 and that
+       ``ch_ready`` is held only while an install waits for lookups
+     - passed at db5404c (10 edges, 5 held). The ingest without the install hold
+       fails it, because the install is not taken by edge 12,261
+   * - ``ste_remove_load_tb``
+     - the core with three engines under 400 ticket and identity handshakes
+       (``tests/unit/remove_load_cases.py``) on 40 contexts, with a REMOVE
+       written right after an IDENTITY message's transfer: every verdict is
+       checked against the table at its lookup's transfer, so lookups before C
+       must hit and those after it miss. It measures each remove from A (the
+       edge at which the core takes the REMOVE write) to the edge that writes
+       the tag word, adds the interface's latest A and way back for the edges
+       from edge 0, and checks A + 329 for removes without a wait for a free
+       pool slot or the key-chain store
+     - passed at 39336af: 62 removes, up to A + 621 (705 edges at 1.176 ns, 714
+       at 1.050 ns); with seeds 1 to 3 (``+verilator+seed+N``) up to A + 1,202
+       (1,286 and 1,295 edges), and at most A + 46 without a pool wait. Run
+       with ``+order_shift=-1000`` (C moved earlier) or ``+closed_bound=20``
+       it fails
 
 ``make model-test`` runs the reference model's known-answer tests (SHA-256,
 HMAC, HKDF, the resumption binder of RFC 8448, AES-128 and its inverse key
@@ -326,15 +371,14 @@ Protocol models
 verifier with ``-O2 -mcx16``, stops any run after five minutes as a failure,
 and runs each hazard of the first plan and of the remove on its own, which
 must be caught. A hazard run uses one thread, so that its search is
-breadth-first and gives the same shortest counterexample each time. The table
-gives the run of ``make model`` with ``MODEL_THREADS=4`` after the bank model
-took in the ingest's order and the remove of release 1.1, with the verifiers
-pinned to four cores. The message model's state counts equal those of every
-earlier run, and the bank model's count before the remove was 111,178. The
-specification describes what the models check, their counterexamples and what
-they leave out.
+breadth-first and gives the same shortest counterexample each time. Only
+``bank_release_1_2``, whose counterexample lies deep, searches on every
+thread. The table gives the run of ``make model`` at 39336af with
+``MODEL_THREADS=4``, on a machine busy with other jobs, so its times are
+longer than on an idle one. The specification describes what the models
+check, their counterexamples and what they leave out.
 
-.. list-table:: Last run (``make model``, 4 threads, bank model of release 1.1)
+.. list-table:: Last run (``make model`` at 39336af, 4 threads)
    :header-rows: 1
 
    * - run
@@ -344,11 +388,11 @@ they leave out.
    * - ``messages``
      - passed, every cover reached
      - 2,526,922
-     - 71 s
+     - 75 s
    * - ``bank_pipeline``
      - passed, every cover reached
-     - 191,857
-     - 152 s
+     - 275,206
+     - 218 s
    * - ``messages_plan``
      - caught: PSK written over a transcript block that is not hashed
      - 1,728
@@ -368,35 +412,46 @@ they leave out.
    * - ``messages_direct_verdict``
      - caught: verdict queue overflow
      - 599,794
-     - 15 s
+     - 18 s
    * - ``bank_no_hold``
      - caught: two accesses in one cycle on the single-port tag SRAM
-     - 4,891
+     - 6,394
      - 1 s
    * - ``bank_remove_no_clear``
      - caught: lookup hit differs from the reference table at its port transfer
-     - 106,009
-     - 35 s
+     - 159,739
+     - 51 s
    * - ``bank_remove_beside``
      - caught: idle bank holds the reference tag word
-     - 19,529
-     - 4 s
+     - 42,633
+     - 12 s
    * - ``bank_remove_no_stall``
-     - caught: remove not taken within its bound of cycles after the ingest emptied
-     - 82,168
-     - 27 s
+     - caught: remove written within its bound after the REMOVE write reaches
+       the core
+     - 229,226
+     - 96 s
    * - ``bank_remove_no_hold``
      - caught: two accesses in one cycle on the single-port tag SRAM
-     - 7,452
-     - 2 s
+     - 109,963
+     - 32 s
    * - ``bank_remove_data``
      - caught: idle bank holds the reference data words
-     - 116,119
-     - 45 s
+     - 199,166
+     - 74 s
    * - ``bank_remove_early_done``
      - caught: remove done before its tag word was written
-     - 39,008
-     - 12 s
+     - 71,248
+     - 21 s
+   * - ``bank_remove_early_take``
+     - caught: remove taken before the fourth edge after the REMOVE write
+       reaches the core
+     - 200
+     - below 1 s
+   * - ``bank_release_1_2``
+     - caught: remove written within its bound after the REMOVE write reaches
+       the core (4 threads)
+     - 134,138
+     - 10 s
 
 The run ``bank_lookup_first_in_tie`` of release 1.0 was dropped. With the
 ingest in the model, its variant passes with 191,857 states (218 s on one
@@ -449,6 +504,17 @@ and the outline of placement place-03 are given in its run record.
    * - no unknown control output after reset, in four states
      - ``make own-reset-x``
      - no recorded result
+   * - the path from ``rst_n`` and from ``ring_rst_n`` to the first flop of
+       its synchronizer, with that flop's setup time, shorter than the early
+       clock arrival at the flop, in every grade at SS and FF
+     - ``make own-reset-release``
+     - passed on both layouts of mend-01 (least margins 130.4 ps for
+       ``rst_n`` on the 1.4 block and 10.0 ps for ``ring_rst_n`` on
+       ``ste-compact``, both at FF), and on the layouts of grade-03 and
+       compact-02, rebuilt from release 1.5 (130.8 ps and 13.1 ps). An Elmore delay of 400 ps added to the
+       ``rst_n`` net of each layout's parasitics, which the constraints' half
+       period still passes, made it fail at SS (margins -120.2 and -93.8 ps,
+       ``make own-fault-reset-release``)
    * - floorplan, pin sides, macro orientation, chains and layers of the placed design
      - ``make flow-check`` (in CI)
      - no recorded result
@@ -790,7 +856,9 @@ Cases
 Results
 ^^^^^^^
 
-Seeds are those of ``design.json``. The 1.3 column is ``make eco-bench
+Seeds are those of ``design.json``. The 1.6 column is ``make bench`` at
+db5404c, where the remove is taken no earlier than A + 4, which shortens
+``agents``. The 1.3 column is ``make eco-bench
 ECO_VARIANT=tbfix``, and the 1.2 column is the same bench patch on the 1.2 RTL
 (``make eco-bench ECO_VARIANT=tbfix12 ECO_PATCHES=eco/tb.patch``).
 
@@ -799,42 +867,52 @@ ECO_VARIANT=tbfix``, and the 1.2 column is the same bench patch on the 1.2 RTL
 
    * - case
      - bound
+     - release 1.6
      - release 1.3
      - release 1.2
    * - ``stream``
      - 413
      - 102
+     - 102
      - 18,121, failed
    * - ``modelcex``
      - 413
+     - 93
      - 93
      - 5,791, failed
    * - ``boundary``
      - 413
      - 111
      - 111
+     - 111
    * - ``agents``
      - 413
+     - 93
      - 102
      - 102
    * - ``behind``
      - 1,024
      - 468
      - 468
+     - 468
    * - ``rmfirst``
      - 791
+     - 315
      - 315 (162 at 300 cycles)
      - 315
    * - ``rmvdhold`` (seed 6, 16)
      - 413 plus ``vd_ready`` low
      - 110, 102
+     - 110, 102
      - 340, 331, failed on order
    * - ``rmreset`` (seed 8, 18)
      - 413
      - 94, 93
+     - 94, 93
      - 119, 119
    * - the 1.1 cases
      - 413
+     - 76 or 77
      - 76 or 77
      - 76 or 77
 
@@ -1030,7 +1108,8 @@ fail on a wrong count.
 
 That a release while ``clk`` is low is first taken at the next rising edge
 rests on the path from ``rst_n`` to the first flop being shorter than the
-clock's insertion delay to it. Static timing of the route-05 netlist with its
+clock's insertion delay to it, which ``make own-reset-release`` now measures
+on every layout (section Project checks). Static timing of the route-05 netlist with its
 parasitics gave 41 ps against 289 ps at SS and 22 ps against 180 ps at FF.
 
 Release 1.4
@@ -1056,8 +1135,8 @@ hold edge (five files equal, and in ``abort``, ``backpressure``,
 800 and 1,033 and the hold edge 43 becomes 47), and runs all twelve runs of
 ``design.json`` at ``+period_ns=1.050`` on it. Last, it runs the locked
 ``identity`` case at 1.050 ns, which must fail: its hold edge of 43 comes
-before A can at that period, and the run ends with four remove order errors
-(groups 39, 41, 42 and 46). At e48df71 the twelve runs passed in 78 s with
+before A can at that period, and the run ends with eight remove order errors
+(groups 19, 20, 39, 41, 42, 46, 48 and 50). At e48df71 the twelve runs passed in 78 s with
 the longest windows 476 edges against 1,033 and 324 against 800. CI runs the
 target.
 
