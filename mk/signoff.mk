@@ -15,7 +15,7 @@ IR_CONFIG_ste-compact = signoff/ste-compact-ir.toml
 IR_CONFIG ?= $(IR_CONFIG_$(LAYOUT))
 IR_OUT ?= $(SIGNOFF_DIR)/$(basename $(notdir $(IR_CONFIG)))
 IR_LAYOUT ?= $(FINAL_DIR)/ste_top.gds
-# release 1.4's files whose sums must stay those of grade-03
+# the 1.4 block's files, whose sums must stay those of its released layout (mend-01)
 LAYOUT_SUMS = tests/cases/ste_layout_sums.txt
 LAYOUT_SUMS_FINAL = placed_def final_def final_netlist abstract
 
@@ -26,8 +26,8 @@ clean-layout:
 	rm -rf $(STE_BUILD)/synth $(STE_BUILD)/place $(STE_BUILD)/floorplan $(STE_BUILD)/cts $(STE_BUILD)/grt \
 	  $(STE_BUILD)/route $(STE_BUILD)/fill $(STE_BUILD)/eco $(STE_BUILD)/final $(STE_BUILD)/views $(STE_BUILD)/orfs
 
-# Compare release 1.4's placed DEF, or with layout-sums-final its final files
-# and abstract too, with the sums of grade-03
+# Compare the 1.4 block's placed DEF, or with layout-sums-final its final files
+# and abstract too, with the sums of its released layout
 layout-sums:
 	python3 scripts/layout_sums.py $(LAYOUT_SUMS) --only placed_def
 
@@ -102,7 +102,7 @@ $(SIGNOFF_PART_IR): signoff-part-ir-%:
 
 # Synthesize, rebuild both layouts and their views side by side from the one
 # netlist, and hold release 1.4's
-# files to the sums of grade-03. Then sign release 1.4 off at the 952 MHz
+# files to their committed sums. Then sign the 1.4 block off at the 952 MHz
 # grade beside its own checks, at the 850 MHz grade alone, and the derivative
 # beside its own checks, one sign-off at a time: two side by side took 44 GiB
 # with their own checks, and the kernel stopped one. Then

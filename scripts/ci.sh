@@ -38,7 +38,7 @@ function_lane() {
   run_step bench952   make bench-952mhz
 }
 
-# Release 1.4's placement held to grade-03's sum, then the derivative's
+# The 1.4 block's placement held to its committed sum, then the derivative's
 # placement beside 1.4's equivalence and early sign-off
 layout_lane() {
   run_step synth      make synth
