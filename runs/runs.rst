@@ -340,3 +340,14 @@ given once the stage that produces them has run.
      - layouts equal to grade-03 and compact-02
      - as grade-03 and compact-02
      - `compact-03-release.rst`
+   * - mend-01
+     - 39336af RTL (release 1.6)
+     - both layouts rebuilt to GDS and views; whole sign-offs of ``ste-952mhz``, ``ste`` and ``ste-compact`` with ``--record``, own checks of both layouts
+     - +72.0 and +182.5 (1.4 block), +59.4 (ste-compact), at their periods (sign-off, func SS)
+     - 0.0
+     - +1.9 (1.4 block, FF), +2.0 (FF) (ste-compact)
+     - 25 and 29 gcell edges over the adjusted capacity, none short of tracks
+     - 0 after detailed routing; sign-off drc and lvs passed
+     - 69,545 (SLVT 7.44%) and 69,818 (SLVT 7.36%)
+     - 50.0% and 59.3% at the floorplan, 51.6% and 61.2% routed
+     - `mend-01-record.rst`
