@@ -973,9 +973,10 @@ the message's start). The masking is sound because the lookup and the ticket
 lane take the tags only at a transfer. The contract holds because only a start
 that opens a handshake writes a new generation, which was read in the RTL and
 is not proved. An attempt with the real sequencer in the proof had no answer
-within 600 s, twice. ``make gen-mutant-proof`` reruns the proof (EQUIVALENT in
-95 s), and ``make gen-mutant-proof-fault`` must find the difference in a
-mutant that flips ``lk_htag`` while ``lk_valid`` is high (found in 36 s).
+within 600 s, twice. ``make gen-mutant-proof`` reruns the proof on the
+present ingest (EQUIVALENT in 97 s at 03eae9b's RTL), and ``make
+gen-mutant-proof-fault`` must find the difference in a mutant that flips
+``lk_htag`` while ``lk_valid`` is high (found in 27 s).
 
 Checks of the ECO layout
 ~~~~~~~~~~~~~~~~~~~~~~~~
