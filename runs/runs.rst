@@ -351,3 +351,14 @@ given once the stage that produces them has run.
      - 69,545 (SLVT 7.44%) and 69,818 (SLVT 7.36%)
      - 50.0% and 59.3% at the floorplan, 51.6% and 61.2% routed
      - `mend-01-record.rst`
+   * - mend-02
+     - 03eae9b, clean clone (release 1.6)
+     - both layouts rebuilt to GDS and views; the three sign-offs at the release bars in turn, own checks of both layouts, the three IR drops with every SRAM active
+     - +72.0 and +182.5 (1.4 block), +59.4 (ste-compact), at their periods
+     - 0.0
+     - +1.9 (1.4 block), +2.0 (ste-compact)
+     - as mend-01
+     - sign-off drc and lvs passed
+     - layouts equal to mend-01
+     - as mend-01
+     - `mend-02-release.rst`
